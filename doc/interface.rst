@@ -1,0 +1,294 @@
+Insula-TRF interface
+====================
+
+Insula-TRF holds eight tiles of 32x32 32-bit elements for one core's matrix
+engine. It has one clock, one synchronous reset and three groups of ports: the
+north ports toward the matrix engine, the south ports toward the vector unit and
+the west ports for clock, reset and scan. This page gives what you see at those
+ports, cycle by cycle, and it is the reference that the testbench checks.
+
+Cycles are counted from the cycle in which a transfer is accepted, cycle 0. A
+transfer is accepted at a rising edge when its valid and ready are both high in
+the cycle that this edge ends. Every output changes only just after a rising
+edge of ``clk``.
+
+Tiles, slices and lanes
+-----------------------
+
+A tile ``t`` (0 to 7) holds elements ``(i, j)``, row ``i`` and column ``j``,
+each 0 to 31. Tiles 0 to 3 belong to hardware thread 0 and tiles 4 to 7 to
+thread 1. Insula-TRF does not interpret element bits, so BF16 and INT8 data
+are packed within the 32-bit element by the matrix engine.
+
+A slice is one row or one column of a tile. Its 32 elements are its lanes.
+
+============  ==========================================  ==================
+Slice         Lane ``l`` holds                            Index
+============  ==========================================  ==================
+row ``i``     element ``(i, l)``                          ``i``
+column ``j``  element ``(l, j)``                          ``j``
+============  ==========================================  ==================
+
+Lane ``l`` occupies bits ``32*l+31`` to ``32*l`` of ``n_rd_data`` and
+``n_wr_data``. A south move carries one half of a slice: half ``h`` is lanes
+``16*h`` to ``16*h+15``, and its lane ``16*h+m`` occupies bits ``32*m+31`` to
+``32*m`` of ``s_in_data`` or ``s_out_data``.
+
+Tile shapes
+-----------
+
+Each tile has an active shape of ``rows`` by ``columns`` (each 0 to 32).
+After reset every tile is 32 by 32. Element ``(i, j)`` is active when
+``i < rows`` and ``j < columns``.
+
+* A read returns 0 in every lane whose element is inactive.
+* A write leaves every inactive element unchanged.
+
+The shape limits what is read and written. It does not clear storage, so an
+element that becomes active again shows its old contents unless the tile was
+zeroed.
+
+Ports
+-----
+
+West edge
+~~~~~~~~~
+
+============  ====  =====  ====================================================
+Port          Dir   Width  Function
+============  ====  =====  ====================================================
+clk           in    1      core clock, 1.0 GHz; 100 MHz in scan shift
+rst_n         in    1      reset, active low, synchronous to ``clk``
+scan_en       in    1      scan shift enable, 0 in functional operation
+scan_in       in    24     scan chain inputs
+scan_out      out   24     scan chain outputs
+============  ====  =====  ====================================================
+
+North edge, matrix engine
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ====  =====  ===============================================
+Port               Dir   Width  Function
+=================  ====  =====  ===============================================
+n_rd_valid         in    1      read command valid
+n_rd_ready         out   1      read command ready
+n_rd_tile          in    3      tile
+n_rd_column        in    1      0 reads a row slice, 1 a column slice
+n_rd_index         in    5      row or column number
+n_rd_data          out   1024   read slice
+n_rd_data_valid    out   1      read slice valid, no ready
+n_wr_valid         in    1      write valid
+n_wr_ready         out   1      write ready
+n_wr_config        in    1      1 marks a configuration packet
+n_wr_tile          in    3      tile
+n_wr_column        in    1      0 writes a row slice, 1 a column slice
+n_wr_index         in    5      row or column number
+n_wr_data          in    1024   write slice, or the packet fields
+=================  ====  =====  ===============================================
+
+South edge, vector unit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ====  =====  ===============================================
+Port               Dir   Width  Function
+=================  ====  =====  ===============================================
+s_in_valid         in    1      move-in valid
+s_in_ready         out   1      move-in ready
+s_in_tile          in    3      tile
+s_in_column        in    1      0 row slice, 1 column slice
+s_in_index         in    5      row or column number
+s_in_half          in    1      slice half (lanes 0 to 15 or 16 to 31)
+s_in_data          in    512    the sixteen lanes of the half
+s_out_cmd_valid    in    1      move-out command valid
+s_out_cmd_ready    out   1      move-out command ready
+s_out_cmd_tile     in    3      tile
+s_out_cmd_column   in    1      0 row slice, 1 column slice
+s_out_cmd_index    in    5      row or column number
+s_out_cmd_half     in    1      slice half
+s_out_valid        out   1      move-out data valid
+s_out_ready        in    1      move-out data ready
+s_out_data         out   512    the sixteen lanes of the half
+=================  ====  =====  ===============================================
+
+Every ready output is driven from a register, so it never depends on a valid
+input in the same cycle. Inputs are sampled only in the cycle in which they are
+accepted.
+
+Timing at the ports
+~~~~~~~~~~~~~~~~~~~
+
+The north ports have 400 ps of outside delay on inputs and outputs, the south
+ports 550 ps and the west ports 500 ps. These delays count from the mean
+arrival of ``clk`` at the registers of Insula-TRF, not from the ``clk`` pin.
+The matrix engine and the vector unit must be clocked from a tree that is
+balanced to that arrival. The clock insertion delay of Insula-TRF (up to
+595 ps) therefore does not enter the port budgets.
+
+Pin order
+~~~~~~~~~
+
+The coarse rotator is bit-sliced, so the north slice buses ``n_rd_data`` and
+``n_wr_data`` must be brought to the north edge with the four 256-bit groups
+interleaved bit by bit. From west to east the order is bit ``k`` of lanes 0 to
+7, of lanes 8 to 15, of lanes 16 to 23 and of lanes 24 to 31, then bit
+``k+1``, and so on. ``s_in_data`` and ``s_out_data`` interleave their two
+256-bit groups in the same way on the south edge. The integration of the
+matrix engine and the vector unit must route their buses to this order.
+
+Reading
+-------
+
+A read command is accepted in cycle 0. The slice is on ``n_rd_data`` in cycle
+7, with ``n_rd_data_valid`` high in that cycle only. The latency is fixed, and
+``n_rd_data`` has no ready. ``n_rd_data`` changes only in a cycle in which
+``n_rd_data_valid`` is high; in every other cycle it keeps the last slice read.
+
+A read returns, in each active lane, the value written by the last write to
+that element that was accepted in an earlier cycle (see `Ordering`_). An
+element that was never written since power-up holds an unknown value, and the
+testbench must not judge it.
+
+Writing
+-------
+
+A write is accepted in cycle 0 with ``n_wr_config`` low. It writes every active
+element of the slice. There is no response. Its data is seen by every read
+accepted in cycle 1 or later, and by every later move-out that is granted after
+it (see `South moves`_).
+
+Configuration packets
+---------------------
+
+A configuration packet is a write with ``n_wr_config`` high. It does not write
+tile storage. ``n_wr_tile`` selects the tile, and ``n_wr_column`` and
+``n_wr_index`` are ignored. The fields are in ``n_wr_data``:
+
+==========  ============  =====================================================
+Bits        Field         Meaning
+==========  ============  =====================================================
+5:0         rows          active rows; values above 32 are taken as 32
+13:8        columns       active columns; values above 32 are taken as 32
+16          zero          1 clears all 1024 elements of the tile
+==========  ============  =====================================================
+
+All other bits are ignored. A packet acts on every command accepted in a later
+cycle. A read accepted in the same cycle as the packet uses the old shape.
+
+Zeroing
+~~~~~~~
+
+A packet with ``zero`` set clears the whole tile, whatever its shape, and sets
+the new shape. Let the packet be accepted in cycle ``C``. The ports
+``n_rd_ready``, ``n_wr_ready``, ``s_in_ready`` and ``s_out_cmd_ready`` are low
+from cycle ``C+1`` to cycle ``C+19`` and no south command is granted in those
+cycles. Commands accepted in cycle ``C`` or earlier complete normally: a read
+accepted in cycle ``C`` returns the old contents, and a write accepted in
+cycle ``C`` or earlier is overwritten by the zeroing. Every command accepted
+from cycle ``C+20`` on sees the tile as zero wherever it was not written
+again. ``s_out_valid`` and ``n_rd_data_valid`` continue for commands accepted
+before ``C+1``.
+
+South moves
+-----------
+
+The south ports move half slices between the vector unit and the tiles. They
+share the tile's read and write ports with the north port, which has priority.
+Each south port has a station of one entry.
+
+1. A south command is accepted when its valid and ready are high. It then
+   waits in its station. Ready is low while the station holds a command.
+2. The station's command is granted in a cycle in which it is eligible and the
+   matching north port (``n_wr_valid`` for a move-in, ``n_rd_valid`` for a
+   move-out) accepted no command in the cycle before. A move-in is eligible
+   unless zeroing runs. A move-out is eligible unless zeroing runs, and only
+   while the move-out queue has an entry that is neither full nor reserved by
+   an earlier move-out.
+3. An eligible south command is granted no later than the eighth cycle in
+   which it has been eligible, counting the first. To make room, the north
+   ready of that port is low for one cycle before the grant, even when the
+   north port is idle.
+4. The station's ready is high again in the cycle after the grant, unless
+   zeroing or reset holds it low.
+
+A south command granted in cycle ``g`` behaves exactly as a north command
+accepted in cycle ``g-1``. It is ordered after every north command accepted
+before cycle ``g-1`` and before every north command accepted in cycle ``g`` or
+later. A north command on the other port accepted in cycle ``g-1`` shares its
+cycle, so a north read accepted in cycle ``g-1`` does not see a move-in granted
+in cycle ``g``. The vector unit knows that a move-in has taken effect when
+``s_in_ready`` is high again: every north read accepted from that cycle on sees
+the moved data, wherever it was not written again. A packet (zeroing or a new
+shape) acts on a south command that is granted after the packet's cycle, even
+if the command was accepted before the packet. In particular, a move-out that
+waits for a queue entry while a packet zeroes its tile returns zeros.
+
+A move-in writes the active elements of its half slice and nothing else. A
+move-out reads its half slice and returns 0 in inactive lanes. Move-out data
+leaves in grant order, which is the acceptance order, on ``s_out_valid`` and
+``s_out_data`` with the usual valid/ready rule: once ``s_out_valid`` is high,
+``s_out_valid`` and ``s_out_data`` hold until ``s_out_ready`` is high. For a move-out
+granted in cycle ``g``, ``s_out_valid`` rises in cycle ``g+6`` at the
+earliest. The move-out queue has four entries.
+
+Ordering
+--------
+
+The tile behaves as one memory that takes, in each cycle, first the reads and
+then the writes that were accepted (north) or granted (south) in that cycle.
+
+=====================================================  ========================
+Case                                                   Outcome
+=====================================================  ========================
+read and write of one element accepted in one cycle    the read returns the old
+                                                       value
+read accepted ``k`` cycles after a write, ``k`` >= 1   the read returns the
+                                                       written value
+row ``2m`` written, row ``2m+1`` read (same word)      the read is not disturbed
+                                                       by the write
+column ``j`` written, column ``j+1`` read              as above
+row written, crossing column read                      the shared element is
+                                                       forwarded, the others
+                                                       come from storage
+two writes of one element in consecutive cycles        the later one wins
+packet in cycle ``C``, read in cycle ``C``             old shape
+packet in cycle ``C``, any command in ``C+1`` or       new shape
+later
+north and south commands on one port in one cycle      cannot occur: a south
+                                                       command is only granted
+                                                       in a cycle with no north
+                                                       command on that port
+move-in and north write of one element                 ordered by the move-in's
+                                                       grant
+=====================================================  ========================
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. There is no other reset, so a reset
+of Insula-TRF is always a reset of its single clock domain.
+
+* If ``rst_n`` is low at the edge that ends cycle ``n``, every ready output and
+  both data valid outputs are low from cycle ``n+2`` on. A command accepted in
+  cycle ``n+1`` or earlier that has not completed may be lost: its read data
+  may not appear, and its write may or may not reach the tile.
+* If ``rst_n`` is high at the edge that ends cycle ``n`` after a reset, the
+  ready outputs are low up to cycle ``n+3`` and high from cycle ``n+4``, and a
+  command can be accepted in cycle ``n+4``.
+* ``rst_n`` must be held low for at least 4 consecutive edges. The reset passes
+  through two register stages in the top logic and one more in each partition,
+  so the partitions see it three edges after the pin, and the fourth edge puts
+  every level into reset together.
+* Reset sets every tile's shape to 32 by 32, empties the stations and the
+  move-out queue and stops any zeroing. It does not clear tile storage, so
+  data written before the reset can still be read after it.
+
+Scan
+----
+
+With ``scan_en`` high, the registers form 24 chains from ``scan_in[c]`` to
+``scan_out[c]`` at up to 100 MHz. Chains 0 to 3 are in the top logic, 4 to 7 in
+the coarse rotator and 8 to 23 in the quadrants, four each, from quadrant 0 to
+quadrant 3. Every chain inverts, because the scan registers have only an
+inverting output. Clock gates pass the clock while ``scan_en`` is high. The tile
+storage is not in the chains. In functional operation ``scan_en`` must be 0 and
+``scan_out`` is 0 in the RTL until the chains are stitched.

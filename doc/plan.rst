@@ -1,0 +1,243 @@
+Insula-TRF implementation plan
+==============================
+
+Insula-TRF is the tile register array beside one core's matrix engine. It holds
+eight tiles of 32x32 32-bit elements (32 KB) in 32 SRAM banks and serves one
+1024-bit slice read and one 1024-bit slice write in every cycle at 1.0 GHz. It
+is built in ASAP7 with OpenROAD-flow-scripts as a two-level hierarchy: four
+copies of the bank quadrant ``trf_quadrant``, one coarse rotator
+``trf_coarse_rotator``, and the top ``insula_trf`` with its own logic. The
+assembled design is signed off flat. The ports and their behaviour are in the
+Insula-TRF interface document; this plan says how the design meets them.
+
+Storage and lane mapping
+------------------------
+
+Element ``(i, j)`` of tile ``t`` is stored in bank ``(i+j) mod 32``, word
+``{t, i[4:1]}``, half ``i[0]`` (bits 31:0 hold even rows). A row slice ``i`` and
+a column slice ``j`` both touch every bank once, and in both cases slice lane
+``l`` sits in bank ``(l+r) mod 32``, with ``r = i`` for a row and ``r = j`` for a
+column. Every access is therefore a rotation by ``r``. The rotation is split
+into a coarse part ``c = r[4:3]`` and a fine part ``f = r[2:0]``.
+
+Bank ``b`` belongs to quadrant ``b/8``, and lanes ``8q`` to ``8q+7`` form group
+``q`` (256 bits).
+
+* Read. Quadrant ``q`` builds pre-lane ``8q+k`` from bank ``8q+k+f``. For
+  ``k+f > 7`` the bank is in quadrant ``q+1`` (mod 4), so each quadrant receives
+  224 bits, banks 0 to 6 of its next neighbour. The coarse rotator then moves
+  whole groups: output group ``g`` takes pre-group ``(g+c) mod 4``.
+* Write. The coarse rotator places input group ``(q-c) mod 4`` on quadrant
+  ``q``. Quadrant ``q`` gives bank ``8q+k`` the pre-lane ``8q+k-f``. For ``k < f``
+  that pre-lane comes from quadrant ``q-1`` (pre-lanes 1 to 7 of its group, 224
+  bits).
+
+In bank ``b`` the element of slice lane ``l`` is ``l = (b-r) mod 32``. For a row
+slice the word is ``{t, i[4:1]}`` and the half ``i[0]`` in every bank. For a
+column slice the bank holds row ``i = (b-j) mod 32``, so the word and half differ
+from bank to bank.
+
+Each bank is one ``fakeregfile_128x64`` macro (128 words of 64 bits, one read
+port on ``rclk`` and one write port on ``wclk`` with a bit write mask). Both
+clocks are tied to the core clock. The macro is reached only through the
+wrapper ``trf_sram_128x64``.
+
+Macro assumption for integration
+  A read and a write of the same word at the same edge return X only on the bits
+  whose write mask is set, and the stored value on the others, as a 1R1W cell
+  with separate read and write ports does. The project's own model of the macro
+  behaves this way, and the pending-write buffer forwards exactly those bits.
+  The shipped Verilog model of the macro has other port names and is not used.
+
+Partitions and ports
+--------------------
+
+========================  =========  ==========================================
+Unit                      Level      Job
+========================  =========  ==========================================
+North port station        top        registers the north ports, read slice
+                                     output register
+South port station        top        one-entry move-in and move-out stations,
+                                     move-out queue with credits
+Command arbiter and       top        picks each cycle's read and write, holds
+address generator                    tile shapes, runs zeroing, sends commands
+                                     to the quadrants and the rotator
+Reset pipeline            top        two register stages at the west edge
+Bank (x8)                 quadrant   macro wrapper, address decode,
+                                     pending-write buffer, forwarding compare,
+                                     half select, inactive-lane zeroing
+Fine rotators             quadrant   0 to 7 lane shift with the neighbour's
+                                     224 bits, read and write
+Link select               quadrant   chooses from the strap which link edge is
+                                     the next neighbour, with its own output
+                                     registers
+Coarse rotators           rotator    256-bit group moves, bit-sliced; north or
+                                     south write select; move-out half select
+========================  =========  ==========================================
+
+trf_quadrant
+~~~~~~~~~~~~
+
+Instances ``u_quadrant0`` to ``u_quadrant3`` hold banks ``8q`` to ``8q+7``.
+In the quadrant's own frame (orientation R0) the south edge faces the rotator
+and holds the group, vertical link and command pins and the clock; the east
+edge holds the horizontal link.
+
+==================  ====  =====  ==============================================
+Port                Dir   Width  Function
+==================  ====  =====  ==============================================
+clk                 in    1      core clock
+rst_n               in    1      pipelined reset, registered once more inside
+scan_en             in    1      scan enable, clock gate test enable
+scan_in             in    4      scan chain inputs
+scan_out            out   4      scan chain outputs
+quadrant_id         in    2      quadrant number strap, tied at the top
+rd_valid            in    1      read command, registered at E2
+rd_tile             in    3
+rd_column           in    1
+rd_index            in    5      row or column number ``r``
+rd_extent           in    6      number of active lanes from lane 0; 0 when
+                                 the slice is inactive
+wr_valid            in    1      write command, registered at E2
+wr_tile             in    3
+wr_column           in    1
+wr_index            in    5      ``r``; for a zero write, the word in bits 3:0
+wr_extent           in    6      as ``rd_extent``
+wr_half             in    2      bit ``h`` enables lanes ``16h`` to ``16h+15``
+wr_zero             in    1      zero write of word ``{wr_tile, wr_index[3:0]}``
+                                 in every bank, all 64 bits
+wr_group            in    256    write pre-group from the rotator (E2 there),
+                                 registered at E3
+rd_group            out   256    read pre-group, E5 register
+vlink_in            in    224    vertical link input
+vlink_out           out   224    vertical link output register
+hlink_in            in    224    horizontal link input
+hlink_out           out   224    horizontal link output register
+==================  ====  =====  ==============================================
+
+The link select makes the vertical link the next neighbour for quadrants 0 and
+2 (``quadrant_id[0]`` low) and the previous neighbour for quadrants 1 and 3.
+Toward the next neighbour a quadrant sends write pre-lanes 1 to 7 (a register
+at E3 fed from ``wr_group``) and receives that neighbour's read banks 0 to 6.
+Toward the previous neighbour it sends its read banks 0 to 6 (a register at E4
+fed in parallel with the bank output registers) and receives write pre-lanes.
+Each link output register has the strap multiplexer in front of it and drives
+its pin with no logic after it. Lane ``32m+31:32m`` of a link bus is bank (or
+pre-lane) ``m`` (read) or ``m+1`` (write).
+
+trf_coarse_rotator
+~~~~~~~~~~~~~~~~~~
+
+==================  ====  =====  ==============================================
+Port                Dir   Width  Function
+==================  ====  =====  ==============================================
+clk                 in    1      core clock
+rst_n               in    1      pipelined reset
+scan_en             in    1
+scan_in             in    4
+scan_out            out   4
+wr_north_data       in    1024   north write slice (top E1 register)
+wr_south_data       in    512    move-in half slice (south station register)
+wr_from_south       in    1      source select, from a top register, used in
+                                 the same cycle
+wr_coarse           in    2      ``c`` of the write, from a top register
+wr_enable           in    1      loads the write group registers
+wr_group0..3        out   256    write pre-groups, E2 registers
+rd_group0..3        in    256    read pre-groups from the quadrants' E5
+                                 registers
+rd_coarse           in    2      ``c`` of the read, from a top register
+rd_enable           in    1      loads the read slice register
+mo_enable           in    1      loads the move-out register
+mo_half             in    1      move-out half
+rd_slice            out   1024   read slice, E6 register
+mo_data             out   512    move-out half slice, E6 register
+==================  ====  =====  ==============================================
+
+Write group ``q`` is input group ``(q-c) mod 4``; the source is
+``wr_north_data`` or, for a move-in, ``wr_south_data`` with its two groups
+repeated (group ``g`` takes south group ``g mod 2``). Read output group ``g`` is
+``rd_group`` ``(g+c) mod 4``. ``mo_data`` is half ``mo_half`` of the rotated
+slice.
+
+Pipeline
+--------
+
+A command is accepted in cycle 0. Edge ``En`` ends cycle ``n-1``. A south
+command granted in cycle ``g`` runs as a north command accepted in cycle
+``g-1``.
+
+====  ==============================================  =========================================
+Edge  Read path                                       Write path
+====  ==============================================  =========================================
+E1    north station command register                  north station data and command register;
+                                                      rotator source and coarse select registers
+E2    quadrant command register (after arbiter,       rotator write group register (source
+      shape lookup and wire)                          select and coarse move); quadrant command
+                                                      register
+E3    macro read address (inside the macro)           quadrant input register; write link
+                                                      output register
+E4    bank output register (macro data, forward       bank write register (neighbour exchange
+      multiplexer, half select, inactive-lane         and fine rotate); the write enters the
+      zeroing); read link output register             pending-write buffer
+E5    quadrant output register (neighbour exchange    macro input register
+      and fine rotate)
+E6    rotator read slice register (coarse move)       macro write
+E7    north read data register or move-out queue
+====  ==============================================  =========================================
+
+The read slice is on ``n_rd_data`` in cycle 7, which is the limit, so the read
+path has no spare stage. The write path is fixed up to E4 for the same reason:
+a later bank write register would miss the compare of a read accepted one
+cycle after the write.
+
+Pending-write buffer
+--------------------
+
+Each bank has a pending-write buffer of ``PENDING_DEPTH`` entries (parameter of
+``trf_quadrant``, 3 to 6). An entry holds the bank word address, the 64-bit
+data and the 64-bit mask of one write. A write enters at E4 and stays until a
+read of the macro returns it.
+
+A read compares its word address against every valid entry in the cycle of its
+macro access (cycle 3), in parallel with the derated 240 ps access, and takes,
+for each enabled half, the youngest matching entry that writes that half.
+
+A read accepted ``k`` cycles after a write to a shared element compares in
+cycle ``k+3``. The write is in the buffer from cycle 4 and in the macro for
+reads whose address is sampled at E7 or later, so the buffer must cover cycles
+4, 5 and 6: three entries at one write per cycle. With three or more entries
+every read with ``k >= 1`` is forwarded and the read port never stalls. With
+``k = 0`` the read compares in cycle 3, before the write enters the buffer, and
+returns the old value. A read at E6 of the word being written at E6 gets X from
+the macro on the written bits, and those are exactly the bits the buffer
+forwards.
+
+The window is three entries, so ``PENDING_DEPTH`` is never set below 3; an
+elaboration check in ``trf_quadrant`` stops a smaller value. Each register
+added between the bank write register and the macro pins widens the window by
+one entry. The planned value is 4.
+
+Reset
+-----
+
+``rst_n`` is registered twice at the west edge. The second stage resets the top
+logic and feeds each partition, which registers it once more. The top holds
+every ready output low until its own copy of the third stage is released, so
+no port accepts a transfer while any level is in reset. Reset clears valid
+bits, stations, the move-out queue, the arbiter's ages, the zeroing sequence
+and the tile shapes (to 32 by 32). Data registers and tile storage are not
+reset.
+
+The minimum reset is four edges: three to reach the partitions through the
+pipeline, and one at which every level is in reset together. No state needs
+longer, because every control register is cleared in one edge and nothing
+counts through a reset.
+
+Scan and clock gating
+---------------------
+
+Every level declares its scan ports in the RTL, with ``scan_out`` tied low
+until the flow stitches its chains. Flip-flops are swapped for ``SDFHx1`` after
+synthesis and stitched by location into four chains per level instance, 24 in
+all. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
+``trf_clock_gate``, with the test enable on ``scan_en``.
