@@ -204,9 +204,10 @@ Each south port has a station of one entry.
    while the move-out queue has an entry that is neither full nor reserved by
    an earlier move-out.
 3. An eligible south command is granted no later than the eighth cycle in
-   which it has been eligible, counting the first. To make room, the north
-   ready of that port is low for one cycle before the grant, even when the
-   north port is idle.
+   which it has been eligible, counting the first. To make room, when a
+   command is eligible for the sixth time without a grant and the matching
+   north port accepts a command in that same cycle, that north ready is low
+   in the next cycle.
 4. The station's ready is high again in the cycle after the grant, unless
    zeroing or reset holds it low.
 
@@ -218,9 +219,11 @@ cycle, so a north read accepted in cycle ``g-1`` does not see a move-in granted
 in cycle ``g``. The vector unit knows that a move-in has taken effect when
 ``s_in_ready`` is high again: every north read accepted from that cycle on sees
 the moved data, wherever it was not written again. A packet (zeroing or a new
-shape) acts on a south command that is granted after the packet's cycle, even
-if the command was accepted before the packet. In particular, a move-out that
-waits for a queue entry while a packet zeroes its tile returns zeros.
+shape) accepted in cycle ``C`` acts on every south command granted in cycle
+``C+2`` or later, even if the command was accepted before the packet. A
+move-out granted in cycle ``C+1`` shares the packet's cycle and uses the old
+shape. In particular, a move-out that waits for a queue entry while a packet
+zeroes its tile returns zeros.
 
 A move-in writes the active elements of its half slice and nothing else. A
 move-out reads its half slice and returns 0 in inactive lanes. Move-out data

@@ -104,8 +104,9 @@ wr_column           in    1
 wr_index            in    5      ``r``; for a zero write, the word in bits 3:0
 wr_extent           in    6      as ``rd_extent``
 wr_half             in    2      bit ``h`` enables lanes ``16h`` to ``16h+15``
-wr_zero             in    1      zero write of word ``{wr_tile, wr_index[3:0]}``
-                                 in every bank, all 64 bits
+wr_zero             in    1      with ``wr_valid``, zero write of word ``{wr_tile, wr_index[3:0]}``
+                                 in every bank, all 64 bits; ``wr_column``,
+                                 ``wr_extent`` and ``wr_half`` are ignored
 wr_group            in    256    write pre-group from the rotator (E2 there),
                                  registered at E3
 rd_group            out   256    read pre-group, E5 register
@@ -194,9 +195,14 @@ Pending-write buffer
 --------------------
 
 Each bank has a pending-write buffer of ``PENDING_DEPTH`` entries (parameter of
-``trf_quadrant``, 3 to 6). An entry holds the bank word address, the 64-bit
-data and the 64-bit mask of one write. A write enters at E4 and stays until a
-read of the macro returns it.
+``trf_quadrant``, 3 to 6). A bank write carries one element or a zero word, so
+an entry holds the word address, the 32-bit element and a two-bit half enable.
+The element is driven on both halves of the macro data, and the half enable
+forms the 64-bit write mask. A zero write enables both halves with zero data.
+The bank write register (E4) and the macro input register (E5) are the two
+youngest entries, and ``PENDING_DEPTH - 2`` further entries shift behind them
+once per cycle. A write enters at E4 and stays until a read of the macro
+returns it.
 
 A read compares its word address against every valid entry in the cycle of its
 macro access (cycle 3), in parallel with the derated 240 ps access, and takes,
@@ -212,8 +218,10 @@ returns the old value. A read at E6 of the word being written at E6 gets X from
 the macro on the written bits, and those are exactly the bits the buffer
 forwards.
 
-The window is three entries, so ``PENDING_DEPTH`` is never set below 3; an
-elaboration check in ``trf_quadrant`` stops a smaller value. Each register
+The window is three entries, so ``PENDING_DEPTH`` is never set below 3. An
+assertion in ``trf_quadrant`` stops a simulation with a smaller value, and the
+synthesis script fails on the constant-false check cell that Yosys leaves for
+it. Each register
 added between the bank write register and the macro pins widens the window by
 one entry. The planned value is 4.
 
