@@ -112,7 +112,9 @@ s_out_data         out   512    the sixteen lanes of the half
 
 Every ready output is driven from a register, so it never depends on a valid
 input in the same cycle. Inputs are sampled only in the cycle in which they are
-accepted.
+accepted. Outside reset and zeroing, ``n_rd_ready`` and ``n_wr_ready`` are high
+except in the single cycle that the aging rule of the south ports takes (see
+`South moves`_).
 
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
@@ -153,8 +155,8 @@ Writing
 
 A write is accepted in cycle 0 with ``n_wr_config`` low. It writes every active
 element of the slice. There is no response. Its data is seen by every read
-accepted in cycle 1 or later, and by every later move-out that is granted after
-it (see `South moves`_).
+accepted in cycle 1 or later, and by every move-out granted in cycle 2 or
+later (see `South moves`_).
 
 Configuration packets
 ---------------------
@@ -210,6 +212,9 @@ Each south port has a station of one entry.
    in the next cycle.
 4. The station's ready is high again in the cycle after the grant, unless
    zeroing or reset holds it low.
+5. A move-out queue entry is free again in the cycle after its data is taken
+   (``s_out_valid`` and ``s_out_ready`` high). The cycle of a zeroing packet's
+   acceptance still counts as an eligible cycle.
 
 A south command granted in cycle ``g`` behaves exactly as a north command
 accepted in cycle ``g-1``. It is ordered after every north command accepted
@@ -271,9 +276,12 @@ Reset
 of Insula-TRF is always a reset of its single clock domain.
 
 * If ``rst_n`` is low at the edge that ends cycle ``n``, every ready output and
-  both data valid outputs are low from cycle ``n+2`` on. A command accepted in
-  cycle ``n+1`` or earlier that has not completed may be lost: its read data
-  may not appear, and its write may or may not reach the tile.
+  both data valid outputs are low from cycle ``n+2`` on. A read whose data is
+  due in cycle ``n+1`` or earlier is returned, and a later one is lost. A write
+  accepted (or a move-in granted as if accepted) in cycle ``n-2`` or earlier
+  reaches the tile. One accepted in cycles ``n-1`` to ``n+1`` may or may not.
+  A zeroing whose packet was accepted in cycle ``n-18`` or earlier completes.
+  ``n_rd_data`` keeps its value through the reset.
 * If ``rst_n`` is high at the edge that ends cycle ``n`` after a reset, the
   ready outputs are low up to cycle ``n+3`` and high from cycle ``n+4``, and a
   command can be accepted in cycle ``n+4``.
@@ -293,5 +301,6 @@ With ``scan_en`` high, the registers form 24 chains from ``scan_in[c]`` to
 the coarse rotator and 8 to 23 in the quadrants, four each, from quadrant 0 to
 quadrant 3. Every chain inverts, because the scan registers have only an
 inverting output. Clock gates pass the clock while ``scan_en`` is high. The tile
-storage is not in the chains. In functional operation ``scan_en`` must be 0 and
-``scan_out`` is 0 in the RTL until the chains are stitched.
+storage is not in the chains. In functional operation ``scan_en`` must be 0.
+``scan_out`` then carries the last register of each chain and has no defined
+value (it is tied to 0 in the RTL, before the chains are stitched).

@@ -40,6 +40,7 @@ module trf_north_station (
 
   logic write_data_clock;
   logic read_data_clock;
+  logic read_data_load;
 
   assign read_accept = n_rd_valid & n_rd_ready;
   assign write_accept = n_wr_valid & n_wr_ready;
@@ -88,9 +89,13 @@ module trf_north_station (
   end
 
   // Load read slice output
+  // Hold the slice while the output stage is in reset, because n_rd_data may
+  // change only together with n_rd_data_valid.
+  assign read_data_load = return_valid & output_reset_n;
+
   trf_clock_gate u_read_data_gate (
     .clk         (clk),
-    .enable      (return_valid),
+    .enable      (read_data_load),
     .test_enable (scan_en),
     .gated_clk   (read_data_clock)
   );

@@ -1,0 +1,18 @@
+include = "signoff/insula_trf.limits.toml"
+design = "designs/insula_trf.json"
+patience = 4
+
+[files]
+synth = "build/insula_trf/results/asap7/insula_trf/base/1_synth.v"
+odb = "build/insula_trf/results/asap7/insula_trf/base/6_final.odb"
+gds = "build/insula_trf/results/asap7/insula_trf/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the flow after placement; functional mode holds scan_en low"
