@@ -184,8 +184,8 @@ the new shape. Let the packet be accepted in cycle ``C``. The ports
 ``n_rd_ready``, ``n_wr_ready``, ``s_in_ready`` and ``s_out_cmd_ready`` are low
 from cycle ``C+1`` to cycle ``C+19`` and no south command is granted in those
 cycles. Commands accepted in cycle ``C`` or earlier complete normally: a read
-accepted in cycle ``C`` returns the old contents, and a write accepted in
-cycle ``C`` or earlier is overwritten by the zeroing. Every command accepted
+accepted in cycle ``C`` returns the old contents, and a write accepted before
+cycle ``C`` is overwritten by the zeroing. Every command accepted
 from cycle ``C+20`` on sees the tile as zero wherever it was not written
 again. ``s_out_valid`` and ``n_rd_data_valid`` continue for commands accepted
 before ``C+1``.

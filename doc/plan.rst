@@ -225,6 +225,19 @@ it. Each register
 added between the bank write register and the macro pins widens the window by
 one entry. The planned value is 4.
 
+Zeroing
+-------
+
+A zeroing packet accepted in cycle ``C`` reaches the arbiter in cycle ``C+1``.
+The address generator then issues the 16 zero writes in consecutive write
+slots, words 0 to 15 of the tile in slots ``C+2`` to ``C+17``, with
+``wr_zero`` set. The last one enters the pending-write buffers at the edge that
+ends cycle ``C+19``, so the ports open in cycle ``C+20``, and a read accepted
+then compares in cycle ``C+23``. The Murphi model shows that the last zero
+write must be in slot ``C+18`` or earlier for a move-out granted in ``C+20`` to
+see it.
+
+
 Reset
 -----
 

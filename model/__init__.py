@@ -1,0 +1,1 @@
+"""Insula-TRF models"""
