@@ -122,8 +122,9 @@ Toward the next neighbour a quadrant sends write pre-lanes 1 to 7 (a register
 at E3 fed from ``wr_group``) and receives that neighbour's read banks 0 to 6.
 Toward the previous neighbour it sends its read banks 0 to 6 (a register at E4
 fed in parallel with the bank output registers) and receives write pre-lanes.
-Each link output register has the strap multiplexer in front of it and drives
-its pin with no logic after it. Lane ``32m+31:32m`` of a link bus is bank (or
+Each link output register has the strap multiplexer in front of it. Scan
+registers have only an inverting output, so each output register drives its pin
+through its own inverter and port buffer and through nothing else. Lane ``32m+31:32m`` of a link bus is bank (or
 pre-lane) ``m`` (read) or ``m+1`` (write).
 
 trf_coarse_rotator
@@ -223,7 +224,11 @@ assertion in ``trf_quadrant`` stops a simulation with a smaller value, and the
 synthesis script fails on the constant-false check cell that Yosys leaves for
 it. Each register
 added between the bank write register and the macro pins widens the window by
-one entry. The planned value is 4.
+one entry. ``PENDING_DEPTH`` is set to 6, the top of its range. Trial
+synthesis of the quadrant gave 14,195 cells at depth 3, 15,845 at depth 4 and
+17,915 at depth 6, and 6 comes nearest the planned 21,000 cells. The three
+entries above the window leave room for up to three registers between the bank
+write register and the macro pins, should the macro input timing need them.
 
 Zeroing
 -------

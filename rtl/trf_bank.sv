@@ -1,7 +1,7 @@
 // Tile register bank
 
 module trf_bank #(
-  parameter int PENDING_DEPTH = 4
+  parameter int PENDING_DEPTH = 6
 ) (
   input  logic        clk,
   input  logic        reset_n,

@@ -1,7 +1,7 @@
 // Bank quadrant
 
 module trf_quadrant #(
-  parameter int PENDING_DEPTH = 4
+  parameter int PENDING_DEPTH = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,0 +1,25 @@
+# Shared ASAP7 flow settings
+
+COMMON_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Macros
+# The fakeregfile macros ship without a layout, so the GDS merge must accept empty cells.
+export GDS_ALLOW_EMPTY = fake.*
+
+# Parasitics
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/set_rc.tcl
+
+# Floorplan
+export POST_FLOORPLAN_TCL ?= $(COMMON_DIR)/scan_swap.tcl
