@@ -1,17 +1,45 @@
 # Insula-TRF build
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
 PYTHON ?= python3
+PYTHON_EXE ?= $(PYTHON)
 SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
 
 export FLOW_HOME
 
-.PHONY: test model unit bench-check
+QUADRANT_RESULTS = build/trf_quadrant/results/asap7/trf_quadrant/base
+ROTATOR_RESULTS = build/trf_coarse_rotator/results/asap7/trf_coarse_rotator/base
 
-# Reference model checks
+.PHONY: test unit model bench mutants early-quadrant early-rotator ci-flow
+
+# Continuous integration
+test: unit bench mutants ci-flow
+
+# Reference model and floorplan check tests
 unit:
 	$(PYTHON) -m unittest discover -s tests -p 'test_*.py'
+	$(PYTHON) flow/common/tests/test_check_floorplan.py
+
+# Testbench on the RTL at every level
+bench:
+	$(SIGNOFF) run signoff/insula_trf.toml --only lock,design,bench --out build/signoff/ci.insula_trf.bench -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/trf_quadrant.toml --only lock,design,bench --out build/signoff/ci.trf_quadrant.bench -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/trf_coarse_rotator.toml --only lock,design,bench --out build/signoff/ci.trf_coarse_rotator.bench -j $(SIGNOFF_CORES)
+
+# Mutants of the whole RTL through the top bench
+mutants:
+	$(SIGNOFF) run signoff/insula_trf.toml --only mutants --out build/signoff/ci.insula_trf.mutants -j $(SIGNOFF_CORES)
+
+# Flow through placement of the quadrant, its floorplan check and early sign-off
+ci-flow: early-quadrant early-rotator
+
+early-quadrant: trf_quadrant-place
+	$(PYTHON_EXE) flow/common/check_floorplan.py flow/trf_quadrant/floorplan_targets.json
+	$(SIGNOFF) run signoff/trf_quadrant.toml --early $(QUADRANT_RESULTS)/3_place.odb --out build/signoff/ci.trf_quadrant.early -j $(SIGNOFF_CORES)
+
+early-rotator: trf_coarse_rotator-synth
+	$(SIGNOFF) run signoff/trf_coarse_rotator.toml --early $(ROTATOR_RESULTS)/1_2_yosys.v --out build/signoff/ci.trf_coarse_rotator.early -j $(SIGNOFF_CORES)
 
 # Murphi models of the pipelines, outside CI
 model:

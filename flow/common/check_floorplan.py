@@ -242,6 +242,20 @@ def check_bands(block, targets):
     report("bands clear of supply straps", inside == 0, f"{inside} strap shapes inside")
 
 
+def check_supplies(block):
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
+                loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    report("supply pins connected", not loose,
+           f"{len(loose)} unconnected" + (f", first {loose[0]}" if loose else ""))
+    for name in ("VDD", "VSS"):
+        net = block.findNet(name)
+        report(f"supply net {name}", net is not None and net.isSpecial() and len(net.getBTerms()) > 0,
+               "special net with a block pin" if net is not None and net.getBTerms() else "missing or without a block pin")
+
+
 def check_scan(block, targets):
     scan = 0
     plain = []
@@ -284,6 +298,7 @@ def main():
     check_pins(block, targets["pins"])
     check_routing(block, targets["routing"], read_config(config_path))
     check_bands(block, targets["reserved_bands"])
+    check_supplies(block)
     check_scan(block, targets["scan"])
 
     if failures:

@@ -23,3 +23,6 @@ export LAYER_PARASITICS_FILE = $(COMMON_DIR)/set_rc.tcl
 
 # Floorplan
 export POST_FLOORPLAN_TCL ?= $(COMMON_DIR)/scan_swap.tcl
+
+# Placement
+export POST_DETAIL_PLACE_TCL ?= $(COMMON_DIR)/connect_supplies.tcl

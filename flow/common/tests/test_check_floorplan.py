@@ -26,6 +26,22 @@ for inst in block.getInsts():
 odb.write_db(database, sys.argv[2])
 """
 
+# Cut the supply pin of the first standard cell from its net.
+CUT_SUPPLY = """
+import odb, sys
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        continue
+    supplies = [iterm for iterm in inst.getITerms() if iterm.getSigType() == "POWER"]
+    if supplies:
+        supplies[0].disconnect()
+        break
+odb.write_db(database, sys.argv[2])
+"""
+
 
 def run_check(targets, extra=()):
     result = subprocess.run([sys.executable, CHECK, targets, *extra], cwd=ROOT,
@@ -90,6 +106,15 @@ def main():
                        check=True, capture_output=True)
         expect("macro orientation doctored", False,
                run_check(TARGETS, ["--odb", turned]), "orientation: R0, wanted MY")
+
+        cut = os.path.join(folder, "cut.odb")
+        script = os.path.join(folder, "cut_supply.py")
+        with open(script, "w") as handle:
+            handle.write(CUT_SUPPLY)
+        subprocess.run(["openroad", "-python", "-no_splash", "-exit", script, database, cut],
+                       check=True, capture_output=True)
+        expect("supply pin doctored", False,
+               run_check(TARGETS, ["--odb", cut]), "FAIL  supply pins connected")
 
         expect("database missing", False,
                run_check(TARGETS, ["--odb", os.path.join(folder, "missing.odb")]), "no database")
