@@ -199,8 +199,8 @@ Each south port has a station of one entry.
 
 1. A south command is accepted when its valid and ready are high. It then
    waits in its station. Ready is low while the station holds a command.
-2. The station's command is granted in a cycle in which it is eligible and the
-   matching north port (``n_wr_valid`` for a move-in, ``n_rd_valid`` for a
+2. The station's command is granted in the first cycle in which it is eligible
+   and the matching north port (``n_wr_valid`` for a move-in, ``n_rd_valid`` for a
    move-out) accepted no command in the cycle before. A move-in is eligible
    unless zeroing runs. A move-out is eligible unless zeroing runs, and only
    while the move-out queue has an entry that is neither full nor reserved by
@@ -226,8 +226,8 @@ in cycle ``g``. The vector unit knows that a move-in has taken effect when
 the moved data, wherever it was not written again. A packet (zeroing or a new
 shape) accepted in cycle ``C`` acts on every south command granted in cycle
 ``C+2`` or later, even if the command was accepted before the packet. A
-move-out granted in cycle ``C+1`` shares the packet's cycle and uses the old
-shape. In particular, a move-out that waits for a queue entry while a packet
+move-out granted in cycle ``C+1`` after a packet without ``zero`` shares the
+packet's cycle and uses the old shape. In particular, a move-out that waits for a queue entry while a packet
 zeroes its tile returns zeros.
 
 A move-in writes the active elements of its half slice and nothing else. A

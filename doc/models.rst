@@ -62,15 +62,16 @@ shown. If the RTL decides differently, the testbench must allow for it.
   lost only to zeroing and a grant follows zeroing at once.
 * A configuration packet without ``zero`` accepted in cycle ``C`` does not act
   on a move-out granted in cycle ``C+1``. That move-out runs in slot ``C``
-  like a north read accepted in ``C``. The specification says both this and
-  that a packet acts on every south command granted after its cycle.
+  like a north read accepted in ``C``, as the specification states.
 * ``s_out_data`` holds its last value while ``s_out_valid`` is low, as
   ``n_rd_data`` does.
 * A reset takes effect one edge after the pin, so the outputs of cycle ``n+1``
   are unchanged. Writes accepted from cycle ``n-5`` to ``n+1`` leave their
   elements unknown, and so does a zeroing packet accepted within 24 cycles
-  before ``n`` for its whole tile. Read data due in cycle ``n+2`` or later is
-  dropped.
+  before ``n`` for its whole tile. These windows are wider than the
+  specification's (writes from ``n-1``, zeroing from ``n-17``), so the model
+  judges fewer elements after a reset than the testbench does. Read data due
+  in cycle ``n+2`` or later is dropped.
 * At power-up the ports are not ready until a reset of at least 4 edges has
   ended. A shorter reset raises an error.
 

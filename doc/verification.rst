@@ -10,7 +10,9 @@ interface specification. It drives every input after the falling edge of
 ``clk`` and samples every output a quarter period later. Each run ends with
 the line ``BENCH PASS``, or with ``BENCH FAIL`` after the first five errors.
 Every error line gives the cycle, the port, the expected value and the value
-seen.
+seen. ``scan_out`` is not checked, because it has no defined value in
+functional operation. The testbench holds ``scan_en`` low and drives noise on
+``scan_in``.
 
 The scoreboard holds its own copy of the eight tiles and their shapes, and it
 behaves as the single memory of the specification's ordering rules. A north
@@ -44,8 +46,11 @@ following in every cycle.
   low edge ends cycle ``n`` and whose first high edge ends cycle ``m``. Both
   data valid outputs are also low in the reset window.
 * Outside those windows, ``s_in_ready`` and ``s_out_cmd_ready`` are high
-  whenever their station is empty. ``n_wr_ready`` or ``n_rd_ready`` can be
-  low only in the cycle before a grant from the matching station.
+  whenever their station is empty. ``n_wr_ready`` is low exactly in the cycle
+  after one in which a waiting move-in was eligible for the sixth time, was
+  not granted, and met an accepted north write. ``n_rd_ready`` follows the
+  same rule for a waiting move-out and north reads. The grant must come in the
+  cycle after the low ready.
 * A grant follows its acceptance, falls in an eligible cycle and comes no
   later than the eighth eligible cycle. It never follows a north command on
   the matching port in the cycle before. A move-out is eligible only while
@@ -55,11 +60,13 @@ following in every cycle.
   data leaves in acceptance order. ``s_out_valid`` and ``s_out_data`` hold
   until ``s_out_ready`` is high.
 
-A reset may drop commands in flight. After a reset, the testbench treats an
-element as unknown if a write or move-in touched it within 10 cycles before the
-first low edge. It does the same for a move-in still waiting in its station,
-and for every element of a tile whose zeroing packet came within 30 cycles of
-that edge.
+A reset may drop commands in flight. For a reset whose first low edge ends
+cycle ``n``, the testbench treats an element as unknown afterwards if a write
+accepted in cycle ``n-1`` or later touched it, or a move-in that acts as such a
+write. It does the same for a move-in still waiting in its station, and for
+every element of a tile whose zeroing packet was accepted in cycle ``n-17`` or
+later. Earlier writes and zeroings are checked when the tile is read after the
+reset, and so is every read whose data was due in cycle ``n+1`` or earlier.
 
 Runs
 ~~~~
@@ -73,28 +80,48 @@ Run                             Drives                                          
 ``+test=rotations``             Every row and then every column of all eight     The rotation of each index 0 to 31 on both
                                 tiles, with random data. Each tile is read back  ports, and row data seen through columns and
                                 by rows and columns.                             the reverse.
-``+test=dependent``             A write followed by a read in each of the next   Forwarding at distances 0 to 4. The cases are
-                                five cycles. Some rounds add writes to other     the same slice, rows 2m and 2m+1, columns j
-                                tiles or two writes of one element in            and j+1, a crossing slice, two consecutive
-                                consecutive cycles.                              writes and crowded indices.
-``+test=zeroing``               Six zeroing packets under traffic on all four    The exact ready window, old data for the read
-                                ports. Writes, reads and moves are aimed at the  in the packet's cycle, zeros from ``C+20`` on,
-                                tile around each packet, and two packets come    and the new shape. All tiles are read back at
-                                back to back.                                    the end.
+``+test=dependent``             Sixteen writes of a row 2m+1, each followed by   The third pending entry, because the read in
+                                two writes that do not touch it and a read of    cycle 3 samples the macro at the edge that
+                                the row in cycle 3. Sixteen column writes, each  writes the row. Forwarding per half word,
+                                followed by reads of one crossing row in cycles  because lane j+1 of an even row (j-1 of an odd
+                                1, 2 and 3. Then a write followed by a read in   row) shares its bank word with element (i xor
+                                each of the next five cycles. Some rounds add    1, j) of the column and must come from storage.
+                                writes to other tiles or two writes of one       Forwarding at distances 0 to 4 for the same
+                                element in consecutive cycles.                   slice, rows 2m and 2m+1, columns j and j+1, a
+                                                                                 crossing slice, two consecutive writes and
+                                                                                 crowded indices.
+``+test=zeroing``               Four zeroing packets in cycle C, each with a     Both held commands granted in C+20, and zeros
+                                move-out accepted in C-7 and a move-in accepted  from the move-out, because word 15 is the last
+                                in C-6 on rows 30 and 31, held in their          that the zero sequence writes. The exact ready
+                                stations by north traffic. Then six zeroing      window, old data for the read in the packet's
+                                packets under traffic on all four ports.         cycle, zeros from C+20 on, and the new shape.
+                                Writes, reads and moves are aimed at the tile    All tiles are read back at the end.
+                                around each packet, and two packets come back
+                                to back.
 ``+test=shapes``                Packets with a read of their tile in the same    The old shape for the read in the packet's
                                 cycle, then random packets (shapes 0 to 63,      cycle, zero in inactive lanes and inactive
                                 some zeroing) among full north traffic and       elements left unchanged. The tiles are read
                                 south moves.                                     back at 32 by 32 at the end.
-``+test=south``                 Move-ins of both halves with a read in the       Moved data seen from the ready's rise, the
-                                cycle that ``s_in_ready`` rises, and move-outs   8-cycle grant bound, ``s_out`` hold, grant
-                                of both halves. Then full traffic, 300 cycles    ordering against writes and packets in cycle
-                                of ``s_out_ready`` low with a move-out waiting   ``g-1``, and zeros from a move-out that waited
-                                on a tile that is zeroed, a north write or       while its tile was zeroed.
-                                packet on the moved slice in every cycle, and
-                                random back-pressure.
-``+test=reset_traffic``         Four resets of 4 to 7 edges with every port      The ready and valid windows, an access in the
-                                offered in every cycle. One reset falls during   first ready cycle, and pre-reset data read back
-                                zeroing, one with a full move-out queue.         afterwards.
+``+test=south``                 Move-ins of both halves with a read in the       Old data for reads accepted before the
+                                cycle that ``s_in_ready`` rises, and move-outs   move-in's grant and moved data from the rise of
+                                of both halves. Move-ins accepted behind 3 to    ``s_in_ready``, the 8-cycle grant bound and the
+                                10 north writes to other tiles, with a read of   aging low of the north ready, ``s_out`` hold,
+                                the slice in every cycle from cycle 1 until      grant ordering against writes and packets in
+                                ``s_in_ready`` rises. Then full traffic, and     cycle ``g-1``, and zeros from a move-out
+                                300 cycles of ``s_out_ready`` low with a         accepted before a zeroing packet and granted
+                                move-out waiting behind four queued ones on a    after its window.
+                                tile that is zeroed. The same is repeated with
+                                quiet north ports and ``s_out_ready`` back in
+                                C+10 or C+40. Last, a north write or packet on
+                                the moved slice in every cycle, and random
+                                back-pressure.
+``+test=reset_traffic``         A reset 18 cycles after a zeroing packet, and    The zeroed tile, the written rows and the moved
+                                two resets after writes in cycles n-6 to n-2     half read back after the reset, and the read of
+                                with a read in n-6, the second with a move-in    n-6 returned. The ready and valid windows, an
+                                granted in n-1. Then four resets of 4 to 7       access in the first ready cycle, and pre-reset
+                                edges with every port offered in every cycle.    data read back afterwards.
+                                One reset falls during zeroing, one with a full
+                                move-out queue.
 ``+test=reset_minimum``         A 4-edge first reset, then eight 4-edge resets   The same windows at the minimum length. Each
                                 after random traffic, half of them with the      port must accept a command in the first ready
                                 ports idle.                                      cycle.
@@ -102,10 +129,16 @@ Run                             Drives                                          
                                 increment in the cycle their data returns, so    The run prints ``FIGURE read_slices_per_cycle``
                                 each is read again one cycle after its write.    and ``FIGURE write_slices_per_cycle``. Both
                                 The measured window is 1200 cycles.              must be 1.0.
-``+test=random +seed=1`` to     Random traffic in eight segments, with focused   Everything above, under mixed conditions. All
-``+test=random +seed=4``        tiles and indices, packets, zeroing,             tiles are read back at the end.
-                                back-pressure and one reset.
+``+test=random +seed=N``        Random traffic in eight segments, for N from 1   Everything above, under mixed conditions. All
+                                to 4, with focused tiles and indices, packets,   tiles are read back at the end.
+                                zeroing, back-pressure and one reset.
 ==============================  ===============================================  ===============================================
+
+The move-out held in the zeroing run reaches its eighth eligible cycle in
+C+20, so the grant bound forces its grant there. The held move-in is only at
+its seventh, and the testbench requires its grant in C+20 too, as the first
+cycle in which it is eligible with no north write in the cycle before. The
+move-in of ``reset_traffic`` must be granted in n-1 for the same reason.
 
 Running the testbench
 ~~~~~~~~~~~~~~~~~~~~~
@@ -128,7 +161,7 @@ plusargs:
 
 The RTL clock gate instantiates the kit cell ``ICGx1_ASAP7_75t_R``. A hand
 build needs a behavioural model of that cell, and the sign-off command
-supplies one from the Liberty. All runs together take about 1.5 s of
+supplies one from the Liberty. All runs together take about 2 s of
 simulation on the RTL.
 
 Coverage and mutants
@@ -141,17 +174,46 @@ passed, and the runs caught 30 of 30 mutants over all modules and 18 of 20 in
 control logic. Two mutants survived. No port can see either of them, so no
 test can catch them:
 
-=====================================  ==========================================
-Survivor                               Why no port shows it
-=====================================  ==========================================
-``write_accept`` stuck at 1 as the     ``write_index`` then loads in idle cycles
-load enable of the north station's     too, but it is read only together with
-``write_index``                        ``write_valid``, which is still exact.
-``move_out_grant`` stuck at 1 in       The quadrants then read in every cycle,
-``rd_valid``                           but the return path keeps its own valid
-                                       bits, and the rotator and the output
-                                       registers load only for real reads.
-=====================================  ==========================================
++-------------------------------------+------------------------------------------+
+| Survivor                            | Why no port shows it                     |
++=====================================+==========================================+
+| ``write_accept`` stuck at 1 as the  | ``write_index`` then loads in idle       |
+| load enable of the north station's  | cycles too, but it is read only together |
+| ``write_index``                     | with ``write_valid``, which is still     |
+|                                     | exact.                                   |
++-------------------------------------+------------------------------------------+
+| ``move_out_grant`` stuck at 1 in    | The quadrants then read in every cycle,  |
+| ``rd_valid``                        | but the return path keeps its own valid  |
+|                                     | bits, and the rotator and the output     |
+|                                     | registers load only for real reads.      |
++-------------------------------------+------------------------------------------+
 
 Both are power-saving enables. The command's proof that they change no output
 did not finish on a design of this size, so they count as survivors.
+
+Faults put in by hand
+~~~~~~~~~~~~~~~~~~~~~
+
+The directed cases and the exact north ready check were also run against
+copies of the RTL with one fault each, built as in `Running the testbench`_.
+The case named below fails on its fault, and so do the other runs listed.
+
+========================================  ============================  ==============================
+Fault                                     Case that fails               Other runs that fail
+========================================  ============================  ==============================
+Pending-write buffer of 2 entries         ``dependent``, row 2m+1 read  all but ``workload``
+                                          in cycle 3
+Forwarding compare on the whole word      ``dependent``, crossing row   all
+                                          reads
+Zero writes 3 slots late (C+5 to C+20)    ``zeroing``, move-out         ``south``, ``shapes``, both
+                                          granted in C+20               reset runs, random 2 to 4
+Move-out granted while zeroing runs       ``south``, held move-out      ``zeroing``, ``shapes``, both
+                                                                        reset runs, random 2 to 4
+Move-out granted on a full queue          ``south``, held move-out      both reset runs, random 1 to 4
+``s_in_ready`` rising in the grant cycle  ``south``, move-in behind     ``zeroing``, ``shapes``, both
+                                          writes                        reset runs, random 1 to 4
+North ready low after 5 eligible cycles   ``zeroing`` and ``south``     ``shapes``, both reset runs,
+                                                                        random 1 to 4
+Partitions reset one edge early           ``reset_traffic``, write in   ``reset_minimum``, random 1
+                                          n-2                           and 2
+========================================  ============================  ==============================

@@ -10,6 +10,7 @@ module insula_trf_tb;
   localparam int ZERO_WINDOW = 19;
   localparam int QUEUE_ENTRIES = 4;
   localparam int GRANT_BOUND = 8;
+  localparam int AGING_COUNT = 6;
   localparam int MOVE_OUT_LATENCY = 6;
   localparam int RING = 64;
   localparam int MAX_ERRORS = 5;
@@ -19,9 +20,9 @@ module insula_trf_tb;
   // A grant hidden by zeroing shows up to 21 cycles after the cycle it acts in, so the model commits 24 cycles late.
   localparam int COMMIT_LAG = 24;
 
-  // Writes accepted this close before a reset may be lost, and a zeroing this close may be cut short.
-  localparam int RESET_WRITE_DOUBT = 10;
-  localparam int RESET_ZERO_DOUBT = 30;
+  // A write accepted from one cycle before the first low reset edge may be lost, and so may a zeroing from 17 cycles before it.
+  localparam int RESET_WRITE_DOUBT = 1;
+  localparam int RESET_ZERO_DOUBT = 17;
 
   // Ports
   logic clk;
@@ -186,6 +187,7 @@ module insula_trf_tb;
   int station_accepted [2];
   int station_expect [2];
   int station_count [2];
+  int station_granted [2];
   bit station_eligible_at [2][RING];
   int station_count_at [2][RING];
   event_t move_in_held;
@@ -286,6 +288,7 @@ module insula_trf_tb;
       station_accepted[station] = NEVER;
       station_expect[station] = NEVER;
       station_count[station] = 0;
+      station_granted[station] = NEVER;
       grants[station] = 0;
       /*verilator unroll_disable*/
       for (int slot = 0; slot < RING; slot++) begin
@@ -563,6 +566,7 @@ module insula_trf_tb;
                       choose(station, "read", "write"), station_expect[station] - 1, name, grant));
     station_expect[station] = NEVER;
     station_busy[station] = 1'b0;
+    station_granted[station] = grant;
     grants[station]++;
 
     if (station == 0) begin
@@ -608,20 +612,30 @@ module insula_trf_tb;
   // North ready
   function automatic void check_north(int station, bit ready, bit masked, bit forced, int at);
     string name = choose(station, "n_rd_ready", "n_wr_ready");
+    string waiting = choose(station, "move-out", "move-in");
+    int previous = (at - 1) % RING;
+    bit north_before = station ? read_accepted_at[previous] : write_accepted_at[previous];
+    bit aged = station_eligible_at[station][previous] && station_count_at[station][previous] == AGING_COUNT &&
+               north_before && station_granted[station] != at - 1;
+
     if (station_expect[station] != NEVER && station_expect[station] <= at - 1 && !masked) begin
       error($sformatf("%s low in cycle %0d without a %s grant in cycle %0d",
-                      name, station_expect[station] - 1, choose(station, "move-out", "move-in"), station_expect[station]));
+                      name, station_expect[station] - 1, waiting, station_expect[station]));
       station_expect[station] = NEVER;
     end
     if (masked) begin
       if (ready) error($sformatf("%s high during %s", name, choose(forced, "reset", "zeroing")));
       return;
     end
-    if (!ready) begin
-      if (station_expect[station] != NEVER)
-        error($sformatf("%s low in cycles %0d and %0d", name, station_expect[station] - 1, at));
-      station_expect[station] = at + 1;
-    end
+
+    // Low exactly after the sixth eligible cycle of a waiting command that met a north command
+    if (ready && aged)
+      error($sformatf("%s high, but the %s was eligible for the sixth time in cycle %0d and a north %s was accepted then",
+                      name, waiting, at - 1, choose(station, "read", "write")));
+    if (!ready && !aged)
+      error($sformatf("%s low, but no %s was eligible for the sixth time with a north %s accepted in cycle %0d",
+                      name, waiting, choose(station, "read", "write"), at - 1));
+    if (!ready) station_expect[station] = at + 1;
   endfunction
 
   // North read data
@@ -1021,6 +1035,19 @@ module insula_trf_tb;
     end
   endtask
 
+  // Advance one cycle and check that every queued command was accepted in it
+  task automatic step_exact(string label);
+    int at = cycle;
+    tick();
+    if (!queues_empty()) begin
+      error($sformatf("%s: a command offered in cycle %0d was not accepted", label, at));
+      read_queue.delete();
+      write_queue.delete();
+      in_queue.delete();
+      out_queue.delete();
+    end
+  endtask
+
   task automatic drain();
     quiet();
     wait_queues(2000);
@@ -1091,10 +1118,56 @@ module insula_trf_tb;
       end
   endtask
 
+  // Write row 2m+1, then two writes that miss it, and read it in the cycle the macro takes the first write
+  task automatic dependent_third_entry();
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 16; round++) begin
+      int tile = pick(0, 3);
+      int odd_row = 2 * pick(0, SIZE / 2 - 1) + 1;
+      write_queue.push_back(slice_command(tile, 1'b0, odd_row));
+      step_exact("row 2m+1 write");
+      /*verilator unroll_disable*/
+      for (int other = 0; other < 2; other++) begin
+        case (round == 0 ? 0 : random32() % 3)
+          0: write_queue.push_back(slice_command(tile, 1'b0, odd_row - 1));
+          1: write_queue.push_back(slice_command(tile, 1'b0, (odd_row + 2 * pick(1, SIZE / 2 - 1)) % SIZE));
+          default: write_queue.push_back(slice_command(pick(4, 7), random32() % 2, pick(0, SIZE - 1)));
+        endcase
+        step_exact("write beside row 2m+1");
+      end
+      read_queue.push_back(slice_command(tile, 1'b0, odd_row));
+      step_exact("row 2m+1 read at distance 3");
+    end
+    run_cycles(READ_LATENCY);
+    $display("[%0d] dependent: 16 reads of row 2m+1 three cycles after its write, behind two other writes", cycle);
+  endtask
+
+  // Write column j and read a crossing row i at distances 1 to 3. Lane j+1 (even i) or j-1 (odd i) shares
+  // its bank word with element (i xor 1, j) of the write and must come from storage.
+  task automatic dependent_half_word();
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 16; round++) begin
+      int tile = pick(0, 3);
+      int col = round == 0 ? SIZE - 1 : round == 1 ? 0 : pick(0, SIZE - 1);
+      int row = 2 * pick(0, SIZE / 2 - 1) + round % 2;
+      write_queue.push_back(slice_command(tile, 1'b1, col));
+      step_exact("column write");
+      /*verilator unroll_disable*/
+      for (int distance = 1; distance <= 3; distance++) begin
+        read_queue.push_back(slice_command(tile, 1'b0, row));
+        step_exact("crossing row read");
+      end
+    end
+    run_cycles(READ_LATENCY);
+    $display("[%0d] dependent: 16 column writes with crossing row reads at distances 1 to 3", cycle);
+  endtask
+
   // Reads at distances 0 to 4 after a write
   task automatic test_dependent();
     string pattern_names [6] = '{"same slice", "row pair", "column pair", "crossing", "two writes", "crowded"};
     fill_tiles(8'h0f);
+    dependent_third_entry();
+    dependent_half_word();
 
     /*verilator unroll_disable*/
     for (int round = 0; round < 96; round++) begin
@@ -1146,9 +1219,55 @@ module insula_trf_tb;
     end
   endtask
 
+  // Hold a move-out and a move-in across a zeroing packet so that both are granted in C+20 on word 15 (rows
+  // 30 and 31), which the zero sequence writes last. The move-out sees its 8th eligible cycle in C+20, and the
+  // move-in, at its 7th, has no north write in C+19 to wait for.
+  task automatic zeroing_last_word();
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 4; round++) begin
+      int tile = pick(0, 7);
+      int other = (tile + pick(1, TILES - 1)) % TILES;
+      command_t move_in = half_command(tile, 1'b0, SIZE - 2 + pick(0, 1), random32() % 2);
+      command_t move_out = half_command(tile, 1'b0, SIZE - 2 + pick(0, 1), random32() % 2);
+      int record;
+      int packet_cycle;
+
+      // Accept the move-out in C-7 and keep the read port busy until C-1
+      out_queue.push_back(move_out);
+      read_queue.push_back(slice_command(other, random32() % 2, pick(0, SIZE - 1)));
+      step_exact("move-out before the packet");
+      record = (move_out_sequence - 1) % RING;
+
+      // Accept the move-in in C-6 and keep the write port busy until C-1
+      in_queue.push_back(move_in);
+      /*verilator unroll_disable*/
+      for (int step = 0; step < 6; step++) begin
+        read_queue.push_back(slice_command(other, random32() % 2, pick(0, SIZE - 1)));
+        write_queue.push_back(slice_command(other, random32() % 2, pick(0, SIZE - 1)));
+        step_exact("traffic ahead of the packet");
+      end
+
+      packet_cycle = cycle;
+      write_queue.push_back(packet_command(tile, SIZE, SIZE, 1'b1));
+      step_exact("zeroing packet");
+
+      // Read both rows of the word as the ports open
+      read_queue.push_back(slice_command(tile, 1'b0, SIZE - 2));
+      read_queue.push_back(slice_command(tile, 1'b0, SIZE - 1));
+      wait_queues(100);
+      wait_south(100);
+      if (mo_grant[record] != packet_cycle + ZERO_WINDOW + 1 || station_granted[0] != packet_cycle + ZERO_WINDOW + 1)
+        error($sformatf("move-out and move-in held across the packet of cycle %0d were granted in cycles %0d and %0d, expected %0d",
+                        packet_cycle, mo_grant[record], station_granted[0], packet_cycle + ZERO_WINDOW + 1));
+      $display("[%0d] zeroing: tile %0d zeroed in cycle %0d, move-out of row %0d and move-in of row %0d granted in cycles %0d and %0d",
+               cycle, tile, packet_cycle, move_out.index, move_in.index, mo_grant[record], station_granted[0]);
+    end
+  endtask
+
   // Zeroing under full traffic
   task automatic test_zeroing();
     fill_tiles(8'hff);
+    zeroing_last_word();
     busy(100);
     sout_ready_percent = 90;
 
@@ -1217,6 +1336,7 @@ module insula_trf_tb;
   task automatic test_south();
     int start;
     int tile;
+    int held;
     fill_tiles(8'h0f);
 
     // Move in, read in the cycle that ready rises, move both halves out
@@ -1241,6 +1361,37 @@ module insula_trf_tb;
     wait_south(500);
     $display("[%0d] south: moves with a quiet north port done", cycle);
 
+    // Move in against a run of north writes to other tiles, and read the slice from cycle 1 to the cycle
+    // that s_in_ready rises. The reads before the grant must return the old data.
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 8; round++) begin
+      command_t move = half_command(pick(0, 3), random32() % 2, pick(0, SIZE - 1), round % 2);
+      int accepted = cycle;
+      in_queue.push_back(move);
+      /*verilator unroll_disable*/
+      repeat (3 + round) write_queue.push_back(slice_command(pick(4, 7), random32() % 2, pick(0, SIZE - 1)));
+      tick();
+      if (in_queue.size() > 0) error($sformatf("move-in offered in cycle %0d was not accepted", accepted));
+      forever begin
+        bit back = s_in_ready;
+        read_queue.push_back(slice_command(move.tile, move.column, move.index));
+        if (read_queue.size() > 1) begin
+          error($sformatf("read of the moved slice offered in cycle %0d was not accepted", cycle - 1));
+          break;
+        end
+        tick();
+        if (back) break;
+        if (cycle - accepted > 4 * GRANT_BOUND) begin
+          error($sformatf("move-in accepted in cycle %0d still waiting in cycle %0d", accepted, cycle));
+          break;
+        end
+      end
+      wait_queues(100);
+      $display("[%0d] south: move-in accepted in cycle %0d behind %0d writes, granted in cycle %0d",
+               cycle, accepted, 3 + round, station_granted[0]);
+    end
+    run_cycles(READ_LATENCY);
+
     // Every port busy
     read_tiles = 8'h0f;
     write_tiles = 8'h0f;
@@ -1248,12 +1399,14 @@ module insula_trf_tb;
     run_cycles(300);
     $display("[%0d] south: %0d move-ins and %0d move-outs granted under full north traffic", cycle, grants[0], grants[1]);
 
-    // Hold s_out_ready low with four move-outs queued and a fifth waiting on a tile that is then zeroed
+    // Hold s_out_ready low with four move-outs queued and a fifth waiting on a tile that is then zeroed.
+    // Nothing else writes that tile, so the fifth must return zeros.
     offer_in = 0;
     offer_out = 0;
     wait_south(500);
-    offer_in = 100;
     tile = pick(0, 3);
+    offer_in = 100;
+    write_tiles = 8'h0f & ~(8'h01 << tile);
     stall_until = cycle + 300;
     /*verilator unroll_disable*/
     for (int round = 0; round < 4; round++)
@@ -1262,11 +1415,45 @@ module insula_trf_tb;
     start = cycle;
     while (out_queue.size() > 0 && cycle - start < 100) tick();
     if (out_queue.size() > 0) error("fifth move-out not accepted while s_out_ready was low");
+    held = (move_out_sequence - 1) % RING;
     run_cycles(5);
     write_queue.push_back(packet_command(tile, SIZE, SIZE, 1'b1));
     while (cycle < stall_until) tick();
     run_cycles(60);
-    $display("[%0d] south: back-pressure released, tile %0d zeroed under a waiting move-out", cycle, tile);
+    if (!(mo_accepted[held] < last_zero_cycle[tile] && mo_grant[held] > last_zero_cycle[tile] + ZERO_WINDOW))
+      error($sformatf("move-out accepted in cycle %0d and granted in cycle %0d did not wait across the packet of cycle %0d",
+                      mo_accepted[held], mo_grant[held], last_zero_cycle[tile]));
+    $display("[%0d] south: back-pressure released, tile %0d zeroed in cycle %0d under a move-out granted in cycle %0d",
+             cycle, tile, last_zero_cycle[tile], mo_grant[held]);
+    write_tiles = 8'h0f;
+
+    // Repeat with quiet north ports, a column move-out and the queue freed in C+10, inside the zeroing window
+    quiet();
+    wait_queues(500);
+    wait_south(500);
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 2; round++) begin
+      int packet_cycle;
+      tile = pick(0, 3);
+      stall_until = cycle + 1000;
+      /*verilator unroll_disable*/
+      for (int entry = 0; entry < QUEUE_ENTRIES; entry++)
+        out_queue.push_back(half_command((tile + 1 + entry % 3) % 4, random32() % 2, pick(0, SIZE - 1), random32() % 2));
+      out_queue.push_back(half_command(tile, 1'b1, pick(0, SIZE - 1), random32() % 2));
+      wait_queues(100);
+      held = (move_out_sequence - 1) % RING;
+      run_cycles(3);
+      packet_cycle = cycle;
+      write_queue.push_back(packet_command(tile, SIZE, SIZE, 1'b1));
+      step_exact("zeroing packet under a held move-out");
+      stall_until = packet_cycle + 10 + round * 30;
+      wait_south(200);
+      if (!(mo_accepted[held] < packet_cycle && mo_grant[held] > packet_cycle + ZERO_WINDOW))
+        error($sformatf("move-out accepted in cycle %0d and granted in cycle %0d did not wait across the packet of cycle %0d",
+                        mo_accepted[held], mo_grant[held], packet_cycle));
+      $display("[%0d] south: tile %0d zeroed in cycle %0d, s_out_ready back in cycle %0d, held move-out granted in cycle %0d",
+               cycle, tile, packet_cycle, stall_until, mo_grant[held]);
+    end
 
     // Write the moved slice, or reshape its tile, in every cycle, so forced grants meet a north write or packet in cycle g-1
     quiet();
@@ -1296,9 +1483,59 @@ module insula_trf_tb;
     $display("[%0d] south: %0d move-outs accepted", cycle, move_outs_accepted);
   endtask
 
+  // Reset at the margins for a first low edge that ends cycle n. A zeroing accepted in n-18, writes up to n-2,
+  // a move-in granted in n-1 and a read accepted in n-6 must all complete.
+  task automatic reset_margins();
+    int zero_tile = pick(4, 7);
+    int tile = 4 + (zero_tile - 4 + 1) % 4;
+    int move_tile = 4 + (zero_tile - 4 + 2) % 4;
+    int row = pick(0, SIZE - 5);
+    command_t move = half_command(move_tile, random32() % 2, pick(0, SIZE - 1), random32() % 2);
+    int edge_cycle;
+
+    // Zeroing packet in n-18
+    write_queue.push_back(packet_command(zero_tile, SIZE, SIZE, 1'b1));
+    step_exact("zeroing packet before the reset");
+    run_cycles(ZERO_WINDOW - 2);
+    edge_cycle = cycle;
+    apply_reset(4);
+    run_cycles(4);
+    read_back(8'h01 << zero_tile, 1'b0);
+    $display("[%0d] reset_traffic: tile %0d zeroed from cycle %0d, reset edge in cycle %0d", cycle,
+             zero_tile, last_zero_cycle[zero_tile], edge_cycle);
+
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 2; round++) begin
+      // Write rows from n-6 and read in n-6. The second round moves in for a grant in n-1.
+      int first = cycle;
+      if (round == 1) in_queue.push_back(move);
+      /*verilator unroll_disable*/
+      for (int step = 0; step < 5; step++) begin
+        if (step == 0) read_queue.push_back(slice_command(pick(0, 3), random32() % 2, pick(0, SIZE - 1)));
+        if (round == 0 || step < 4) write_queue.push_back(slice_command(tile, 1'b0, row + step));
+        step_exact("traffic before the reset");
+      end
+      tick();
+      edge_cycle = cycle;
+      apply_reset(4);
+      if (round == 1 && station_granted[0] != edge_cycle - 1)
+        error($sformatf("move-in accepted in cycle %0d was granted in cycle %0d, expected %0d",
+                        first, station_granted[0], edge_cycle - 1));
+      run_cycles(4);
+      /*verilator unroll_disable*/
+      for (int step = 0; step < 5; step++) read_queue.push_back(slice_command(tile, 1'b0, row + step));
+      if (round == 1) read_queue.push_back(slice_command(move.tile, move.column, move.index));
+      wait_queues(100);
+      $display("[%0d] reset_traffic: writes from cycle %0d read back after the reset edge in cycle %0d", cycle,
+               first, edge_cycle);
+    end
+    run_cycles(READ_LATENCY);
+  endtask
+
   // Reset in mid-traffic
   task automatic test_reset_traffic();
     fill_tiles(8'h0f);
+    reset_margins();
     write_tiles = 8'hf0;
     busy(100);
     sout_ready_percent = 80;
