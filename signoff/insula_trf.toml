@@ -3,7 +3,7 @@ design = "designs/insula_trf.json"
 patience = 4
 
 [files]
-synth = "build/insula_trf/results/asap7/insula_trf/base/1_synth.v"
+synth = "build/insula_trf/results/asap7/insula_trf/base/1_2_yosys.v"
 odb = "build/insula_trf/results/asap7/insula_trf/base/6_final.odb"
 gds = "build/insula_trf/results/asap7/insula_trf/base/6_final.gds"
 
