@@ -1,0 +1,82 @@
+# Insula-TRF top flow configuration
+
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
+
+include $(PROJECT_DIR)/flow/common/settings.mk
+
+export PLATFORM = asap7
+export DESIGN_NAME = insula_trf
+export DESIGN_NICKNAME = insula_trf
+
+# Sources
+# The partitions are hard macros here, read from their views.
+TOP_UNITS = insula_trf trf_reset_pipeline trf_north_station trf_south_station \
+	trf_command_arbiter trf_read_return trf_move_out_queue trf_clock_gate
+export VERILOG_FILES = $(foreach unit,$(TOP_UNITS),$(PROJECT_DIR)/rtl/$(unit).sv)
+export SDC_FILE = $(TOP_DIR)/constraints.sdc
+export TOP_SDC = $(TOP_DIR)/constraints.sdc
+
+# Synthesis target
+# The SDC sets its period from the mode, which ORFS cannot read for ABC.
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Partition views
+export VIEW_DIR = $(PROJECT_DIR)/build/insula_trf/views
+PARTITIONS = trf_quadrant trf_coarse_rotator
+export ADDITIONAL_LEFS = $(foreach part,$(PARTITIONS),$(VIEW_DIR)/$(part).lef)
+export ADDITIONAL_LIBS = $(foreach part,$(PARTITIONS),$(VIEW_DIR)/$(part)_slow.lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach part,$(PARTITIONS),$(VIEW_DIR)/$(part)_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach part,$(PARTITIONS),$(VIEW_DIR)/$(part)_fast.lib)
+
+# Outline
+# North to south: north station strip, north quadrant row, channel, rotator,
+# channel, south quadrant row and south station strip. The rotator spans the
+# two quadrants and the centre channel between them, with a margin at each
+# side for the west pins and the top's wiring along the edges. The core stops
+# at the rotator's ends, because the grid cannot reach rows in the narrow
+# margins beside the quadrants (PDN-0179). The die follows the partition
+# views, so a new partition outline needs no edit here. floorplan.tcl checks
+# the result against the placed partitions.
+export TOP_SIDE_MARGIN = 4.752
+export TOP_NORTH_STRIP = 20.25
+export TOP_SOUTH_STRIP = 10.26
+export TOP_CHANNEL = 11.88
+TOP_OUTLINE := $(shell $(or $(PYTHON_EXE),python3) $(TOP_DIR)/outline.py \
+	$(VIEW_DIR)/trf_quadrant.lef $(VIEW_DIR)/trf_coarse_rotator.lef \
+	--side $(TOP_SIDE_MARGIN) --north $(TOP_NORTH_STRIP) \
+	--south $(TOP_SOUTH_STRIP) --channel $(TOP_CHANNEL) 2>/dev/null)
+export DIE_AREA = 0 0 $(wordlist 1,2,$(TOP_OUTLINE))
+export CORE_AREA = $(wordlist 3,6,$(TOP_OUTLINE))
+
+# Floorplan hooks
+export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+# The partitions fill the core width, and the macro placer refuses a fixed
+# macro whose halo does not fit in the core, so the placer halo is zero.
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export POST_PDN_TCL = $(TOP_DIR)/post_pdn.tcl
+
+# Placement
+# Timing-driven global placement stops in the rebuffering of a port buffer
+# (RSZ-2008, wire step options empty), so the top places by wire length and
+# leaves timing to the repair after placement. Routability-driven placement is
+# off as well: its estimate sees only M7 over the partitions, inflates every
+# cell round after round and never converges. The global route judges the
+# floorplan instead.
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Routing layers
+# M8 and M9 carry power only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Clock tree and later stages
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report_rc.tcl
+export HOLD_SLACK_MARGIN = 15

@@ -1,0 +1,89 @@
+# Insula-TRF top constraints (ps, fF)
+
+# Mode selection
+# The sign-off run names the mode in SIGNOFF_MODE. The flow runs func with
+# scan_en left free.
+if {![info exists mode]} {
+    set mode func
+    if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+}
+if {$mode ni {func shift}} {
+    error "constraints.sdc: unknown mode $mode"
+}
+set signoff_run [info exists ::env(SIGNOFF_MODE)]
+
+# Clock
+set period [expr {$mode eq "shift" ? 10000 : 1000}]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks clk]
+}
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The bank macro has a typical view only, so it takes 10% each way. It is
+# seen only in the flat run, where the partitions are read as netlists.
+set bank_macro [get_lib_cells -quiet */fakeregfile_128x64]
+if {[llength $bank_macro]} {
+    set_timing_derate -early 0.90 -cell_delay $bank_macro
+    set_timing_derate -late 1.10 -cell_delay $bank_macro
+}
+
+# Scan mode
+# Hold scan_en at its mode value in sign-off only. In the flow it stays free,
+# because an ICG with SE held at 1 passes no clock edge in OpenSTA and shift
+# hold would then go unrepaired.
+if {$signoff_run} {
+    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
+
+# Port groups
+set north_in  [get_ports -quiet {n_*} -filter "direction == input"]
+set north_out [get_ports -quiet {n_*} -filter "direction == output"]
+set south_in  [get_ports -quiet {s_*} -filter "direction == input"]
+set south_out [get_ports -quiet {s_*} -filter "direction == output"]
+set west_in   [get_ports {rst_n scan_en scan_in[*]}]
+set west_out  [get_ports {scan_out[*]}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets
+# Outside delays count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+if {$mode eq "shift"} {
+    set north_budget 3000
+    set south_budget 3000
+    set west_budget 3000
+} else {
+    set north_budget 400
+    set south_budget 550
+    set west_budget 500
+}
+
+# North edge, matrix engine
+set_input_delay {*}$outside -max $north_budget $north_in
+set_input_delay {*}$outside -min 0 $north_in
+set_output_delay {*}$outside -max $north_budget $north_out
+set_output_delay {*}$outside -min 0 $north_out
+
+# South edge, vector unit
+set_input_delay {*}$outside -max $south_budget $south_in
+set_input_delay {*}$outside -min 0 $south_in
+set_output_delay {*}$outside -max $south_budget $south_out
+set_output_delay {*}$outside -min 0 $south_out
+
+# West edge, reset and scan
+set_input_delay {*}$outside -max $west_budget $west_in
+set_input_delay {*}$outside -min 0 $west_in
+set_output_delay {*}$outside -max $west_budget $west_out
+set_output_delay {*}$outside -min 0 $west_out

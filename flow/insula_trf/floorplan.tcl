@@ -1,0 +1,222 @@
+# Insula-TRF partitions and pins
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+proc microns {value} {
+    return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+# Find the partitions
+set quadrants {}
+set rotator ""
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "trf_quadrant"} {
+        regexp {([0-9]+)$} [$inst getName] -> number
+        dict set quadrants $number $inst
+    } elseif {$master eq "trf_coarse_rotator"} {
+        set rotator $inst
+    }
+}
+if {[dict size $quadrants] != 4 || $rotator eq ""} {
+    error "floorplan.tcl: expected four trf_quadrant and one trf_coarse_rotator instances"
+}
+set quadrant_master [[dict get $quadrants 0] getMaster]
+set rotator_master [$rotator getMaster]
+
+# Derive the outline
+# Rows from south to north: station strip, quadrant row, channel, rotator,
+# channel, quadrant row, station strip. The centre channel between west and
+# east quadrants is what the rotator width leaves.
+set quadrant_width [$quadrant_master getWidth]
+set quadrant_height [$quadrant_master getHeight]
+set rotator_width [$rotator_master getWidth]
+set rotator_height [$rotator_master getHeight]
+set side_margin [expr {round($::env(TOP_SIDE_MARGIN) * $dbu)}]
+set north_strip [expr {round($::env(TOP_NORTH_STRIP) * $dbu)}]
+set south_strip [expr {round($::env(TOP_SOUTH_STRIP) * $dbu)}]
+set channel [expr {round($::env(TOP_CHANNEL) * $dbu)}]
+set centre_channel [expr {$rotator_width - 2 * $quadrant_width}]
+set die_width [expr {$rotator_width + 2 * $side_margin}]
+set die_height [expr {$south_strip + 2 * $quadrant_height + 2 * $channel + $rotator_height + $north_strip}]
+puts "Outline: quadrant [microns $quadrant_width] x [microns $quadrant_height] um,\
+      rotator [microns $rotator_width] x [microns $rotator_height] um,\
+      centre channel [microns $centre_channel] um, die [microns $die_width] x [microns $die_height] um"
+if {$centre_channel < 10 * $dbu} {
+    error "floorplan.tcl: centre channel of [microns $centre_channel] um is too narrow"
+}
+if {abs([$die dx] - $die_width) > $dbu / 100 || abs([$die dy] - $die_height) > $dbu / 100} {
+    error "floorplan.tcl: DIE_AREA is [microns [$die dx]] x [microns [$die dy]] um, the partitions need [microns $die_width] x [microns $die_height] um"
+}
+
+# Snap an edge coordinate onto a track grid
+proc track_shift {coordinate layer_name direction} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    if {$direction eq "x"} {
+        set origin [lindex [$grid getGridPatternX 0] 0]
+        set step [lindex [$grid getGridPatternX 0] 2]
+    } else {
+        set origin [lindex [$grid getGridPatternY 0] 0]
+        set step [lindex [$grid getGridPatternY 0] 2]
+    }
+    set shift [expr {($origin - $coordinate) % $step}]
+    if {$shift > $step / 2} { set shift [expr {$shift - $step}] }
+    return $shift
+}
+
+# Put a partition's pins on the top's tracks
+# Mirroring moves the pins off the grid (R10), so each instance is shifted by
+# less than half a pitch until one pin on each of its vertical and horizontal
+# pin layers lies on a track. Every pin of a layer shares the partition's own
+# grid, so one pin decides.
+proc place_on_tracks {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $y]] -orientation $orientation
+    lassign [$inst getLocation] x y
+    set shift_x 0
+    set shift_y 0
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        set mpin [lindex [$mterm getMPins] 0]
+        set box [lindex [$mpin getGeometry] 0]
+        set layer [$box getTechLayer]
+        set bbox [$iterm getBBox]
+        set centre_x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+        set centre_y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+        if {[$layer getDirection] eq "VERTICAL" && ![info exists done_x]} {
+            set shift_x [track_shift $centre_x [$layer getName] x]
+            set done_x [$layer getName]
+        }
+        if {[$layer getDirection] eq "HORIZONTAL" && ![info exists done_y]} {
+            set shift_y [track_shift $centre_y [$layer getName] y]
+            set done_y [$layer getName]
+        }
+    }
+    if {$shift_x || $shift_y} {
+        set x [expr {$x + $shift_x}]
+        set y [expr {$y + $shift_y}]
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x $y
+        $inst setPlacementStatus LOCKED
+    }
+    puts "[$inst getName]: $orientation at ([microns $x], [microns $y]) um, track shift ($shift_x, $shift_y) dbu"
+}
+
+# Place the rotator across the middle
+set west_x [expr {[$die xMin] + $side_margin}]
+set south_row_y [expr {[$die yMin] + $south_strip}]
+set rotator_y [expr {$south_row_y + $quadrant_height + $channel}]
+set north_row_y [expr {$rotator_y + $rotator_height + $channel}]
+place_on_tracks $rotator $west_x $rotator_y R0
+
+# Place the quadrants
+# Quadrant q holds lanes 8q to 8q+7. Quadrants 1 and 2 form the north row and
+# 0 and 3 the south row, 0 and 1 on the west side. Each faces the rotator with
+# its own south edge: the south row is mirrored about the x axis, the east
+# side about the y axis.
+dict for {number inst} $quadrants {
+    set north [expr {$number == 1 || $number == 2}]
+    set east [expr {$number == 2 || $number == 3}]
+    set orientation [lindex {R0 MY MX R180} [expr {2 * !$north + $east}]]
+    set x [expr {$east ? $west_x + $quadrant_width + $centre_channel : $west_x}]
+    set y [expr {$north ? $north_row_y : $south_row_y}]
+    place_on_tracks $inst $x $y $orientation
+}
+
+# Pin helpers
+# ORFS sources this hook inside a procedure, so the shared values are globals.
+set ::top_pin_depth 0.384
+
+proc iterm_centre_x {inst pin_name} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} { error "floorplan.tcl: [$inst getName] has no pin $pin_name" }
+    set bbox [$iterm getBBox]
+    return [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+}
+
+proc place_port {name layer x y width height} {
+    place_pin -pin_name $name -layer $layer -location [list [microns $x] [microns $y]] \
+        -pin_size [list $width $height] -force_to_die_boundary
+}
+
+# Place the north slices
+# Each bit sits straight above the rotator pin that it reaches through the
+# north station, which gives the group-interleaved order of the interface.
+set placed 0
+set die_top [$die yMax]
+set die_bottom [$die yMin]
+set depth [expr {round($::top_pin_depth * $dbu)}]
+for {set bit 0} {$bit < 1024} {incr bit} {
+    place_port "n_wr_data\[$bit\]" M5 [iterm_centre_x $rotator "wr_north_data\[$bit\]"] [expr {$die_top - $depth / 2}] 0.024 $::top_pin_depth
+    place_port "n_rd_data\[$bit\]" M5 [iterm_centre_x $rotator "rd_slice\[$bit\]"] [expr {$die_top - $depth / 2}] 0.024 $::top_pin_depth
+    incr placed 2
+}
+
+# Place the south half slices
+for {set bit 0} {$bit < 512} {incr bit} {
+    place_port "s_in_data\[$bit\]" M5 [iterm_centre_x $rotator "wr_south_data\[$bit\]"] [expr {$die_bottom + $depth / 2}] 0.024 $::top_pin_depth
+    place_port "s_out_data\[$bit\]" M5 [iterm_centre_x $rotator "mo_data\[$bit\]"] [expr {$die_bottom + $depth / 2}] 0.024 $::top_pin_depth
+    incr placed 2
+}
+
+# Place the command and handshake pins
+# They take the middle of each edge, above and below the rotator's own
+# control gap, three M5 tracks apart.
+set middle [iterm_centre_x $rotator clk]
+set m5_step [expr {3 * 48}]
+foreach {edge pattern} {north n_* south s_*} {
+    set names {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[string match $pattern $name] && ![regexp {_data\[} $name]} { lappend names $name }
+    }
+    set names [lsort -dictionary $names]
+    set start [expr {$middle - ([llength $names] / 2) * $m5_step}]
+    set index 0
+    foreach name $names {
+        set x [expr {$start + $index * $m5_step}]
+        set y [expr {$edge eq "north" ? $die_top - $depth / 2 : $die_bottom + $depth / 2}]
+        place_port $name M5 $x $y 0.024 $::top_pin_depth
+        incr index
+        incr placed
+    }
+    puts "Placed [llength $names] $edge control pins"
+}
+
+# Place the west pins on M4
+# The clock enters at the height of the north channel. Each group of four
+# scan chains sits level with the partition that it serves, and the top's own
+# chains and the reset sit beside the clock.
+set die_left [$die xMin]
+set m4_step [expr {2 * 48}]
+set north_channel_y [expr {$rotator_y + $rotator_height + $channel / 2}]
+set west_y [dict create clk $north_channel_y]
+dict set west_y rst_n [expr {$north_channel_y - 4 * $m4_step}]
+dict set west_y scan_en [expr {$north_channel_y - 6 * $m4_step}]
+set chain_level [dict create 0 $north_channel_y 1 [expr {$rotator_y + $rotator_height / 2}]]
+dict for {number inst} $quadrants {
+    set box [$inst getBBox]
+    dict set chain_level [expr {$number + 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+for {set chain 0} {$chain < 24} {incr chain} {
+    set group [expr {$chain / 4}]
+    set level [dict get $chain_level $group]
+    set offset [expr {($chain % 4) * 2 + ($group == 0 ? 8 : 0)}]
+    dict set west_y "scan_in\[$chain\]" [expr {$level + ($offset + 1) * $m4_step}]
+    dict set west_y "scan_out\[$chain\]" [expr {$level + ($offset + 2) * $m4_step}]
+}
+dict for {name y} $west_y {
+    set y [expr {$y + [track_shift $y M4 y]}]
+    place_port $name M4 [expr {$die_left + $depth / 2}] $y $::top_pin_depth 0.024
+    incr placed
+}
+
+# Check that every port is placed
+set ports [llength [$block getBTerms]]
+if {$placed != $ports} {
+    error "floorplan.tcl: placed $placed pins for $ports ports"
+}
+puts "Placed $placed top pins"

@@ -1,0 +1,43 @@
+#!/usr/bin/env python3
+"""Top outline from the partition views"""
+
+import argparse
+import re
+import sys
+
+
+def lef_size(path):
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", line)
+            if match:
+                return float(match.group(1)), float(match.group(2))
+    raise SystemExit(f"outline: {path} has no SIZE")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Print the top's die and core area from the partition abstracts.")
+    parser.add_argument("quadrant_lef")
+    parser.add_argument("rotator_lef")
+    parser.add_argument("--side", type=float, required=True, help="margin beside the rotator, um")
+    parser.add_argument("--north", type=float, required=True, help="north station strip, um")
+    parser.add_argument("--south", type=float, required=True, help="south station strip, um")
+    parser.add_argument("--channel", type=float, required=True, help="channel beside the rotator, um")
+    parser.add_argument("--row", type=float, default=0.54, help="core margin at the north and south edges, um")
+    args = parser.parse_args()
+
+    # Stack the rows from south to north
+    _, quadrant_height = lef_size(args.quadrant_lef)
+    rotator_width, rotator_height = lef_size(args.rotator_lef)
+    die_width = rotator_width + 2 * args.side
+    die_height = args.south + 2 * quadrant_height + 2 * args.channel + rotator_height + args.north
+
+    # The core stops at the rotator's ends
+    core = (args.side, args.row, args.side + rotator_width, die_height - args.row)
+    values = (die_width, die_height) + core
+    print(" ".join(f"{value:.3f}" for value in values))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,22 @@
+# Partition timing view
+
+# Load one corner only
+# With several corners in one session every view gets the slow clock-to-output.
+source $::env(PLATFORM_TCL)
+set corner $::env(VIEW_CORNER)
+set libraries $::env([string toupper $corner]_LIB_FILES)
+foreach library $libraries { read_liberty $library }
+read_db $::env(VIEW_ODB)
+
+# Read the partition constraints without port drivers
+set ::env(TIMING_MODEL_SDC) 1
+read_sdc $::env(VIEW_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+
+# Estimate wires and write the model
+# A placed partition has no clock tree yet, so its clock is ideal here.
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name [[ord::get_db_block] getName]_$corner \
+    -cell_name [[ord::get_db_block] getName] $::env(VIEW_LIB)
+puts "timing_model: wrote $::env(VIEW_LIB)"

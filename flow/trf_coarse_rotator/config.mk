@@ -1,0 +1,48 @@
+# Coarse rotator flow configuration
+
+ROTATOR_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(ROTATOR_DIR)/../..)
+
+include $(PROJECT_DIR)/flow/common/settings.mk
+
+export PLATFORM = asap7
+export DESIGN_NAME = trf_coarse_rotator
+export DESIGN_NICKNAME = trf_coarse_rotator
+
+# Sources
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/trf_coarse_rotator.sv $(PROJECT_DIR)/rtl/trf_clock_gate.sv
+export SDC_FILE = $(ROTATOR_DIR)/constraints.sdc
+export ROTATOR_SDC = $(ROTATOR_DIR)/constraints.sdc
+
+# Synthesis target
+# The SDC sets its period from the mode, which ORFS cannot read for ABC.
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Outline
+# The rotator spans both quadrants (110.16 um each) and the centre channel,
+# on the 0.432 um grid that the rows (0.054 um sites) and the M5 pin tracks
+# (0.048 um) share: 538 steps, leaving a 12.10 um channel. Synthesis gives
+# 2,120 um2 and placement 2,629 um2 (scan flops, taps, buffers and sizing),
+# so 50% utilisation needs 5,258 um2 of core, which is 84 rows (22.68 um).
+# One empty row pair at each edge keeps the M5 straps clear of the M5 pins.
+export ROTATOR_WIDTH = 232.416
+export ROTATOR_HEIGHT = 23.76
+export DIE_AREA = 0 0 $(ROTATOR_WIDTH) $(ROTATOR_HEIGHT)
+export CORE_AREA = 0 0.54 $(ROTATOR_WIDTH) 23.22
+
+# Floorplan hooks
+export FOOTPRINT_TCL = $(ROTATOR_DIR)/pins.tcl
+export PDN_TCL = $(ROTATOR_DIR)/pdn.tcl
+export POST_PDN_TCL = $(ROTATOR_DIR)/bands.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Clock tree and later stages
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ROTATOR_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
