@@ -36,6 +36,7 @@ ci-flow: early-quadrant early-rotator
 
 early-quadrant: trf_quadrant-place
 	$(PYTHON_EXE) flow/common/check_floorplan.py flow/trf_quadrant/floorplan_targets.json
+	$(PYTHON_EXE) flow/common/vt_share.py $(QUADRANT_RESULTS)/3_place.odb
 	$(SIGNOFF) run signoff/trf_quadrant.toml --early $(QUADRANT_RESULTS)/3_place.odb --out build/signoff/ci.trf_quadrant.early -j $(SIGNOFF_CORES)
 
 early-rotator: trf_coarse_rotator-synth

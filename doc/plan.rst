@@ -267,3 +267,132 @@ until the flow stitches its chains. Flip-flops are swapped for ``SDFHx1`` after
 synthesis and stitched by location into four chains per level instance, 24 in
 all. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
 ``trf_clock_gate``, with the test enable on ``scan_en``.
+
+Floorplan
+---------
+
+Each outline is derived from the placed cell area of its level and its
+utilisation target, which counts standard cells, taps and macros over the
+core. The figures below are from the placement runs recorded under
+``runs/``.
+
+trf_quadrant
+  The eight macros (8.36 x 33.6 um, every signal pin on the west edge on M4)
+  stand upright along the edge away from the rotator as four face-to-face
+  pairs, MY on the left and R0 on the right, with an 8 um bank-logic slot
+  between the two of each pair. The band is 4 x (2 x 8.36 + 8.0) = 98.86 um
+  wide and starts at the west edge. A further 10.2 um at the east (link) edge
+  gives a core 109.08 um wide. The placed cells at ``PENDING_DEPTH`` 6 take
+  2,620 um2 and the macros 2,247 um2, so 52% needs 9,360 um2 of core, which is
+  320 rows (86.40 um). A 0.54 um ring keeps the pins clear of the core straps,
+  so the die is 110.16 x 87.48 um.
+trf_coarse_rotator
+  The rotator spans both quadrant columns and the 12.10 um centre channel, so
+  it is 232.416 um wide. Placement gives 2,630 um2 of cells, and 50% needs
+  5,260 um2, which is 84 rows (22.68 um) plus a row pair at each edge that
+  keeps the M5 straps clear of the pins, so 23.76 um tall.
+insula_trf
+  North to south the top holds the north station strip (20.25 um), the north
+  quadrant row, an 11.88 um channel, the rotator, an 11.88 um channel, the
+  south quadrant row and the south station strip (10.26 um). The height is
+  10.26 + 2 x 87.48 + 2 x 11.88 + 23.76 + 20.25 = 252.99 um. The outline must
+  be square, so the side margins take up the difference between that height
+  and the rotator's width. The script ``flow/insula_trf/outline.py`` derives
+  the die from the partition abstracts.
+
+=============  ===========  ===============  ==========================
+Instance       Position     Orientation      Group lanes
+=============  ===========  ===============  ==========================
+u_quadrant0    south-west   MX               0 to 7
+u_quadrant1    north-west   R0               8 to 15
+u_quadrant2    north-east   MY               16 to 23
+u_quadrant3    south-east   R180             24 to 31
+=============  ===========  ===============  ==========================
+
+Pins
+~~~~
+
+In its own frame the quadrant carries every pin but the horizontal link on
+its south edge on M5, on every second track. For each bit ``k`` the order from
+west to east is ``rd_group[k]``, ``wr_group[k]``, ``vlink_out[k]``,
+``vlink_in[k]``, with the controls and ``clk`` at the middle. The east edge
+carries ``hlink_out[k]`` beside ``hlink_in[k]`` on M4. Each link output sits
+next to its own input, so a mirrored copy faces an input with an output of the
+same bit. Each instance is placed at an offset that puts its pin layers on the
+top's tracks.
+
+The rotator holds its pins in 256 bit columns on M5, column ``k`` carrying bit
+``k`` of every group in both directions. The north slice pins of the top stand
+straight above the rotator columns in the group-interleaved order of the
+interface, and the south slice pins straight below.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Partitions route M2 to M6 and keep three bands of M6, a third of its tracks,
+free of wires and straps: in the quadrant each band is a ninth of the core
+height at the bottom of each third, and in the rotator the outer sixth of the
+height at each edge is reserved. Nothing in a partition uses M7. The top
+routes signals on M2 to M7 and uses M8 and M9 for power only.
+
+Clock
+-----
+
+``clk`` enters on the west edge at the height of the north channel. The plan
+is a scripted H-tree on M6 and M7 with six taps: the four quadrant clock pins
+at the middle of their rotator-facing edges, the rotator clock pin at the
+middle of its north edge and the root of the top logic's own tree. The tree's
+buffers stand in the channels, and the rotator and top taps are delay-matched
+to the quadrant taps. Each partition builds its own tree below its pin.
+
+============================================  ============================
+Budget                                        Value
+============================================  ============================
+Port to tap, slow corner                      260 ps at most
+Tap to register, each level                   300 ps at most
+Arrival spread across taps                    20 ps at most, every corner
+Insertion delay, port to any register         595 ps at most
+Skew, all registers flat                      100 ps at most
+============================================  ============================
+
+The SRAM clock pins hang on an early branch of the quadrant's tree, about
+40 ps ahead of the registers, which gives the macros' 50 ps input hold
+without hundreds of hold buffers and helps the read stage from E3 to E4. The
+flow disconnects ``rclk`` and ``wclk`` before clock tree synthesis and joins
+them to that branch after it.
+
+Port budgets count from the mean clock arrival at the registers of the level
+(``at_mean_arrival`` in the SDC), so the insertion delay does not enter them.
+
+Timing at the boundaries
+------------------------
+
+Every partition port is registered on at least one side, and the group and
+link ports on both. For a path from a register in one level to a register in
+the next, the output budget of the driving level and the input budget of the
+receiving level must add up to at least one period plus the wire between
+them.
+
+=====================================  ===========  ==========  =========
+Path                                   Output (ps)  Input (ps)  Wire (ps)
+=====================================  ===========  ==========  =========
+rotator ``wr_group`` to quadrant       750          350         100
+quadrant ``rd_group`` to rotator       700          400         100
+quadrant link to neighbour quadrant    700          400         100
+=====================================  ===========  ==========  =========
+
+The quadrant command inputs have 550 ps, because the top's arbiter and shape
+lookup sit between its E1 registers and the quadrants. The rotator's write
+select and coarse amount come from top registers and have 250 ps. Hold
+budgets are 30 to 40 ps at every input. One quadrant constraint set serves all
+four placements, so each budget takes the longest wire of the four.
+
+Power
+-----
+
+The top grid is a mesh on M8 and M9 fed from bump points on a 50 um pitch per
+rail, with rows of bumps over the macro bands. It reaches each partition's M6
+straps through via stacks. Partitions have M1 and M2 rails and M5 and M6
+straps, and the quadrant reaches its macros' M4 supply pins from M5. The 3%
+static drop is shared out as 2% for the top and 1% for each partition,
+because the drops of the levels add. The analysis uses 2 mW per macro.

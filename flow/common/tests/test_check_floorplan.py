@@ -49,6 +49,12 @@ def run_check(targets, extra=()):
     return result.returncode, result.stdout + result.stderr
 
 
+def run_script(script, arguments):
+    result = subprocess.run([sys.executable, script, *arguments], cwd=ROOT,
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
 def doctored_targets(folder, change):
     with open(TARGETS) as handle:
         targets = json.load(handle)
@@ -115,6 +121,12 @@ def main():
                        check=True, capture_output=True)
         expect("supply pin doctored", False,
                run_check(TARGETS, ["--odb", cut]), "FAIL  supply pins connected")
+
+        vt_share = os.path.join(ROOT, "flow", "common", "vt_share.py")
+        expect("SLVT share on the placed quadrant", True,
+               run_script(vt_share, [database]), "")
+        expect("SLVT limit doctored", False,
+               run_script(vt_share, [database, "--max-pct", "5"]), "FAIL  SLVT share")
 
         expect("database missing", False,
                run_check(TARGETS, ["--odb", os.path.join(folder, "missing.odb")]), "no database")

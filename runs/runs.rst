@@ -1,0 +1,29 @@
+Insula-TRF runs
+===============
+
+Each row is one flow run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates, 10% on the macros, 30 ps setup
+uncertainty, ideal clocks and placement parasitics. Hold is at the fast corner.
+"n/r" marks a figure that the run did not produce. Area is standard cells with
+taps and buffers, macros left out.
+
+==================  ===========  ============  ========  ===========  =========  ==========  =====  ==========
+Run                 Commit       Stage         WNS (ps)  TNS (ps)     Hold (ps)  Overflow    DRC    Area (um2)
+==================  ===========  ============  ========  ===========  =========  ==========  =====  ==========
+quadrant 1          a323ab5      placement     0         0            n/r        0           n/r    2,259
+quadrant 2          a323ab5      placement     -69.5     -12,998      n/r        0           n/r    n/r
+quadrant 3          a323ab5      placement     0         0            -4.2       0           n/r    2,259
+quadrant 4          101ba31      placement     +70.9     0            n/r        n/r         n/r    2,620
+rotator 1           a323ab5      placement     +192.4    0            +15.6      n/r         n/r    2,629
+rotator 2           a323ab5      placement     +188.8    0            +15.6      n/r         n/r    2,630
+top 1               101ba31      global route  n/r       n/r          n/r        371,290     n/r    2,880
+==================  ===========  ============  ========  ===========  =========  ==========  =====  ==========
+
+The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator
+runs in ``trf_coarse_rotator/placement.rst`` and the top runs in
+``insula_trf/global_route.rst``. Quadrant runs 1 to 3 are at
+``PENDING_DEPTH`` 4 and run 4 at 6. Quadrant run 2 gave the strap the command
+budget, and run 3 settled it 40 ps after the edge. The worst path of quadrant
+run 4 is ``scan_en`` to the scan enables, which exists only while the flow
+leaves ``scan_en`` free. Quadrant WNS of 0 means no negative slack in the
+flow's own report, whose worst path then had +116.6 ps in mode func.
