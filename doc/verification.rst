@@ -168,7 +168,7 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures line and branch coverage of the RTL over all
-twelve runs and injects mutants into it. In the run of commit 36159d2
+twelve runs and injects mutants into it. In the run of commit b5f47d0
 (``signoff run signoff/insula_trf.toml --only mutants,coverage``) coverage
 passed, and the runs caught 30 of 30 mutants over all modules and 18 of 20 in
 control logic. Two mutants survived. No port can see either of them, so no
