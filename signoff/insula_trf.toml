@@ -16,3 +16,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the flow after placement; functional mode holds scan_en low"
+
+[[mode]]
+name = "func"
+sdc = ["flow/insula_trf/constraints.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/insula_trf/constraints.sdc"]
+
+[[macro]]
+name = "trf_quadrant"
+lef = "build/insula_trf/views/trf_quadrant.lef"
+lib = { slow = "build/insula_trf/views/trf_quadrant_slow.lib", fast = "build/insula_trf/views/trf_quadrant_fast.lib", typical = "build/insula_trf/views/trf_quadrant_typical.lib" }
+
+[[macro]]
+name = "trf_coarse_rotator"
+lef = "build/insula_trf/views/trf_coarse_rotator.lef"
+lib = { slow = "build/insula_trf/views/trf_coarse_rotator_slow.lib", fast = "build/insula_trf/views/trf_coarse_rotator_fast.lib", typical = "build/insula_trf/views/trf_coarse_rotator_typical.lib" }

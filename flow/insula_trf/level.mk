@@ -35,7 +35,8 @@ $(eval $(call PARTITION_VIEWS,trf_quadrant,$(QUADRANT_VIEW_ODB),$(CURDIR)/flow/t
 $(eval $(call PARTITION_VIEWS,trf_coarse_rotator,$(ROTATOR_VIEW_ODB),$(CURDIR)/flow/trf_coarse_rotator/constraints.sdc))
 
 TOP_VIEW_FILES = $(foreach part,trf_quadrant trf_coarse_rotator,\
-	$(TOP_VIEWS)/$(part).lef $(TOP_VIEWS)/$(part)_slow.lib $(TOP_VIEWS)/$(part)_fast.lib)
+	$(TOP_VIEWS)/$(part).lef $(TOP_VIEWS)/$(part)_slow.lib $(TOP_VIEWS)/$(part)_fast.lib \
+	$(TOP_VIEWS)/$(part)_typical.lib)
 
 .PHONY: insula_trf-views insula_trf-synth insula_trf-floorplan insula_trf-place insula_trf-grt
 
