@@ -11,7 +11,7 @@ export FLOW_HOME
 QUADRANT_RESULTS = build/trf_quadrant/results/asap7/trf_quadrant/base
 ROTATOR_RESULTS = build/trf_coarse_rotator/results/asap7/trf_coarse_rotator/base
 
-.PHONY: test unit model bench mutants early-quadrant early-rotator ci-flow
+.PHONY: test unit model bench mutants early-quadrant early-rotator early-top ci-flow
 
 # Continuous integration
 test: unit bench mutants ci-flow
@@ -32,7 +32,7 @@ mutants:
 	$(SIGNOFF) run signoff/insula_trf.toml --only mutants --out build/signoff/ci.insula_trf.mutants -j $(SIGNOFF_CORES)
 
 # Flow through placement of the quadrant, its floorplan check and early sign-off
-ci-flow: early-quadrant early-rotator
+ci-flow: early-quadrant early-rotator early-top
 
 early-quadrant: trf_quadrant-place
 	$(PYTHON_EXE) flow/common/check_floorplan.py flow/trf_quadrant/floorplan_targets.json
@@ -41,6 +41,11 @@ early-quadrant: trf_quadrant-place
 
 early-rotator: trf_coarse_rotator-synth
 	$(SIGNOFF) run signoff/trf_coarse_rotator.toml --early $(ROTATOR_RESULTS)/1_2_yosys.v --out build/signoff/ci.trf_coarse_rotator.early -j $(SIGNOFF_CORES)
+
+# The top synthesises against views of the placed quadrant and the rotator's floorplan
+early-top: trf_quadrant-place trf_coarse_rotator-floorplan
+	$(MAKE) insula_trf-synth ROTATOR_VIEW_ODB=$(ROTATOR_RESULTS)/2_floorplan.odb
+	$(SIGNOFF) run signoff/insula_trf.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci.insula_trf.early -j $(SIGNOFF_CORES)
 
 # Murphi models of the pipelines, outside CI
 model:
