@@ -16,10 +16,9 @@ ROTATOR_RESULTS = build/trf_coarse_rotator/results/asap7/trf_coarse_rotator/base
 # Continuous integration
 test: unit bench mutants ci-flow
 
-# Reference model and floorplan check tests
+# Reference model checks
 unit:
 	$(PYTHON) -m unittest discover -s tests -p 'test_*.py'
-	$(PYTHON) flow/common/tests/test_check_floorplan.py
 
 # Testbench on the RTL at every level
 bench:
@@ -37,6 +36,7 @@ ci-flow: early-quadrant early-rotator early-top
 early-quadrant: trf_quadrant-place
 	$(PYTHON_EXE) flow/common/check_floorplan.py flow/trf_quadrant/floorplan_targets.json
 	$(PYTHON_EXE) flow/common/vt_share.py $(QUADRANT_RESULTS)/3_place.odb
+	$(PYTHON) flow/common/tests/test_check_floorplan.py
 	$(SIGNOFF) run signoff/trf_quadrant.toml --early $(QUADRANT_RESULTS)/3_place.odb --out build/signoff/ci.trf_quadrant.early -j $(SIGNOFF_CORES)
 
 early-rotator: trf_coarse_rotator-synth
