@@ -57,7 +57,9 @@
   "spec": "doc/interface.rst",
   "model": "model/insula_trf_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "trf_quadrant",
+    "trf_coarse_rotator"
   ],
   "platform": "asap7",
   "flow": {

@@ -6,7 +6,7 @@ FLOW_CORES ?= 4
 # DFFHQx4 has no scan twin, so synthesis must map to DFFHQN for the scan swap.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+ORFS_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
