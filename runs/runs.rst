@@ -16,6 +16,7 @@ quadrant 3          a323ab5      placement     0         0            -4.2      
 quadrant 4          101ba31      placement     +70.9     0            n/r        n/r         n/r    2,620
 rotator 1           a323ab5      placement     +192.4    0            +15.6      n/r         n/r    2,629
 rotator 2           a323ab5      placement     +188.8    0            +15.6      n/r         n/r    2,630
+rotator 3           756a4be      placement     +38.4     0            n/r        n/r         n/r    2,638
 top 1               101ba31      global route  n/r       n/r          n/r        371,290     n/r    2,880
 ==================  ===========  ============  ========  ===========  =========  ==========  =====  ==========
 
@@ -25,5 +26,7 @@ runs in ``trf_coarse_rotator/placement.rst`` and the top runs in
 ``PENDING_DEPTH`` 4 and run 4 at 6. Quadrant run 2 gave the strap the command
 budget, and run 3 settled it 40 ps after the edge. The worst path of quadrant
 run 4 is ``scan_en`` to the scan enables, which exists only while the flow
-leaves ``scan_en`` free. Quadrant WNS of 0 means no negative slack in the
+leaves ``scan_en`` free. Rotator run 3 gives the registered outputs 750 ps
+outside instead of 600, so that the quadrant's 350 ps input budget keeps
+100 ps for the wire; its worst path is now those outputs, at +38.4 ps. Quadrant WNS of 0 means no negative slack in the
 flow's own report, whose worst path then had +116.6 ps in mode func.

@@ -72,3 +72,30 @@ Not checked
 - The clock tree is not built, so hold and the port budgets count from an
   ideal clock.
 - The CI floorplan check and ``signoff run --early`` were not run on this level.
+
+
+Third run
+---------
+
+The third run gives the registered outputs (``wr_group``, ``rd_slice``,
+``mo_data``) 750 ps outside instead of 600 ps, so that the quadrant's
+``wr_group`` input budget of 350 ps leaves 100 ps for the wire across the
+channel. The flow SDC also lost its multicycle path on ``scan_en``, which had
+no proof; ``scan_en`` now has a plain 500 ps budget.
+
+::
+
+    worst slack max 38.38
+    tns max 0.00
+    standard cells     2638.0 um2 in 23680 cells
+    utilisation         50.05 %
+    pass  SLVT share: 23.7% of 23125 cells (at most 35.0%)
+
+======  ==================  =================  ==============
+Run     Output budget (ps)  Slow setup WNS     Utilisation
+======  ==================  =================  ==============
+Second  600                 +188.8 ps          49.9%
+Third   750                 +38.4 ps           50.05%
+======  ==================  =================  ==============
+
+The worst paths are now the registered outputs against the 750 ps budget.
