@@ -25,10 +25,10 @@ have not been made yet.
 | Read latency | 7 cycles at most | 7 cycles | every bench run |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, coverage passes, 30 of 30 and 18 of 20 | `signoff --only bench,mutants,coverage`, commit b5f47d0 |
 | Murphi pipeline model | no error, broken variants caught | 5,686,340 states, no error; 3 of 3 variants caught | `make model`, commit e544c6d |
-| Setup at 1.0 GHz, slow corner | WNS no worse than -50 ps after placement | quadrant +70.9 ps, rotator +188.8 ps | runs quadrant 4 and rotator 2 |
+| Setup at 1.0 GHz, slow corner | WNS no worse than -50 ps after placement | quadrant +70.9 ps, rotator +38.4 ps | runs quadrant 4 and rotator 3 |
 | Utilisation, quadrant | 52% | 51.6% | run quadrant 4 |
-| Utilisation, rotator | 50% | 49.9% | run rotator 2 |
-| SLVT share | 35% of cells at most | quadrant 11.9% (placed) | `flow/common/vt_share.py`, run quadrant 4 |
+| Utilisation, rotator | 50% | 50.05% | run rotator 3 |
+| SLVT share | 35% of cells at most | quadrant 11.9%, rotator 23.7% (placed) | `flow/common/vt_share.py`, runs quadrant 4 and rotator 3 |
 | Top global route | no overflow | 371,290 overflow | run top 1 |
 | Plain top channels | 12 um at most | 11.88 um (north, south), 12.10 um (centre) | run top 1 |
 | Insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | not built yet | |
