@@ -47,7 +47,7 @@ set all_data_in [concat $north_write $south_write $control_in $group_in $scan_in
 # the top are written with TIMING_MODEL_SDC set and no driving cells, because
 # a driver on clk would be counted into every arc.
 if {![info exists ::env(TIMING_MODEL_SDC)]} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $all_data_in
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 20 $register_out
 set_load 4 $scan_out_ports
