@@ -1,0 +1,21 @@
+CI run from a clean checkout
+============================
+
+``.ci/run`` was run on a fresh clone of commit a3efaa1 with an empty
+``HOME``, an empty ``build/`` and nothing in the environment but ``PATH``,
+``FLOW_HOME`` and ``PDK_ROOT``. It ran ``make -j3 test`` and finished in 655 s
+(10 min 55 s) on a 15-core machine that was also running a top-level global
+route with six threads.
+
+Every step passed: the reference model checks, design and bench at the three
+levels (12 runs each), mutants of the top (215 s), the quadrant flow through
+detailed placement with its floorplan check, SLVT count and the
+floorplan-check tests, and the early sign-off runs of the placed quadrant, the
+rotator's synthesised netlist and the top's synthesised netlist. Lock is N/A
+in such a clone, because the locked limits are compared only in the
+development checkout.
+
+The lines that the checks printed are in ``ci_excerpt.txt``. Two earlier CI
+attempts failed and led to fixes: ORFS ran under the parent's job server and
+asked for a floorplan SDC before making it (ORFS now runs with one job), and
+the rotator's early run failed ``sdc`` because ``clk`` had no driving cell.

@@ -74,3 +74,4 @@ scratch folder.
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level |
 
 CI runs `.ci/run`, which installs what it needs and calls `make -j3 test`.
+From a clean clone of commit a3efaa1 it passed in 655 s (`runs/ci/ci_run.rst`).
