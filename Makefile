@@ -52,3 +52,8 @@ model:
 	bash model/run_murphi.sh
 
 -include flow/*/level.mk
+
+# Top setup slack at placement, before and after one repair_timing pass
+.PHONY: insula_trf-placed-timing
+insula_trf-placed-timing:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/insula_trf/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing

@@ -381,6 +381,12 @@ quadrant ``rd_group`` to rotator       700          400         100
 quadrant link to neighbour quadrant    700          400         100
 =====================================  ===========  ==========  =========
 
+The south inputs arrive 550 ps into the cycle, which leaves about 370 ps for
+the logic behind them. The move-out queue therefore prepares each next state
+for both values of ``s_out_ready`` and lets it select last, and the move-in
+data register loads on the registered ``s_in_ready`` alone, so that
+``s_in_valid`` does not have to reach a clock gate across the south strip.
+
 The quadrant command inputs have 550 ps, because the top's arbiter and shape
 lookup sit between its E1 registers and the quadrants. The rotator's write
 select and coarse amount come from top registers and have 250 ps. Hold

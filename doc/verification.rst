@@ -171,8 +171,9 @@ The sign-off command measures line and branch coverage of the RTL over all
 twelve runs and injects mutants into it. In the run of commit b5f47d0
 (``signoff run signoff/insula_trf.toml --only mutants,coverage``) coverage
 passed, and the runs caught 30 of 30 mutants over all modules and 18 of 20 in
-control logic. Two mutants survived. No port can see either of them, so no
-test can catch them:
+control logic. After the move-out queue was rewritten for its late
+``s_out_ready``, the same run caught 29 of 30 and 18 of 20. No port can see
+any of the three survivors, so no test can catch them:
 
 +-------------------------------------+------------------------------------------+
 | Survivor                            | Why no port shows it                     |
@@ -187,8 +188,18 @@ test can catch them:
 |                                     | bits, and the rotator and the output     |
 |                                     | registers load only for real reads.      |
 +-------------------------------------+------------------------------------------+
+| bit 1 of ``used_taken`` inverted in | The compare tells only whether the queue |
+| the compare that gives              | is still full after a pop. That needs    |
+| ``entry_free_next``                 | four entries reserved with the head      |
+|                                     | empty, which cannot happen: a move-out's |
+|                                     | data reaches the head six cycles after   |
+|                                     | its grant and grants are at least two    |
+|                                     | cycles apart, so the fourth reservation  |
+|                                     | comes no earlier than the first data.    |
++-------------------------------------+------------------------------------------+
 
-Both are power-saving enables. The command's proof that they change no output
+The first two are power-saving enables, and the third changes a value that no
+reachable state selects. The command's proof that they change no output
 did not finish on a design of this size, so they count as survivors.
 
 Faults put in by hand

@@ -75,9 +75,12 @@ module trf_south_station (
   end
 
   // Capture move-in data
+  // Load whenever the station is empty and ready, without s_in_valid, which
+  // comes too late to reach the gate across the south strip. The data is used
+  // only once the station holds a command.
   trf_clock_gate u_move_in_gate (
     .clk         (clk),
-    .enable      (move_in_accept),
+    .enable      (s_in_ready),
     .test_enable (scan_en),
     .gated_clk   (move_in_data_clock)
   );
