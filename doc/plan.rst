@@ -287,8 +287,9 @@ trf_quadrant
   320 rows (86.40 um). A 0.54 um ring keeps the pins clear of the core straps,
   so the die is 110.16 x 87.48 um.
 trf_coarse_rotator
-  The rotator spans both quadrant columns and the 12.10 um centre channel, so
-  it is 232.416 um wide. Placement gives 2,630 um2 of cells, and 50% needs
+  The rotator spans both quadrant columns and the 11.66 um centre channel, so
+  it is 231.984 um wide (537 steps of the 0.432 um grid that its sites and M5
+  tracks share; 538 steps would leave 12.10 um, over the 12 um limit). Placement gives 2,630 um2 of cells, and 50% needs
   5,260 um2, which is 84 rows (22.68 um) plus a row pair at each edge that
   keeps the M5 straps clear of the pins, so 23.76 um tall.
 insula_trf

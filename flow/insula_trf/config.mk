@@ -32,20 +32,19 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach part,$(PARTITIONS),$(VIEW
 # Outline
 # North to south: north station strip, north quadrant row, channel, rotator,
 # channel, south quadrant row and south station strip. The rotator spans the
-# two quadrants and the centre channel between them, with a margin at each
-# side for the west pins and the top's wiring along the edges. The core stops
-# at the rotator's ends, because the grid cannot reach rows in the narrow
-# margins beside the quadrants (PDN-0179). The die follows the partition
-# views, so a new partition outline needs no edit here. floorplan.tcl checks
-# the result against the placed partitions.
-export TOP_SIDE_MARGIN = 4.752
+# two quadrants and the centre channel between them. The die is square, so
+# the side margins beside the rotator take up the difference between its
+# height and the rotator's width, and carry the west pins and the top's
+# wiring along the edges. The core stops at the rotator's ends, because the
+# grid cannot reach rows in the margins beside the quadrants (PDN-0179). The
+# die follows the partition views, so a new partition outline needs no edit
+# here. floorplan.tcl checks the result against the placed partitions.
 export TOP_NORTH_STRIP = 20.25
 export TOP_SOUTH_STRIP = 10.26
 export TOP_CHANNEL = 11.88
 TOP_OUTLINE := $(shell $(or $(PYTHON_EXE),python3) $(TOP_DIR)/outline.py \
 	$(VIEW_DIR)/trf_quadrant.lef $(VIEW_DIR)/trf_coarse_rotator.lef \
-	--side $(TOP_SIDE_MARGIN) --north $(TOP_NORTH_STRIP) \
-	--south $(TOP_SOUTH_STRIP) --channel $(TOP_CHANNEL) 2>/dev/null)
+	--north $(TOP_NORTH_STRIP) --south $(TOP_SOUTH_STRIP) --channel $(TOP_CHANNEL) 2>/dev/null)
 export DIE_AREA = 0 0 $(wordlist 1,2,$(TOP_OUTLINE))
 export CORE_AREA = $(wordlist 3,6,$(TOP_OUTLINE))
 
@@ -69,6 +68,18 @@ export POST_PDN_TCL = $(TOP_DIR)/post_pdn.tcl
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Port registers
+# The slice registers are placed under their pins before global placement
+# and held there through it. Soft blockages from floorplan.tcl keep the rest
+# of the logic out of the channels.
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/release_port_registers.tcl
+
+# With the port registers fixed, the average free cell is half as large, and
+# the placer's own bin grid (512 x 512, under 0.5 um) oscillated and diverged.
+# The grid of the first run (256 x 256) converges.
+export GLOBAL_PLACEMENT_ARGS = -bin_grid_count 256
 
 # Routing layers
 # M8 and M9 carry power only.

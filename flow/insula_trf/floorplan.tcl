@@ -30,26 +30,31 @@ set rotator_master [$rotator getMaster]
 # Derive the outline
 # Rows from south to north: station strip, quadrant row, channel, rotator,
 # channel, quadrant row, station strip. The centre channel between west and
-# east quadrants is what the rotator width leaves.
+# east quadrants is what the rotator width leaves, and the side margins are
+# what a square die leaves beside the rotator.
 set quadrant_width [$quadrant_master getWidth]
 set quadrant_height [$quadrant_master getHeight]
 set rotator_width [$rotator_master getWidth]
 set rotator_height [$rotator_master getHeight]
-set side_margin [expr {round($::env(TOP_SIDE_MARGIN) * $dbu)}]
 set north_strip [expr {round($::env(TOP_NORTH_STRIP) * $dbu)}]
 set south_strip [expr {round($::env(TOP_SOUTH_STRIP) * $dbu)}]
 set channel [expr {round($::env(TOP_CHANNEL) * $dbu)}]
 set centre_channel [expr {$rotator_width - 2 * $quadrant_width}]
-set die_width [expr {$rotator_width + 2 * $side_margin}]
 set die_height [expr {$south_strip + 2 * $quadrant_height + 2 * $channel + $rotator_height + $north_strip}]
+set side_margin [expr {($die_height - $rotator_width) / 2}]
+set die_width [expr {$rotator_width + 2 * $side_margin}]
 puts "Outline: quadrant [microns $quadrant_width] x [microns $quadrant_height] um,\
       rotator [microns $rotator_width] x [microns $rotator_height] um,\
-      centre channel [microns $centre_channel] um, die [microns $die_width] x [microns $die_height] um"
+      centre channel [microns $centre_channel] um, side margin [microns $side_margin] um,\
+      die [microns $die_width] x [microns $die_height] um"
 if {$centre_channel < 10 * $dbu} {
     error "floorplan.tcl: centre channel of [microns $centre_channel] um is too narrow"
 }
 if {abs([$die dx] - $die_width) > $dbu / 100 || abs([$die dy] - $die_height) > $dbu / 100} {
     error "floorplan.tcl: DIE_AREA is [microns [$die dx]] x [microns [$die dy]] um, the partitions need [microns $die_width] x [microns $die_height] um"
+}
+if {abs([$die dx] - [$die dy]) > 1} {
+    error "floorplan.tcl: the die is [microns [$die dx]] x [microns [$die dy]] um and must be square"
 }
 
 # Snap an edge coordinate onto a track grid
@@ -124,6 +129,28 @@ dict for {number inst} $quadrants {
     set x [expr {$east ? $west_x + $quadrant_width + $centre_channel : $west_x}]
     set y [expr {$north ? $north_row_y : $south_row_y}]
     place_on_tracks $inst $x $y $orientation
+}
+
+# Keep the channels for wiring
+# Soft blockages keep global placement out of the channels beside the rotator
+# and the centre channel, and leave legalisation and later buffering free to
+# use them. Hard blockages strand the cells that the placer leaves at the
+# channel mouths (DPL-0036).
+set core [$block getCoreArea]
+set rotator_box [$rotator getBBox]
+set north_row_box [[dict get $quadrants 1] getBBox]
+set south_row_box [[dict get $quadrants 0] getBBox]
+set west_quadrant_box [[dict get $quadrants 0] getBBox]
+set east_quadrant_box [[dict get $quadrants 3] getBBox]
+set channel_boxes [list \
+    north [list [$core xMin] [$rotator_box yMax] [$core xMax] [$north_row_box yMin]] \
+    south [list [$core xMin] [$south_row_box yMax] [$core xMax] [$rotator_box yMin]] \
+    centre [list [$west_quadrant_box xMax] [$south_row_box yMin] [$east_quadrant_box xMin] [$north_row_box yMax]]]
+foreach {name box} $channel_boxes {
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    $blockage setSoft
+    lassign $box xl yl xh yh
+    puts "Soft blockage over the $name channel: ([microns $xl], [microns $yl]) to ([microns $xh], [microns $yh]) um"
 }
 
 # Pin helpers

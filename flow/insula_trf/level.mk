@@ -38,7 +38,7 @@ TOP_VIEW_FILES = $(foreach part,trf_quadrant trf_coarse_rotator,\
 	$(TOP_VIEWS)/$(part).lef $(TOP_VIEWS)/$(part)_slow.lib $(TOP_VIEWS)/$(part)_fast.lib \
 	$(TOP_VIEWS)/$(part)_typical.lib)
 
-.PHONY: insula_trf-views insula_trf-synth insula_trf-floorplan insula_trf-place insula_trf-grt
+.PHONY: insula_trf-views insula_trf-synth insula_trf-floorplan insula_trf-place insula_trf-place-report insula_trf-grt
 
 insula_trf-views: $(TOP_VIEW_FILES)
 
@@ -56,10 +56,14 @@ TOP_PICTURE_LEFS = $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121
 	asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a,--lef $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef) \
 	$(foreach part,trf_quadrant trf_coarse_rotator,--lef $(TOP_VIEWS)/$(part).lef)
 
+# Placement report with regions, port timing and picture
+insula_trf-place-report: insula_trf-place
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/insula_trf/place_report.tcl RUN_LOG_NAME_STEM=place_report
+	$(PYTHON_EXE) flow/common/layout_picture.py $(TOP_REPORTS)/3_place.def \
+		$(TOP_REPORTS)/placed.png $(TOP_PICTURE_LEFS) --width 1000
+
 # Global route of the placed top, with congestion and M7 reports
-insula_trf-grt: insula_trf-place
+insula_trf-grt: insula_trf-place-report
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/insula_trf/global_route.tcl RUN_LOG_NAME_STEM=global_route
 	$(PYTHON_EXE) flow/insula_trf/congestion_map.py $(TOP_REPORTS)/congestion_tiles.csv \
 		$(TOP_REPORTS)/congestion.png --scale 6
-	$(PYTHON_EXE) flow/common/layout_picture.py $(TOP_REPORTS)/5_1_grt.def \
-		$(TOP_REPORTS)/placed.png $(TOP_PICTURE_LEFS) --width 1600

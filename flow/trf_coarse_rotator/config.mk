@@ -21,11 +21,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Outline
 # The rotator spans both quadrants (110.16 um each) and the centre channel,
 # on the 0.432 um grid that the rows (0.054 um sites) and the M5 pin tracks
-# (0.048 um) share: 538 steps, leaving a 12.10 um channel. Synthesis gives
+# (0.048 um) share: 537 steps, leaving an 11.66 um channel, inside the
+# 12 um limit for plain top channels. Synthesis gives
 # 2,120 um2 and placement 2,629 um2 (scan flops, taps, buffers and sizing),
 # so 50% utilisation needs 5,258 um2 of core, which is 84 rows (22.68 um).
 # One empty row pair at each edge keeps the M5 straps clear of the M5 pins.
-export ROTATOR_WIDTH = 232.416
+export ROTATOR_WIDTH = 231.984
 export ROTATOR_HEIGHT = 23.76
 export DIE_AREA = 0 0 $(ROTATOR_WIDTH) $(ROTATOR_HEIGHT)
 export CORE_AREA = 0 0.54 $(ROTATOR_WIDTH) 23.22

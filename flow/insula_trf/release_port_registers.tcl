@@ -1,0 +1,14 @@
+# Port register release
+
+# Free the port registers for legalisation
+# port_registers.tcl holds them FIRM through global placement, which would
+# otherwise spread them like any other cell. From here on they are PLACED, so
+# repair, detailed placement and the clock tree may move them where needed.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[$inst getPlacementStatus] ne "FIRM"} continue
+    $inst setPlacementStatus PLACED
+    incr released
+}
+puts "release_port_registers: $released port registers set PLACED"

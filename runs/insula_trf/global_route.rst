@@ -1,0 +1,266 @@
+insula_trf floorplan and global route
+=====================================
+
+The top is a square die of 252.99 x 252.99 um. From south to north it holds
+the south station strip (10.26 um), the south quadrant row (87.48 um), a
+channel (11.88 um), the coarse rotator (23.76 um), a channel, the north
+quadrant row and the north station strip (20.25 um). The rotator spans the
+two quadrants (110.16 um each) and the 12.096 um centre channel between them.
+The side margins take up the difference between the height and the rotator's
+width, (252.99 - 232.416) / 2 = 10.287 um each, and carry the west pins and
+the top's wiring along the edges. The core stops at the rotator's ends,
+widened to whole sites (10.260 to 242.730 um). ``flow/insula_trf/outline.py``
+derives the die from the partition abstracts, so a new partition outline
+moves the die without an edit.
+
+===================  ==========  ===========  =================
+Instance             Place       Orientation  Lower left (um)
+===================  ==========  ===========  =================
+u_quadrant0          south-west  MX           10.320, 10.272
+u_quadrant1          north-west  R0           10.320, 145.296
+u_quadrant2          north-east  MY           132.552, 145.296
+u_quadrant3          south-east  R180         132.552, 10.272
+u_coarse_rotator     middle      R0           10.320, 109.620
+===================  ==========  ===========  =================
+
+``place_macro`` moves each instance 0.033 um east of the requested 10.287 um
+so that its pins land on the top's tracks, which leaves 10.320 um on the west
+side and 10.254 um on the east. ``floorplan.tcl`` then finds no further track
+shift (R10). The north and south slice pins stand straight above and below
+their rotator columns on M5, in the group-interleaved order of the interface.
+
+You rebuild the runs below with ``make insula_trf-grt TOP_CORES=6``. It takes
+the partition views from the placed partitions, or from earlier databases
+through ``QUADRANT_VIEW_ODB`` and ``ROTATOR_VIEW_ODB``. The target first runs
+``insula_trf-place-report``, which writes ``place_regions.rpt``,
+``place_timing.rpt``, ``place_timing_func.rpt`` and ``placed.png`` to the
+report folder. Timing is at the slow corner with ideal clocks and placement
+parasitics.
+
+Placement
+---------
+
+Global placement keeps ordinary logic out of the channels, and the slice
+registers sit under their pins.
+
+* ``port_registers.tcl`` (``PRE_GLOBAL_PLACE_TCL``) finds the registers by
+  their synthesised names and stacks them in the rows next to their pins. For
+  every bit the E1 register ``u_north_station.write_data[k]`` and the
+  ``u_north_station.n_rd_data[k]`` register go below their pins in the north
+  strip. The move-in register ``u_south_station.move_in_data[k]`` and the four
+  move-out queue entries (``u_move_out_queue.s_out_data[k]`` nearest the pin,
+  then ``entry0`` to ``entry2``) go above their pins in the south strip. The
+  write register stays under its own pin although the rotator pin of the same
+  bit lies straight below it.
+* The registers are FIRM during global placement and PLACED from the
+  ``POST_GLOBAL_PLACE_TCL`` hook on. Global placement moves every cell that
+  is not fixed, so PLACED registers would be spread again. After it, repair,
+  detailed placement and the clock tree may move them.
+* ``floorplan.tcl`` puts soft placement blockages over the north, south and
+  centre channels. Global placement keeps out of them, and legalisation and
+  repair may still use them.
+* The other free cells start at the mean of their placed neighbours, moved
+  into the nearer strip, and global placement starts from there with
+  ``-skip_initial_place``. The hook wraps ``global_placement`` for this,
+  because the stage script always adds ``-force_center_initial_place``, which
+  would start every cell inside the rotator.
+* ``GLOBAL_PLACEMENT_ARGS`` sets a 256 x 256 bin grid. With the registers
+  fixed the placer chose 512 x 512 bins of 0.45 x 0.49 um, and it oscillated
+  and diverged (overflow near 0.6 and wire length six times the start after
+  2,500 iterations), with and without the seeds. With 256 bins it converged
+  in 353 iterations. Whether the seeds are still needed with 256 bins was not
+  tried.
+
+The registers fill about 13 rows of the north strip (72 rows) and 16 of the
+south strip (36 rows). A few registers at the east end of each strip, where
+the rows run out, go deeper, down to row 21 in the north and row 34 in the
+south, and the largest shift along a row is 4.5 um. After detailed placement
+the 1,535 registers that reach their port through at most a port buffer are
+3.8 um from the pin on average and 9.9 um at most.
+
+.. image:: placed.png
+
+==============  ======================  ======================  =========================
+Region          Cells, run 1            Cells, run 2            Station registers, run 2
+==============  ======================  ======================  =========================
+north strip     n/r                     7,614 (1,197.0 um2)     2,095
+north channel   4,682 (729.8 um2)       36 (5.5 um2)            0
+centre channel  n/r                     136 (27.3 um2)          5
+south channel   6,249 (1,089.5 um2)     306 (16.2 um2)          2
+south strip     n/r                     7,811 (1,358.8 um2)     2,560
+==============  ======================  ======================  =========================
+
+Taps are left out. The cells left in the channels are 275 inverters in the
+south channel, which global placement left there when it stopped at 10%
+overflow, port buffers, and repair buffers that ``repair_design`` put along
+long nets over the partitions and legalisation moved up to 44.5 um into the
+nearest rows. The south strip is now 64% full and the north strip 26%.
+
+================  ==========  =====================================================
+Port paths        Slack (ps)  Worst endpoint
+================  ==========  =====================================================
+n_wr_data in      +185.9      ``u_command_arbiter.n_rd_ready`` (from ``n_wr_data[16]``)
+n_rd_data out     +440.8      ``n_rd_data[932]``
+s_in_data in      +356.7      ``u_south_station.move_in_data[462]``
+s_out_data out    +283.2      ``s_out_data[245]``
+================  ==========  =====================================================
+
+With the flow's SDC the worst slack is -2,504.8 ps and the total -4,885,866 ps.
+Every failing path starts at ``scan_en``, which ``repair_design`` buffered as
+one chain of 36 large buffers across both strips. With ``scan_en`` held at 0,
+as in the func sign-off mode, the worst slack is -164.7 ps and the total
+-1,327.9 ps, before any timing repair. The worst paths are south controls
+(``s_in_valid`` to the move-in clock gate, ``s_out_ready`` to the queue and the
+arbiter), because the arbiter now sits in the north strip and these paths
+cross the die twice::
+
+   550.0  550.0 v input external delay
+    46.1  602.0 v input1581/Y (BUFx2_ASAP7_75t_L)
+    69.6  671.6 v wire3373/Y (BUFx16f_ASAP7_75t_R)
+    69.6  741.2 v wire3372/Y (BUFx12f_ASAP7_75t_R)
+    84.4  825.6 ^ _13926_/Y (NAND2x1_ASAP7_75t_SL)
+   ...
+    27.0 1065.0 v u_south_station.u_move_in_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
+         -164.7   slack (VIOLATED)
+
+Global route
+------------
+
+Global routing runs ten rip-up rounds on M2 to M7 with the platform's layer
+adjustment of 0.25 and ends with overflow in both runs. Run 1 is the first
+floorplan (241.92 x 252.99 um, no constraint on placement). Run 2 is the one
+described above.
+
+===================================  ==========================  ==========================
+Figure                               Run 1                       Run 2
+===================================  ==========================  ==========================
+Die (um)                             241.92 x 252.99             252.99 x 252.99
+M5 overflow                          11,393                      5,770
+M6 overflow (usage)                  194,601 (88.94%)            185,123 (81.94%)
+M7 overflow (usage)                  158,664 (65.04%)            100,099 (47.83%)
+M2 to M4 overflow                    6,632                       3,075
+Total overflow                       371,290                     294,067
+M7 wires across the north row        1,339 of 3,780 (35%)        1,050 of 3,952 (27%)
+Spreading peak, north channel        603 at x = 162 um           598 at x = 168 um
+Spreading peak, south channel        553 at x = 160 um           588 at x = 168 um
+Spreading at the centre line         424                         368 to 394
+Placement run time (6 threads)       4.6 min                     4.5 min
+Global route run time                15.5 min                    16.3 min
+===================================  ==========================  ==========================
+
+``congestion.png`` shows run 2 and ``congestion_run1.png`` run 1, for 4 um
+tiles, as the demand of the worse direction against the free tracks (white
+empty, yellow half, red full, dark red over). In run 2 the worst tile is at
+7.4 times its tracks and 1,669 tiles are full or over. The channels, the
+centre channel and a wedge over the inner half of each quadrant row are still
+over.
+
+.. image:: congestion.png
+
+Cause of the remaining overflow
+-------------------------------
+
+Clearing the channels removed a fifth of the overflow. What is left sits in
+two places, which the router's own gcell grid in ``5_1_grt.odb`` shows (usage
+against tracks, blocked tracks counted as used).
+
+=============  ==============  ==============  =================  =================
+Region         M2 use          M4 use          M6 use             M7 use
+=============  ==============  ==============  =================  =================
+north strip    61%             47%             57%                45%
+north row      97% (blocked)   98% (blocked)   92%, 6,593 over    100%, 72,158 over
+north channel  62%             56%             206%, 81,255 over  72%
+rotator        100% (blocked)  100% (blocked)  99%, 4,908 over    102%, 22,475 over
+south channel  63%             45%             210%, 84,281 over  58%
+south row      97% (blocked)   97% (blocked)   93%, 7,495 over    80%, 4,189 over
+south strip    86%             70%             64%                39%
+=============  ==============  ==============  =================  =================
+
+The group spreading does not fit on M6 in the channels, and the router
+leaves M2 and M4 beside it half empty. Each quadrant's ``rd_group`` and
+``wr_group`` pins span its own 110 um, while the rotator columns span 232 um,
+and the east quadrants are mirrored, so their bit order runs against the
+rotator's. Counted from the pins alone, the spreading peaks at 682 wires at
+x = 166 um in each channel, against 185 M6 tracks in an 11.88 um channel.
+Every one of these runs is on M6, and the channels hold 165,536 of the
+185,123 M6 overflow.
+
+Four diagnostic routes of the same placement narrow it down:
+
+* With every via stack between M9 and the partitions removed, the overflow
+  is unchanged (294,088, M7 99,906), so the partition grid is not the cause.
+* With M6 blocked over all partitions, the spreading still stays on M6 in
+  the channels (M6 overflow 216,693, M4 demand up by 1%), so the bands over
+  the partitions do not hold it on M6 either.
+* A region adjustment of 0.7 on M6 over both channels
+  (``set_global_routing_region_adjustment``) did not move the runs to M4
+  either. It raised the M6 resource the router reported (515,599), and M6
+  overflow rose to 224,006 (total 342,913).
+* With M6 adjusted to 0.7 everywhere, the M6 resource fell to 154,588 and
+  its demand stayed at 319,898, while M4 demand rose by 3% only (total
+  overflow 372,434).
+
+The layer assignment appears to put long horizontal runs between M5 pins on
+M6 whatever M4 and M2 have free. M6 alone has about 140 tracks in a channel
+after the layer adjustment, so it cannot take even the 512 wires that must
+cross the centre line.
+
+M7 over the north quadrant row is full, and it is the only layer there for
+the north slices (2,048 nets between the rotator and the north strip). Only
+1,050 of them cross the row's middle line on M7. The others go round, for
+example ``read_slice[500]``, which runs 15 um east into the side margin, up
+the margin on M5 and back on M4. Why M7 over the row fills beyond the slices
+was not found.
+
+Next fixes
+----------
+
+#. Fold the bit order of the quadrant's group pins so that bit ``k`` stands
+   next to bit ``255 - k``. A mirrored copy then keeps the same order, and the
+   estimate from the pin positions falls from a peak of 682 wires to 512 (the
+   centre line, where half of each quadrant's bits must cross) and the
+   horizontal wire in each channel from 78,200 um to 61,900 um. This is a
+   change to the quadrant's pin placement and needs the quadrant rebuilt.
+#. Find out why the layer assignment keeps the spreading on M6, and get it
+   onto M2 and M4 in the channels, which have about 400 tracks there after
+   the adjustment. The fold alone cannot clear the channels while M6 carries
+   every run.
+#. Buffer ``scan_en`` as a tree (or as a second clock-like net), since the
+   chain that ``repair_design`` builds across both strips hides every other
+   path in the flow's timing.
+#. Give the command arbiter and the other control logic a place between the
+   two edges, for example a window in the soft blockage at the rotator's
+   control gap, so that the south controls stop crossing the die twice.
+
+Not checked
+-----------
+
+* The flow stopped at global routing. No clock tree, timing repair or
+  detailed route was run.
+* Placement with the 256-bin grid alone, without the seeds and the wrapped
+  ``global_placement``, was not tried.
+* Run 2 used the placed rotator and the placed quadrant for the views, and
+  run 1 the quadrant's floorplan database, so part of the difference may come
+  from the views.
+* The via count and spacing between M9 and the partitions' M6 straps were
+  not checked, and no drop analysis was run. The bump points are in
+  ``power_sources.toml`` in the report folder.
+* The CI floorplan check does not cover the top yet.
+
+After these runs
+----------------
+
+The centre channel of 12.096 um in both runs was over the 12 um limit for
+plain top channels. The rotator is now 231.984 um wide (one step of its
+0.432 um grid less), which leaves 11.664 um, and the side margins of the
+square die grow to 10.503 um. The top has not been placed or routed again
+with that rotator.
+
+A third placement (run "top 3" in the run table) was made with the move-out
+queue rewritten for its late ``s_out_ready``. Before timing repair its worst
+func path was -258.5 ps, on ``s_out_ready`` to the queue's write pointer, with
+135 ps of wire buffers between the pin and the queue's control logic. One
+``repair_timing`` pass on the placed database (``make
+insula_trf-placed-timing``) brought WNS to -13.7 ps and TNS to -23.0 ps. The
+flow's own placement stage repairs no timing, because timing repair runs
+after the clock tree.
