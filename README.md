@@ -10,7 +10,8 @@ arbiter. The design is to be signed off flat.
 
 ![Placed bank quadrant: eight macros in four face-to-face pairs along the north edge](runs/trf_quadrant/placed.png)
 
-The picture is the placed quadrant of run "quadrant 4" (commit 101ba31).
+The picture is the placed quadrant of run "quadrant 4" (commit 101ba31). The
+top's placement and congestion pictures are in `runs/insula_trf/`.
 
 ## Status
 
@@ -29,8 +30,8 @@ have not been made yet.
 | Utilisation, quadrant | 52% | 51.6% | run quadrant 4 |
 | Utilisation, rotator | 50% | 50.05% | run rotator 3 |
 | SLVT share | 35% of cells at most | quadrant 11.9%, rotator 23.7% (placed) | `flow/common/vt_share.py`, runs quadrant 4 and rotator 3 |
-| Top global route | no overflow | 371,290 overflow | run top 1 |
-| Plain top channels | 12 um at most | 11.88 um (north, south), 12.10 um (centre) | run top 1 |
+| Top global route | no overflow | 294,067 overflow (371,290 in run top 1) | run top 2 |
+| Plain top channels | 12 um at most | 11.88 um (north, south), 11.66 um (centre, from the rotator's new width; the top is not placed again yet) | run top 2, rotator config |
 | Insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | not built yet | |
 | Hold on partition paths, hold buffers | met, under 10% of cell area | not built yet | |
 | Static IR drop | 3% per rail (2% top, 1% partitions) | not run yet | |
