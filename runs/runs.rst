@@ -17,6 +17,7 @@ quadrant 4          101ba31      placement     +70.9     0            n/r       
 rotator 1           a323ab5      placement     +192.4    0            +15.6      n/r         n/r    2,629
 rotator 2           a323ab5      placement     +188.8    0            +15.6      n/r         n/r    2,630
 rotator 3           756a4be      placement     +38.4     0            n/r        n/r         n/r    2,638
+rotator 4           10fd236      placement     +40.6     0            n/r        n/r         n/r    2,637
 top 1               101ba31      global route  n/r       n/r          n/r        371,290     n/r    2,880
 top 2               a3efaa1+     global route  -164.7    -1,327.9     n/r        294,067     n/r    2,605
 top 3               5efb91d+     placement     -13.7     -23.0        n/r        n/r         n/r    n/r
@@ -34,5 +35,7 @@ budget, and run 3 settled it 40 ps after the edge. The worst path of quadrant
 run 4 is ``scan_en`` to the scan enables, which exists only while the flow
 leaves ``scan_en`` free. Rotator run 3 gives the registered outputs 750 ps
 outside instead of 600, so that the quadrant's 350 ps input budget keeps
-100 ps for the wire; its worst path is now those outputs, at +38.4 ps. Quadrant WNS of 0 means no negative slack in the
+100 ps for the wire; its worst path is now those outputs, at +38.4 ps.
+Rotator run 4 is one 0.432 um step narrower (231.984 um), for an 11.66 um
+centre channel at the top. Quadrant WNS of 0 means no negative slack in the
 flow's own report, whose worst path then had +116.6 ps in mode func.

@@ -19,3 +19,8 @@ The lines that the checks printed are in ``ci_excerpt.txt``. Two earlier CI
 attempts failed and led to fixes: ORFS ran under the parent's job server and
 asked for a floorplan SDC before making it (ORFS now runs with one job), and
 the rotator's early run failed ``sdc`` because ``clk`` had no driving cell.
+
+A second run on commit ed0f28b, with the rewritten move-out queue, the new
+top floorplan and the narrower rotator, passed in 837 s while a rotator
+placement ran beside it with six threads. ``ci_excerpt.txt`` holds the lines
+of that second run.

@@ -99,3 +99,17 @@ Third   750                 +38.4 ps           50.05%
 ======  ==================  =================  ==============
 
 The worst paths are now the registered outputs against the 750 ps budget.
+
+Fourth run
+----------
+
+The fourth run is one step of the 0.432 um grid narrower (231.984 um), so
+that the centre channel of the top is 11.66 um and inside the 12 um limit for
+plain channels. The clock port now has a driving cell as well.
+
+======  ===========  =================  ==============  ===========
+Run     Width (um)   Slow setup WNS     Utilisation     SLVT share
+======  ===========  =================  ==============  ===========
+Third   232.416      +38.4 ps           50.05%          23.7%
+Fourth  231.984      +40.6 ps           50.12%          23.7%
+======  ===========  =================  ==============  ===========

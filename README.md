@@ -26,10 +26,10 @@ have not been made yet.
 | Read latency | 7 cycles at most | 7 cycles | every bench run |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, coverage passes, 30 of 30 and 18 of 20 | `signoff --only bench,mutants,coverage`, commit b5f47d0 |
 | Murphi pipeline model | no error, broken variants caught | 5,686,340 states, no error; 3 of 3 variants caught | `make model`, commit e544c6d |
-| Setup at 1.0 GHz, slow corner | WNS no worse than -50 ps after placement | quadrant +70.9 ps, rotator +38.4 ps, top -13.7 ps (TNS -23.0 ps) after one repair pass, -258.5 ps before | runs quadrant 4, rotator 3 and top 3 (`make insula_trf-placed-timing`) |
+| Setup at 1.0 GHz, slow corner | WNS no worse than -50 ps after placement | quadrant +70.9 ps, rotator +40.6 ps, top -13.7 ps (TNS -23.0 ps) after one repair pass, -258.5 ps before | runs quadrant 4, rotator 4 and top 3 (`make insula_trf-placed-timing`) |
 | Utilisation, quadrant | 52% | 51.6% | run quadrant 4 |
-| Utilisation, rotator | 50% | 50.05% | run rotator 3 |
-| SLVT share | 35% of cells at most | quadrant 11.9%, rotator 23.7% (placed) | `flow/common/vt_share.py`, runs quadrant 4 and rotator 3 |
+| Utilisation, rotator | 50% | 50.12% | run rotator 4 |
+| SLVT share | 35% of cells at most | quadrant 11.9%, rotator 23.7% (placed) | `flow/common/vt_share.py`, runs quadrant 4 and rotator 4 |
 | Top global route | no overflow | 294,067 overflow (371,290 in run top 1) | run top 2 |
 | Plain top channels | 12 um at most | 11.88 um (north, south), 11.66 um (centre, from the rotator's new width; the top is not placed again yet) | run top 2, rotator config |
 | Insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | not built yet | |
@@ -75,4 +75,5 @@ scratch folder.
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level |
 
 CI runs `.ci/run`, which installs what it needs and calls `make -j3 test`.
-From a clean clone of commit a3efaa1 it passed in 655 s (`runs/ci/ci_run.rst`).
+From a clean clone it passed in 655 s (commit a3efaa1) and 837 s (commit
+ed0f28b, on a loaded machine); see `runs/ci/ci_run.rst`.
