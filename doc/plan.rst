@@ -293,10 +293,13 @@ trf_coarse_rotator
   5,260 um2, which is 84 rows (22.68 um) plus a row pair at each edge that
   keeps the M5 straps clear of the pins, so 23.76 um tall.
 insula_trf
-  North to south the top holds the north station strip (20.25 um), the north
+  North to south the top holds the north station strip (17.55 um), the north
   quadrant row, an 11.88 um channel, the rotator, an 11.88 um channel, the
-  south quadrant row and the south station strip (10.26 um). The height is
-  10.26 + 2 x 87.48 + 2 x 11.88 + 23.76 + 20.25 = 252.99 um. The outline must
+  south quadrant row and the south station strip (12.96 um). The height is
+  12.96 + 2 x 87.48 + 2 x 11.88 + 23.76 + 17.55 = 252.99 um. The slice
+  registers stand next to their pins, and the south strip holds 2,560 of them
+  (the move-in register and four queue entries for each bit) against the
+  north's 2,048, so it has the more rows. The outline must
   be square, so the side margins take up the difference between that height
   and the rotator's width. The script ``flow/insula_trf/outline.py`` derives
   the die from the partition abstracts.

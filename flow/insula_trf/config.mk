@@ -39,8 +39,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach part,$(PARTITIONS),$(VIEW
 # grid cannot reach rows in the margins beside the quadrants (PDN-0179). The
 # die follows the partition views, so a new partition outline needs no edit
 # here. floorplan.tcl checks the result against the placed partitions.
-export TOP_NORTH_STRIP = 20.25
-export TOP_SOUTH_STRIP = 10.26
+# The south strip holds the move-in register and all four move-out queue
+# entries under their pins (2,560 registers against the north's 2,048), so
+# ten rows move from the north strip to the south one.
+export TOP_NORTH_STRIP = 17.55
+export TOP_SOUTH_STRIP = 12.96
 export TOP_CHANNEL = 11.88
 TOP_OUTLINE := $(shell $(or $(PYTHON_EXE),python3) $(TOP_DIR)/outline.py \
 	$(VIEW_DIR)/trf_quadrant.lef $(VIEW_DIR)/trf_coarse_rotator.lef \
