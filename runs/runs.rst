@@ -21,6 +21,7 @@ rotator 4           10fd236      placement     +40.6     0            n/r       
 top 1               101ba31      global route  n/r       n/r          n/r        371,290     n/r    2,880
 top 2               a3efaa1+     global route  -164.7    -1,327.9     n/r        294,067     n/r    2,605
 top 3               5efb91d+     placement     -13.7     -23.0        n/r        n/r         n/r    n/r
+top 4               0b7d0f7      global route  0.0       0.0          n/r        289,870     n/r    n/r
 ==================  ===========  ============  ========  ===========  =========  ==========  =====  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator
@@ -29,7 +30,9 @@ runs in ``trf_coarse_rotator/placement.rst`` and the top runs in
 func mode does. Top 2 (on a3efaa1) and top 3 (on 5efb91d) ran with the floorplan changes that
 the next commit holds, and its timing is before any repair. Top 3 is after one
 ``repair_timing`` pass on the placed database; before it the WNS was
--258.5 ps. Quadrant runs 1 to 3 are at
+-258.5 ps. Top 4 is the first with the narrower rotator and the rows moved
+from the north strip to the south one; its slack is after one repair pass
+(-108.1 ps and TNS -657.4 ps before). Quadrant runs 1 to 3 are at
 ``PENDING_DEPTH`` 4 and run 4 at 6. Quadrant run 2 gave the strap the command
 budget, and run 3 settled it 40 ps after the edge. The worst path of quadrant
 run 4 is ``scan_en`` to the scan enables, which exists only while the flow

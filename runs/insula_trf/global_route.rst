@@ -253,8 +253,21 @@ After these runs
 The centre channel of 12.096 um in both runs was over the 12 um limit for
 plain top channels. The rotator is now 231.984 um wide (one step of its
 0.432 um grid less), which leaves 11.664 um, and the side margins of the
-square die grow to 10.503 um. The top has not been placed or routed again
-with that rotator.
+square die grow to 10.503 um. With that rotator the south strip had no room
+for the last queue entry next to its pin, so ten rows moved from the north
+strip (now 17.55 um) to the south one (now 12.96 um), and run "top 4" was
+placed and routed again. Its slice registers are 3.8 um from their pins on
+average, its worst func path is -108.1 ps before repair and 0.0 ps after one
+repair pass, and the global route is hardly changed::
+
+    M6              454494        368223           81.02%            23 /  1 / 183135
+    M7              624147        290033           46.47%             1 /  6 / 98389
+    Total          3347336       1550783           46.33%            37 / 21 / 289870
+    global_route: 1036 M7 wires across the north row, 3952 tracks
+    global_route: north channel group spreading peaks at 600 wires, x = 166.0 um
+    global_route: south channel group spreading peaks at 581 wires, x = 166.0 um
+
+The pictures ``placed.png`` and ``congestion.png`` are of run "top 4".
 
 A third placement (run "top 3" in the run table) was made with the move-out
 queue rewritten for its late ``s_out_ready``. Before timing repair its worst

@@ -11,6 +11,7 @@ arbiter. The design is to be signed off flat.
 ![Placed bank quadrant: eight macros in four face-to-face pairs along the north edge](runs/trf_quadrant/placed.png)
 
 The picture is the placed quadrant of run "quadrant 4" (commit 101ba31). The
+figures below come from commits 101ba31 to 0b7d0f7, run by run as named. The
 top's placement and congestion pictures are in `runs/insula_trf/`.
 
 ## Status
@@ -26,12 +27,12 @@ have not been made yet.
 | Read latency | 7 cycles at most | 7 cycles | every bench run |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, coverage passes, 30 of 30 and 18 of 20 | `signoff --only bench,mutants,coverage`, commit b5f47d0 |
 | Murphi pipeline model | no error, broken variants caught | 5,686,340 states, no error; 3 of 3 variants caught | `make model`, commit e544c6d |
-| Setup at 1.0 GHz, slow corner | WNS no worse than -50 ps after placement | quadrant +70.9 ps, rotator +40.6 ps, top -13.7 ps (TNS -23.0 ps) after one repair pass, -258.5 ps before | runs quadrant 4, rotator 4 and top 3 (`make insula_trf-placed-timing`) |
+| Setup at 1.0 GHz, slow corner | WNS no worse than -50 ps after placement | quadrant +70.9 ps, rotator +40.6 ps, top 0.0 ps (TNS 0) after one repair pass, -108.1 ps before | runs quadrant 4, rotator 4 and top 4 (`make insula_trf-placed-timing`) |
 | Utilisation, quadrant | 52% | 51.6% | run quadrant 4 |
 | Utilisation, rotator | 50% | 50.12% | run rotator 4 |
 | SLVT share | 35% of cells at most | quadrant 11.9%, rotator 23.7% (placed) | `flow/common/vt_share.py`, runs quadrant 4 and rotator 4 |
-| Top global route | no overflow | 294,067 overflow (371,290 in run top 1) | run top 2 |
-| Plain top channels | 12 um at most | 11.88 um (north, south), 11.66 um (centre, from the rotator's new width; the top is not placed again yet) | run top 2, rotator config |
+| Top global route | no overflow | 289,870 overflow (371,290 in run top 1) | run top 4 |
+| Plain top channels | 12 um at most | 11.88 um (north, south), 11.66 um (centre) | run top 4 |
 | Insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | not built yet | |
 | Hold on partition paths, hold buffers | met, under 10% of cell area | not built yet | |
 | Static IR drop | 3% per rail (2% top, 1% partitions) | not run yet | |
