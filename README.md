@@ -23,9 +23,9 @@ have not been made yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Read and write throughput | 1.0 slice per cycle each | 1.0 and 1.0 | bench workload, commit b5f47d0 |
+| Read and write throughput | 1.0 slice per cycle each | 1.0 and 1.0 | bench workload, commit 5efb91d |
 | Read latency | 7 cycles at most | 7 cycles | every bench run |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, coverage passes, 30 of 30 and 18 of 20 | `signoff --only bench,mutants,coverage`, commit b5f47d0 |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, coverage passes, 29 of 30 and 18 of 20 (survivors argued in `doc/verification.rst`) | `signoff --only bench,mutants,coverage`, commit 5efb91d |
 | Murphi pipeline model | no error, broken variants caught | 5,686,340 states, no error; 3 of 3 variants caught | `make model`, commit e544c6d |
 | Setup at 1.0 GHz, slow corner | WNS no worse than -50 ps after placement | quadrant +70.9 ps, rotator +40.6 ps, top 0.0 ps (TNS 0) after one repair pass, -108.1 ps before | runs quadrant 4, rotator 4 and top 4 (`make insula_trf-placed-timing`) |
 | Utilisation, quadrant | 52% | 51.6% | run quadrant 4 |
