@@ -55,6 +55,16 @@ def run_script(script, arguments):
     return result.returncode, result.stdout + result.stderr
 
 
+def doctored_database(folder, name, edit, database):
+    script = os.path.join(folder, f"{name}.py")
+    with open(script, "w") as handle:
+        handle.write(edit)
+    doctored = os.path.join(folder, f"{name}.odb")
+    subprocess.run(["openroad", "-python", "-no_splash", "-exit", script, database, doctored],
+                   check=True, capture_output=True)
+    return doctored
+
+
 def doctored_targets(folder, change):
     with open(TARGETS) as handle:
         targets = json.load(handle)
@@ -104,21 +114,11 @@ def main():
         expect("routing layer setting doctored", False,
                run_check(TARGETS, ["--config", config]), "FAIL  setting MAX_ROUTING_LAYER")
 
-        turned = os.path.join(folder, "turned.odb")
-        script = os.path.join(folder, "turn_macro.py")
-        with open(script, "w") as handle:
-            handle.write(TURN_MACRO)
-        subprocess.run(["openroad", "-python", "-no_splash", "-exit", script, database, turned],
-                       check=True, capture_output=True)
+        turned = doctored_database(folder, "turned", TURN_MACRO, database)
         expect("macro orientation doctored", False,
                run_check(TARGETS, ["--odb", turned]), "orientation: R0, wanted MY")
 
-        cut = os.path.join(folder, "cut.odb")
-        script = os.path.join(folder, "cut_supply.py")
-        with open(script, "w") as handle:
-            handle.write(CUT_SUPPLY)
-        subprocess.run(["openroad", "-python", "-no_splash", "-exit", script, database, cut],
-                       check=True, capture_output=True)
+        cut = doctored_database(folder, "cut_supply", CUT_SUPPLY, database)
         expect("supply pin doctored", False,
                run_check(TARGETS, ["--odb", cut]), "FAIL  supply pins connected")
 
