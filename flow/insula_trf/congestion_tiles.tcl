@@ -57,6 +57,12 @@ foreach inst [$block getInsts] {
             [list [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
     }
 }
+# The partitions' M6 blockage is held as routing obstructions of the top
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    dict lappend blocked [[$box getTechLayer] getName] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 
 # Give each tile its free tracks
 # A tile whose centre lies under an obstruction of a layer has none there.

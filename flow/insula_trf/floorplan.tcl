@@ -131,6 +131,12 @@ dict for {number inst} $quadrants {
     place_on_tracks $inst $x $y $orientation
 }
 
+# Close M6 over the partitions
+# The reserved M6 bands and the pin strips stay open (partition_blockage.tcl).
+source [file join [file dirname [info script]] partition_blockage.tcl]
+place_blockage $rotator
+dict for {number inst} $quadrants { place_blockage $inst }
+
 # Keep the channels for wiring
 # Soft blockages keep global placement out of the channels beside the rotator
 # and the centre channel, and leave legalisation and later buffering free to

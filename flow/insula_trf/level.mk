@@ -21,7 +21,8 @@ $(TOP_VIEWS)/$(1).lef: $(2)
 	$(ORFS_FLOW) NUM_CORES=1 DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 		WORK_HOME=$(CURDIR)/$(TOP_VIEWS)/work_$(1) run \
 		RUN_SCRIPT=$(CURDIR)/flow/insula_trf/abstract_lef.tcl RUN_LOG_NAME_STEM=abstract \
-		VIEW_ODB=$(CURDIR)/$(2) VIEW_LEF=$(CURDIR)/$$@
+		VIEW_ODB=$(CURDIR)/$(2) VIEW_LEF=$(CURDIR)/$$@ \
+		VIEW_BLOCKAGE=$(CURDIR)/$(TOP_VIEWS)/$(1)_m6_blockage.txt
 
 $(TOP_VIEWS)/$(1)_%.lib: $(2)
 	@mkdir -p $(TOP_VIEWS)
