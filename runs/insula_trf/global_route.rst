@@ -415,3 +415,52 @@ bands are never offered to the top's nets, while the detailed router would
 find them open. Top-level obstructions are applied one by one, so moving the
 partitions' M6 obstructions from the views into routing obstructions of the
 top, band by band, is the next thing to try.
+
+Run top 9: the partitions' M6 blockage as top obstructions
+-----------------------------------------------------------
+
+The cause of the M7 overflow is in the global router's handling of block
+obstructions. The OpenROAD source read for this record (a 2025 version of
+``GlobalRouter.cpp``; the installed build is 26Q2, whose source is not on
+this machine) takes a block's obstructions rectangle by rectangle, so the
+bounding-box reading above was wrong for it. But ``extendObstructions``
+then raises the block's top obstructed layer by one when that layer sits
+just below the top routing layer, and ``layerIsBlocked`` copies every
+obstruction of the layer below onto the top routing layer. With M6 in the
+partition views and M7 as the top's last routing layer, M7 was closed over
+every partition wherever M6 was, which is the banded M7 resource that the
+gcell grid showed.
+
+The abstracts now obstruct M1 to M5 only and write the M6 blockage (all of
+M6 but the reserved bands and the pin strips, 10 rectangles for the
+quadrant and 1 for the rotator) to a file beside the abstract. The top's
+floorplan creates one routing obstruction of its own for each rectangle and
+instance (``partition_blockage.tcl``), which the global router applies
+rectangle by rectangle without the extension, and which the power grid
+generator and the detailed router read as well. The top's power grid came
+out shape for shape the same (the same count of M1 to M9 straps and vias
+on both rails). ORFS deletes routing obstructions in its final report
+stage, so an ECO route on ``6_final.odb`` must create them again.
+
+The route probe (three rip-up rounds, 6 threads, ``group_buffers``) on run
+top 8's clock tree database, rebuilt from DEF with the new abstracts and the
+obstructions, against the same probe with the old abstracts:
+
+==========  ================  ==================
+Overflow    old abstracts     M6 as obstructions
+==========  ================  ==================
+M2 / M4     1,568 / 4,008     1,049 / 1,306
+M3 / M5     n/r / 14,790      18 / 15
+M6          12,916            4,945
+M7          183,509           1,872
+Total       218,980           9,205
+M7 resource n/r               1,172,221
+==========  ================  ==================
+
+(The first column's per-layer figures are those of the probe before the
+buffer names were changed; its total is the probe after.)
+The rebuilt database has no routing layer settings, since OpenROAD keeps
+them in the database and DEF does not carry them, so a flow global route on
+it ran M2 to Pad without adjustment and was stopped; the probe sets them
+itself. Run top 9 therefore rebuilds the top from synthesis with the new
+abstracts (commit 61c3613).
