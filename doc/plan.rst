@@ -364,6 +364,15 @@ height at the bottom of each third, and in the rotator the outer sixth of the
 height at each edge is reserved. Nothing in a partition uses M7. The top
 routes signals on M2 to M7 and uses M8 and M9 for power only.
 
+A partition's abstract obstructs M1 to M5 over the whole partition, less a
+strip along each edge that carries pins on that layer. Its M6 blockage (M6
+less the reserved bands and the pin strips) comes in a file beside the
+abstract, and the top's floorplan makes it into routing obstructions of the
+top, one for each rectangle and instance. The global router raises a block's
+obstructions on the layer just below the top routing layer onto that layer,
+so M6 in the abstract would close M7 over the partitions wherever M6 is
+closed; as top obstructions the same rectangles close M6 only.
+
 Clock
 -----
 
