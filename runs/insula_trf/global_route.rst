@@ -464,3 +464,38 @@ them in the database and DEF does not carry them, so a flow global route on
 it ran M2 to Pad without adjustment and was stopped; the probe sets them
 itself. Run top 9 therefore rebuilds the top from synthesis with the new
 abstracts (commit 61c3613).
+
+Run top 9 (commits 61c3613 to the repair hook): synthesis to global route
+with the new abstracts took 6 minutes to the clock tree (floorplan 4, place
+4, clock tree 6), and the global route stage's route itself 11 minutes after
+7 minutes of pin access, at 8 threads:
+
+::
+
+   Layer   Resource   Demand    Usage (%)  Max H / Max V / Total Overflow
+   M2      540770     207776    38.42%     4 /  0 / 861
+   M3      688628     283921    41.23%     0 /  5 / 13
+   M4      523294     190780    36.46%     7 /  0 / 853
+   M5      516232     188451    36.51%     0 /  1 / 3
+   M6      456068      95026    20.84%     9 /  1 / 3879
+   M7     1172221     459741    39.22%     1 /  4 / 1044
+   Total  3897213    1425695    36.58%    21 / 11 / 6653
+
+That is 6,653 against run top 8's 121,022. Of the 6,053 overflow units in
+the congestion report, 5,002 are horizontal, and most lie in a column
+x = 100 to 150 um, y = 80 to 160 um: the centre line of the two channels
+beside the rotator, where half of each quadrant's group bits cross, and the
+rotator's own M6 bands next to it.
+
+The flow's repair that follows (``repair_design``: 1,180 slew and 1
+capacitance violations, 717 cells resized, 379 buffers in 610 nets, 11.5
+minutes) then ran ``global_route -end_incremental``. That call drops
+``-allow_congestion`` and sets 50 rip-up rounds; with overflow left, the
+router keeps adding every net that crosses an overflowing gcell and routes
+the set again, up to 31 times, and then stops with GRT-0232 (read in the
+router's source, ``GlobalRouter::updateDirtyRoutes``; a stack sample of the
+running stage showed it in ``getCongestionNets``). It had run 27 minutes when
+it was stopped. Run top 8's 43 silent minutes were the same loop. The top now
+skips the flow's repair (``SKIP_INCREMENTAL_REPAIR``) and runs the same
+``repair_design`` and ``repair_timing`` in ``post_grt_repair.tcl`` with
+congestion allowed and ten rounds for each incremental route.
