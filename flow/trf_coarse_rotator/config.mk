@@ -44,6 +44,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Clock tree and later stages
+# The stock clustering chose 50 um clusters, and the far move-out registers
+# of one 34-sink leaf saw 69.4 ps of clock slew at TT against 60 ps (run
+# rotator 6). Smaller leaves keep the wire from each leaf buffer short.
+export CTS_CLUSTER_DIAMETER = 25
+export CTS_CLUSTER_SIZE = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ROTATOR_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
