@@ -103,16 +103,14 @@ export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report_rc.tcl
 export HOLD_SLACK_MARGIN = 15
 
 # Routing
+# pre_global_route.tcl has group_buffers.tcl buffer the group nets in the
+# channels, and lets every incremental route accept congestion.
 # group_buffers.tcl buffers the group nets in the channels, which opens M2
 # and M4 there to the group spreading, and takes the double-spacing rule off
 # the clock nets. Global routing still accepts congestion, and detailed
 # routing stops after twenty rounds, which bounds its run time. Whatever is
 # left is reported by sign-off and listed.
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/group_buffers.tcl
-# post_grt_repair.tcl does the repair after global routing in place of the
-# flow's own, whose incremental route does not accept congestion.
-export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_grt_repair.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 10 -verbose
 export DETAILED_ROUTE_END_ITERATION = 20
 
