@@ -495,7 +495,12 @@ router keeps adding every net that crosses an overflowing gcell and routes
 the set again, up to 31 times, and then stops with GRT-0232 (read in the
 router's source, ``GlobalRouter::updateDirtyRoutes``; a stack sample of the
 running stage showed it in ``getCongestionNets``). It had run 27 minutes when
-it was stopped. Run top 8's 43 silent minutes were the same loop. The top now
-skips the flow's repair (``SKIP_INCREMENTAL_REPAIR``) and runs the same
-``repair_design`` and ``repair_timing`` in ``post_grt_repair.tcl`` with
-congestion allowed and ten rounds for each incremental route.
+it was stopped. Run top 8's 43 silent minutes were the same loop.
+
+A second stage run skipped the flow's repair (``SKIP_INCREMENTAL_REPAIR``)
+for a repair hook of its own, and stopped after 17 minutes with GRT-0116 in
+the flow's next incremental route (around its power recovery), which changes
+no net but still refuses a congested route. Every ``-end_incremental`` call
+of the top's global route stage now goes through a wrapper
+(``pre_global_route.tcl``) that adds ``-allow_congestion`` and ten rounds,
+and the flow's own repair runs again. The third stage run started at 19:00.
