@@ -108,11 +108,11 @@ export HOLD_SLACK_MARGIN = 15
 # group_buffers.tcl buffers the group nets in the channels, which opens M2
 # and M4 there to the group spreading, and takes the double-spacing rule off
 # the clock nets. Global routing still accepts congestion, and detailed
-# routing stops after twenty rounds, which bounds its run time. Whatever is
+# routing stops after eight rounds, which bounds its run time. Whatever is
 # left is reported by sign-off and listed.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 10 -verbose
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # Partition layouts for the GDS merge
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/trf_quadrant/results/asap7/trf_quadrant/base/6_final.gds \
