@@ -111,6 +111,10 @@ export HOLD_SLACK_MARGIN = 15
 # routing stops after eight rounds, which bounds its run time. Whatever is
 # left is reported by sign-off and listed.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
+# post_grt_repair.tcl repairs after global routing in place of the flow's own
+# repair, with a bound on the repair passes.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_grt_repair.tcl
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 10 -verbose
 export DETAILED_ROUTE_END_ITERATION = 8
 

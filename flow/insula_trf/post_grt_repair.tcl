@@ -1,0 +1,30 @@
+# Top repair after global routing
+
+# The flow's own repair after global routing (SKIP_INCREMENTAL_REPAIR unset)
+# calls repair_timing with its default of 10,000 passes. In run top 9 setup
+# repair stalled at -356 ps on scan_out[21] after about 220 passes and ran
+# 1,370, and hold repair stalled at -120.7 ps on the reset pipeline's first
+# register after about 150 passes and had run 1,890 (about 50 minutes) when
+# it was stopped. This hook runs the same repair with 300 passes. Its
+# incremental routes accept congestion through pre_global_route.tcl.
+# The flow has already propagated the clocks and estimated the wires from the
+# global route before this hook.
+
+# Slew, capacitance and fanout on the routed wires
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+# Setup and hold on the routed wires
+estimate_parasitics -global_routing
+repair_timing_helper -max_passes 300
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
