@@ -29,6 +29,7 @@ top 6               fdb6859+     global route  n/r       n/r          n/r       
 rotator 6           65d5d37      sign-off      +20.8     0            +12.3      0           0      2,945
 top 7               7bac36b      clock tree    -75.4     -2,559.4     n/r        n/r         n/r    n/r
 top 8               b4840f2      global route  n/r       n/r          n/r        121,022     n/r    n/r
+rotator 7           9ec599f      sign-off      +16.2     0            +13.8      0           0      2,962
 ==================  ===========  ============  ========  ===========  =========  ==========  =====  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator

@@ -87,3 +87,42 @@ Cell area                           2,953 um2             2,945 um2
 The only miss is the clock slew at the move-out registers, which stays open
 with its row in ``signoff/pending``, together with the utilisation, 2 points
 over 50%.
+
+Run rotator 7
+-------------
+
+Run rotator 7 repeats rotator 6 from its placed database (the placement is
+unchanged) with the clock tree's sink clusters held to 25 um and 20 sinks
+(``CTS_CLUSTER_DIAMETER``, ``CTS_CLUSTER_SIZE``, commit 9ec599f's
+configuration), at 4 threads: clock tree 1 minute, global route 5, detailed
+route 21 rounds to 0 violations, then the final
+report and GDS (about 80 minutes). Its largest detailed-route round held 24 GB. Sign-off with
+``--record`` took 21 minutes and ended SIGNOFF OPEN, with one item open.
+
+==================================  ====================  ====================
+Figure                              Rotator 6             Rotator 7
+==================================  ====================  ====================
+Setup slack, func, SS / TT / FF     +20.8 ps              +16.2 / +81.9 /
+                                                          +120.2 ps
+Hold slack, func, SS / TT / FF      +12.3 ps (FF)         +26.2 / +19.6 /
+                                                          +13.8 ps
+Clock slew, worst pin               69.4 ps, 8 pins (TT)  50.6 ps (passes 60)
+Clock latency (SS) / skew           n/r                   258.5 ps / 37.8 ps
+Pins over the 0.32 ns slew limit    0                     38 (SS), 37 (TT),
+                                                          44 (FF)
+Static IR drop (sign-off)           0.94%                 0.94%
+DRC / router violations             0 / 0                 0 / 0
+SLVT share (project)                33.7%                 33.7% of 24,932
+Hold buffers (project)              5.72%                 5.68%
+Cell area                           2,945 um2             2,962 um2
+==================================  ====================  ====================
+
+The clock slew closes. The new miss is the data slew on the loads of one
+net, ``net8450``: a BUFx10 buffer from the repair after placement drives 88
+loads, and the worst load sees 0.365 ns at SS. Run rotator 6 came from the
+same placement without this miss, so the repairs after the clock tree and the
+global route split the net there and not here; the reason was not looked
+into. A post-route repair of that net, or a fanout bound for the repair after
+placement, is the next step. The partition views of the top were written
+again from this run; the abstract and its M6 blockage came out the same
+apart from their header line.
