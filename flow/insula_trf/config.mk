@@ -114,6 +114,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 # post_grt_repair.tcl repairs after global routing in place of the flow's own
 # repair, with a bound on the repair passes.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The kit has no antenna rules and no diode cell, so the stage's antenna
+# repair finds nothing; after it, the stage's next wire estimate stopped with
+# EST-0005 ("Run global_route before estimating parasitics") in run top 9.
+export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_grt_repair.tcl
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 10 -verbose
 export DETAILED_ROUTE_END_ITERATION = 8
