@@ -30,6 +30,7 @@ rotator 6           65d5d37      sign-off      +20.8     0            +12.3     
 top 7               7bac36b      clock tree    -75.4     -2,559.4     n/r        n/r         n/r    n/r
 top 8               b4840f2      global route  n/r       n/r          n/r        121,022     n/r    n/r
 rotator 7           9ec599f      sign-off      +16.2     0            +13.8      0           0      2,962
+top 9               dfb8b09      global route  -261.5    -976.1       -87.5      6,587       n/r    n/r
 ==================  ===========  ============  ========  ===========  =========  ==========  =====  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator
@@ -45,7 +46,7 @@ figures are sign-off's, from extracted parasitics at SS (setup) and FF or SS
 route of the top 5 placement with M6 closed in the channels. Top 8 is the
 flow's global route stage on top 7's clock tree database with the group nets
 buffered in the channels (``insula_trf/global_route.rst``); its overflow is
-the router's, before the repair that follows the route. Top 7's slack is
+the router's, before the repair that follows the route. Top 9 is the top from synthesis with the partitions' M6 blockage as routing obstructions of the top (first stage on commit 61c3613, the recorded stage on dfb8b09); its overflow is the router's, and its slack and hold are the flow's own after the repair that follows the route, in the flow's mode with ``scan_en`` free (``insula_trf/global_route.rst``). Top 7's slack is
 after the repair that follows the tree, in the flow's own mode, where its
 worst paths are scan inputs that func and shift do not time. Top WNS and TNS hold ``scan_en`` at 0 as the
 func mode does. Top 2 (on a3efaa1) and top 3 (on 5efb91d) ran with the floorplan changes that

@@ -504,3 +504,49 @@ no net but still refuses a congested route. Every ``-end_incremental`` call
 of the top's global route stage now goes through a wrapper
 (``pre_global_route.tcl``) that adds ``-allow_congestion`` and ten rounds,
 and the flow's own repair runs again. The third stage run started at 19:00.
+
+The third stage run passed ``repair_design`` (1,180 slew violations, 12
+minutes) and its incremental route (2 minutes) and then stalled in
+``repair_timing``, which ORFS calls with the tool's default of 10,000 passes:
+setup stopped improving at -356 ps (``scan_out[21]``) after about 220
+passes and ran 1,370, and hold stopped at -120.7 ps on the reset pipeline's
+first register after about 150 iterations and had run 1,890 (50 minutes)
+when it was stopped. The top now skips the flow's repair again and runs it in
+``post_grt_repair.tcl`` with 300 passes; the wrapper keeps its incremental
+routes congestion-tolerant.
+
+The fourth stage run stopped after the route with EST-0005 ("Run
+global_route before estimating parasitics") in the wire estimate that follows
+the flow's antenna repair. The kit has no antenna rules and no diode cell, so
+that repair finds nothing; the top skips it (``SKIP_ANTENNA_REPAIR``), and
+the fifth stage run (started 21:08) passed that point. Its route gave 6,587
+overflow (M2 801, M3 12, M4 868, M5 3, M6 3,865, M7 1,038), not the 6,653
+of the earlier stage runs, because the rotator's timing views had been
+written again from run rotator 7 in between and the router weighs nets by
+their slack.
+
+Repair in the fifth stage run (``post_grt_repair.tcl``):
+
+==================================  =========================================
+Step                                Result
+==================================  =========================================
+``repair_design``                   1,180 slew and 1 capacitance violations,
+                                    731 cells resized, 384 buffers, 13 min
+Setup, 300 passes                   844 failing endpoints at the start;
+                                    -261.5 ps at the end (``u_quadrant3/
+                                    scan_in[1]``), TNS -976 ps, 14 endpoints
+Hold                                795 failing endpoints at the start;
+                                    -87.5 ps on ``u_reset_pipeline.
+                                    reset_stage1_n`` D from iteration 250 on
+==================================  =========================================
+
+The worst setup paths are scan ports, and the worst hold endpoint is the
+first register of the reset pipeline behind ``rst_n``; neither moved in the
+last hundreds of passes, which points at their port budgets rather than at
+the repair. The flow times mode func with ``scan_en`` left free
+(``constraints.sdc``), so the scan ports' paths count at the 1 ns period
+there, while sign-off holds ``scan_en`` at 0 in func and times shift at
+10 ns; whether the scan-port paths fail in sign-off is not known until it
+runs. The ``rst_n`` hold path is timed in sign-off's func mode as well. The
+hold repair counts iterations, not passes, so ``-max_passes`` did not bound
+it.

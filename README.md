@@ -11,9 +11,9 @@ arbiter. The design is to be signed off flat.
 ![Routed bank quadrant: eight macros in four face-to-face pairs along the north edge](runs/trf_quadrant/routed.png)
 
 The picture is the routed quadrant of run "quadrant 5". The figures below
-come from the first full pass: runs quadrant 5 (commit fdb6859), rotator 6
-(commit 65d5d37), top 7 (commits 66fddfc and 7bac36b) and top 8 (the flow's
-global route of top 7's clock tree database at commit b4840f2), each named in
+come from the first full pass: runs quadrant 5 (commit fdb6859), rotator 7
+(commit 9ec599f), top 7 (commits 66fddfc and 7bac36b, clock tree figures) and
+top 9 (global route, commits 61c3613 to dfb8b09), each named in
 `runs/runs.rst`. The
 RTL is frozen (see below).
 
@@ -21,32 +21,34 @@ RTL is frozen (see below).
 
 The design is **not signed off**. Both partitions are routed, streamed to GDS
 and judged by a full `signoff` run in modes func and shift at the slow,
-typical and fast corners. The rotator is open on one item (clock slew at
-the typical corner) and the quadrant fails on setup, slew and IR drop. The top is placed
-and has its H-tree and clock tree. Its global route still overflows, though
-less than half as much since the group nets are buffered in the channels
-(run top 8), and it has no finished detailed route, GDS or full sign-off run
-yet, so flat timing with extracted parasitics has not run either.
+typical and fast corners. The rotator ends SIGNOFF OPEN on one item (the
+data slew on the loads of one 88-load net, run rotator 7) and the quadrant
+fails on setup, slew and IR drop. The top is placed and has its H-tree and
+clock tree. Its global route overflows by 6,587 (run top 9), down from
+121,022 (run top 8) since the partitions' M6 blockage reaches the top as
+routing obstructions instead of abstract obstructions, and it has no detailed
+route, GDS or full sign-off run yet, so flat timing with extracted parasitics
+has not run either.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Read and write throughput | 1.0 slice per cycle each | 1.0 and 1.0 | bench workload in every sign-off run |
 | Read latency | 7 cycles at most | 7 cycles | every bench run |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | all runs pass at every level; 100% lines and branches of each partition bench; quadrant 86.7% and 90%; rotator 93.3% and 90% with its own bench (65% of control mutants with the top bench in run rotator 5) | sign-off, runs quadrant 5 and rotator 6 |
-| Setup, slow corner | 0 or more | quadrant -26.6 ps, rotator +20.8 ps, top not routed | sign-off, runs quadrant 5 and rotator 6 |
-| Hold, every corner | 0 or more | quadrant +11.7 ps, rotator +12.3 ps | sign-off, runs quadrant 5 and rotator 6 |
-| DRC and routing | no violation | 0 and 0 at both partitions | sign-off, runs quadrant 5 and rotator 6 |
-| Utilisation | quadrant 52%, rotator 50% (within 2 points) | 51.99%, 52.03% (fails) | `make check-utilisation`, runs quadrant 5 and rotator 6 |
-| SLVT share | 35% of cells at most | quadrant 13.1%, rotator 33.7%, top 4.9% | `flow/common/vt_share.py`, runs quadrant 5, rotator 5, top 7 |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | all runs pass at every level; 100% lines and branches of each partition bench; quadrant 86.7% and 90%; rotator 93.3% and 90% with its own bench (65% of control mutants with the top bench in run rotator 5) | sign-off, runs quadrant 5 and rotator 7 |
+| Setup, slow corner | 0 or more | quadrant -26.6 ps, rotator +16.2 ps, top not routed | sign-off, runs quadrant 5 and rotator 7 |
+| Hold, every corner | 0 or more | quadrant +11.7 ps, rotator +13.8 ps | sign-off, runs quadrant 5 and rotator 7 |
+| DRC and routing | no violation | 0 and 0 at both partitions | sign-off, runs quadrant 5 and rotator 7 |
+| Utilisation | quadrant 52%, rotator 50% (within 2 points) | 51.99%, 52.03% (fails) | `make check-utilisation`, runs quadrant 5 and rotator 6 (rotator 7 keeps its placement) |
+| SLVT share | 35% of cells at most | quadrant 13.1%, rotator 33.7%, top 4.9% | `flow/common/vt_share.py`, runs quadrant 5, rotator 7, top 7 |
 | Plain top channels | 12 um at most | 11.904 um | `make check-channels`, run top 7 |
 | Tap spread, H-tree | 20 ps at most, every corner | 6.8 ps slow, 7.4 ps fast (placement wires) | `htree_report.tcl`, run top 7 |
 | Insertion delay | 595 ps at most | 506.9 ps to the latest top register at the slow corner (placement wires) | `htree_report.tcl`, run top 7 |
 | Skew, all registers flat | 100 ps at most | 232.1 ps (fails), from the top logic's registers against the partitions' view arrivals | `htree_report.tcl`, run top 7 |
-| Hold buffers | under 10% of cell area | quadrant 7.54%, rotator 5.72% (5.80% in run rotator 5), partitions together 7.20% (runs quadrant 5 and rotator 5) | `checks/physical/hold_buffers.py` |
-| Static IR drop | 1% per partition, 2% top, 3% together | quadrant 1.29% (fails), rotator 0.94%, with the macros at their Liberty power of 5.5 mW; the 2 mW analysis needs the routed top | sign-off, runs quadrant 5 and rotator 6 |
+| Hold buffers | under 10% of cell area | quadrant 7.54%, rotator 5.68%, partitions together 7.18% (runs quadrant 5 and rotator 7) | `checks/physical/hold_buffers.py` |
+| Static IR drop | 1% per partition, 2% top, 3% together | quadrant 1.29% (fails), rotator 0.94%, with the macros at their Liberty power of 5.5 mW; the 2 mW analysis needs the routed top | sign-off, runs quadrant 5 and rotator 7 |
 | Scan shift, every chain | pattern returns | 4 of 4 chains in each partition and 24 of 24 in the assembly | `make check-scan-*`, runs quadrant 5, rotator 5 and top 7 (top at its clock tree, partitions routed) |
 | Four-state reset | no unknown control output | 0 of 258 samples on the RTL and on the assembled netlists | `make check-reset-x`, top at its clock tree (run top 7) |
-| Top global route | no overflow | 121,022, of which 99,029 on M7 (run top 8; 255,278 in run top 5) | the flow's global route stage |
+| Top global route | no overflow | 6,587, of which 3,865 on M6 and 1,038 on M7 (run top 9; 121,022 in run top 8) | the flow's global route stage |
 | Flat timing with extracted parasitics | met | not run: the top is not routed | |
 
 Every miss is listed with its figure in `signoff/pending`, and the runs are in
