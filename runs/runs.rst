@@ -30,7 +30,7 @@ rotator 6           65d5d37      sign-off      +20.8     0            +12.3     
 top 7               7bac36b      clock tree    -75.4     -2,559.4     n/r        n/r         n/r    n/r
 top 8               b4840f2      global route  n/r       n/r          n/r        121,022     n/r    n/r
 rotator 7           9ec599f      sign-off      +16.2     0            +13.8      0           0      2,962
-top 9               dfb8b09      global route  -261.5    -976.1       -87.5      6,587       n/r    n/r
+top 9               dfb8b09      global route  -240.9    -4,251.5     -89.1      6,587       n/r    n/r
 ==================  ===========  ============  ========  ===========  =========  ==========  =====  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator

@@ -537,8 +537,17 @@ Setup, 300 passes                   844 failing endpoints at the start;
                                     scan_in[1]``), TNS -976 ps, 14 endpoints
 Hold                                795 failing endpoints at the start;
                                     -87.5 ps on ``u_reset_pipeline.
-                                    reset_stage1_n`` D from iteration 250 on
+                                    reset_stage1_n`` D from iteration 250 on,
+                                    795 iterations in all
+After the last incremental route    worst setup -240.9 ps, setup TNS
+                                    -4,251.5 ps, worst hold -89.1 ps
+                                    (``report_worst_slack``, ``report_tns``)
 ==================================  =========================================
+
+The hook took 54.5 minutes and the whole stage 73.5 minutes (at 8 threads);
+it wrote ``5_1_grt.odb`` at 22:22. The detailed route was not started, so
+that the session ends between runs; it starts from that database with
+``do-5_2_route`` (eight rounds, 14 threads planned).
 
 The worst setup paths are scan ports, and the worst hold endpoint is the
 first register of the reset pipeline behind ``rst_n``; neither moved in the
