@@ -33,3 +33,8 @@ machine that ran a quadrant detailed route (11 threads) and the top's global
 route (4 threads) beside it. This is the first run with coverage at every
 level, the partition benches and the project's own check tests under
 ``make unit``.
+
+On commit d5e1572 ``.ci/run`` passed from a clean clone with an empty
+``HOME`` in 885 s, with nothing else running on the machine. The FAIL lines
+in its log come from the project's check tests, which feed each check a bad
+input and expect it to fail.
