@@ -103,22 +103,21 @@ export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report_rc.tcl
 export HOLD_SLACK_MARGIN = 15
 
 # Routing
-# pre_global_route.tcl has group_buffers.tcl buffer the group nets in the
-# channels, and lets every incremental route accept congestion.
-# group_buffers.tcl buffers the group nets in the channels, which opens M2
-# and M4 there to the group spreading, and takes the double-spacing rule off
-# the clock nets. Global routing still accepts congestion, and detailed
-# routing stops after eight rounds, which bounds its run time. Whatever is
-# left is reported by sign-off and listed.
+# pre_global_route.tcl sources group_buffers.tcl, which buffers the group
+# nets in the channels (opening M2 and M4 there to the group spreading) and
+# takes the double-spacing rule off the clock nets, and it lets every
+# incremental route accept congestion. Global routing accepts congestion,
+# and detailed routing stops after eight rounds, which bounds its run time.
+# Whatever is left is reported by sign-off and listed.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 # post_grt_repair.tcl repairs after global routing in place of the flow's own
 # repair, with a bound on the repair passes.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_grt_repair.tcl
 # The kit has no antenna rules and no diode cell, so the stage's antenna
 # repair finds nothing; after it, the stage's next wire estimate stopped with
 # EST-0005 ("Run global_route before estimating parasitics") in run top 9.
 export SKIP_ANTENNA_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_grt_repair.tcl
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 10 -verbose
 export DETAILED_ROUTE_END_ITERATION = 8
 

@@ -4,9 +4,11 @@
 # calls repair_timing with its default of 10,000 passes. In run top 9 setup
 # repair stalled at -356 ps on scan_out[21] after about 220 passes and ran
 # 1,370, and hold repair stalled at -120.7 ps on the reset pipeline's first
-# register after about 150 passes and had run 1,890 (about 50 minutes) when
-# it was stopped. This hook runs the same repair with 300 passes. Its
-# incremental routes accept congestion through pre_global_route.tcl.
+# register after about 150 iterations and had run 1,890 (about 50 minutes)
+# when it was stopped. This hook runs the same repair with 300 passes, which
+# bound the setup repair only: the hold repair counts iterations and ran 795
+# in the next run, one for each failing endpoint. Its incremental routes
+# accept congestion through pre_global_route.tcl.
 # The flow has already propagated the clocks and estimated the wires from the
 # global route before this hook.
 
