@@ -16,6 +16,7 @@ ASAP7_LEF = os.path.join(FLOW_HOME, "platforms", "asap7", "lef")
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from physical_layouts import write_layout  # noqa: E402
+from physical_logs import write_hold_logs, write_ir_log  # noqa: E402
 
 BUILD_DATABASE = """
 read_lef {tech}
@@ -108,27 +109,27 @@ class HoldBufferTests(PhysicalCase):
     def test_light_hold_repair(self):
         print("hold buffers: 2 of 42 logic cells", flush=True)
         outcome = run("hold_buffers.py", "--level", "trf_quadrant", self.database("physical_cells"),
-                      case("physical_hold_logs"), "4")
+                      write_hold_logs(self.folder), "4")
         self.assertCheck(outcome, True, "CHECK hold_buffers_trf_quadrant PASS (6.250% vs 10.0%)")
 
     def test_heavy_hold_repair(self):
         print("hold buffers: 8 of 48 logic cells", flush=True)
         outcome = run("hold_buffers.py", "--level", "trf_quadrant", self.database("physical_cells_heavy"),
-                      case("physical_hold_logs"), "4")
+                      write_hold_logs(self.folder), "4")
         self.assertCheck(outcome, False, "CHECK hold_buffers_trf_quadrant FAIL (21.053% vs 10.0%)")
 
     def test_assembled_share(self):
         print("hold buffers: four light and one heavy level", flush=True)
         light = self.database("physical_cells")
         heavy = self.database("physical_cells_heavy")
-        outcome = run("hold_buffers.py", "--level", "trf_quadrant", light, case("physical_hold_logs"), "4",
-                      "--level", "trf_coarse_rotator", heavy, case("physical_hold_logs"), "1")
+        outcome = run("hold_buffers.py", "--level", "trf_quadrant", light, write_hold_logs(self.folder), "4",
+                      "--level", "trf_coarse_rotator", heavy, write_hold_logs(self.folder), "1")
         self.assertCheck(outcome, False, "CHECK hold_buffers_assembled PASS (9.639% vs 10.0%)")
 
     def test_unrecognised_names(self):
         print("hold buffers: repair logged, cells named otherwise", flush=True)
         database = self.database("physical_cells", lambda text: text.replace("- hold", "- delay"))
-        outcome = run("hold_buffers.py", "--level", "trf_quadrant", database, case("physical_hold_logs"), "4")
+        outcome = run("hold_buffers.py", "--level", "trf_quadrant", database, write_hold_logs(self.folder), "4")
         self.assertCheck(outcome, False, "FAIL (naming not recognised")
 
     def test_no_repair_record(self):
@@ -178,9 +179,20 @@ class IrSourceTests(PhysicalCase):
 
 class IrDropTests(unittest.TestCase):
 
+    @classmethod
+    def setUpClass(cls):
+        cls.folder = tempfile.mkdtemp(prefix="physical_ir_")
+
+    @classmethod
+    def tearDownClass(cls):
+        shutil.rmtree(cls.folder)
+
+    def log(self, name):
+        return write_ir_log(name, self.folder)
+
     def test_partition_within_share(self):
         print("ir drop: quadrant at 0.74%", flush=True)
-        outcome = run("ir_drop.py", case("physical_ir_quadrant.log"), database("trf_quadrant"), "--limit", "1.0")
+        outcome = run("ir_drop.py", self.log("quadrant"), database("trf_quadrant"), "--limit", "1.0")
         self.assertEqual(outcome[0], 0, outcome[1])
         self.assertIn("CHECK ir_drop_trf_quadrant_VDD PASS (0.743% vs 1.0%)", outcome[1])
         self.assertIn("FIGURE macro_power_liberty_mw 5.512", outcome[1])
@@ -188,46 +200,46 @@ class IrDropTests(unittest.TestCase):
 
     def test_partition_over_share(self):
         print("ir drop: quadrant at 1.2%", flush=True)
-        outcome = run("ir_drop.py", case("physical_ir_quadrant_over.log"), database("trf_quadrant"), "--limit", "1.0")
+        outcome = run("ir_drop.py", self.log("quadrant_over"), database("trf_quadrant"), "--limit", "1.0")
         self.assertEqual(outcome[0], 1, outcome[1])
         self.assertIn("CHECK ir_drop_trf_quadrant_VDD FAIL (1.200% vs 1.0%)", outcome[1])
 
     def test_unfinished_run(self):
         print("ir drop: run cut short", flush=True)
-        outcome = run("ir_drop.py", case("physical_ir_quadrant_unfinished.log"), database("trf_quadrant"),
+        outcome = run("ir_drop.py", self.log("quadrant_unfinished"), database("trf_quadrant"),
                       "--limit", "1.0")
         self.assertEqual(outcome[0], 1, outcome[1])
         self.assertIn("did not finish", outcome[1])
 
     def test_override_not_applied(self):
         print("ir drop: solver saw the Liberty macro power", flush=True)
-        outcome = run("ir_drop.py", case("physical_ir_quadrant_override.log"), database("trf_quadrant"),
+        outcome = run("ir_drop.py", self.log("quadrant_override"), database("trf_quadrant"),
                       "--limit", "1.0")
         self.assertEqual(outcome[0], 1, outcome[1])
         self.assertIn("CHECK ir_power_trf_quadrant FAIL (56.200 mW vs 28.000 mW)", outcome[1])
 
     def test_top_and_sum(self):
         print("ir drop: top at 1.9%, sum with the quadrant", flush=True)
-        outcome = run("ir_drop.py", case("physical_ir_top.log"), database("insula_trf"), "--limit", "2.0",
-                      "--partition", case("physical_ir_quadrant.log"), database("trf_quadrant"),
-                      "--partition", case("physical_ir_rotator.log"), database("trf_coarse_rotator"))
+        outcome = run("ir_drop.py", self.log("top"), database("insula_trf"), "--limit", "2.0",
+                      "--partition", self.log("quadrant"), database("trf_quadrant"),
+                      "--partition", self.log("rotator"), database("trf_coarse_rotator"))
         self.assertEqual(outcome[0], 0, outcome[1])
         self.assertIn("CHECK ir_drop_sum_VDD PASS (2.643% vs 3.0%)", outcome[1])
 
     def test_sum_over_limit(self):
         print("ir drop: top at 1.9% over a quadrant at 1.2%", flush=True)
-        outcome = run("ir_drop.py", case("physical_ir_top.log"), database("insula_trf"), "--limit", "2.0",
-                      "--partition", case("physical_ir_quadrant_over.log"), database("trf_quadrant"),
-                      "--partition", case("physical_ir_rotator.log"), database("trf_coarse_rotator"))
+        outcome = run("ir_drop.py", self.log("top"), database("insula_trf"), "--limit", "2.0",
+                      "--partition", self.log("quadrant_over"), database("trf_quadrant"),
+                      "--partition", self.log("rotator"), database("trf_coarse_rotator"))
         self.assertEqual(outcome[0], 1, outcome[1])
         self.assertIn("CHECK ir_drop_insula_trf_VDD PASS (1.900% vs 2.0%)", outcome[1])
         self.assertIn("CHECK ir_drop_sum_VDD FAIL (3.100% vs 3.0%)", outcome[1])
 
     def test_unsolved_rail(self):
         print("ir drop: top VDD grid not connected", flush=True)
-        outcome = run("ir_drop.py", case("physical_ir_top_floating.log"), database("insula_trf"), "--limit", "2.0",
-                      "--partition", case("physical_ir_quadrant.log"), database("trf_quadrant"),
-                      "--partition", case("physical_ir_rotator.log"), database("trf_coarse_rotator"))
+        outcome = run("ir_drop.py", self.log("top_floating"), database("insula_trf"), "--limit", "2.0",
+                      "--partition", self.log("quadrant"), database("trf_quadrant"),
+                      "--partition", self.log("rotator"), database("trf_coarse_rotator"))
         self.assertEqual(outcome[0], 1, outcome[1])
         self.assertIn("CHECK ir_drop_insula_trf_VDD FAIL (no solution vs 2.0%)", outcome[1])
         self.assertIn("CHECK ir_drop_sum_VDD FAIL (no solution vs 3.0%)", outcome[1])
@@ -235,14 +247,14 @@ class IrDropTests(unittest.TestCase):
 
     def test_log_of_another_database(self):
         print("ir drop: log left from a run on another database", flush=True)
-        outcome = run("ir_drop.py", case("physical_ir_quadrant.log"),
+        outcome = run("ir_drop.py", self.log("quadrant"),
                       "build/trf_quadrant/results/asap7/trf_quadrant/base/5_route.odb", "--limit", "1.0")
         self.assertEqual(outcome[0], 1, outcome[1])
         self.assertIn("is a run on build/trf_quadrant/results/asap7/trf_quadrant/base/6_final.odb", outcome[1])
 
     def test_missing_log(self):
         print("ir drop: no log", flush=True)
-        outcome = run("ir_drop.py", case("physical_ir_missing.log"), database("trf_quadrant"), "--limit", "1.0")
+        outcome = run("ir_drop.py", os.path.join(self.folder, "ir_missing.log"), database("trf_quadrant"), "--limit", "1.0")
         self.assertEqual(outcome[0], 1, outcome[1])
         self.assertIn("CHECK ir_drop FAIL (unread", outcome[1])
 
