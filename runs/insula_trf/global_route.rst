@@ -544,6 +544,13 @@ After the last incremental route    worst setup -240.9 ps, setup TNS
                                     (``report_worst_slack``, ``report_tns``)
 ==================================  =========================================
 
+.. image:: global_routed.png
+
+The picture is run top 9's global route database (cells, power grid and
+partition outlines; the global route guides are not drawn): the station
+strips at the north and south edges, the channels beside the rotator and the
+centre channel hold the top's cells and the group buffers.
+
 The hook took 54.5 minutes and the whole stage 73.5 minutes (at 8 threads);
 it wrote ``5_1_grt.odb`` at 22:22. The detailed route was not started, so
 that the session ends between runs; it starts from that database with

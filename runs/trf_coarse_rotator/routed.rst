@@ -117,6 +117,8 @@ Hold buffers (project)              5.72%                 5.68%
 Cell area                           2,945 um2             2,962 um2
 ==================================  ====================  ====================
 
+``routed.png`` now shows run rotator 7's routed layout.
+
 The clock slew closes. The new miss is the data slew on the loads of one
 net, ``net8450``: a BUFx10 buffer from the repair after placement drives 88
 loads, and the worst load sees 0.365 ns at SS. Run rotator 6 came from the
