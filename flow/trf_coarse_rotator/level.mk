@@ -9,13 +9,15 @@ ROTATOR_FLOW = $(ORFS_FLOW) \
 .PHONY: trf_coarse_rotator-synth trf_coarse_rotator-floorplan trf_coarse_rotator-place
 .PHONY: trf_coarse_rotator-report
 
+# Each stage target calls the one before it, so that two jobs of a parallel
+# make never run this level's flow in the same build folder at once.
 trf_coarse_rotator-synth:
 	$(ROTATOR_FLOW) synth
 
-trf_coarse_rotator-floorplan:
+trf_coarse_rotator-floorplan: trf_coarse_rotator-synth
 	$(ROTATOR_FLOW) floorplan
 
-trf_coarse_rotator-place:
+trf_coarse_rotator-place: trf_coarse_rotator-floorplan
 	$(ROTATOR_FLOW) place
 
 ROTATOR_REPORTS = build/trf_coarse_rotator/reports/asap7/trf_coarse_rotator/base
@@ -32,5 +34,5 @@ trf_coarse_rotator-report: trf_coarse_rotator-place
 		$(ROTATOR_REPORTS)/placed_centre.png $(PICTURE_LEFS) --width 1600 --centre 40
 
 .PHONY: trf_coarse_rotator-final
-trf_coarse_rotator-final:
+trf_coarse_rotator-final: trf_coarse_rotator-place
 	$(ROTATOR_FLOW) finish
