@@ -33,5 +33,12 @@ export SCAN_STITCH_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL ?= $(SCAN_STITCH_TCL)
 export POST_DETAIL_PLACE_TCL ?= $(COMMON_DIR)/connect_supplies.tcl
 
+# Repair
+# Long placement-buffer nets of about 90 loads came out of detailed routing
+# 15 to 20% slower in slew than the global-route estimate that the repairs
+# judged (0.39 ns against the 0.32 ns limit in run quadrant 5, 0.365 ns in
+# run rotator 7), so every slew repair aims 20% below the limit.
+export SLEW_MARGIN ?= 20
+
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -52,3 +52,8 @@ export BANK_CLOCK_EARLY = 40
 export BANK_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
+
+# Repair after global routing
+# The link-input paths ended at +1.5 ps in the flow and at -26.6 ps in
+# sign-off after detailed routing (run quadrant 5), so setup repair keeps a margin.
+export SETUP_SLACK_MARGIN = 30
