@@ -299,14 +299,15 @@ trf_quadrant
 trf_coarse_rotator
   The rotator spans both quadrant columns and the 11.66 um centre channel, so
   it is 231.984 um wide (537 steps of the 0.432 um grid that its sites and M5
-  tracks share; 538 steps would leave 12.10 um, over the 12 um limit). Placement gives 2,630 um2 of cells, and 50% needs
-  5,260 um2, which is 84 rows (22.68 um) plus a row pair at each edge that
-  keeps the M5 straps clear of the pins, so 23.76 um tall.
+  tracks share; 538 steps would leave 12.10 um, over the 12 um limit). Placement gives 2,737 um2 of cells
+  (run rotator 7), so 86 rows (23.22 um) give 50.8%, and a row pair at each
+  edge keeps the M5 straps clear of the pins, so the rotator is 24.30 um tall.
+  The first outline had 84 rows and placed at 52.0%.
 insula_trf
   North to south the top holds the north station strip (17.55 um), the north
   quadrant row, an 11.88 um channel, the rotator, an 11.88 um channel, the
   south quadrant row and the south station strip (12.96 um). The height is
-  12.96 + 2 x 87.48 + 2 x 11.88 + 23.76 + 17.55 = 252.99 um. The slice
+  12.96 + 2 x 87.48 + 2 x 11.88 + 24.30 + 17.55 = 253.53 um. The slice
   registers stand next to their pins, and the south strip holds 2,560 of them
   (the move-in register and four queue entries for each bit) against the
   north's 2,048, so it has the more rows. The outline must

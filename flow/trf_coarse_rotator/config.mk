@@ -22,14 +22,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # The rotator spans both quadrants (110.16 um each) and the centre channel,
 # on the 0.432 um grid that the rows (0.054 um sites) and the M5 pin tracks
 # (0.048 um) share: 537 steps, leaving an 11.66 um channel, inside the
-# 12 um limit for plain top channels. Synthesis gives
-# 2,120 um2 and placement 2,629 um2 (scan flops, taps, buffers and sizing),
-# so 50% utilisation needs 5,258 um2 of core, which is 84 rows (22.68 um).
+# 12 um limit for plain top channels. Placement gives 2,737 um2 of cells
+# (scan flops, taps, buffers and sizing; run rotator 7), so 86 rows
+# (23.22 um of core) give 50.8% utilisation. With 84 rows it was 52.0%.
 # One empty row pair at each edge keeps the M5 straps clear of the M5 pins.
 export ROTATOR_WIDTH = 231.984
-export ROTATOR_HEIGHT = 23.76
+export ROTATOR_HEIGHT = 24.30
 export DIE_AREA = 0 0 $(ROTATOR_WIDTH) $(ROTATOR_HEIGHT)
-export CORE_AREA = 0 0.54 $(ROTATOR_WIDTH) 23.22
+export CORE_AREA = 0 0.54 $(ROTATOR_WIDTH) 23.76
 
 # Floorplan hooks
 export FOOTPRINT_TCL = $(ROTATOR_DIR)/pins.tcl
