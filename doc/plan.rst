@@ -300,14 +300,16 @@ trf_coarse_rotator
   The rotator spans both quadrant columns and the 11.66 um centre channel, so
   it is 231.984 um wide (537 steps of the 0.432 um grid that its sites and M5
   tracks share; 538 steps would leave 12.10 um, over the 12 um limit). Placement gives 2,737 um2 of cells
-  (run rotator 7), so 86 rows (23.22 um) give 50.8%, and a row pair at each
-  edge keeps the M5 straps clear of the pins, so the rotator is 24.30 um tall.
+  (run rotator 7), so 86 rows (23.22 um) give 50.8%. A row pair at each edge
+  keeps the M5 straps clear of the pins, and the north margin takes one
+  0.048 um track more, so that the north edge stays where the 84-row outline
+  had it on the M4 track grid. The rotator is 24.336 um tall.
   The first outline had 84 rows and placed at 52.0%.
 insula_trf
   North to south the top holds the north station strip (17.55 um), the north
   quadrant row, an 11.88 um channel, the rotator, an 11.88 um channel, the
   south quadrant row and the south station strip (12.96 um). The height is
-  12.96 + 2 x 87.48 + 2 x 11.88 + 24.30 + 17.55 = 253.53 um. The slice
+  12.96 + 2 x 87.48 + 2 x 11.88 + 24.336 + 17.55 = 253.566 um. The slice
   registers stand next to their pins, and the south strip holds 2,560 of them
   (the move-in register and four queue entries for each bit) against the
   north's 2,048, so it has the more rows. The outline must

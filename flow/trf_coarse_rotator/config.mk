@@ -26,8 +26,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # (scan flops, taps, buffers and sizing; run rotator 7), so 86 rows
 # (23.22 um of core) give 50.8% utilisation. With 84 rows it was 52.0%.
 # One empty row pair at each edge keeps the M5 straps clear of the M5 pins.
+# The north margin is one 0.048 um track wider than the row pair, so that the
+# north edge keeps its place on the M4 track grid. At 24.30 um it moved a
+# quarter of a track, and the detailed route stalled at 263 markers between
+# the north pins' wires and the M5 strap ends.
 export ROTATOR_WIDTH = 231.984
-export ROTATOR_HEIGHT = 24.30
+export ROTATOR_HEIGHT = 24.336
 export DIE_AREA = 0 0 $(ROTATOR_WIDTH) $(ROTATOR_HEIGHT)
 export CORE_AREA = 0 0.54 $(ROTATOR_WIDTH) 23.76
 
