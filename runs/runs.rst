@@ -30,7 +30,9 @@ rotator 6           65d5d37      sign-off      +20.8     0            +12.3     
 top 7               7bac36b      clock tree    -75.4     -2,559.4     n/r        n/r         n/r    n/r
 top 8               b4840f2      global route  n/r       n/r          n/r        121,022     n/r    n/r
 rotator 7           9ec599f      sign-off      +16.2     0            +13.8      0           0      2,962
-top 9               dfb8b09      global route  -240.9    -4,251.5     -89.1      6,587       n/r    n/r
+top 9               736bb5f      sign-off      -248.5    -3,714       -67.8      6,587       723    3,733
+rotator 8           8aa9706      route         n/r       n/r          n/r        0           n/r    n/r
+rotator 9           8fc2913      sign-off      +12.8     0            +11.5      0           0      2,966
 ==================  ===========  ============  ========  ===========  =========  ==========  =====  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator
@@ -46,7 +48,7 @@ figures are sign-off's, from extracted parasitics at SS (setup) and FF or SS
 route of the top 5 placement with M6 closed in the channels. Top 8 is the
 flow's global route stage on top 7's clock tree database with the group nets
 buffered in the channels (``insula_trf/global_route.rst``); its overflow is
-the router's, before the repair that follows the route. Top 9 is the top from synthesis with the partitions' M6 blockage as routing obstructions of the top (first stage on commit 61c3613, the recorded stage on dfb8b09); its overflow is the router's, and its slack and hold are the flow's own after the repair that follows the route, in the flow's mode with ``scan_en`` free (``insula_trf/global_route.rst``). Top 7's slack is
+the router's, before the repair that follows the route. Top 9 is the top from synthesis with the partitions' M6 blockage as routing obstructions of the top (first stage on commit 61c3613, the global route stage on dfb8b09, the detailed route and sign-off on 736bb5f); its overflow is the router's, and its slack, hold, DRC and area are sign-off's, with the partitions as views (``insula_trf/global_route.rst`` and ``insula_trf/routed.rst``). Its DRC count is the deck's markers beyond a stock block's; the router left 5,398 markers. Rotator 8 was stopped in detailed routing at 263 markers, and rotator 9 is its repeat with a 24.336 um outline; both ran in a work folder of their own and the top does not use them (``trf_coarse_rotator/routed.rst``). Top 7's slack is
 after the repair that follows the tree, in the flow's own mode, where its
 worst paths are scan inputs that func and shift do not time. Top WNS and TNS hold ``scan_en`` at 0 as the
 func mode does. Top 2 (on a3efaa1) and top 3 (on 5efb91d) ran with the floorplan changes that

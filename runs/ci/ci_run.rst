@@ -38,3 +38,19 @@ On commit d5e1572 ``.ci/run`` passed from a clean clone with an empty
 ``HOME`` in 885 s, with nothing else running on the machine. The FAIL lines
 in its log come from the project's check tests, which feed each check a bad
 input and expect it to fail.
+
+Failure on commit 736bb5f, and the run on commit 8fc2913
+--------------------------------------------------------
+
+CI failed on commit 736bb5f after 702 s. Two jobs of ``make -j3 test`` ran the
+rotator's flow in one build folder at once (``early-rotator`` asked for its
+synthesis and ``early-top`` for its floorplan), and one of them lost the
+other's log::
+
+    mv: cannot stat '.../trf_coarse_rotator/base/1_synth.tmp.log': No such file or directory
+    make[2]: *** [/opt/orfs/flow/Makefile:406: do-1_synth] Error 1
+
+Each partition's stage targets now call the one before them (commit ae326e5),
+so one make builds a level's stages in order. ``.ci/run`` then passed from a
+clean clone with an empty ``HOME`` in 1,015 s on commit 8fc2913, beside the
+top's sign-off (4 threads) and a quadrant detailed route (4 threads).

@@ -128,3 +128,55 @@ into. A post-route repair of that net, or a fanout bound for the repair after
 placement, is the next step. The partition views of the top were written
 again from this run; the abstract and its M6 blockage came out the same
 apart from their header line.
+
+Runs rotator 8 and 9: 86 rows and the slew margin
+-------------------------------------------------
+
+Run rotator 7's placement put 2,737 um2 of cells in 84 rows, 52.0% against the
+50% target (within 2 points). Runs rotator 8 and 9 give the rotator 86 rows,
+and every slew repair of the flow now aims 20% below the limit
+(``SLEW_MARGIN``), because long placement-buffer nets came out of detailed
+routing 15 to 20% slower than the global-route estimate that the repairs had
+judged (``net8450`` in run rotator 7, ``net3463`` with 95 loads in run
+quadrant 5). Both ran in a work folder of their own (``build/trial``) at 4
+threads beside the top's detailed route, so the top's views still come from
+run rotator 7.
+
+Run rotator 8 (commit 8aa9706, die 24.30 um tall) was stopped in detailed
+routing after 16 rounds at 263 markers, all at the north edge (y = 23.76 to
+23.85 um): M5 spacing between the north pins' wires and the VSS straps' ends,
+with V4 cut spacing and M4 end-of-line markers beside them. Only the grid
+phase had changed there. The north edge moved 0.54 um, which is 11.25 pitches
+of the 0.048 um M4 track grid, so the pins' ends and the strap ends fell a
+quarter track from where run rotator 7 had them. Run rotator 9 (commit
+8fc2913) keeps 86 rows and makes the north margin one track wider than the row
+pair, a die 24.336 um tall, so that the north edge keeps its old place on the
+M4 grid. It routed to 0 markers.
+
+Sign-off ran on run rotator 9 with a copy of the configuration whose three
+file paths point at the work folder (``build/lead/trial``, not committed):
+
+==================================  ====================  ====================
+Figure                              Rotator 7             Rotator 9
+==================================  ====================  ====================
+Setup slack, func, SS / TT / FF     +16.2 / +81.9 /       +12.8 / +70.5 /
+                                    +120.2 ps             +103.3 ps
+Hold slack, func, SS / TT / FF      +26.2 / +19.6 /       +24.3 / +18.3 /
+                                    +13.8 ps              +11.5 ps
+Pins over the 0.32 ns slew limit    38 (SS)               0 (worst 0.29 ns)
+Clock slew, worst pin (TT)          50.6 ps               87.6 ps, 4 pins
+Clock latency (SS) / skew           258.5 / 37.8 ps       257.1 / 46.5 ps
+Static IR drop, VDD / VSS           0.94%                 1.079% / 0.956%
+DRC / router violations             0 / 0                 0 / 0
+Placed utilisation (project)        52.03%                50.83%
+SLVT share (project)                33.7% of 24,932       33.6% of 24,969
+Cell area (sign-off)                2,962 um2             2,966 um2
+==================================  ====================  ====================
+
+The slew margin closes the data slew and the outline closes utilisation. Run
+rotator 9 fails sign-off on two new items: four clock pins at the
+``rd_slice[490]`` end of one leaf see 87.6 ps at TT, and VDD drops 1.079% at
+the core's north-east corner (231.3, 23.5 um), 0.08 points over the
+partition's 1%. Its record figures (die and core area) also differ from
+``runs/signoff.csv``, which still holds run rotator 7. Neither new miss was
+looked into further in this run.

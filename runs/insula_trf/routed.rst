@@ -1,0 +1,165 @@
+insula_trf, first routed top (run top 9)
+========================================
+
+Run top 9 continues from its saved global route database (commit dfb8b09,
+``5_1_grt.odb``, 6,587 overflow; see ``global_route.rst``). The detailed
+route, fill, final report and GDS ran from that database on commit 736bb5f
+with the flow's own stage targets, the detailed route at 14 threads and the
+final report at 8::
+
+    make -f $FLOW_HOME/Makefile ... NUM_CORES=14 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+    make -f $FLOW_HOME/Makefile ... NUM_CORES=8 do-finish
+    make -f $FLOW_HOME/Makefile ... do-gds
+
+Sign-off then ran in full on the top with ``signoff run signoff/insula_trf.toml
+--out build/signoff/insula_trf -j 4``, and the project's own checks ran on
+the final databases and netlists of runs quadrant 5, rotator 7 and top 9.
+The layout is dirty, because the route was started with the known overflow
+beside the rotator so that every remaining miss of the first full pass is
+measured.
+
+.. image:: routed.png
+
+Detailed route
+--------------
+
+The router ran its nine rounds (``DETAILED_ROUTE_END_ITERATION`` 8) in 2 h 52
+min, with a peak of 21.3 GB. It left 5,398 markers:
+
+=====  =========  =====  =========
+Round  Markers    Round  Markers
+=====  =========  =====  =========
+0      35,480     5      5,839
+1      10,456     6      5,713
+2      9,385      7      5,465
+3      6,571      8      5,398
+4      6,085
+=====  =========  =====  =========
+
+::
+
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0     73      0    139      0     61      0     60      0
+    Metal Spacing       23      0     38      0     41      0    122      0    198      0     74
+    Short              208     10    283      5    665      7    585      2    735      9    919
+    eolKeepOut          66      0    133      0    243      0    370      0     87      0     18
+    Total wire length = 853897 um.
+    Total number of vias = 391460.
+
+The markers sit where the global route overflowed: 4,064 of the 5,398 lie
+between x = 100 and 150 um and y = 50 and 175 um, the centre column where the west and
+east quadrants' groups cross the rotator's channels. Fill, the final report
+and the GDS took four minutes.
+
+Sign-off
+--------
+
+=====================  ==============================================================
+Check                  Result
+=====================  ==============================================================
+lock, design, size,    pass
+structure, equiv, rtl
+bench, coverage,       pass (bench 15 of 15 items; gate-level simulation 24 of 24)
+gatesim
+crossings, macros,     pass
+grid, placement,
+corners, parasitics,
+exceptions, sdc,
+constrained
+slack                  fail: setup -248.5 ps at SS (``n_wr_valid`` to the write
+                       data clock gate's enable, 64 endpoints, TNS -3,714 ps),
+                       output setup -225.9 ps (``u_quadrant3/scan_out[0]`` to
+                       ``scan_out[20]``), hold -67.8 ps at FF (96 endpoints, a scan
+                       path in the north station)
+electrical             fail: 1,638 pins over the 0.32 ns slew limit at SS (worst
+                       1.12 ns), 13 over the capacitance limit (hold buffers)
+clocks                 fail: port skew 150.3 ps at SS against 50 ps
+                       (``u_reset_pipeline.reset_stage1_n``, 58 of 3,147 port
+                       registers); clock slew 266.7 ps at TT on 121 pins of the top
+                       logic's tree against 60 ps
+routing                fail: the router's markers (5,506 lines in its list)
+lvs                    fail: 22 shorts, among them VDD to VSS
+ir                     fail: VDD 120.73%, VSS 18.82%, which is not a drop but the
+                       VDD to VSS short
+drc                    fail: 723 markers beyond a stock block's (70,721 stock
+                       markers), M4 to M7 spacing, bends and via spacing, most in
+                       the centre column and at the north ports, and 179 M6
+                       maximum-width markers
+levels                 fail: the partitions' runs are FAIL (quadrant 5) and OPEN
+                       (rotator 7)
+record                 error: ``runs/signoff.csv`` has no row for the top
+=====================  ==============================================================
+
+The verdict is SIGNOFF FAIL. The run took 96 minutes at 4 threads, most of it
+in the DRC deck (136 windows) and the mutants, which ended after 68 minutes.
+
+The IR figures are meaningless while VDD and VSS are shorted. The supply
+voltage map shows the north station strip at -145 mV and the centre column
+low, and the short list names VDD and VSS together with signal nets at the
+``Cut_Short/V6`` markers near (152, 165) um, where the top's M6 and M7 signal
+wires cross the supply vias.
+
+Flat timing
+-----------
+
+``make check-flat-timing FLAT_OUT=build/checks/flat_top9`` read the final
+netlists and SPEF files of runs quadrant 5, rotator 7 and top 9 (flow results,
+one sta session a corner and mode, 13 minutes). 35 of its 61 checks pass.
+
+=================================  ===========  ===========  ===========
+Figure                             SS           FF           TT
+=================================  ===========  ===========  ===========
+Setup, func                        -441.5 ps    n/r          n/r
+Hold, func                         -5.7 ps      -67.8 ps     n/r
+Hold, shift                        +36.7 ps     -23.2 ps     n/r
+Neighbour exchange setup / hold    -131.3 /     n/r /        n/r
+                                   +233.4 ps    +93.2 ps
+Quadrant to rotator setup          -309.8 ps    n/r          n/r
+Command setup                      -217.3 ps    n/r          n/r
+Rotator to quadrant setup / hold   +72.2 /      n/r /        n/r
+                                   +67.1 ps     +6.0 ps
+Partition to top hold              -5.7 ps      -20.1 ps     n/r
+Insertion delay                    663.0 ps     492.2 ps     553.3 ps
+Skew, all registers                231.4 ps     220.4 ps     221.5 ps
+H-tree tap spread                  63.2 ps      57.0 ps      59.1 ps
+=================================  ===========  ===========  ===========
+
+The three worst setup paths in func start at ``scan_in`` ports and end at
+scan inputs (SI) of partition registers, which func holds unused; ASAP7's
+``SDFHx1`` views do not tie the SI check to SE, so case analysis on
+``scan_en`` does not remove them. The worst of them passes a hold buffer of
+760 ps that drives from a slow, unbuffered top wire. The functional misses
+are the group and command wires through the congested centre column. The tap
+spread grew from 8.4 ps at the clock tree (placement wires) to 63.2 ps on
+extracted wires. Two of the check's own items fail for a reason of the
+inputs: 1,006 drivers without parasitics (the first 20 listed are 16 clock
+tree dummy loads ``clkload*`` and 4 tie outputs; the rest were not listed),
+and 88 warnings, most of them quadrant SPEF nets (``bank_clock_*``) that run
+quadrant 5 renamed on its routed database after writing the SPEF.
+
+Own checks
+----------
+
+=========================  =================================================
+Check                      Result
+=========================  =================================================
+``check-scan``             24 of 24 chains return their pattern, 20,506
+                           flops in chains
+``check-reset-x``          0 unknown control samples, RTL and netlists
+``check-channels``         11.904 um, pass
+``check-hold-buffers``     top 18.19% of its own area (fail), assembled
+                           9.37% (pass), quadrant 7.54%, rotator 5.68%
+``check-utilisation``      quadrant 51.99% pass, rotator 52.03% fail
+``check-vt-share``         SLVT 13.1%, 33.7% and 5.0% of 25,611 cells, pass
+IR at 2 mW per macro       quadrant 2.91% / 2.90%, rotator 1.61% / 1.73%,
+                           top 67.86% / 10.40% (VDD / VSS; the short again)
+=========================  =================================================
+
+What was not done
+-----------------
+
+No ECO was tried on the routed top, because the markers and the supply short
+come from the overflow in the centre column, which an ECO cannot remove. The
+figures were not recorded in ``runs/signoff.csv`` (a full run with
+``--record`` has not run). The top still uses the views of runs quadrant 5 and
+rotator 7; runs quadrant 6 and rotator 9 have not been taken into it.

@@ -8,48 +8,51 @@ copies of the bank quadrant `trf_quadrant`, one coarse rotator
 `trf_coarse_rotator`, and the top `insula_trf` with its own port stations and
 arbiter. The design is to be signed off flat.
 
-![Routed bank quadrant: eight macros in four face-to-face pairs along the north edge](runs/trf_quadrant/routed.png)
+![Routed top: four quadrants around the rotator, with the port station strips at the north and south edges](runs/insula_trf/routed.png)
 
-The picture is the routed quadrant of run "quadrant 5". The figures below
-come from the first full pass: runs quadrant 5 (commit fdb6859), rotator 7
-(commit 9ec599f), top 7 (commits 66fddfc and 7bac36b, clock tree figures) and
-top 9 (global route, commits 61c3613 to dfb8b09), each named in
-`runs/runs.rst`. The
-RTL is frozen (see below).
+The picture is the routed top of run "top 9". The figures below come from the
+first full pass: runs quadrant 5 (commit fdb6859), rotator 7 (commit
+9ec599f) and top 9 (global route on commit dfb8b09, detailed route and
+sign-off on commit 736bb5f), each named in `runs/runs.rst`. Runs rotator 9
+and quadrant 6 try the fixes that followed on commits 8aa9706 to 8fc2913 in a
+work folder of their own, and the top does not use them yet. The RTL is
+frozen (see below).
 
 ## Status
 
-The design is **not signed off**. Both partitions are routed, streamed to GDS
-and judged by a full `signoff` run in modes func and shift at the slow,
-typical and fast corners. The rotator ends SIGNOFF OPEN on one item (the
-data slew on the loads of one 88-load net, run rotator 7) and the quadrant
-fails on setup, slew and IR drop. The top is placed and has its H-tree and
-clock tree. Its global route overflows by 6,587 (run top 9), down from
-121,022 (run top 8) since the partitions' M6 blockage reaches the top as
-routing obstructions instead of abstract obstructions, and it has no detailed
-route, GDS or full sign-off run yet, so flat timing with extracted parasitics
-has not run either.
+The design is **not signed off**. Every level is routed, streamed to GDS and
+judged by a full `signoff` run in modes func and shift at the slow, typical
+and fast corners, and the project's own checks ran on the final netlists and
+databases. The rotator ends SIGNOFF OPEN on one item (the data slew on the
+loads of one 88-load net, run rotator 7), the quadrant fails on setup, slew
+and IR drop (run quadrant 5), and the top fails (run top 9). The top's
+detailed route left 5,398 markers and 22 shorts, one of them between VDD and
+VSS, in the centre column where its global route overflowed (6,587), so its
+IR figures are not a drop. Flat timing on extracted wires misses setup by
+309.8 ps on functional paths through that column, and the H-tree taps spread
+by 63.2 ps. `make signoff` has not yet run in one piece from a clean
+checkout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Read and write throughput | 1.0 slice per cycle each | 1.0 and 1.0 | bench workload in every sign-off run |
 | Read latency | 7 cycles at most | 7 cycles | every bench run |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | all runs pass at every level; 100% lines and branches of each partition bench; quadrant 86.7% and 90%; rotator 93.3% and 90% with its own bench (65% of control mutants with the top bench in run rotator 5) | sign-off, runs quadrant 5 and rotator 7 |
-| Setup, slow corner | 0 or more | quadrant -26.6 ps, rotator +16.2 ps, top not routed | sign-off, runs quadrant 5 and rotator 7 |
-| Hold, every corner | 0 or more | quadrant +11.7 ps, rotator +13.8 ps | sign-off, runs quadrant 5 and rotator 7 |
-| DRC and routing | no violation | 0 and 0 at both partitions | sign-off, runs quadrant 5 and rotator 7 |
-| Utilisation | quadrant 52%, rotator 50% (within 2 points) | 51.99%, 52.03% (fails) | `make check-utilisation`, runs quadrant 5 and rotator 6 (rotator 7 keeps its placement) |
-| SLVT share | 35% of cells at most | quadrant 13.1%, rotator 33.7%, top 4.9% | `flow/common/vt_share.py`, runs quadrant 5, rotator 7, top 7 |
-| Plain top channels | 12 um at most | 11.904 um | `make check-channels`, run top 7 |
-| Tap spread, H-tree | 20 ps at most, every corner | 6.8 ps slow, 7.4 ps fast (placement wires) | `htree_report.tcl`, run top 7 |
-| Insertion delay | 595 ps at most | 506.9 ps to the latest top register at the slow corner (placement wires) | `htree_report.tcl`, run top 7 |
-| Skew, all registers flat | 100 ps at most | 232.1 ps (fails), from the top logic's registers against the partitions' view arrivals | `htree_report.tcl`, run top 7 |
-| Hold buffers | under 10% of cell area | quadrant 7.54%, rotator 5.68%, partitions together 7.18% (runs quadrant 5 and rotator 7) | `checks/physical/hold_buffers.py` |
-| Static IR drop | 1% per partition, 2% top, 3% together | quadrant 1.29% (fails), rotator 0.94%, with the macros at their Liberty power of 5.5 mW; the 2 mW analysis needs the routed top | sign-off, runs quadrant 5 and rotator 7 |
-| Scan shift, every chain | pattern returns | 4 of 4 chains in each partition and 24 of 24 in the assembly | `make check-scan-*`, runs quadrant 5, rotator 5 and top 7 (top at its clock tree, partitions routed) |
-| Four-state reset | no unknown control output | 0 of 258 samples on the RTL and on the assembled netlists | `make check-reset-x`, top at its clock tree (run top 7) |
-| Top global route | no overflow | 6,587, of which 3,865 on M6 and 1,038 on M7 (run top 9; 121,022 in run top 8) | the flow's global route stage |
-| Flat timing with extracted parasitics | met | not run: the top is not routed | |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | all runs pass at every level; 100% lines and branches of each partition bench; quadrant 86.7% and 90%; rotator 93.3% and 90% | sign-off, runs quadrant 5, rotator 7 and top 9 |
+| Setup, slow corner | 0 or more | quadrant -26.6 ps, rotator +16.2 ps, top -248.5 ps (partitions as views) | sign-off, runs quadrant 5, rotator 7 and top 9 |
+| Hold, every corner | 0 or more | quadrant +11.7 ps, rotator +13.8 ps, top -67.8 ps at FF | sign-off, runs quadrant 5, rotator 7 and top 9 |
+| Flat timing, extracted | met | setup -441.5 ps (scan inputs; functional -309.8 ps), hold -67.8 ps at FF; 35 of 61 checks pass | `make check-flat-timing`, run top 9 |
+| DRC and routing | no violation | partitions 0 and 0; top 5,398 router markers and 22 shorts | sign-off, runs quadrant 5, rotator 7 and top 9 |
+| Utilisation | quadrant 52%, rotator 50% (within 2 points) | 51.99%, 52.03% (fails; 50.83% in run rotator 9) | `make check-utilisation` |
+| SLVT share | 35% of cells at most | quadrant 13.1%, rotator 33.7%, top 5.0% | `make check-vt-share`, run top 9 |
+| Plain top channels | 12 um at most | 11.904 um | `make check-channels`, run top 9 |
+| Tap spread, H-tree | 20 ps at most, every corner | 63.2 ps slow, 57.0 ps fast (fails; 8.4 ps on placement wires) | flat timing, run top 9 |
+| Insertion delay | 595 ps at most | 663.0 ps slow (fails), 492.2 ps fast | flat timing, run top 9 |
+| Skew, all registers flat | 100 ps at most | 231.4 ps (fails) | flat timing, run top 9 |
+| Hold buffers | under 10% of cell area | quadrant 7.54%, rotator 5.68%, top 18.19% (fails), assembled 9.37% | `make check-hold-buffers`, run top 9 |
+| Static IR drop | 1% per partition, 2% top, 3% together | sign-off: quadrant 1.29% (fails), rotator 0.94%, top not a drop (VDD to VSS short); at 2 mW per macro: quadrant 2.91%, rotator 1.73% | sign-off and `make check-ir-*`, run top 9 |
+| Scan shift, every chain | pattern returns | 24 of 24 chains, 20,506 flops | `make check-scan`, run top 9 |
+| Four-state reset | no unknown control output | 0 unknown samples on the RTL and on the assembled netlists | `make check-reset-x`, run top 9 |
+| Top global route | no overflow | 6,587, of which 3,865 on M6 and 1,038 on M7 | the flow's global route stage, run top 9 |
 
 Every miss is listed with its figure in `signoff/pending`, and the runs are in
 `runs/runs.rst` with a record for each.
@@ -103,4 +106,5 @@ scratch folder.
 CI runs `.ci/run`, which installs what it needs and calls `make -j3 test`.
 From a clean clone it passed in 655 s (commit a3efaa1), 837 s (commit
 ed0f28b) and 834 s (commit 6ae8fae, with coverage at every level, on a
-machine loaded by two flow runs); see `runs/ci/ci_run.rst`.
+machine loaded by two flow runs) and 1,015 s (commit 8fc2913, beside the
+top's sign-off); see `runs/ci/ci_run.rst`.
