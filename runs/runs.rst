@@ -33,6 +33,7 @@ rotator 7           9ec599f      sign-off      +16.2     0            +13.8     
 top 9               736bb5f      sign-off      -248.5    -3,714       -67.8      6,587       723    3,733
 rotator 8           8aa9706      route         n/r       n/r          n/r        0           n/r    n/r
 rotator 9           8fc2913      sign-off      +12.8     0            +11.5      0           0      2,966
+quadrant 6          8fc2913      sign-off      +2.0      0            +10.6      0           0      3,001
 ==================  ===========  ============  ========  ===========  =========  ==========  =====  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator
@@ -48,7 +49,7 @@ figures are sign-off's, from extracted parasitics at SS (setup) and FF or SS
 route of the top 5 placement with M6 closed in the channels. Top 8 is the
 flow's global route stage on top 7's clock tree database with the group nets
 buffered in the channels (``insula_trf/global_route.rst``); its overflow is
-the router's, before the repair that follows the route. Top 9 is the top from synthesis with the partitions' M6 blockage as routing obstructions of the top (first stage on commit 61c3613, the global route stage on dfb8b09, the detailed route and sign-off on 736bb5f); its overflow is the router's, and its slack, hold, DRC and area are sign-off's, with the partitions as views (``insula_trf/global_route.rst`` and ``insula_trf/routed.rst``). Its DRC count is the deck's markers beyond a stock block's; the router left 5,398 markers. Rotator 8 was stopped in detailed routing at 263 markers, and rotator 9 is its repeat with a 24.336 um outline; both ran in a work folder of their own and the top does not use them (``trf_coarse_rotator/routed.rst``). Top 7's slack is
+the router's, before the repair that follows the route. Top 9 is the top from synthesis with the partitions' M6 blockage as routing obstructions of the top (first stage on commit 61c3613, the global route stage on dfb8b09, the detailed route and sign-off on 736bb5f); its overflow is the router's, and its slack, hold, DRC and area are sign-off's, with the partitions as views (``insula_trf/global_route.rst`` and ``insula_trf/routed.rst``). Its DRC count is the deck's markers beyond a stock block's; the router left 5,398 markers. Rotator 8 was stopped in detailed routing at 263 markers, and rotator 9 is its repeat with a 24.336 um outline; both ran in a work folder of their own and the top does not use them (``trf_coarse_rotator/routed.rst``). Quadrant 6 adds the slew and setup margins and denser M5 straps to quadrant 5, in the same kind of work folder (``trf_quadrant/routed.rst``). Top 7's slack is
 after the repair that follows the tree, in the flow's own mode, where its
 worst paths are scan inputs that func and shift do not time. Top WNS and TNS hold ``scan_en`` at 0 as the
 func mode does. Top 2 (on a3efaa1) and top 3 (on 5efb91d) ran with the floorplan changes that

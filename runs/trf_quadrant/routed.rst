@@ -63,3 +63,50 @@ Every other failing check failed only on a pending row that still said "not
 run". Gate-level simulation, equivalence, the RTL match, structure,
 crossings, placement, grid, routing, LVS tracing, parasitics and constraints
 all passed on this layout.
+
+Run quadrant 6: slew margin, setup margin and denser M5 straps
+--------------------------------------------------------------
+
+Run quadrant 6 (commit 8fc2913, same RTL and outline) carries three changes
+for the misses of run quadrant 5. Every slew repair aims 20% below the limit
+(``SLEW_MARGIN``), because the 95-load net ``net3463`` of a placement buffer
+came out of detailed routing at 0.39 ns where the global-route estimate had
+been under 0.32 ns. Setup repair after global routing keeps 30 ps of margin
+(``SETUP_SLACK_MARGIN``), because the link-input paths ended at +1.5 ps in the
+flow and at -26.6 ps in sign-off. The M5 straps stand at a 2.7 um pitch
+instead of 5.4 um, because they alone feed the rows under the lowest reserved
+M6 band, where the worst drop sat. The run went to GDS in a work folder of
+its own at 4 threads beside the top's detailed route. Detailed route, fill,
+final report and GDS took 4 h 15 min at that thread count, and the router
+ended its 64 rounds with one marker.
+Sign-off ran with a copy of the configuration whose three file paths point at
+that folder (``build/lead/trial``, not committed).
+
+==================================  ====================  ====================
+Figure                              Quadrant 5            Quadrant 6
+==================================  ====================  ====================
+Setup slack, func, SS / TT / FF     -26.6 ps (SS)         +2.0 / +105.9 /
+                                                          +147.4 ps
+Hold slack, func, SS / TT / FF      +18.4 / n/r / +11.7   +13.8 / +16.1 /
+                                                          +10.6 ps
+Pins over the 0.32 ns slew limit    91 (SS)               16 (SS), 25 (FF),
+                                                          worst 0.331 ns (SS)
+Clock slew, worst pin (TT)          47.9 ps               71.2 ps, 7 pins
+Clock latency (SS) / skew           311 / 37.5 ps         308.7 / 37.7 ps
+Static IR drop (sign-off)           1.29%                 0.66%
+DRC / router markers                0 / 0                 0 / 1 (M4 spacing
+                                                          at a bank macro)
+Placed utilisation (project)        51.99%                51.99%
+SLVT share (project)                13.1%                 13.5% of 21,516
+Cell area (sign-off)                3,016 um2             3,001 um2
+Mutants, all / control              86.7% / 90%           86.7% / 90%
+==================================  ====================  ====================
+
+Setup and IR drop close. The slew misses fall from 91 to 16 pins, still on
+the loads of one placement buffer, so a 20% margin at global route is not
+quite enough for that net. Two new misses appear: one router marker that the
+last 20 rounds did not remove, and 71.2 ps of clock slew on seven link
+output registers behind the vertical link clock gate at TT. Sign-off ends
+SIGNOFF FAIL on those, on the record figures (``runs/signoff.csv`` still holds
+run quadrant 5) and on the pending rows that this run no longer needs. The
+top does not use this run yet.

@@ -33,6 +33,15 @@ IR figures are not a drop. Flat timing on extracted wires misses setup by
 by 63.2 ps. `make signoff` has not yet run in one piece from a clean
 checkout.
 
+The fixes that followed were tried on the partitions alone. Run quadrant 6
+(slew and setup margins, M5 straps at half the pitch) meets setup (+2.0 ps)
+and IR drop (0.66%), with 16 slew pins, one router marker and 71.2 ps of
+clock slew on seven pins left. Run rotator 9 (86 rows, 24.336 um tall, and the
+slew margin) has no slew miss and places at 50.83%, with 87.6 ps of clock
+slew on four pins and 1.079% VDD drop left. The top has not been rebuilt on
+them (records in `runs/trf_quadrant/routed.rst` and
+`runs/trf_coarse_rotator/routed.rst`).
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Read and write throughput | 1.0 slice per cycle each | 1.0 and 1.0 | bench workload in every sign-off run |
