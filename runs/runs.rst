@@ -33,7 +33,7 @@ rotator 7           9ec599f      sign-off      +16.2     0            +13.8     
 top 9               736bb5f      sign-off      -248.5    -3,714       -67.8      6,587       723    3,733
 rotator 8           8aa9706      route         n/r       n/r          n/r        0           n/r    n/r
 rotator 9           8fc2913      sign-off      +12.8     0            +11.5      0           0      2,966
-quadrant 6          8fc2913      sign-off      +2.0      0            +10.6      0           0      3,001
+quadrant 6          8aa9706      sign-off      +2.0      0            +10.6      0           0      3,001
 ==================  ===========  ============  ========  ===========  =========  ==========  =====  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator

@@ -67,7 +67,7 @@ all passed on this layout.
 Run quadrant 6: slew margin, setup margin and denser M5 straps
 --------------------------------------------------------------
 
-Run quadrant 6 (commit 8fc2913, same RTL and outline) carries three changes
+Run quadrant 6 (commit 8aa9706, same RTL and outline) carries three changes
 for the misses of run quadrant 5. Every slew repair aims 20% below the limit
 (``SLEW_MARGIN``), because the 95-load net ``net3463`` of a placement buffer
 came out of detailed routing at 0.39 ns where the global-route estimate had

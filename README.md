@@ -14,7 +14,7 @@ The picture is the routed top of run "top 9". The figures below come from the
 first full pass: runs quadrant 5 (commit fdb6859), rotator 7 (commit
 9ec599f) and top 9 (global route on commit dfb8b09, detailed route and
 sign-off on commit 736bb5f), each named in `runs/runs.rst`. Runs rotator 9
-and quadrant 6 try the fixes that followed on commits 8aa9706 to 8fc2913 in a
+and quadrant 6 try the fixes that followed on commits 8da652d to 8fc2913 in a
 work folder of their own, and the top does not use them yet. The RTL is
 frozen (see below).
 
