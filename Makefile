@@ -5,6 +5,7 @@ PYTHON ?= python3
 PYTHON_EXE ?= $(PYTHON)
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
+SIGNOFF_CORES_TOP ?= $(SIGNOFF_CORES)
 
 export FLOW_HOME
 
@@ -60,8 +61,13 @@ model:
 # not stop the others, and the target still fails at the end.
 .PHONY: signoff signoff-levels signoff-trf_quadrant signoff-trf_coarse_rotator signoff-insula_trf
 
+# The checks read every level's final database, so they start once all levels
+# have ended. With make -j2 the partitions build side by side.
 signoff:
-	$(MAKE) -k signoff-levels checks
+	@$(MAKE) -k signoff-levels; levels=$$?; \
+	$(MAKE) -k checks; checks=$$?; \
+	echo "signoff: levels exit $$levels, checks exit $$checks"; \
+	test $$levels -eq 0 -a $$checks -eq 0
 
 # The project's own checks on the final databases and netlists
 checks: check-flat-timing check-physical
@@ -74,8 +80,10 @@ signoff-trf_quadrant: trf_quadrant-final
 signoff-trf_coarse_rotator: trf_coarse_rotator-final
 	$(SIGNOFF) run signoff/trf_coarse_rotator.toml --out build/signoff/trf_coarse_rotator -j $(SIGNOFF_CORES)
 
-signoff-insula_trf: insula_trf-final
-	$(SIGNOFF) run signoff/insula_trf.toml --out build/signoff/insula_trf -j $(SIGNOFF_CORES)
+# The top's views come from both partitions' final databases.
+signoff-insula_trf: trf_quadrant-final trf_coarse_rotator-final
+	$(MAKE) insula_trf-final
+	$(SIGNOFF) run signoff/insula_trf.toml --out build/signoff/insula_trf -j $(SIGNOFF_CORES_TOP)
 
 # Top setup slack at placement, before and after one repair_timing pass
 .PHONY: insula_trf-placed-timing
