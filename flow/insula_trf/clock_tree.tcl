@@ -391,19 +391,93 @@ global_connect
 estimate_parasitics -placement
 set misses [htree::report [htree::measure] "tap arrivals (ps)"]
 
-# Hand the top logic's sinks to the logic tap
-foreach iterm $logic_sinks { $iterm connect $logic_net }
+# Feed the station strips on the tree's layers
+# The top logic's registers stand almost all in the north and south strips,
+# 100 um and more from the logic tap, with the quadrants between. Left to the
+# tree builder in run top 10, the clock gates got two levels of buffers of
+# their own, the gated data registers arrived 95 ps after the free control
+# registers at sign-off's slow corner, and leaf buffers of the free registers
+# stood in the channel and reached back over the quadrants to the strip.
+# Here the logic tap drives one feeder for each strip, at the mean position
+# of its clock gates, on the tree's wide rule. Each feeder drives the strip's
+# gates and a root buffer for the strip's free registers, and the tree
+# builder expands only the free roots' nets and the gated nets, inside each
+# strip. The few registers between the strips (the reset port register)
+# get a root of their own on the logic tap. The gates take the strongest plain gate cell in the registers'
+# flavour, since each drives a tree of 512 or 1,024 registers.
+set gate_master [[ord::get_db] findMaster ICGx5$::htree::cell_suffix]
+if {$gate_master eq "NULL"} { error "clock_tree.tcl: no gate cell ICGx5$::htree::cell_suffix" }
+proc htree::mean_position {iterms} {
+    set xs [lmap iterm $iterms { lindex [htree::centre [$iterm getInst]] 0 }]
+    set ys [lmap iterm $iterms { lindex [htree::centre [$iterm getInst]] 1 }]
+    return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                 [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+set north_row_top [expr {max([[[dict get $quadrants 1] getBBox] yMax], [[[dict get $quadrants 2] getBBox] yMax])}]
+set south_row_bottom [expr {min([[[dict get $quadrants 0] getBBox] yMin], [[[dict get $quadrants 3] getBBox] yMin])}]
+set free_nets {}
+set free_roots {}
+set feeder_report {}
+foreach side {north south middle} {
+    set gates {}
+    set free {}
+    foreach iterm $logic_sinks {
+        lassign [htree::centre [$iterm getInst]] x y
+        set region [expr {$y >= $north_row_top ? "north" : ($y <= $south_row_bottom ? "south" : "middle")}]
+        if {$region ne $side} continue
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gates $iterm
+        } else {
+            lappend free $iterm
+        }
+    }
+    if {![llength $gates] && ![llength $free]} continue
+    if {$side eq "middle" && [llength $gates]} {
+        error "clock_tree.tcl: [llength $gates] clock gates stand outside the station strips"
+    }
+
+    # Registers between the strips hang from the logic tap itself
+    set feeder $logic_net
+    if {$side ne "middle"} {
+        lassign [htree::mean_position [expr {[llength $gates] ? $gates : $free}]] x y
+        set feeder [htree::buffer htree_feeder_$side x16f $logic_net $x $y]
+    }
+    foreach iterm $gates {
+        [$iterm getInst] swapMaster $gate_master
+        $iterm connect $feeder
+    }
+    if {[llength $free]} {
+        lassign [htree::mean_position $free] x y
+        set free_net [htree::buffer htree_free_$side x16f $feeder $x $y]
+        $free_net setNonDefaultRule NULL
+        foreach iterm $free { $iterm connect $free_net }
+        lappend free_nets $free_net
+        lappend free_roots htree_free_$side
+    }
+    lappend feeder_report "$side [llength $gates] gates [llength $free] free"
+}
+$logic_net setNonDefaultRule [$block findNonDefaultRule htree_double]
+puts "clock_tree: feeders: [join $feeder_report {, }]; gates as [$gate_master getName]"
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match htree_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 
 # Protect the tree from repair and legalization
-# The logic tap's net stays free, because the tree builder attaches its own
-# root there.
+# The free roots' nets stay free, because the tree builder attaches its own
+# roots there.
 set tree_cells [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] htree_*]
-set tree_nets [lsearch -all -inline -not -exact [lmap net $::htree::nets { $net getName }] [$logic_net getName]]
+set free_net_names [lmap net $free_nets { $net getName }]
+set tree_nets [lmap net $::htree::nets {
+    if {[$net getName] in $free_net_names} continue
+    $net getName
+}]
 set_dont_touch [get_nets $tree_nets]
-set_dont_touch [get_cells [lsearch -all -inline -not -exact $tree_cells htree_tap_logic]]
+set_dont_touch [get_cells [lmap name $tree_cells { if {$name in $free_roots} continue; set name }]]
 
-# Let the tree builder expand the logic tap alone
-# Every net behind a clock gate needs its own entry, or it gets no tree.
+# Let the tree builder expand the free roots and the gated nets alone
+# Every net behind a clock gate needs its own entry, or it gets no tree. The
+# search starts at the logic tap and leaves out the H-tree's own nets.
 set root_nets [list $logic_net]
 for {set index 0} {$index < [llength $root_nets]} {incr index} {
     foreach iterm [[lindex $root_nets $index] getITerms] {
@@ -420,14 +494,19 @@ for {set index 0} {$index < [llength $root_nets]} {incr index} {
         }
     }
 }
+set gated_nets {}
+foreach net $root_nets {
+    if {[lsearch -exact $::htree::nets $net] < 0} { lappend gated_nets $net }
+}
+set root_nets [concat $free_nets $gated_nets]
 set root_nets [lmap net $root_nets { $net getName }]
 set cts_args "-sink_clustering_enable -repair_clock_nets"
 if {[info exists ::env(CTS_ARGS)] && $::env(CTS_ARGS) ne ""} { set cts_args $::env(CTS_ARGS) }
 set ::env(CTS_ARGS) [concat $cts_args [list -clk_nets $root_nets]]
 unset_propagated_clock [all_clocks]
 
-puts "clock_tree: [llength $tree_cells] H-tree buffers, [llength $logic_sinks] sinks on [$logic_net getName],\
-      [expr {[llength $root_nets] - 1}] gated nets, [expr {[clock seconds] - $start_time}] s"
+puts "clock_tree: [llength $tree_cells] H-tree buffers, [llength $logic_sinks] sinks below [$logic_net getName],\
+      [llength $gated_nets] gated nets, [expr {[clock seconds] - $start_time}] s"
 puts "clock_tree: CTS_ARGS $::env(CTS_ARGS)"
 
 if {[llength $misses]} {

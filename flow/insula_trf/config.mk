@@ -90,10 +90,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Clock tree and later stages
-# clock_tree.tcl builds the H-tree and appends the logic tap's net and the
-# nets behind its clock gates to CTS_ARGS as -clk_nets. HTREE_LOGIC_INSERTION
-# is the top logic's mean insertion below its tap (ps, slow then fast), from
-# the tree report.
+# clock_tree.tcl builds the H-tree and the strip feeders, and appends the
+# free registers' root nets and the nets behind the clock gates to CTS_ARGS
+# as -clk_nets. post_cts.tcl balances the top logic's registers before the
+# repair. HTREE_LOGIC_INSERTION is the top logic's mean insertion below its
+# tap (ps, slow then fast), from the tree report.
 export PRE_CTS_TCL = $(TOP_DIR)/clock_tree.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export HTREE_LOGIC_INSERTION = 259 168

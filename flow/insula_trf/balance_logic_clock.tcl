@@ -1,0 +1,153 @@
+# Top logic clock balance
+
+namespace eval balance {
+    # Half a stage: a BUFx2 stage added about 24 ps at the slow corner.
+    variable tolerance 12.0
+    variable max_rounds 12
+    variable stage_size BUFx2
+    variable added 0
+}
+
+source [file join [file dirname [info script]] view_clock_tree.tcl]
+
+proc balance::arrival {iterm} {
+    return [get_property $::balance::sta_pin($iterm) arrival_max_rise]
+}
+
+# Top logic register clock pins, as database pins
+proc balance::register_pins {} {
+    set iterms {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        set ::balance::sta_pin($iterm) $pin
+        lappend iterms $iterm
+    }
+    return $iterms
+}
+
+# Clock nets below a net, and the register pins each reaches
+proc balance::walk {net} {
+    variable children
+    variable sinks
+    set name [$net getName]
+    set children($name) {}
+    set sinks($name) {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[info exists ::balance::sta_pin($iterm)]} {
+            lappend sinks($name) $iterm
+            continue
+        }
+        if {[[$inst getMaster] isBlock]} continue
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set child [$output getNet]
+            lappend children($name) [list $child $iterm]
+            balance::walk $child
+            lappend sinks($name) {*}$sinks([$child getName])
+        }
+    }
+}
+
+proc balance::latest {pins} {
+    set latest -1e9
+    foreach pin $pins { set latest [expr {max($latest, [balance::arrival $pin])}] }
+    return $latest
+}
+
+# Subtrees whose registers all arrive more than the tolerance early, top-most first
+proc balance::early_subtrees {net target} {
+    variable children
+    variable sinks
+    set found {}
+    foreach entry $children([$net getName]) {
+        lassign $entry child input
+        set pins $sinks([$child getName])
+        if {![llength $pins]} continue
+        if {$target - [balance::latest $pins] > $::balance::tolerance} {
+            lappend found $input
+        } else {
+            lappend found {*}[balance::early_subtrees $child $target]
+        }
+    }
+    return $found
+}
+
+proc balance::summary {pins title} {
+    set times [lmap pin $pins { balance::arrival $pin }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "balance_logic_clock: %s: %d registers, earliest %.1f ps, mean %.1f ps, latest %.1f ps" \
+        $title [llength $pins] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set root [$block findNet htree_tap_logic_net]
+if {$root eq "NULL"} { error "balance_logic_clock.tcl: no net htree_tap_logic_net" }
+# Time the tree at the slow corner with placement wires
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Target
+# The median arrival of the top logic's registers: the gated data registers
+# are most of them. The quadrants' registers are reported beside it. Their
+# view carries its routed tree, while the top's wires here are estimated from
+# placement, which puts the top's registers later than routing will.
+set register_pins [balance::register_pins]
+set times [lsort -real [lmap iterm $register_pins { balance::arrival $iterm }]]
+set target [lindex $times [expr {[llength $times] / 2}]]
+set quadrant_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "trf_quadrant"} { lappend quadrant_pins [$inst getName]/clk }
+}
+lassign [view_clock_tree trf_quadrant slow clk] earliest latest
+set pin_mean [expr {[tcl::mathop::+ {*}[lmap pin $quadrant_pins { get_property [get_pins $pin] arrival_max_rise }]] / double([llength $quadrant_pins])}]
+puts [format "balance_logic_clock: target %.1f ps; quadrant clock pins %.1f ps, view tree %.1f to %.1f ps" \
+    $target $pin_mean $earliest $latest]
+balance::summary $register_pins "before"
+
+# Add stages ahead of early subtrees
+# The tree builder balances free and gated branches coarsely. In run top 10
+# the free control registers arrived about 95 ps before the gated data
+# registers at sign-off's slow corner, and the port budgets, which count from
+# the mean arrival, took that from every input path into a control register
+# (s_in_valid to the move-in index, -130.6 ps). Each round puts one small
+# stage ahead of every top-most subtree whose registers all arrive more than
+# the tolerance early, and measures again, because a stage also loads the net
+# it hangs from.
+set buffer_master ${::balance::stage_size}_ASAP7_75t_L
+if {![llength [get_lib_cells -quiet */$buffer_master]]} { error "balance_logic_clock.tcl: no $buffer_master" }
+for {set round 1} {$round <= $::balance::max_rounds} {incr round} {
+    array unset ::balance::children
+    array unset ::balance::sinks
+    balance::walk $root
+    set inputs [balance::early_subtrees $root $target]
+    if {![llength $inputs]} break
+    foreach input $inputs {
+        set inst [$input getInst]
+        set net [$input getNet]
+        lassign [$inst getLocation] x y
+        set name balance_delay_$::balance::added
+        set held [$net isDoNotTouch]
+        if {$held} { unset_dont_touch [get_nets [$net getName]] }
+        insert_buffer -buffer_cell $buffer_master -net [get_nets [$net getName]] \
+            -load_pins [get_pins [$inst getName]/[[$input getMTerm] getName]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $name -net_name balance_net_$::balance::added
+        # Keep a stage inside the H-tree as protected as the tree
+        if {$held} {
+            set_dont_touch [get_nets [list [$net getName] balance_net_$::balance::added]]
+            set_dont_touch [get_cells $name]
+        }
+        incr ::balance::added
+    }
+    estimate_parasitics -placement
+    puts "balance_logic_clock: round $round, [llength $inputs] stages"
+}
+if {$round > $::balance::max_rounds} {
+    puts "balance_logic_clock: warning: early subtrees remain after $::balance::max_rounds rounds"
+}
+balance::summary $register_pins "after $::balance::added stages"
+detailed_placement
