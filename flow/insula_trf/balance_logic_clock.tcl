@@ -3,6 +3,7 @@
 namespace eval balance {
     # Half a stage: a BUFx2 stage added about 24 ps at the slow corner.
     variable tolerance 12.0
+    variable late_limit 25.0
     variable max_rounds 12
     variable stage_size BUFx2
     variable added 0
@@ -27,28 +28,43 @@ proc balance::register_pins {} {
 }
 
 # Clock nets below a net, and the register pins each reaches
-proc balance::walk {net} {
+# A net's domain is the output of the nearest gate or H-tree cell above it,
+# below which the tree builder's own buffers may be swapped freely.
+proc balance::walk {net {domain ""}} {
     variable children
     variable sinks
+    variable direct
+    variable domains
     set name [$net getName]
+    if {$domain eq ""} { set domain $name }
     set children($name) {}
     set sinks($name) {}
+    set direct($name) {}
+    set domains($name) $domain
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {[info exists ::balance::sta_pin($iterm)]} {
             lappend sinks($name) $iterm
+            lappend direct($name) $iterm
             continue
         }
         if {[[$inst getMaster] isBlock]} continue
         foreach output [$inst getITerms] {
             if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
             set child [$output getNet]
+            set plain [expr {[string match BUF* [[$inst getMaster] getName]] && ![string match htree_* [$inst getName]]}]
             lappend children($name) [list $child $iterm]
-            balance::walk $child
+            balance::walk $child [expr {$plain ? $domain : [$child getName]}]
             lappend sinks($name) {*}$sinks([$child getName])
         }
     }
+}
+
+proc balance::mean {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [balance::arrival $pin]}] }
+    return [expr {$total / [llength $pins]}]
 }
 
 proc balance::latest {pins} {
@@ -107,6 +123,58 @@ set pin_mean [expr {[tcl::mathop::+ {*}[lmap pin $quadrant_pins { get_property [
 puts [format "balance_logic_clock: target %.1f ps; quadrant clock pins %.1f ps, view tree %.1f to %.1f ps" \
     $target $pin_mean $earliest $latest]
 balance::summary $register_pins "before"
+
+# Move late registers to a nearer leaf of their domain
+# The tree builder left a few registers on a leaf across the strip, behind a
+# long-wire buffer, 85 ps after the rest of their tree (run top 10's
+# placement, north station write data). Each register later than the target
+# by more than the late limit moves to the nearest leaf of its own domain
+# whose registers arrive within the tolerance, and a buffer left without
+# loads is removed.
+proc balance::leaf_driver_position {net} {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    return [list $x $y]
+}
+array unset ::balance::children
+array unset ::balance::sinks
+array unset ::balance::direct
+array unset ::balance::domains
+balance::walk $root
+set leaves {}
+foreach name [array names ::balance::direct] {
+    if {![llength $::balance::direct($name)]} continue
+    if {[balance::mean $::balance::direct($name)] > $target + $::balance::tolerance} continue
+    dict lappend leaves $::balance::domains($name) $name
+}
+set moved 0
+foreach name [array names ::balance::direct] {
+    foreach iterm $::balance::direct($name) {
+        if {[balance::arrival $iterm] <= $target + $::balance::late_limit} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        set best_distance 1e30
+        set candidates {}
+        if {[dict exists $leaves $::balance::domains($name)]} { set candidates [dict get $leaves $::balance::domains($name)] }
+        foreach leaf $candidates {
+            lassign [balance::leaf_driver_position [$block findNet $leaf]] leaf_x leaf_y
+            set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+            if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
+        }
+        if {$best eq ""} continue
+        set old_net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect [$block findNet $best]
+        incr moved
+        puts [format "balance_logic_clock: %s from %s to %s (%.1f um)" [[$iterm getInst] getName] \
+            $name $best [expr {$best_distance / double($dbu)}]]
+        if {[llength [$old_net getITerms]] == 1} {
+            odb::dbInst_destroy [[$old_net getFirstOutput] getInst]
+            odb::dbNet_destroy $old_net
+        }
+    }
+}
+if {$moved} { estimate_parasitics -placement }
+puts "balance_logic_clock: $moved late registers moved"
 
 # Add stages ahead of early subtrees
 # The tree builder balances free and gated branches coarsely. In run top 10

@@ -89,6 +89,25 @@ add_pdn_stripe -grid {top} -layer {M8} -width $mesh_width -spacing $mesh_spacing
 add_pdn_stripe -grid {top} -layer {M8} -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_north_offset
 add_pdn_stripe -grid {top} -layer {M9} -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset
 
+# Add an M9 pair over the centre of each quadrant column
+# The quadrants' current enters the top at their M6 supply pins, which are
+# 0.288 um wide. In run top 10 it spread along them from the quadrant's
+# centre to the nearest stacks 12.4 um away, and the quadrant instances
+# dropped 131 mV, 18.8% of the supply. A pair centred on each column puts a
+# stack beside that entry point. The pairs fall between the mesh pairs.
+set west_column [expr {([[lindex $quadrant_boxes 0] xMin] + [[lindex $quadrant_boxes 0] xMax]) / 2.0 / $dbu}]
+set east_column [expr {$west_column}]
+foreach box $quadrant_boxes {
+    set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set west_column [expr {min($west_column, $centre)}]
+    set east_column [expr {max($east_column, $centre)}]
+}
+set column_pitch [expr {$east_column - $west_column}]
+set column_offset [pair_offset $west_column $core_x $mesh_width $mesh_spacing $column_pitch]
+add_pdn_stripe -grid {top} -layer {M9} -width $mesh_width -spacing $mesh_spacing -pitch $column_pitch \
+    -offset $column_offset -number_of_straps 2
+puts "pdn: quadrant column pairs at $west_column and $east_column um"
+
 # Connect the layers
 # V6 cuts need 78 nm and V8 cuts 114 nm, wider than pdngen's default arrays.
 # Stacks that reach M9 take the wider pitch for every cut.

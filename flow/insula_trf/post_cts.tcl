@@ -1,11 +1,17 @@
 # Top timing repair after the clock tree
 
+# Balance the top logic's registers
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] balance_logic_clock.tcl]
+
 # Budget the ports against the built tree
 # The flow's SDC copy has the ideal-clock delays, so the constraints are read
 # again once the tree exists and at_mean_arrival can find its reference pin.
-set ::clock_tree_built 1
-source [file join [file dirname [info script]] balance_logic_clock.tcl]
 source $::env(TOP_SDC)
 
-repair_timing_helper
+# Allow the hold repair more buffers
+# The data ports' inputs need hold buffers, and the default cap of 20% of the
+# instances stopped the repair at 3,495 buffers with RSZ-0060 on run top 10's
+# placement.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement

@@ -35,6 +35,13 @@ foreach net_name {VDD VSS} {
         }
     }
     set straps [lsort -integer -unique $straps]
+
+    # Keep the mesh straps, 25 um apart, and leave out the column pairs
+    set pitch [expr {round(25.0 * $dbu)}]
+    set straps [lmap x $straps {
+        if {($x - [lindex $straps 0]) % $pitch != 0} continue
+        set x
+    }]
     set points {}
     set index 0
     foreach x $straps {
