@@ -89,6 +89,15 @@ set_input_delay {*}$outside -min 0 $west_in
 set_output_delay {*}$outside -max $west_budget $west_out
 set_output_delay {*}$outside -min 0 $west_out
 
+# Fanout bound for the flow's repairs
+# The south station's scan enables came out of detailed routing at up to
+# 0.41 ns of slew against the 0.32 ns limit (157 pins in run top 10). Bounding
+# the fanout cleared the same misses in the quadrant and the rotator. Sign-off
+# sets no fanout limit, so the bound applies in the flow only.
+if {!$signoff_run} {
+    set_max_fanout 32 [current_design]
+}
+
 # Flow-only timing of scan_en
 # The flow times scan_en free at 1 ns, although it only changes in shift at
 # 10 ns. A smaller budget there keeps setup repair from chasing the clock

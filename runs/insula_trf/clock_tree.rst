@@ -65,3 +65,52 @@ all, and it was stopped unfinished after 2.5 hours. Taking the rule off the
 H-tree's nets once the tree is placed, or routing them first and fixing
 their wires, would stop these restarts. No detailed route, GDS, extraction or full sign-off of the
 top was made in this pass.
+
+Run top 12: the top logic's tree
+--------------------------------
+
+In run top 10's sign-off the top logic's registers spread over about 100 ps at
+the slow corner. The free control registers arrived at 0.377 ns and the gated
+data registers at 0.474 ns, and since port budgets count from the mean
+arrival, which the 4,600 data registers set, every input path into a control
+register lost about 95 ps (``s_in_valid`` to the move-in index, -130.6 ps).
+The gated registers sat two buffer levels, an ICGx1 and three tree levels
+below the logic tap, 285 ps in all, against 190 ps for the free ones. The
+free registers' own tree stood in the channel and reached back over the
+quadrants to the north strip, which gave the 209 ps clock slew on the shape
+registers after routing.
+
+Commits c8d29e1 and 100c11b change the top logic's tree:
+
+- The logic tap drives one feeder in each station strip, on the H-tree's
+  wide rule. Each feeder drives its strip's clock gates, now ICGx5, and a
+  root buffer for the strip's free registers, so the tree builder works
+  inside each strip. The reset port register between the strips gets a root
+  of its own on the logic tap.
+- After the tree, ``balance_logic_clock.tcl`` moves registers that arrive
+  more than 25 ps after the median to the nearest leaf of their own gate's
+  tree, then adds BUFx2 stages ahead of every top-most subtree whose
+  registers all arrive more than 12 ps early, measuring again after each
+  round.
+- The repair after the tree may insert buffers up to 40% of the instances.
+  The default cap stopped its hold pass at 3,495 buffers (RSZ-0060).
+
+Run top 12 is the clock tree stage of these commits on run top 10's placement
+(work folders, 3 threads; the figures are the flow's own, with placement
+wires, at the slow corner):
+
+======================================  ==============  ==============
+Figure                                  Run top 10      Run top 12
+======================================  ==============  ==============
+Top registers' clock arrival (ps)       380 to 506      410.4 to 443.1
+Stages added by the balance             none            55
+Setup after the repair (ps)             -108.1 (382)    -55.9 (12)
+Hold after the repair (ps)              +7.7            +15.0
+Hold cells                              6,100           5,374
+======================================  ==============  ==============
+
+The setup misses left in the flow's own mode are ``scan_en`` paths into the
+quadrants, which the sign-off modes hold constant. Three north station data
+registers on one long-wire leaf moved to a leaf 10 to 13 um away. The tree
+has not been routed in this form; the top of the full ``make signoff`` run
+is its first route.
