@@ -403,8 +403,9 @@ set misses [htree::report [htree::measure] "tap arrivals (ps)"]
 # gates and a root buffer for the strip's free registers, and the tree
 # builder expands only the free roots' nets and the gated nets, inside each
 # strip. The few registers between the strips (the reset port register)
-# get a root of their own on the logic tap. The gates take the strongest plain gate cell in the registers'
-# flavour, since each drives a tree of 512 or 1,024 registers.
+# get a root of their own on the logic tap. The gates take the strongest
+# plain gate cell in the registers' flavour, since each drives a tree of 512
+# or 1,024 registers.
 set gate_master [[ord::get_db] findMaster ICGx5$::htree::cell_suffix]
 if {$gate_master eq "NULL"} { error "clock_tree.tcl: no gate cell ICGx5$::htree::cell_suffix" }
 proc htree::mean_position {iterms} {
