@@ -57,3 +57,8 @@ export HOLD_SLACK_MARGIN = 15
 # The link-input paths ended at +1.5 ps in the flow and at -26.6 ps in
 # sign-off after detailed routing (run quadrant 5), so setup repair keeps a margin.
 export SETUP_SLACK_MARGIN = 30
+
+# Final report
+# eco_setup.tcl swaps cell flavours on the paths that miss setup on the
+# extracted wires before the final database is written.
+export PRE_FINAL_REPORT_TCL = $(QUADRANT_DIR)/eco_setup.tcl

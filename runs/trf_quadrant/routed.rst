@@ -164,3 +164,48 @@ also close about 0.2 um of M5 where two banks stand back to back, since they
 cover the strips on the edges without pins as well; limiting them to the pin
 edges was not tried. Sign-off also fails ``record`` (run quadrant 5's row) and
 flags the pending rows that no longer fail, which this commit removes.
+
+Runs quadrant 8 and 9: the full run and the setup ECO
+-----------------------------------------------------
+
+Run quadrant 8 is the quadrant of the full ``make signoff`` run from a clean
+clone of commit c427e4b (11 threads, beside the rotator at 4). It built the
+quadrant from synthesis to GDS in 1 h 41 min, the detailed route in 20
+rounds, and came out equal to run quadrant 7 in every sign-off figure: setup
+-0.6 ps at SS on ``vlink_in[94]`` to ``g_bank[2].u_bank.write_data[30]``,
+everything else passing but the record. The flow is repeatable from
+synthesis at a different thread count.
+
+The flow's slack after global routing was +29.5 ps on that path, and no
+repair runs after detailed routing, so ``eco_setup.tcl`` now runs before the
+final report (commit on this record). It extracts the routed wires in a
+separate OpenROAD session, reads the SPEF, and moves the logic cells of every
+path under a 5 ps margin one flavour faster (RVT to LVT, LVT to SLVT). A
+cell's flavours share its layout, so no wire moves. Two details decided the
+script's form: ``repair_timing -sequence vt_swap`` crashed on the routed
+database (``VTSwapSpeedMove::replaceCell``), and extracting inside the final
+report's own session altered the wires that the final database and DEF then
+held (a first try, run quadrant 8e, failed sign-off's routing, DRC and LVS
+with thousands of M2 to M5 corner spacing markers).
+
+Run quadrant 9 is run quadrant 8's routed database through the new final
+stage (``do-6_report do-gds`` in the build folder, 3 threads, about 4
+minutes). The script swapped 10 cells in one round, and the flow's slack went
+from +0.5 ps to +6.8 ps, hold unchanged at +10.3 ps. Sign-off
+(``signoff run signoff/trf_quadrant.toml --record``, 4 threads, 22 minutes):
+
+==================================  ====================  ====================
+Figure                              Quadrant 8            Quadrant 9
+==================================  ====================  ====================
+Verdict                             FAIL (slack, record)  PASS
+Setup slack, func, SS / TT / FF     -0.6 / +107.0 /       +5.7 / +107.0 /
+                                    +147.9 ps             +147.9 ps
+Hold slack, func, SS / TT / FF      +14.0 / +16.1 /       +14.0 / +16.1 /
+                                    +11.4 ps              +11.4 ps
+Clock slew (TT)                     44.3 ps               44.3 ps
+Router markers / DRC                0 / 0                 0 / 0
+Static IR drop                      0.662%                0.662%
+Cell area (sign-off)                3,041 um2             3,041 um2
+==================================  ====================  ====================
+
+The top of the full run was built on run quadrant 8's views, before the ECO.

@@ -1,0 +1,62 @@
+# Quadrant setup ECO on the routed wires
+
+# Extract the routed wires in a session of its own
+# Extraction in this session changed the wires that the final database and
+# DEF then held (thousands of M2 to M5 corner spacing markers in sign-off),
+# so a separate session writes the SPEF that this one reads.
+set spef $::env(RESULTS_DIR)/6_eco.spef
+set script $::env(OBJECTS_DIR)/eco_extract.tcl
+set channel [open $script w]
+puts $channel "source \$::env(SCRIPTS_DIR)/load.tcl"
+puts $channel "load_design 6_1_fill.odb 6_1_fill.sdc"
+puts $channel "define_process_corner -ext_model_index 0 X"
+puts $channel "extract_parasitics -ext_model_file \$::env(RCX_RULES)"
+puts $channel "write_spef $spef"
+close $channel
+exec [info nameofexecutable] -exit -no_init -no_splash $script >@ stdout 2>@ stderr
+
+# Time the routed wires
+set ::clock_tree_built 1
+source $::env(QUADRANT_SDC)
+set_propagated_clock [all_clocks]
+read_spef $spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Swap flavours on the paths that miss setup
+# The repairs before routing work on estimated wires, and run quadrant 7 came
+# out of detailed routing 0.6 ps short on one link input path. A cell's
+# flavours share its layout, so a swap leaves every wire in place. Each round
+# moves the logic cells of every path under the margin one flavour faster
+# (RVT to LVT, LVT to SLVT). repair_timing's flavour move crashed on this
+# database (VTSwapSpeedMove::replaceCell), so the swap is done here.
+set margin 5.0
+set swapped 0
+for {set round 1} {$round <= 3} {incr round} {
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL"} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+            dict set cells [$inst getName] $inst
+        }
+    }
+    if {![dict size $cells]} break
+    set count 0
+    dict for {name inst} $cells {
+        set master [[$inst getMaster] getName]
+        if {[regsub {_R$} $master {_L} faster] == 0 && [regsub {_L$} $master {_SL} faster] == 0} continue
+        set target [[ord::get_db] findMaster $faster]
+        if {$target eq "NULL"} continue
+        $inst swapMaster $target
+        incr count
+    }
+    incr swapped $count
+    puts "eco_setup: round $round, $count cells one flavour faster"
+    if {!$count} break
+}
+puts "eco_setup: $swapped flavour swaps"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
