@@ -238,3 +238,12 @@ clean. The buffers that the bound adds at placement raise the placed
 utilisation from 50.83% to 51.10%, inside the 50% +- 2 target. The sign-off
 run named as the rotator's own configuration and run with ``--record`` ended
 SIGNOFF PASS and wrote the rotator's row of ``runs/signoff.csv``.
+
+Run rotator 13: the full run
+----------------------------
+
+Run rotator 13 is the rotator of the full ``make signoff`` run from a clean
+clone of commit c427e4b, built at 4 threads beside the quadrant. It took 1 h
+16 min from synthesis to GDS and its sign-off run (4 threads) ended SIGNOFF
+PASS with run rotator 12's figures: setup +24.4 ps at SS, hold +12.4 ps at FF,
+clock slew 27.1 ps, static drop 0.771%, no router or DRC marker.

@@ -170,7 +170,7 @@ Runs quadrant 8 and 9: the full run and the setup ECO
 
 Run quadrant 8 is the quadrant of the full ``make signoff`` run from a clean
 clone of commit c427e4b (11 threads, beside the rotator at 4). It built the
-quadrant from synthesis to GDS in 1 h 41 min, the detailed route in 20
+quadrant from synthesis to GDS in 1 h 42 min, the detailed route in 20
 rounds, and came out equal to run quadrant 7 in every sign-off figure: setup
 -0.6 ps at SS on ``vlink_in[94]`` to ``g_bank[2].u_bank.write_data[30]``,
 everything else passing but the record. The flow is repeatable from
@@ -178,7 +178,7 @@ synthesis at a different thread count.
 
 The flow's slack after global routing was +29.5 ps on that path, and no
 repair runs after detailed routing, so ``eco_setup.tcl`` now runs before the
-final report (commit on this record). It extracts the routed wires in a
+final report (commit d30b781). It extracts the routed wires in a
 separate OpenROAD session, reads the SPEF, and moves the logic cells of every
 path under a 5 ps margin one flavour faster (RVT to LVT, LVT to SLVT). A
 cell's flavours share its layout, so no wire moves. Two details decided the
