@@ -460,6 +460,7 @@ foreach side {north south middle} {
 $logic_net setNonDefaultRule [$block findNonDefaultRule htree_double]
 puts "clock_tree: feeders: [join $feeder_report {, }]; gates as [$gate_master getName]"
 detailed_placement
+global_connect
 foreach inst [$block getInsts] {
     if {[string match htree_* [$inst getName]]} { $inst setPlacementStatus FIRM }
 }
