@@ -250,3 +250,113 @@ exceptions
 The run took 44 minutes and ended SIGNOFF PARTIAL. The stacks' M7 width
 markers led to commit 6c7a9e5, which gives each M6 to M9 stack three columns of
 cuts; it has not been routed either.
+
+Run top 13: the top of the full make signoff run
+------------------------------------------------
+
+Run top 13 is the top of the full ``make signoff`` run (``make -j2 signoff``
+from a clean clone of commit c427e4b, 11 threads for the flows, 12 for the
+top's sign-off). The clone was brought forward to commit 2e7b907 before the
+top's first stage; those commits change only the top's flow files
+(``flow/insula_trf``), so the partitions were built as from a clean checkout
+of 2e7b907. The top stands on the views of runs quadrant 8 and rotator 13 and
+is the first route of the strip feeders and clock balance (``clock_tree.rst``,
+run top 12), the stack obstructions and three-column stacks (bef5043,
+6c7a9e5), the M9 pairs over the quadrant columns and the flow's fanout bound
+(100c11b, 9c47f48).
+
+The top flow took 1 h 43 min from the views to GDS: the global route stage 40
+minutes (1,326 overflow: M6 909, M4 249, M2 157, M7 4; run top 10: 1,532 with
+M7 483), the detailed route 53 minutes for its eight rounds, 10,053 markers
+after the first and 53 at the end (38 on M6, 5 on M4, 5 on M5, 4 on V6, 1 on
+M7; run top 10: 664, all on M6 and M7). The clock tree stage added 5,413
+hold buffers, and the final database holds 5,733 hold cells (578 um2). The
+top's sign-off ran in 32 minutes.
+
+=====================  ==============================================================
+Check                  Run top 13 (run top 10 in brackets)
+=====================  ==============================================================
+verdict                SIGNOFF FAIL
+slack                  setup -57.6 ps at SS, s_in_valid to the move-in half register,
+                       10 endpoints, -234.9 ps in all (-130.6 ps, 56 endpoints); +15.2
+                       ps at TT (-40.0); output setup -4.2 ps on scan_out[23] from
+                       u_quadrant3 (-29.0 ps on s_out_cmd_ready); hold +5.8 ps at FF
+                       (-10.9 ps)
+clocks                 port skew 43.1 ps, passes (96.1 ps); clock slew 65.8 ps at TT
+                       on 15 pins of the move-out queue's third entry (209.2 ps on 82);
+                       latency 414 ps, skew 66.1 ps
+electrical             22 pins over the 0.32 ns slew limit at SS, worst 0.384 ns at
+                       u_north_station.n_rd_data[307]/D (157 pins); one capacitance miss,
+                       100.5 fF against 92.16 fF at _13310_/Y (none)
+routing                57 markers in sign-off's reading: 41 M6, 5 M4 and 5 M5 shorts
+                       and 1 M7 short, 4 V6 cut spacing, 1 M6 spacing; 16 shorts traced
+                       to the supply nets, on V6 and M6 beside the quadrants' edges (664
+                       markers, 92 shorts)
+drc                    4 markers beyond a stock block's, all 'M6 may not bend' at
+                       (120.42, 82.75) um beside u_quadrant0 (126: 102 M7 bends, 4 M7
+                       spacing, 20 M7 width)
+lvs                    2 shorts: VDD to VSS through hlink_1_to_2[11] and
+                       move_out_data[137], and hlink_2_to_1[11] to north_write_data[105]
+                       to read_slice[360] (1 short)
+grid                   fail: the two strip feeders' supply pins are on no supply net,
+                       since they were marked do-not-touch before the last global
+                       connection (fixed in commit 61b47e6)
+ir                     not measured: the analysis stops on the unconnected feeders
+                       (18.76% / 19.73%)
+levels                 trf_quadrant's report (run quadrant 8) is OPEN on setup
+record                 no row for the top
+others                 pass: bench, coverage, mutants, gatesim, rtl, equiv, crossings,
+                       placement, macros, power, structure, constrained, sdc,
+                       exceptions, corners, parasitics, goals
+=====================  ==============================================================
+
+As a diagnostic, the final database was copied with the feeders' supply pins
+connected (``global_connect``, nothing else changed) and sign-off's IR check
+alone ran on it with the top's configuration pointed at the copy: 3.96% on
+VDD and 4.40% on VSS, worst at a clock buffer of the north station's read
+data tree at (94.6, 249.5) um, 28 to 31 mV, against the top's 2%. The
+quadrant instances no longer carry the worst node. The strips lie 30 um
+beyond the outermost bump rows, which now set the drop.
+
+The setup misses are the south port's valid into the move-in registers. The
+port budget leaves 450 ps after the mean register arrival, and the path
+spends about 330 ps in two wire buffers, a rebuffer and an AND2x6 with a
+38 fF load between the port's input buffer and the south station. The remaining
+markers sit where top wires pass the quadrants' corners at x = 120 um and
+y = 83 or 165 um, next to the centre channel.
+
+The project's own checks ran at the end of the same run, on the final
+databases, netlists and SPEF files of runs quadrant 8, rotator 13 and top 13
+(``make checks``):
+
+=============================  ==============================================================
+Check                          Run top 13's full run
+=============================  ==============================================================
+``check-reset-x``              pass: 0 unknown control samples on the RTL and on the
+                               assembled netlists
+``check-scan``                 pass: 24 of 24 chains return their pattern, 20,506 flops
+                               (quadrant 3,285, rotator 2,561, each in four chains)
+``check-flat-timing``          48 of 61 checks pass. Setup at SS -130.8 ps (83 endpoints,
+                               -4,641 ps): commands -130.8 ps (30 endpoints), quadrant to
+                               rotator -128.7 ps (36); neighbour exchanges +43.6 ps, rotator
+                               to quadrant +162.6 ps, partition to top +500.5 ps. Hold +24.4
+                               ps at SS, -0.32 ps at FF on one partition-to-top endpoint.
+                               Insertion delay 489.0 ps SS, 310.2 ps FF (limit 595), skew
+                               77.1 ps SS, 60.1 ps FF (limit 100), both pass; H-tree tap
+                               spread 30.7 ps SS, 31.1 ps FF (limit 20) fails; 961 drivers
+                               without parasitics in every session (limit 8) fail
+``check-channels``             pass: 11.904 um (limit 12)
+``check-hold-buffers``         quadrant 7.08%, rotator 5.73%, assembled 8.58% pass; top
+                               16.02% fails (limit 10%)
+``check-utilisation``          pass: quadrant 51.99%, rotator 51.10%
+``check-vt-share``             pass: SLVT quadrant 13.3%, rotator 33.2%, top 4.3%
+``check-ir-*`` (2 mW a macro)  quadrant 1.671% (VDD and VSS), rotator 1.457% and 1.486%
+                               against 1%; top 8.41% and 7.99% against 2%; summed 10.09%
+                               and 9.66% against 3%; all fail
+=============================  ==============================================================
+
+The whole ``make -j2 signoff`` took 15,009 s (4 h 10 min) on this 15-core
+machine: quadrant and rotator side by side (1 h 42 min and 1 h 16 min to
+GDS), the top 1 h 43 min from its views to GDS beside the partitions'
+sign-off runs, the top's sign-off 32 minutes at 12 threads, and the checks
+about 12 minutes.

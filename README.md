@@ -8,52 +8,54 @@ copies of the bank quadrant `trf_quadrant`, one coarse rotator
 `trf_coarse_rotator`, and the top `insula_trf` with its own port stations and
 arbiter. The design is to be signed off flat.
 
-![Routed top: four quadrants around the rotator, with the port station strips at the north and south edges](runs/insula_trf/routed_top10.png)
+![Routed top: four quadrants around the rotator, with the port station strips at the north and south edges](runs/insula_trf/routed_top13.png)
 
-The picture is the routed top of run "top 10". The figures below name their
-run; each run is in `runs/runs.rst` with its commit. The newest are runs
-rotator 12 (commit ad7796e), quadrant 7 (commit 886636d) and top 10 (commit
-7d31a87, on runs quadrant 6 and rotator 11). Flat timing and the project's
-own checks on final databases last ran on the first full pass (runs quadrant
-5, rotator 7 and top 9, commit 736bb5f). The RTL is frozen (see below).
+The picture is the routed top of run "top 13". The figures below name their
+run; each run is in `runs/runs.rst` with its commit. The newest come from the
+full `make signoff` run: runs quadrant 8, rotator 13 and top 13 and the
+project's own checks on them, from a clean clone of commit c427e4b brought
+forward to commit 2e7b907 before the top's first stage (those commits change
+only the top's flow files). Run quadrant 9 is run quadrant 8's routed database
+through the setup ECO of commit d30b781. The RTL is frozen (see below).
 
 ## Status
 
-The design is **not signed off**. The coarse rotator is: run rotator 12 ends
-SIGNOFF PASS in a full sign-off run, recorded in `runs/signoff.csv`. Run
-quadrant 7 fails on setup by 0.6 ps on one link input endpoint and passes
-everything else but the record. The top is routed (run top 10) with 664
-router markers left, all on M6 and M7 against the partitions' supply stacks
-over the quadrant rows; its global route overflow fell from 6,587 to 1,532
-once the channels were opened (band ends, narrow supply stacks, no rows
-between the quadrants, the rotator's M6 left to the top). Commit bef5043
-closes M7 along those stacks; it has not been routed. Run top 10's partial
-sign-off has setup -130.6 ps and hold -10.9 ps, 157 slew pins, 96.1 ps port
-skew, 209.2 ps clock slew on 82 pins after routing, and a static drop of
-about 19% drawn at the quadrant instances. The top has not yet been built on
-runs quadrant 7 and rotator 12. `make signoff` has not yet run in one piece
-from a clean checkout.
+The design is **not signed off**. Both partitions are: run rotator 13 ends
+SIGNOFF PASS in the full run, and run quadrant 9 ends SIGNOFF PASS once the
+final stage's setup ECO (flavour swaps on the extracted wires) lifts the one
+link input path from -0.6 ps to +5.7 ps; both are recorded in
+`runs/signoff.csv`. The top of the full run (run top 13) is SIGNOFF FAIL, but
+much closer than before: setup -57.6 ps at SS on the south port's valid (10
+endpoints), hold met, port skew met, 65.8 ps of clock slew on 15 pins, 22
+slew pins, 53 router markers beside the quadrants' corners, 4 DRC markers and
+2 LVS shorts. Its strip feeders were left off the supply nets, which failed
+the grid check and stopped the IR analysis; commit 61b47e6 fixes that, and
+with the pins connected the top's drop reads 3.96% and 4.40% against 2%. The
+top has not yet been rebuilt on run quadrant 9 or with that fix. Flat timing
+meets insertion delay and skew, and misses setup by 130.8 ps on command and
+quadrant-to-rotator paths and the H-tree tap spread by 10.7 ps. A full
+`make -j2 signoff` took 4 h 10 min.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Read and write throughput | 1.0 slice per cycle each | 1.0 and 1.0 | bench workload in every sign-off run |
 | Read latency | 7 cycles at most | 7 cycles | every bench run |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | all runs pass at every level; 100% lines and branches of each partition bench; quadrant 86.7% and 90%; rotator 93.3% and 90% | sign-off, runs quadrant 5, rotator 7 and top 9 |
-| Setup, slow corner | 0 or more | quadrant -0.6 ps, rotator +24.4 ps, top -130.6 ps (partitions as views) | sign-off, runs quadrant 7, rotator 12 and top 10 |
-| Hold, every corner | 0 or more | quadrant +11.4 ps, rotator +12.4 ps, top -10.9 ps at FF | sign-off, runs quadrant 7, rotator 12 and top 10 |
-| Flat timing, extracted | met | setup -441.5 ps (scan inputs; functional -309.8 ps), hold -67.8 ps at FF; 35 of 61 checks pass | `make check-flat-timing`, run top 9 |
-| DRC and routing | no violation | partitions 0 and 0; top 664 router markers, 92 shorts to the supply nets | sign-off, runs quadrant 7, rotator 12 and top 10 |
-| Utilisation | quadrant 52%, rotator 50% (within 2 points) | quadrant 51.99%, rotator 51.10% | `make check-utilisation`, runs quadrant 7 (quadrant 6's placement) and rotator 12 |
-| SLVT share | 35% of cells at most | quadrant 13.1%, rotator 33.7%, top 5.0% | `make check-vt-share`, run top 9 |
-| Plain top channels | 12 um at most | 11.904 um | `make check-channels`, run top 9 |
-| Tap spread, H-tree | 20 ps at most, every corner | 63.2 ps slow, 57.0 ps fast (fails; 8.4 ps on placement wires) | flat timing, run top 9 |
-| Insertion delay | 595 ps at most | 663.0 ps slow (fails), 492.2 ps fast | flat timing, run top 9 |
-| Skew, all registers flat | 100 ps at most | 231.4 ps (fails) | flat timing, run top 9 |
-| Hold buffers | under 10% of cell area | quadrant 7.54%, rotator 5.68%, top 18.19% (fails; 17.6% on run top 10's global route database), assembled 9.37% | `make check-hold-buffers`, run top 9 |
-| Static IR drop | 1% per partition, 2% top, 3% together | sign-off: quadrant 0.662%, rotator 0.771%, top 18.76% VDD and 19.73% VSS (fails, worst at the quadrant instances); at 2 mW per macro: quadrant 2.91%, rotator 1.73% (runs quadrant 5 and rotator 7) | sign-off, runs quadrant 7, rotator 12 and top 10; `make check-ir-*`, run top 9 |
-| Scan shift, every chain | pattern returns | 24 of 24 chains, 20,506 flops | `make check-scan`, run top 9 |
-| Four-state reset | no unknown control output | 0 unknown samples on the RTL and on the assembled netlists | `make check-reset-x`, run top 9 |
-| Top global route | no overflow | 1,532, of which 656 on M6 and 483 on M7 | the flow's global route stage, run top 10 |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | all runs pass at every level; 100% lines and branches of each partition bench; quadrant 86.7% and 90%; rotator 93.3% and 90% | sign-off, runs quadrant 5, rotator 7 and top 9; passed again in runs quadrant 9, rotator 13 and top 13 |
+| Setup, slow corner | 0 or more | quadrant +5.7 ps, rotator +24.4 ps, top -57.6 ps (partitions as views) | sign-off, runs quadrant 9, rotator 13 and top 13 |
+| Hold, every corner | 0 or more | quadrant +11.4 ps, rotator +12.4 ps, top +5.8 ps at FF | sign-off, runs quadrant 9, rotator 13 and top 13 |
+| Flat timing, extracted | met | setup -130.8 ps at SS (commands, quadrant to rotator), hold -0.32 ps at FF on one endpoint; 48 of 61 checks pass | `make check-flat-timing`, full run (top 13) |
+| DRC and routing | no violation | partitions 0 and 0; top 53 router markers (57 in sign-off's reading), 4 DRC markers, 16 shorts to the supply nets, 2 LVS shorts | sign-off, runs quadrant 9, rotator 13 and top 13 |
+| Utilisation | quadrant 52%, rotator 50% (within 2 points) | quadrant 51.99%, rotator 51.10% | `make check-utilisation`, full run |
+| SLVT share | 35% of cells at most | quadrant 13.3%, rotator 33.2%, top 4.3% | `make check-vt-share`, full run |
+| Plain top channels | 12 um at most | 11.904 um | `make check-channels`, full run |
+| Tap spread, H-tree | 20 ps at most, every corner | 30.7 ps slow, 31.1 ps fast (fails) | flat timing, full run |
+| Insertion delay | 595 ps at most | 489.0 ps slow, 310.2 ps fast | flat timing, full run |
+| Skew, all registers flat | 100 ps at most | 77.1 ps slow, 60.1 ps fast | flat timing, full run |
+| Hold buffers | under 10% of cell area | quadrant 7.08%, rotator 5.73%, top 16.02% (fails), assembled 8.58% | `make check-hold-buffers`, full run |
+| Static IR drop | 1% per partition, 2% top, 3% together | sign-off: quadrant 0.662%, rotator 0.771%, top not measured in run top 13 (feeders off the supply nets; 3.96% and 4.40% with them connected); at 2 mW per macro: quadrant 1.671%, rotator 1.486%, top 8.41%, summed 10.09% (all fail) | sign-off, runs quadrant 9, rotator 13 and top 13; `make check-ir-*`, full run |
+| Scan shift, every chain | pattern returns | 24 of 24 chains, 20,506 flops | `make check-scan`, full run |
+| Four-state reset | no unknown control output | 0 unknown samples on the RTL and on the assembled netlists | `make check-reset-x`, full run |
+| Top global route | no overflow | 1,326, of which 909 on M6 | the flow's global route stage, run top 13 |
 
 Every miss is listed with its figure in `signoff/pending`, and the runs are in
 `runs/runs.rst` with a record for each.
@@ -100,7 +102,7 @@ scratch folder.
 | `make insula_trf-grt` | partition views, top synthesis, floorplan, placement and global route |
 | `make insula_trf-route-probe PROBE_VARIANT=group_buffers` | a three-round global route of the top's clock tree database with one change under test (about five minutes) |
 | `make trf_quadrant-final`, `make trf_coarse_rotator-final`, `make insula_trf-final` | each level to GDS |
-| `make signoff` | every level from a clean checkout to GDS, a full `signoff` run of each, and the project's own checks (hours, outside CI) |
+| `make -j2 signoff` | every level from a clean checkout to GDS, a full `signoff` run of each, and the project's own checks (4 h 10 min on 15 cores with `FLOW_CORES=11 ROTATOR_CORES=4 TOP_CORES=11 SIGNOFF_CORES_TOP=12`, outside CI) |
 | `make checks` | the project's own checks: scan shift, four-state reset, flat timing, channels, hold buffers, IR at 2 mW per macro, utilisation and SLVT share |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level |
 
