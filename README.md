@@ -23,8 +23,8 @@ through the setup ECO of commit d30b781. The RTL is frozen (see below).
 The design is **not signed off**. Both partitions are: run rotator 13 ends
 SIGNOFF PASS in the full run, and run quadrant 9 ends SIGNOFF PASS once the
 final stage's setup ECO (flavour swaps on the extracted wires) lifts the one
-link input path from -0.6 ps to +5.7 ps; both are recorded in
-`runs/signoff.csv`. The top of the full run (run top 13) is SIGNOFF FAIL, but
+link input path from -0.6 ps to +5.7 ps. `runs/signoff.csv` holds run
+quadrant 9's figures and run rotator 12's, which run rotator 13 equals. The top of the full run (run top 13) is SIGNOFF FAIL, but
 much closer than before: setup -57.6 ps at SS on the south port's valid (10
 endpoints), hold met, port skew met, 65.8 ps of clock slew on 15 pins, 22
 slew pins, 53 router markers beside the quadrants' corners, 4 DRC markers and
