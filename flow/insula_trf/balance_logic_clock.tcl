@@ -68,9 +68,12 @@ proc balance::mean {pins} {
 }
 
 proc balance::latest {pins} {
-    set latest -1e9
-    foreach pin $pins { set latest [expr {max($latest, [balance::arrival $pin])}] }
-    return $latest
+    return [tcl::mathfunc::max {*}[lmap pin $pins { balance::arrival $pin }]]
+}
+
+proc balance::leaf_driver_position {net} {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    return [list $x $y]
 }
 
 # Subtrees whose registers all arrive more than the tolerance early, top-most first
@@ -92,16 +95,16 @@ proc balance::early_subtrees {net target} {
 }
 
 proc balance::summary {pins title} {
-    set times [lmap pin $pins { balance::arrival $pin }]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set earliest [tcl::mathfunc::min {*}[lmap pin $pins { balance::arrival $pin }]]
     puts [format "balance_logic_clock: %s: %d registers, earliest %.1f ps, mean %.1f ps, latest %.1f ps" \
-        $title [llength $pins] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+        $title [llength $pins] $earliest [balance::mean $pins] [balance::latest $pins]]
 }
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set root [$block findNet htree_tap_logic_net]
 if {$root eq "NULL"} { error "balance_logic_clock.tcl: no net htree_tap_logic_net" }
+
 # Time the tree at the slow corner with placement wires
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -131,10 +134,6 @@ balance::summary $register_pins "before"
 # by more than the late limit moves to the nearest leaf of its own domain
 # whose registers arrive within the tolerance, and a buffer left without
 # loads is removed.
-proc balance::leaf_driver_position {net} {
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    return [list $x $y]
-}
 array unset ::balance::children
 array unset ::balance::sinks
 array unset ::balance::direct

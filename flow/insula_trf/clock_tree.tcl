@@ -382,15 +382,6 @@ foreach branch {rotator logic} {
         $branch $branch_size $count $tap_size $error]
 }
 
-# Legalize, power and measure the final tree
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[string match htree_* [$inst getName]]} { $inst setPlacementStatus FIRM }
-}
-global_connect
-estimate_parasitics -placement
-set misses [htree::report [htree::measure] "tap arrivals (ps)"]
-
 # Feed the station strips on the tree's layers
 # The top logic's registers stand almost all in the north and south strips,
 # 100 um and more from the logic tap, with the quadrants between. Left to the
@@ -459,11 +450,16 @@ foreach side {north south middle} {
 }
 $logic_net setNonDefaultRule [$block findNonDefaultRule htree_double]
 puts "clock_tree: feeders: [join $feeder_report {, }]; gates as [$gate_master getName]"
+
+
+# Legalize, power and measure the final tree
 detailed_placement
-global_connect
 foreach inst [$block getInsts] {
     if {[string match htree_* [$inst getName]]} { $inst setPlacementStatus FIRM }
 }
+global_connect
+estimate_parasitics -placement
+set misses [htree::report [htree::measure] "tap arrivals (ps)"]
 
 # Protect the tree from repair and legalization
 # The free roots' nets stay free, because the tree builder attaches its own

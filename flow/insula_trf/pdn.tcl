@@ -95,13 +95,9 @@ add_pdn_stripe -grid {top} -layer {M9} -width $mesh_width -spacing $mesh_spacing
 # centre to the nearest stacks 12.4 um away, and the quadrant instances
 # dropped 131 mV, 18.8% of the supply. A pair centred on each column puts a
 # stack beside that entry point. The pairs fall between the mesh pairs.
-set west_column [expr {([[lindex $quadrant_boxes 0] xMin] + [[lindex $quadrant_boxes 0] xMax]) / 2.0 / $dbu}]
-set east_column [expr {$west_column}]
-foreach box $quadrant_boxes {
-    set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set west_column [expr {min($west_column, $centre)}]
-    set east_column [expr {max($east_column, $centre)}]
-}
+set column_centres [lmap box $quadrant_boxes {expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}}]
+set west_column [tcl::mathfunc::min {*}$column_centres]
+set east_column [tcl::mathfunc::max {*}$column_centres]
 set column_pitch [expr {$east_column - $west_column}]
 set column_offset [pair_offset $west_column $core_x $mesh_width $mesh_spacing $column_pitch]
 add_pdn_stripe -grid {top} -layer {M9} -width $mesh_width -spacing $mesh_spacing -pitch $column_pitch \

@@ -37,6 +37,7 @@ foreach net_name {VDD VSS} {
     set straps [lsort -integer -unique $straps]
 
     # Keep the mesh straps, 25 um apart, and leave out the column pairs
+    # The pitch is pdn.tcl's mesh pitch.
     set pitch [expr {round(25.0 * $dbu)}]
     set straps [lmap x $straps {
         if {($x - [lindex $straps 0]) % $pitch != 0} continue
