@@ -43,6 +43,7 @@ top 11              7d31a87+     clock tree    -90.3     n/r          n/r       
 top 12              100c11b      clock tree    -55.9     -145.7       +15.0      n/r         n/r    n/r
 quadrant 8          c427e4b      sign-off      -0.6      -0.6         +11.4      0           0      3,041
 rotator 13          c427e4b      sign-off      +24.4     0            +12.4      0           0      2,984
+quadrant 9a         2e7b907+     sign-off      +5.7      0            +11.4      12,162      10,136 3,041
 quadrant 9          d30b781      sign-off      +5.7      0            +11.4      0           0      3,041
 top 13              2e7b907      sign-off      -57.6     -234.9       +5.8       1,326       4      3,608
 ==================  ===========  ============  ========  ===========  =========  ==========  =====  ==========
@@ -60,7 +61,7 @@ figures are sign-off's, from extracted parasitics at SS (setup) and FF or SS
 route of the top 5 placement with M6 closed in the channels. Top 8 is the
 flow's global route stage on top 7's clock tree database with the group nets
 buffered in the channels (``insula_trf/global_route.rst``); its overflow is
-the router's, before the repair that follows the route. Top 9 is the top from synthesis with the partitions' M6 blockage as routing obstructions of the top (first stage on commit 61c3613, the global route stage on dfb8b09, the detailed route and sign-off on 736bb5f); its overflow is the router's, and its slack, hold, DRC and area are sign-off's, with the partitions as views (``insula_trf/global_route.rst`` and ``insula_trf/routed.rst``). Its DRC count is the deck's markers beyond a stock block's; the router left 5,398 markers. Rotator 8 was stopped in detailed routing at 263 markers, and rotator 9 is its repeat with a 24.336 um outline; both ran in a work folder of their own and the top does not use them (``trf_coarse_rotator/routed.rst``). Quadrant 6 adds the slew and setup margins and denser M5 straps to quadrant 5, in the same kind of work folder (``trf_quadrant/routed.rst``). Rotator 10 proves the split clock leaves and the centred M5 straps in a work folder (uncommitted edits on e3d3333, committed in 4a9084f); rotator 11 is the rotator rebuilt in the build folder with routing on M2 to M5, and rotator 12 adds the flow's fanout bound in a work folder; its sign-off run, named as the rotator's own configuration and recorded, is SIGNOFF PASS (``trf_coarse_rotator/routed.rst``). Quadrant 7 reruns quadrant 6 from its placement with the changes of 886636d (``trf_quadrant/routed.rst``). Top 10 is the top on quadrant 6 and rotator 11 with the channels opened (``insula_trf/global_route.rst`` and ``insula_trf/routed.rst``); its overflow is the router's, its area the hold-buffer count's on the global route database, and its slack and hold sign-off's from a partial run; its detailed route left 664 markers. Top 11 is a trial of the rotator's clock leaf splitting on top 10's placement, in a work folder with the scan_en hold exception of ab37f72; its slack is the flow's own after the repair that follows the tree, and it was not kept (``insula_trf/global_route.rst``). Top 12 is the clock tree stage of commits c8d29e1 and 100c11b (strip feeders and the top logic's clock balance) on top 10's placement, in work folders; its slack is the flow's own after the repair that follows the tree, with ``scan_en`` free (``insula_trf/clock_tree.rst``). Quadrant 8 and rotator 13 are the partitions of the full ``make signoff`` run from a clean clone of c427e4b; rotator 13 is SIGNOFF PASS with run rotator 12's figures. Quadrant 9 is quadrant 8's routed database through the final stage with the setup ECO of d30b781, and is SIGNOFF PASS (``trf_quadrant/routed.rst``). Top 13 is the top of that full run, with the clone brought forward to 2e7b907 (top flow files only) before its first stage, on the views of quadrant 8 and rotator 13; its overflow is the router's, its slack, hold, DRC and area sign-off's (``insula_trf/routed.rst``). Top 7's slack is
+the router's, before the repair that follows the route. Top 9 is the top from synthesis with the partitions' M6 blockage as routing obstructions of the top (first stage on commit 61c3613, the global route stage on dfb8b09, the detailed route and sign-off on 736bb5f); its overflow is the router's, and its slack, hold, DRC and area are sign-off's, with the partitions as views (``insula_trf/global_route.rst`` and ``insula_trf/routed.rst``). Its DRC count is the deck's markers beyond a stock block's; the router left 5,398 markers. Rotator 8 was stopped in detailed routing at 263 markers, and rotator 9 is its repeat with a 24.336 um outline; both ran in a work folder of their own and the top does not use them (``trf_coarse_rotator/routed.rst``). Quadrant 6 adds the slew and setup margins and denser M5 straps to quadrant 5, in the same kind of work folder (``trf_quadrant/routed.rst``). Rotator 10 proves the split clock leaves and the centred M5 straps in a work folder (uncommitted edits on e3d3333, committed in 4a9084f); rotator 11 is the rotator rebuilt in the build folder with routing on M2 to M5, and rotator 12 adds the flow's fanout bound in a work folder; its sign-off run, named as the rotator's own configuration and recorded, is SIGNOFF PASS (``trf_coarse_rotator/routed.rst``). Quadrant 7 reruns quadrant 6 from its placement with the changes of 886636d (``trf_quadrant/routed.rst``). Top 10 is the top on quadrant 6 and rotator 11 with the channels opened (``insula_trf/global_route.rst`` and ``insula_trf/routed.rst``); its overflow is the router's, its area the hold-buffer count's on the global route database, and its slack and hold sign-off's from a partial run; its detailed route left 664 markers. Top 11 is a trial of the rotator's clock leaf splitting on top 10's placement, in a work folder with the scan_en hold exception of ab37f72; its slack is the flow's own after the repair that follows the tree, and it was not kept (``insula_trf/global_route.rst``). Top 12 is the clock tree stage of commits c8d29e1 and 100c11b (strip feeders and the top logic's clock balance) on top 10's placement, in work folders; its slack is the flow's own after the repair that follows the tree, with ``scan_en`` free (``insula_trf/clock_tree.rst``). Quadrant 8 and rotator 13 are the partitions of the full ``make signoff`` run from a clean clone of c427e4b; rotator 13 is SIGNOFF PASS with run rotator 12's figures. Quadrant 9 is quadrant 8's routed database through the final stage with the setup ECO of d30b781, and is SIGNOFF PASS (``trf_quadrant/routed.rst``). Quadrant 9a was the first try of that ECO, with the extraction in the final report's own session; it altered the wires, and its overflow column holds sign-off's router markers (12,162, most of them M2 to M5 minimum area and corner spacing) and its DRC column the deck's markers (10,136), so it was discarded. Top 13 is the top of that full run, with the clone brought forward to 2e7b907 (top flow files only) before its first stage, on the views of quadrant 8 and rotator 13; its overflow is the router's, its slack, hold, DRC and area sign-off's (``insula_trf/routed.rst``). Top 7's slack is
 after the repair that follows the tree, in the flow's own mode, where its
 worst paths are scan inputs that func and shift do not time. Top WNS and TNS hold ``scan_en`` at 0 as the
 func mode does. Top 2 (on a3efaa1) and top 3 (on 5efb91d) ran with the floorplan changes that

@@ -185,8 +185,9 @@ cell's flavours share its layout, so no wire moves. Two details decided the
 script's form: ``repair_timing -sequence vt_swap`` crashed on the routed
 database (``VTSwapSpeedMove::replaceCell``), and extracting inside the final
 report's own session altered the wires that the final database and DEF then
-held (a first try, run quadrant 8e, failed sign-off's routing, DRC and LVS
-with thousands of M2 to M5 corner spacing markers).
+held (a first try, run quadrant 9a, failed sign-off's routing, DRC and LVS
+with 12,162 router markers, most of them M2 to M5 minimum area and corner
+spacing, and 10,136 DRC markers).
 
 Run quadrant 9 is run quadrant 8's routed database through the new final
 stage (``do-6_report do-gds`` in the build folder, 3 threads, about 4
