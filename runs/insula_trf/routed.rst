@@ -300,7 +300,9 @@ lvs                    2 shorts: VDD to VSS through hlink_1_to_2[11] and
                        to read_slice[360] (1 short)
 grid                   fail: the two strip feeders' supply pins are on no supply net,
                        since they were marked do-not-touch before the last global
-                       connection (fixed in commit 61b47e6; the clock tree stage rerun on this placement at commit 964dea2 connects them and repeats the 63 balance stages and 5,413 hold buffers)
+                       connection (fixed in commit 61b47e6; the clock tree stage rerun
+                       on this placement at commit 964dea2 connects them and repeats
+                       the 63 balance stages and 5,413 hold buffers)
 ir                     not measured: the analysis stops on the unconnected feeders
                        (18.76% / 19.73%)
 levels                 trf_quadrant's report (run quadrant 8) is OPEN on setup
