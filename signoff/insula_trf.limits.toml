@@ -66,3 +66,9 @@ min = 1.0
 [[goal]]
 figure = "bench_write_slices_per_cycle"
 min = 1.0
+
+# Square outline fixed at RTL freeze: 253.566 um a side
+[[goal]]
+figure = "die_area_um2"
+min = 64295.0
+max = 64296.5

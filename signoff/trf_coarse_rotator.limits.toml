@@ -21,3 +21,9 @@ uncertainty_ns = [0.008, 0.030]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline fixed at RTL freeze: 231.984 x 24.336 um, about 50% utilisation
+[[goal]]
+figure = "die_area_um2"
+min = 5645.0
+max = 5646.5

@@ -22,3 +22,9 @@ uncertainty_ns = [0.008, 0.030]
 top_layer = "M6"
 top_supply_layer = "M6"
 
+
+# Outline fixed at RTL freeze: 110.16 x 87.48 um, 52% utilisation
+[[goal]]
+figure = "die_area_um2"
+min = 9636.0
+max = 9637.5
