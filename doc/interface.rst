@@ -116,6 +116,43 @@ accepted. Outside reset and zeroing, ``n_rd_ready`` and ``n_wr_ready`` are high
 except in the single cycle that the aging rule of the south ports takes (see
 `South moves`_).
 
+Registers
+~~~~~~~~~
+
+The ports show the following state. A reset clears every register in the
+table except tile storage and the two output data registers.
+
+====================  ==============================  ==========  ===============================
+Register              Contents                        Reset       Seen at the ports as
+====================  ==============================  ==========  ===============================
+Tile storage          8 tiles of 32 x 32 elements of  kept        read and move-out data
+                      32 bits
+Tile shapes           rows and columns (0 to 32) of   32 by 32    0 in inactive read lanes,
+                      each tile                                   inactive elements not written
+Zeroing sequence      busy for 19 cycles after a      idle        all four ready outputs low
+                      zeroing packet
+Move-in station       one move-in command and its     empty       ``s_in_ready`` low while full
+                      half slice
+Move-out station      one move-out command            empty       ``s_out_cmd_ready`` low while
+                                                                  full
+Station ages          eligible cycles without a       0           one low cycle of ``n_wr_ready``
+                      grant (0 to 7), one per                     or ``n_rd_ready``
+                      station
+Move-out queue        4 entries of 512 bits, the      empty,      ``s_out_valid``,
+                      head one being ``s_out_data``,  head data   ``s_out_data``, move-out
+                      each reserved at its grant      kept        eligibility
+``n_rd_data``         last slice read                 kept        ``n_rd_data``
+Reset pipeline        three stages of ``rst_n``       n/a         ready and valid windows of a
+                                                                  reset
+====================  ==============================  ==========  ===============================
+
+In the RTL the shapes, the zeroing sequence and the ages are in
+``u_command_arbiter`` (``shape_rows``, ``shape_columns``, ``zero_busy``,
+``zero_step``, ``move_in_age``, ``move_out_age``), the stations in
+``u_south_station``, the queue in ``u_move_out_queue`` and ``n_rd_data`` in
+``u_north_station``. Tile storage is the 32 macros together with the
+pending-write buffers of their banks.
+
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
 
@@ -124,7 +161,8 @@ ports 550 ps and the west ports 500 ps. These delays count from the mean
 arrival of ``clk`` at the registers of Insula-TRF, not from the ``clk`` pin.
 The matrix engine and the vector unit must be clocked from a tree that is
 balanced to that arrival. The clock insertion delay of Insula-TRF (up to
-595 ps) therefore does not enter the port budgets.
+595 ps) therefore does not enter the port budgets. In scan shift (10 ns
+period) every port has 3 ns of outside delay.
 
 Pin order
 ~~~~~~~~~
@@ -173,8 +211,26 @@ Bits        Field         Meaning
 16          zero          1 clears all 1024 elements of the tile
 ==========  ============  =====================================================
 
-All other bits are ignored. A packet acts on every command accepted in a later
-cycle. A read accepted in the same cycle as the packet uses the old shape.
+All other bits are ignored. A packet acts in its own slot after the read of
+that slot (see `Ordering`_), so every command of a later slot uses the new
+shape. The table gives the outcome for each command on the packet's tile ``t``
+when the packet is accepted in cycle ``C``. A packet does not act on other
+tiles.
+
+=================================================  =========================================
+Command on tile ``t``                              Outcome
+=================================================  =========================================
+north read accepted in ``C``                       old shape
+move-out granted in ``C+1`` (packet without        old shape
+``zero``)
+north write accepted in ``C-1`` or move-in         old shape, which decides the elements
+granted in ``C``                                   that it writes
+north write or second packet accepted in ``C``,    cannot occur, because the packet holds
+or move-in granted in ``C+1``                      the write port for slot ``C``
+north command accepted in ``C+1`` or later, or     new shape, also for a south command
+south command granted in ``C+2`` or later          accepted before the packet
+second packet on ``t`` accepted in ``C+1``         its shape holds from slot ``C+1`` on
+=================================================  =========================================
 
 Zeroing
 ~~~~~~~
@@ -183,12 +239,28 @@ A packet with ``zero`` set clears the whole tile, whatever its shape, and sets
 the new shape. Let the packet be accepted in cycle ``C``. The ports
 ``n_rd_ready``, ``n_wr_ready``, ``s_in_ready`` and ``s_out_cmd_ready`` are low
 from cycle ``C+1`` to cycle ``C+19`` and no south command is granted in those
-cycles. Commands accepted in cycle ``C`` or earlier complete normally: a read
-accepted in cycle ``C`` returns the old contents, and a write accepted before
-cycle ``C`` is overwritten by the zeroing. Every command accepted
-from cycle ``C+20`` on sees the tile as zero wherever it was not written
-again. ``s_out_valid`` and ``n_rd_data_valid`` continue for commands accepted
-before ``C+1``.
+cycles. The ports are closed for every tile, not only the one being zeroed.
+A south command that waits in its station through the window and is eligible
+in cycle ``C+20`` is granted in ``C+20``, because no north command was
+accepted in ``C+19``.
+
+=============  ========================================  ==========================================
+Command        Before the window                         After the window
+=============  ========================================  ==========================================
+north read     accepted in ``C`` or earlier, returns     accepted in ``C+20`` or later, sees zeros
+               the old contents on time                  wherever the tile was not written again
+north write    accepted before ``C``, overwritten by     accepted in ``C+20`` or later, acts after
+               the zeros                                 the zeroing
+move-in        granted in ``C`` or earlier,              granted in ``C+20`` or later, acts after
+               overwritten by the zeros                  the zeroing even if accepted before the
+                                                         packet
+move-out       granted in ``C`` or earlier, returns the  granted in ``C+20`` or later, returns
+               old contents through the queue            zeros wherever the tile was not written
+                                                         again, even if accepted before the packet
+=============  ========================================  ==========================================
+
+The move-out queue keeps serving ``s_out_valid`` and ``s_out_data`` through
+the window, and an entry taken then is free again in the next cycle as usual.
 
 South moves
 -----------
@@ -217,18 +289,10 @@ Each south port has a station of one entry.
    acceptance still counts as an eligible cycle.
 
 A south command granted in cycle ``g`` behaves exactly as a north command
-accepted in cycle ``g-1``. It is ordered after every north command accepted
-before cycle ``g-1`` and before every north command accepted in cycle ``g`` or
-later. A north command on the other port accepted in cycle ``g-1`` shares its
-cycle, so a north read accepted in cycle ``g-1`` does not see a move-in granted
-in cycle ``g``. The vector unit knows that a move-in has taken effect when
-``s_in_ready`` is high again: every north read accepted from that cycle on sees
-the moved data, wherever it was not written again. A packet (zeroing or a new
-shape) accepted in cycle ``C`` acts on every south command granted in cycle
-``C+2`` or later, even if the command was accepted before the packet. A
-move-out granted in cycle ``C+1`` after a packet without ``zero`` shares the
-packet's cycle and uses the old shape. In particular, a move-out that waits for a queue entry while a packet
-zeroes its tile returns zeros.
+accepted in cycle ``g-1``, and acts in slot ``g-1`` (see `Ordering`_). The
+vector unit knows that a move-in has taken effect when ``s_in_ready`` is high
+again: every north read accepted from that cycle on sees the moved data,
+wherever it was not written again.
 
 A move-in writes the active elements of its half slice and nothing else. A
 move-out reads its half slice and returns 0 in inactive lanes. Move-out data
@@ -236,38 +300,53 @@ leaves in grant order, which is the acceptance order, on ``s_out_valid`` and
 ``s_out_data`` with the usual valid/ready rule: once ``s_out_valid`` is high,
 ``s_out_valid`` and ``s_out_data`` hold until ``s_out_ready`` is high. For a move-out
 granted in cycle ``g``, ``s_out_valid`` rises in cycle ``g+6`` at the
-earliest. The move-out queue has four entries.
+earliest. The move-out queue has four entries. While ``s_out_valid`` is low,
+``s_out_data`` keeps its last value, except in the two cycles after a reset
+has taken ``s_out_valid`` low (cycles ``n+2`` and ``n+3`` in `Reset`_), in
+which it can take a queued half slice that the reset then discards.
 
 Ordering
 --------
 
-The tile behaves as one memory that takes, in each cycle, first the reads and
-then the writes that were accepted (north) or granted (south) in that cycle.
+Every command acts in one slot. A north command accepted in cycle ``n`` acts in
+slot ``n``, and so does a south command granted in cycle ``n+1``. Tile storage
+and tile shapes behave as one memory that takes, in each slot, first the read
+(a north read or a move-out) and then the command of the write port (a north
+write, a packet or a move-in). A read therefore sees the writes and packets
+of every earlier slot and neither of its own slot. A slot holds at most one
+read and one write-port command, because a south command is granted only
+after a cycle in which its north port accepted nothing.
 
-=====================================================  ========================
-Case                                                   Outcome
-=====================================================  ========================
-read and write of one element accepted in one cycle    the read returns the old
-                                                       value
-read accepted ``k`` cycles after a write, ``k`` >= 1   the read returns the
-                                                       written value
-row ``2m`` written, row ``2m+1`` read (same word)      the read is not disturbed
-                                                       by the write
-column ``j`` written, column ``j+1`` read              as above
-row written, crossing column read                      the shared element is
-                                                       forwarded, the others
-                                                       come from storage
-two writes of one element in consecutive cycles        the later one wins
-packet in cycle ``C``, read in cycle ``C``             old shape
-packet in cycle ``C``, any command in ``C+1`` or       new shape
-later
-north and south commands on one port in one cycle      cannot occur: a south
-                                                       command is only granted
-                                                       in a cycle with no north
-                                                       command on that port
-move-in and north write of one element                 ordered by the move-in's
-                                                       grant
-=====================================================  ========================
+================================================  ===========================================
+Requests                                          Outcome
+================================================  ===========================================
+north read and north write of one element in      the read returns the old value
+one slot
+move-out and north write of one element in one    the move-out returns the old value
+slot (write accepted in ``g-1``, move-out
+granted in ``g``)
+north read and move-in of one element in one      the read returns the old value
+slot (read accepted in ``g-1``, move-in granted
+in ``g``)
+move-out and move-in of one element granted in    the move-out returns the old value
+one cycle
+read ``k`` slots after a write, ``k`` >= 1        the read returns the written value, with
+                                                  no stall
+two writes or move-ins of one element in          the later slot wins
+different slots, consecutive ones included
+north read and move-out in one slot               cannot occur
+north write and move-in in one slot               cannot occur
+row ``2m`` written, row ``2m+1`` read (same       the read is not disturbed by the write
+word)
+column ``j`` written, column ``j+1`` read         as above
+row written, crossing column read                 the shared element is forwarded, the
+                                                  others come from storage
+move-in of half ``h``, read of the slice in a     lanes of half ``h`` return the moved data,
+later slot                                        the other half its earlier contents
+================================================  ===========================================
+
+Packets against other commands are in `Configuration packets`_, and zeroing
+against every port in `Zeroing`_.
 
 Reset
 -----
@@ -293,9 +372,15 @@ of Insula-TRF is always a reset of its single clock domain.
   through two register stages in the top logic and one more in each partition,
   so the partitions see it three edges after the pin, and the fourth edge puts
   every level into reset together.
-* Reset sets every tile's shape to 32 by 32, empties the stations and the
-  move-out queue and stops any zeroing. It does not clear tile storage, so
-  data written before the reset can still be read after it.
+* Reset sets every register in `Registers`_ to its reset value, so the
+  shapes return to 32 by 32, commands waiting in the stations and the
+  move-out queue are dropped and any zeroing stops. It does not clear tile
+  storage, so data written before the reset can still be read after it.
+
+After power-up the ready and data valid outputs are unknown until cycle
+``n+2`` of the first reset, so the first transfer can only follow that reset.
+Tile storage, ``n_rd_data`` and ``s_out_data`` are unknown until they are
+first loaded.
 
 Scan
 ----

@@ -231,11 +231,16 @@ assertion in ``trf_quadrant`` stops a simulation with a smaller value, and the
 synthesis script fails on the constant-false check cell that Yosys leaves for
 it. Each register
 added between the bank write register and the macro pins widens the window by
-one entry. ``PENDING_DEPTH`` is set to 6, the top of its range. Trial
-synthesis of the quadrant gave 14,195 cells at depth 3, 15,845 at depth 4 and
-17,915 at depth 6, and 6 comes nearest the planned 21,000 cells. The three
+one entry. ``PENDING_DEPTH`` is set to 6, the top of its range. The three
 entries above the window leave room for up to three registers between the bank
 write register and the macro pins, should the macro input timing need them.
+The Insula-TRF Implementation Specification (Partitions) plans 4 entries,
+accepts 2 to 6 after trial synthesis and estimates the quadrant at about
+21,000 cells. Trial synthesis of the quadrant gave 14,195 cells at depth 3,
+15,845 at depth 4 and 17,915 at depth 6. At depth 6 the placed quadrant holds
+18,800 standard cells (run quadrant 8, whose placement run quadrant 9 keeps),
+and its final database 21,826 once the clock tree and hold repair have added
+their buffers (run quadrant 9). Both counts leave out taps, fill and decaps.
 
 Zeroing
 -------

@@ -7,75 +7,145 @@ uncertainty, ideal clocks and placement parasitics. Hold is at the fast corner.
 "n/r" marks a figure that the run did not produce. Area is standard cells with
 taps and buffers, macros left out.
 
-==================  ===========  ============  ========  ===========  =========  ==========  =====  ==========
-Run                 Commit       Stage         WNS (ps)  TNS (ps)     Hold (ps)  Overflow    DRC    Area (um2)
-==================  ===========  ============  ========  ===========  =========  ==========  =====  ==========
-quadrant 1          a323ab5      placement     0         0            n/r        0           n/r    2,259
-quadrant 2          a323ab5      placement     -69.5     -12,998      n/r        0           n/r    n/r
-quadrant 3          a323ab5      placement     0         0            -4.2       0           n/r    2,259
-quadrant 4          101ba31      placement     +70.9     0            n/r        n/r         n/r    2,620
-rotator 1           a323ab5      placement     +192.4    0            +15.6      n/r         n/r    2,629
-rotator 2           a323ab5      placement     +188.8    0            +15.6      n/r         n/r    2,630
-rotator 3           756a4be      placement     +38.4     0            n/r        n/r         n/r    2,638
-rotator 4           10fd236      placement     +40.6     0            n/r        n/r         n/r    2,637
-top 1               101ba31      global route  n/r       n/r          n/r        371,290     n/r    2,880
-top 2               a3efaa1+     global route  -164.7    -1,327.9     n/r        294,067     n/r    2,605
-top 3               5efb91d+     placement     -13.7     -23.0        n/r        n/r         n/r    n/r
-top 4               0b7d0f7      global route  0.0       0.0          n/r        289,870     n/r    n/r
-quadrant 5          fdb6859      sign-off      -26.6     -48.4        +11.7      0           0      3,016
-rotator 5           fdb6859      sign-off      +2.2      n/r          -11.2      0           0      2,953
-top 5               fdb6859      global route  n/r       n/r          n/r        255,278     n/r    n/r
-top 6               fdb6859+     global route  n/r       n/r          n/r        314,702     n/r    n/r
-rotator 6           65d5d37      sign-off      +20.8     0            +12.3      0           0      2,945
-top 7               7bac36b      clock tree    -75.4     -2,559.4     n/r        n/r         n/r    n/r
-top 8               b4840f2      global route  n/r       n/r          n/r        121,022     n/r    n/r
-rotator 7           9ec599f      sign-off      +16.2     0            +13.8      0           0      2,962
-top 9               736bb5f      sign-off      -248.5    -3,714       -67.8      6,587       723    3,733
-rotator 8           8aa9706      route         n/r       n/r          n/r        0           n/r    n/r
-rotator 9           8fc2913      sign-off      +12.8     0            +11.5      0           0      2,966
-quadrant 6          8aa9706      sign-off      +2.0      0            +10.6      0           0      3,001
-rotator 10          e3d3333+     sign-off      +10.7     0            +11.1      0           0      2,970
-rotator 11          4a9084f      sign-off      +16.3     0            +6.3       0           0      2,981
-rotator 12          ad7796e      sign-off      +24.4     0            +12.4      0           0      2,984
-quadrant 7          886636d      sign-off      -0.6      -0.6         +11.4      0           0      3,041
-top 10              7d31a87      route         -130.6    -942.5       -10.9      1,532       n/r    3,732
-top 11              7d31a87+     clock tree    -90.3     n/r          n/r        n/r         n/r    n/r
-top 12              100c11b      clock tree    -55.9     -145.7       +15.0      n/r         n/r    n/r
-quadrant 8          c427e4b      sign-off      -0.6      -0.6         +11.4      0           0      3,041
-rotator 13          c427e4b      sign-off      +24.4     0            +12.4      0           0      2,984
-quadrant 9a         2e7b907+     sign-off      +5.7      0            +11.4      12,162      10,136 3,041
-quadrant 9          d30b781      sign-off      +5.7      0            +11.4      0           0      3,041
-top 13              2e7b907      sign-off      -57.6     -234.9       +5.8       1,326       4      3,608
-==================  ===========  ============  ========  ===========  =========  ==========  =====  ==========
+==================  ===========  ============  ========  ===========  =========  ==========  ======  ==========
+Run                 Commit       Stage         WNS (ps)  TNS (ps)     Hold (ps)  Overflow    DRC     Area (um2)
+==================  ===========  ============  ========  ===========  =========  ==========  ======  ==========
+quadrant 1          a323ab5      placement     0         0            n/r        0           n/r     2,259
+quadrant 2          a323ab5      placement     -69.5     -12,998      n/r        0           n/r     n/r
+quadrant 3          a323ab5      placement     0         0            -4.2       0           n/r     2,259
+quadrant 4          101ba31      placement     +70.9     0            n/r        n/r         n/r     2,620
+rotator 1           a323ab5      placement     +192.4    0            +15.6      n/r         n/r     2,629
+rotator 2           a323ab5      placement     +188.8    0            +15.6      n/r         n/r     2,630
+rotator 3           756a4be      placement     +38.4     0            n/r        n/r         n/r     2,638
+rotator 4           10fd236      placement     +40.6     0            n/r        n/r         n/r     2,637
+top 1               101ba31      global route  n/r       n/r          n/r        371,290     n/r     2,880
+top 2               a3efaa1+     global route  -164.7    -1,327.9     n/r        294,067     n/r     2,605
+top 3               5efb91d+     placement     -13.7     -23.0        n/r        n/r         n/r     n/r
+top 4               0b7d0f7      global route  0.0       0.0          n/r        289,870     n/r     n/r
+quadrant 5          fdb6859      sign-off      -26.6     -48.4        +11.7      0           0       3,016
+rotator 5           fdb6859      sign-off      +2.2      n/r          -11.2      0           0       2,953
+top 5               fdb6859      global route  n/r       n/r          n/r        255,278     n/r     n/r
+top 6               fdb6859+     global route  n/r       n/r          n/r        314,702     n/r     n/r
+rotator 6           65d5d37      sign-off      +20.8     0            +12.3      0           0       2,945
+top 7               7bac36b      clock tree    -75.4     -2,559.4     n/r        n/r         n/r     n/r
+top 8               b4840f2      global route  n/r       n/r          n/r        121,022     n/r     n/r
+rotator 7           9ec599f      sign-off      +16.2     0            +13.8      0           0       2,962
+top 9               736bb5f      sign-off      -248.5    -3,714       -67.8      6,587       723     3,733
+rotator 8           8aa9706      route         n/r       n/r          n/r        0           n/r     n/r
+rotator 9           8fc2913      sign-off      +12.8     0            +11.5      0           0       2,966
+quadrant 6          8aa9706      sign-off      +2.0      0            +10.6      0           0       3,001
+rotator 10          e3d3333+     sign-off      +10.7     0            +11.1      0           0       2,970
+rotator 11          4a9084f      sign-off      +16.3     0            +6.3       0           0       2,981
+rotator 12          ad7796e      sign-off      +24.4     0            +12.4      0           0       2,984
+quadrant 7          886636d      sign-off      -0.6      -0.6         +11.4      0           0       3,041
+top 10              7d31a87      route         -130.6    -942.5       -10.9      1,532       n/r     3,732
+top 11              7d31a87+     clock tree    -90.3     n/r          n/r        n/r         n/r     n/r
+top 12              100c11b      clock tree    -55.9     -145.7       +15.0      n/r         n/r     n/r
+quadrant 8          c427e4b      sign-off      -0.6      -0.6         +11.4      0           0       3,041
+rotator 13          c427e4b      sign-off      +24.4     0            +12.4      0           0       2,984
+quadrant 9a         2e7b907+     sign-off      +5.7      0            +11.4      12,162      10,136  3,041
+quadrant 9          d30b781      sign-off      +5.7      0            +11.4      0           0       3,041
+top 13              2e7b907      sign-off      -57.6     -234.9       +5.8       1,326       4       3,608
+==================  ===========  ============  ========  ===========  =========  ==========  ======  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator
 runs in ``trf_coarse_rotator/placement.rst`` and the top runs in
-``insula_trf/global_route.rst``. The first full pass is in
-``trf_quadrant/routed.rst`` (quadrant 5), ``trf_coarse_rotator/routed.rst``
-(rotator 5), ``insula_trf/global_route.rst`` (top 5 and 6) and
-``insula_trf/clock_tree.rst`` (top 7). Rotator 6 repeats rotator 5 with the
-buffered scan ports and the rotator's own bench, and is described at the end
-of ``trf_coarse_rotator/routed.rst``. For quadrant 5 and rotator 5 the
-figures are sign-off's, from extracted parasitics at SS (setup) and FF or SS
-(worst hold), and the area is sign-off's cell area. Top 6 is a diagnostic
-route of the top 5 placement with M6 closed in the channels. Top 8 is the
-flow's global route stage on top 7's clock tree database with the group nets
-buffered in the channels (``insula_trf/global_route.rst``); its overflow is
-the router's, before the repair that follows the route. Top 9 is the top from synthesis with the partitions' M6 blockage as routing obstructions of the top (first stage on commit 61c3613, the global route stage on dfb8b09, the detailed route and sign-off on 736bb5f); its overflow is the router's, and its slack, hold, DRC and area are sign-off's, with the partitions as views (``insula_trf/global_route.rst`` and ``insula_trf/routed.rst``). Its DRC count is the deck's markers beyond a stock block's; the router left 5,398 markers. Rotator 8 was stopped in detailed routing at 263 markers, and rotator 9 is its repeat with a 24.336 um outline; both ran in a work folder of their own and the top does not use them (``trf_coarse_rotator/routed.rst``). Quadrant 6 adds the slew and setup margins and denser M5 straps to quadrant 5, in the same kind of work folder (``trf_quadrant/routed.rst``). Rotator 10 proves the split clock leaves and the centred M5 straps in a work folder (uncommitted edits on e3d3333, committed in 4a9084f); rotator 11 is the rotator rebuilt in the build folder with routing on M2 to M5, and rotator 12 adds the flow's fanout bound in a work folder; its sign-off run, named as the rotator's own configuration and recorded, is SIGNOFF PASS (``trf_coarse_rotator/routed.rst``). Quadrant 7 reruns quadrant 6 from its placement with the changes of 886636d (``trf_quadrant/routed.rst``). Top 10 is the top on quadrant 6 and rotator 11 with the channels opened (``insula_trf/global_route.rst`` and ``insula_trf/routed.rst``); its overflow is the router's, its area the hold-buffer count's on the global route database, and its slack and hold sign-off's from a partial run; its detailed route left 664 markers. Top 11 is a trial of the rotator's clock leaf splitting on top 10's placement, in a work folder with the scan_en hold exception of ab37f72; its slack is the flow's own after the repair that follows the tree, and it was not kept (``insula_trf/global_route.rst``). Top 12 is the clock tree stage of commits c8d29e1 and 100c11b (strip feeders and the top logic's clock balance) on top 10's placement, in work folders; its slack is the flow's own after the repair that follows the tree, with ``scan_en`` free (``insula_trf/clock_tree.rst``). Quadrant 8 and rotator 13 are the partitions of the full ``make signoff`` run from a clean clone of c427e4b; rotator 13 is SIGNOFF PASS with run rotator 12's figures. Quadrant 9 is quadrant 8's routed database through the final stage with the setup ECO of d30b781, and is SIGNOFF PASS (``trf_quadrant/routed.rst``). Quadrant 9a was the first try of that ECO, with the extraction in the final report's own session; it altered the wires, and its overflow column holds sign-off's router markers (12,162, most of them M2 to M5 minimum area and corner spacing) and its DRC column the deck's markers (10,136), so it was discarded. Top 13 is the top of that full run, with the clone brought forward to 2e7b907 (top flow files only) before its first stage, on the views of quadrant 8 and rotator 13; its overflow is the router's, its slack, hold, DRC and area sign-off's (``insula_trf/routed.rst``). Top 7's slack is
-after the repair that follows the tree, in the flow's own mode, where its
-worst paths are scan inputs that func and shift do not time. Top WNS and TNS hold ``scan_en`` at 0 as the
-func mode does. Top 2 (on a3efaa1) and top 3 (on 5efb91d) ran with the floorplan changes that
-the next commit holds, and its timing is before any repair. Top 3 is after one
-``repair_timing`` pass on the placed database; before it the WNS was
+``insula_trf/global_route.rst``. Top WNS and TNS hold ``scan_en`` at 0 as the
+func mode does.
+
+Quadrant runs 1 to 3 are at ``PENDING_DEPTH`` 4 and run 4 at 6. Quadrant run 2
+gave the strap the command budget, and run 3 settled it 40 ps after the edge.
+Quadrant WNS of 0 means no negative slack in the flow's own report, whose worst
+path then had +116.6 ps in mode func. The worst path of quadrant run 4 is
+``scan_en`` to the scan enables, which exists only while the flow leaves
+``scan_en`` free.
+
+Rotator run 3 gives the registered outputs 750 ps outside instead of 600, so
+that the quadrant's 350 ps input budget keeps 100 ps for the wire. Its worst
+path is now those outputs, at +38.4 ps. Rotator run 4 is one 0.432 um step
+narrower (231.984 um), for an 11.66 um centre channel at the top.
+
+Top 2 (on a3efaa1) and top 3 (on 5efb91d) ran with the floorplan changes that
+the next commit holds, and top 2's timing is before any repair. Top 3 is after one
+``repair_timing`` pass on the placed database. Before it the WNS was
 -258.5 ps. Top 4 is the first with the narrower rotator and the rows moved
-from the north strip to the south one; its slack is after one repair pass
-(-108.1 ps and TNS -657.4 ps before). Quadrant runs 1 to 3 are at
-``PENDING_DEPTH`` 4 and run 4 at 6. Quadrant run 2 gave the strap the command
-budget, and run 3 settled it 40 ps after the edge. The worst path of quadrant
-run 4 is ``scan_en`` to the scan enables, which exists only while the flow
-leaves ``scan_en`` free. Rotator run 3 gives the registered outputs 750 ps
-outside instead of 600, so that the quadrant's 350 ps input budget keeps
-100 ps for the wire; its worst path is now those outputs, at +38.4 ps.
-Rotator run 4 is one 0.432 um step narrower (231.984 um), for an 11.66 um
-centre channel at the top. Quadrant WNS of 0 means no negative slack in the
-flow's own report, whose worst path then had +116.6 ps in mode func.
+from the north strip to the south one. Its slack is after one repair pass
+(-108.1 ps and TNS -657.4 ps before).
+
+The first full pass is in ``trf_quadrant/routed.rst`` (quadrant 5),
+``trf_coarse_rotator/routed.rst`` (rotator 5) and
+``insula_trf/global_route.rst`` (top 5 and 6). For quadrant 5 and rotator 5
+the figures are sign-off's, from extracted parasitics at SS (setup) and FF or
+SS (worst hold), and the area is sign-off's cell area. Top 6 is a diagnostic
+route of the top 5 placement with M6 closed in the channels.
+
+Rotator 6 repeats rotator 5 with the buffered scan ports and the rotator's own
+bench, and is described at the end of ``trf_coarse_rotator/routed.rst``.
+
+Top 7 completes the first full pass and is described in
+``insula_trf/clock_tree.rst``. Its slack is after the repair that follows the
+tree, in the flow's own mode, where its worst paths are scan inputs that func
+and shift do not time.
+
+Top 8 is the flow's global route stage on top 7's clock tree database with the
+group nets buffered in the channels (``insula_trf/global_route.rst``). Its
+overflow is the router's, before the repair that follows the route.
+
+Top 9 is the top from synthesis with the partitions' M6 blockage as routing
+obstructions of the top (first stage on commit 61c3613, the global route stage
+on dfb8b09, the detailed route and sign-off on 736bb5f). Its overflow is the
+router's, and its slack, hold, DRC and area are sign-off's, with the
+partitions as views (``insula_trf/global_route.rst`` and
+``insula_trf/routed.rst``). Its DRC count is the deck's markers beyond a stock
+block's. The router left 5,398 markers.
+
+Rotator 8 was stopped in detailed routing at 263 markers, and rotator 9 is its
+repeat with a 24.336 um outline. Both ran in a work folder of their own and
+the top does not use them (``trf_coarse_rotator/routed.rst``).
+
+Quadrant 6 adds the slew and setup margins and denser M5 straps to quadrant 5,
+in the same kind of work folder as rotators 8 and 9
+(``trf_quadrant/routed.rst``).
+
+Rotator 10 proves the split clock leaves and the centred M5 straps in a work
+folder (uncommitted edits on e3d3333, committed in 4a9084f). Rotator 11 is the
+rotator rebuilt in the build folder with routing on M2 to M5, and rotator 12
+adds the flow's fanout bound in a work folder. The sign-off run of rotator 12,
+named as the rotator's own configuration and recorded, is SIGNOFF PASS
+(``trf_coarse_rotator/routed.rst``).
+
+Quadrant 7 reruns quadrant 6 from its placement with the changes of 886636d
+(``trf_quadrant/routed.rst``).
+
+Top 10 is the top on quadrant 6 and rotator 11 with the channels opened
+(``insula_trf/global_route.rst`` and ``insula_trf/routed.rst``). Its overflow
+is the router's, its area the hold-buffer count's on the global route
+database, and its slack and hold sign-off's from a partial run. Its detailed
+route left 664 markers.
+
+Top 11 is a trial of the rotator's clock leaf splitting on top 10's placement,
+in a work folder with the ``scan_en`` hold exception of ab37f72. Its slack is
+the flow's own after the repair that follows the tree, and it was not kept
+(``insula_trf/global_route.rst``).
+
+Top 12 is the clock tree stage of commits c8d29e1 and 100c11b (strip feeders
+and the top logic's clock balance) on top 10's placement, in work folders. Its
+slack is the flow's own after the repair that follows the tree, with
+``scan_en`` free (``insula_trf/clock_tree.rst``).
+
+Quadrant 8 and rotator 13 are the partitions of the full ``make signoff`` run
+from a clean clone of c427e4b. Rotator 13 is SIGNOFF PASS with run rotator
+12's figures.
+
+Quadrant 9 is quadrant 8's routed database through the final stage with the
+setup ECO of d30b781, and is SIGNOFF PASS (``trf_quadrant/routed.rst``).
+Quadrant 9a was the first try of that ECO, with the extraction in the final
+report's own session. It altered the wires, and its overflow column holds
+sign-off's router markers (12,162, most of them M2 to M5 minimum area and
+corner spacing) and its DRC column the deck's markers (10,136), so it was
+discarded.
+
+Top 13 is the top of that full run, with the clone brought forward to 2e7b907
+(top flow files only) before its first stage, on the views of quadrant 8 and
+rotator 13. Its overflow is the router's, and its slack, hold, DRC and area
+are sign-off's (``insula_trf/routed.rst``).

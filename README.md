@@ -60,6 +60,17 @@ quadrant-to-rotator paths and the H-tree tap spread by 10.7 ps. A full
 Every miss is listed with its figure in `signoff/pending`, and the runs are in
 `runs/runs.rst` with a record for each.
 
+At placement the quadrant holds 18,800 standard cells at `PENDING_DEPTH` 6
+(run quadrant 8, whose placement run quadrant 9 keeps), the rotator 23,439
+(run rotator 13) and the top's own logic 16,419 (run top 13). The Insula-TRF
+Implementation Specification (Partitions) estimates about 21,000, 20,000 and
+12,000, and the assembled design places 115,058 cells against its 116,000.
+Clock trees, hold repair and the top's 2,048 group buffers bring the final
+databases to 21,826, 25,294 and 24,800 cells, 137,398 in all. The counts leave
+out the macros, the taps (`TAPCELL_ASAP7_75t_L`), and the fill (`FILLER`,
+`FILLERxp5`) and decap (`DECAPx1` to `DECAPx10`) cells of the L, R and SL
+libraries.
+
 ## RTL freeze
 
 The RTL is frozen at commit c6e36fb, which declared it (the RTL files last
