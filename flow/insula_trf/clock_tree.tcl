@@ -103,7 +103,13 @@ proc htree::measure {} {
     sta::worst_slack_cmd max
     set result {}
     dict for {label pin} $::htree::tap_pins {
-        dict set result $label [htree::arrival $pin]
+        set times [htree::arrival $pin]
+        if {[dict exists $::htree::routed_delay $label]} {
+            dict for {corner time} $times {
+                dict set times $corner [expr {$time + [dict get $::htree::routed_delay $label $corner]}]
+            }
+        }
+        dict set result $label $times
     }
     return $result
 }
@@ -292,6 +298,24 @@ estimate_parasitics -placement
 set ::htree::corners [sta::scenes]
 set slow_corner [lindex $::htree::corners 0]
 
+# Allow for the routed wires
+# The tap arrivals after detailed routing, as the flat timing check reads them
+# (at the first loads inside each partition), came out later than this
+# stage's placement estimate: by 26 to 33 ps at the quadrants, whose taps
+# hang from the long bars and whose clock pins reach their first buffer
+# through the partition's own wire, against 4 to 9 ps at the rotator and the
+# logic tap (run top 13). HTREE_ROUTED_DELAY gives that difference for each
+# tap, slow then fast, and every arrival below is estimate plus allowance, so
+# the taps are matched as they will be measured.
+set ::htree::routed_delay {}
+if {[info exists ::env(HTREE_ROUTED_DELAY)]} {
+    foreach {label slow fast} $::env(HTREE_ROUTED_DELAY) {
+        if {![dict exists $::htree::tap_pins $label]} { error "clock_tree.tcl: HTREE_ROUTED_DELAY names no tap $label" }
+        dict set ::htree::routed_delay $label [dict create [lindex $::htree::corners 0] $slow [lindex $::htree::corners 1] $fast]
+    }
+    puts "clock_tree: routed allowance (ps, slow and fast): $::env(HTREE_ROUTED_DELAY)"
+}
+
 # Set the logic tap's target
 # The registers of a partition see its tap plus the clock tree path of its
 # view, those of the top logic their tap plus the top tree's insertion, which
@@ -440,6 +464,12 @@ foreach side {north south middle} {
     }
     if {[llength $free]} {
         lassign [htree::mean_position $free] x y
+        # Root the registers between the strips at the logic tap
+        # Rooted beside the reset port register at the west edge in run top
+        # 13, the root's balance stages stood there too, and the weak first
+        # stage took the 112 um wire from the tap: that register arrived
+        # 22 ps after every other top register. Here the root drives the wire.
+        if {$side eq "middle"} { lassign [htree::centre [$block findInst htree_tap_logic]] x y }
         set free_net [htree::buffer htree_free_$side x16f $feeder $x $y]
         $free_net setNonDefaultRule NULL
         foreach iterm $free { $iterm connect $free_net }
@@ -459,7 +489,7 @@ foreach inst [$block getInsts] {
 }
 global_connect
 estimate_parasitics -placement
-set misses [htree::report [htree::measure] "tap arrivals (ps)"]
+set misses [htree::report [htree::measure] "tap arrivals with the routed allowance (ps)"]
 
 # Protect the tree from repair and legalization
 # The free roots' nets stay free, because the tree builder attaches its own

@@ -94,14 +94,29 @@ export MAX_ROUTING_LAYER = M7
 # free registers' root nets and the nets behind the clock gates to CTS_ARGS
 # as -clk_nets. post_cts.tcl balances the top logic's registers before the
 # repair. HTREE_LOGIC_INSERTION is the top logic's mean insertion below its
-# tap (ps, slow then fast), from the tree report.
+# tap (ps, slow then fast), and HTREE_ROUTED_DELAY each tap's arrival in
+# flat timing less its estimate at this stage (ps, slow then fast), both from
+# run top 13's final database.
 export PRE_CTS_TCL = $(TOP_DIR)/clock_tree.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-export HTREE_LOGIC_INSERTION = 259 168
+export HTREE_LOGIC_INSERTION = 268 175
+export HTREE_ROUTED_DELAY = quadrant0 32.2 32.9 quadrant1 27.4 29.0 quadrant2 26.0 27.6 \
+	quadrant3 30.5 31.4 rotator 6.3 9.4 logic 4.3 7.2
+
+# Leaf clusters
+# With the tree builder's 50 um cluster diameter, the move-out queue's leaves
+# in the south strip reached 65.8 ps of clock slew against 60 ps at sign-off
+# (run top 13).
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 35 -repair_clock_nets \
+	-buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report_rc.tcl
 export HOLD_SLACK_MARGIN = 15
+
+# Slew repair margin
+# Run top 13's extracted wires left 22 pins over the 0.32 ns slew limit
+# (up to 0.384 ns) after repairs that aimed 20% below it.
+export SLEW_MARGIN = 30
 
 # Routing
 # pre_global_route.tcl sources group_buffers.tcl, which buffers the group

@@ -137,6 +137,58 @@ dict for {edge items} $edge_items {
 }
 puts [format "port_registers: placed %d registers, at most %.3f um beside their pins" $moved [expr {double($worst) / $dbu}]]
 
+# Hold the command arbiter beside the south handshake pins
+# Left free, the placer put the arbiter in the north strip, and in run top 13
+# s_in_valid ran from its south pin to the arbiter and back to the south
+# station's command registers (-57.6 ps). The south ports get 450 ps of the
+# cycle and the north ports 600 ps, so the arbiter's registers stand in the
+# south strip's innermost free rows, centred on the south handshake pins.
+set arbiter {}
+foreach inst [$block getInsts] {
+    if {[string match u_command_arbiter.* [$inst getName]]} { lappend arbiter $inst }
+}
+if {![llength $arbiter]} { error "port_registers: no u_command_arbiter registers in the netlist" }
+set handshake_x {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^s_(in|out_cmd|out)_(valid|ready)$} [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    lappend handshake_x [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+if {![llength $handshake_x]} { error "port_registers: no south handshake pins" }
+set centre_x [expr {[tcl::mathop::+ {*}$handshake_x] / [llength $handshake_x]}]
+
+set free_rows [lrange [lreverse $rows] 0 [expr {[llength $rows] - $deepest - 1}]]
+if {[llength $free_rows] < 2} { error "port_registers: no free rows left in the south strip for the arbiter" }
+set per_row [expr {int(ceil([llength $arbiter] / 4.0))}]
+set index 0
+set row_count 0
+foreach row $free_rows {
+    if {$index >= [llength $arbiter]} break
+    set batch [lrange $arbiter $index [expr {$index + $per_row - 1}]]
+    set span 0
+    foreach inst $batch { incr span [[$inst getMaster] getWidth] }
+    set site [dict get $row site]
+    set low [dict get $row low]
+    set x [expr {$low + (($centre_x - $span / 2 - $low) / $site) * $site}]
+    foreach inst $batch {
+        set width [[$inst getMaster] getWidth]
+        foreach tap [dict get $row taps] {
+            lassign $tap tap_low tap_high
+            if {$tap_high <= $x || $tap_low >= $x + $width} continue
+            set x [expr {$low + (($tap_high - $low + $site - 1) / $site) * $site}]
+        }
+        $inst setOrient [dict get $row orient]
+        $inst setLocation $x [dict get $row y]
+        $inst setPlacementStatus FIRM
+        incr x $width
+    }
+    incr index [llength $batch]
+    incr row_count
+}
+if {$index < [llength $arbiter]} { error "port_registers: [expr {[llength $arbiter] - $index}] arbiter registers left without a row" }
+puts [format "port_registers: %d arbiter registers in %d rows of the south strip, centred at x = %.2f um" \
+    [llength $arbiter] $row_count [expr {double($centre_x) / $dbu}]]
+
 # Seed the rest of the top logic in the strips
 # Global placement would start every free cell at the core centre, inside the
 # rotator, and its quadratic start puts much of the logic over the partitions,
