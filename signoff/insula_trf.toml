@@ -17,6 +17,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the flow after placement; functional mode holds scan_en low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a top scan chain passes from one clock gate's registers to another's"
+
 [[mode]]
 name = "func"
 sdc = ["flow/insula_trf/constraints.sdc"]

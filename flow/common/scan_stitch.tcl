@@ -2,6 +2,7 @@
 
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
+set lockups [expr {[info exists ::env(SCAN_LOCKUP_LATCHES)] && $::env(SCAN_LOCKUP_LATCHES)}]
 
 # Collect the scan flops with their placed origins
 set flops {}
@@ -17,7 +18,10 @@ if {$flop_count < $chain_count} {
 
 # Order the flops along a serpentine over the core
 # Bands are about two flop pitches high, so that a chain seldom doubles back
-# and each chain covers one contiguous part of the core.
+# and each chain covers one contiguous part of the core. With lockup latches,
+# the flops are ordered by clock net first, so that a chain changes clock
+# only a few times. Stitched by place alone, 2,688 of the top's 4,805 hops
+# changed clock subtree in run top 13, and those hops took 2,527 hold cells.
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set band [expr {max(1, int(2.0 * sqrt($core_area / $flop_count)))}]
@@ -30,9 +34,11 @@ foreach flop $flops {
   } else {
     set position [expr {$x - [$core xMin]}]
   }
-  lappend keyed [list $row $position $inst]
+  set clock ""
+  if {$lockups} { set clock [[[$inst findITerm CLK] getNet] getName] }
+  lappend keyed [list $clock $row $position $inst]
 }
-set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+set ordered [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]]
 
 # Give a port its own net, creating one if the port has none
 proc port_net {block name} {
@@ -48,17 +54,45 @@ proc port_net {block name} {
   return $net
 }
 
+# Insert a lockup latch behind the flop that launches into another clock
+# The latch is open while the launching clock is low, so the next flop sees
+# the shifted bit half a cycle later and the skew between the two subtrees
+# needs no hold cells.
+set ::lockup_count 0
+proc lockup_latch {block data launch} {
+  set name scan_lockup_$::lockup_count
+  incr ::lockup_count
+  regsub {^SDFHx1} [[$launch getMaster] getName] DLLx1 master_name
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "scan_stitch: no lockup latch cell $master_name"
+  }
+  set latch [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm D] connect $data
+  [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+  [$latch findITerm Q] connect $output
+  $latch setLocation {*}[$launch getLocation]
+  $latch setPlacementStatus PLACED
+  return $output
+}
+
 # Stitch each chain from scan_in to scan_out
 set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set last [expr {($chain + 1) * $flop_count / $chain_count}]
   set previous [port_net $block "scan_in\[$chain\]"]
+  set launch ""
   foreach entry [lrange $ordered $first [expr {$last - 1}]] {
-    set inst [lindex $entry 2]
+    set inst [lindex $entry 3]
+    if {$lockups && $launch ne "" && [[$launch findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+      set previous [lockup_latch $block $previous $launch]
+    }
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $previous
     set previous [[$inst findITerm QN] getNet]
+    set launch $inst
   }
 
   # Move scan_out from its tie-off to the last flop
@@ -81,6 +115,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first $last
 }
 puts "scan_stitch: $flop_count flops in $chain_count chains, bands of [expr {$band / double([$block getDbUnitsPerMicron])}] um"
+if {$lockups} {
+  puts "scan_stitch: $::lockup_count lockup latches where a chain changes clock"
+}
 
 # Buffer the scan ports
 # The flow buffered the ports before the chains existed, so each scan_in would

@@ -72,6 +72,12 @@ export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# Scan chains
+# The top logic's registers sit behind seven clock gates or on the free clock,
+# interleaved along the strips. scan_stitch.tcl orders them by clock net and
+# puts a lockup latch (DLLx1) where a chain changes clock.
+export SCAN_LOCKUP_LATCHES = 1
+
 # Port registers
 # The slice registers are placed under their pins before global placement
 # and held there through it. Soft blockages from floorplan.tcl keep the rest
