@@ -134,18 +134,55 @@ dict for {edge items} $edge_items {
         set deepest [expr {max($deepest, $best + 1)}]
     }
     puts "port_registers: [llength $items] registers in the $edge strip, $deepest of [llength $rows] rows deep"
+    dict set edge_rows $edge $rows
+    dict set edge_deepest $edge $deepest
 }
 puts [format "port_registers: placed %d registers, at most %.3f um beside their pins" $moved [expr {double($worst) / $dbu}]]
 
+# Put each ready register at its pin
+# Each station forms its accept from its own valid pin and the arbiter's
+# ready register, and synthesis shares that gate with the arbiter. A ready
+# register at the far strip made the gate's inputs a die apart, so the
+# accept crossed the die twice: s_in_valid to the south station in run top
+# 13 (-57.6 ps, arbiter in the north) and n_wr_valid to the north write
+# data gate in its first rerun (-227.8 ps, arbiter in the south).
+set ready_count 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_command_arbiter\.([ns]_[a-z_]+_ready)\$} [$inst getName] -> port]} continue
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} { error "port_registers: no port $port for [$inst getName]" }
+    set edge [expr {[string index $port 0] eq "n" ? "north" : "south"}]
+    set index [dict get $edge_deepest $edge]
+    set row [lindex [dict get $edge_rows $edge] $index]
+    set box [$bterm getBBox]
+    set site [dict get $row site]
+    set low [dict get $row low]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {$low + ((([$box xMin] + [$box xMax]) / 2 - $width / 2 - $low) / $site) * $site}]
+    set x [expr {max($x, [dict get $row next])}]
+    foreach tap [dict get $row taps] {
+        lassign $tap tap_low tap_high
+        if {$tap_high <= $x || $tap_low >= $x + $width} continue
+        set x [expr {$low + (($tap_high - $low + $site - 1) / $site) * $site}]
+    }
+    $inst setOrient [dict get $row orient]
+    $inst setLocation $x [dict get $row y]
+    $inst setPlacementStatus FIRM
+    dict set row next [expr {$x + $width}]
+    dict set edge_rows $edge [lreplace [dict get $edge_rows $edge] $index $index $row]
+    incr ready_count
+}
+if {$ready_count != 4} { error "port_registers: found $ready_count of the four ready registers" }
+puts "port_registers: 4 ready registers beside their pins"
+
 # Hold the command arbiter beside the south handshake pins
-# Left free, the placer put the arbiter in the north strip, and in run top 13
-# s_in_valid ran from its south pin to the arbiter and back to the south
-# station's command registers (-57.6 ps). The south ports get 450 ps of the
-# cycle and the north ports 600 ps, so the arbiter's registers stand in the
-# south strip's innermost free rows, centred on the south handshake pins.
+# Left free, the placer put the arbiter in the north strip, where the south
+# handshakes reached it across the die. The south ports get 450 ps of the
+# cycle and the north ports 600 ps, so the arbiter's other registers stand in
+# the south strip's innermost free rows, centred on the south handshake pins.
 set arbiter {}
 foreach inst [$block getInsts] {
-    if {[string match u_command_arbiter.* [$inst getName]]} { lappend arbiter $inst }
+    if {[string match u_command_arbiter.* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} { lappend arbiter $inst }
 }
 if {![llength $arbiter]} { error "port_registers: no u_command_arbiter registers in the netlist" }
 set handshake_x {}
@@ -157,6 +194,8 @@ foreach bterm [$block getBTerms] {
 if {![llength $handshake_x]} { error "port_registers: no south handshake pins" }
 set centre_x [expr {[tcl::mathop::+ {*}$handshake_x] / [llength $handshake_x]}]
 
+set rows [dict get $edge_rows south]
+set deepest [expr {[dict get $edge_deepest south] + 1}]
 set free_rows [lrange [lreverse $rows] 0 [expr {[llength $rows] - $deepest - 1}]]
 if {[llength $free_rows] < 2} { error "port_registers: no free rows left in the south strip for the arbiter" }
 set per_row [expr {int(ceil([llength $arbiter] / 4.0))}]
@@ -186,7 +225,7 @@ foreach row $free_rows {
     incr row_count
 }
 if {$index < [llength $arbiter]} { error "port_registers: [expr {[llength $arbiter] - $index}] arbiter registers left without a row" }
-puts [format "port_registers: %d arbiter registers in %d rows of the south strip, centred at x = %.2f um" \
+puts [format "port_registers: %d other arbiter registers in %d rows of the south strip, centred at x = %.2f um" \
     [llength $arbiter] $row_count [expr {double($centre_x) / $dbu}]]
 
 # Seed the rest of the top logic in the strips
