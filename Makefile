@@ -54,6 +54,7 @@ model:
 	bash model/run_murphi.sh
 
 -include flow/*/level.mk
+-include flow/common/handoff.mk
 -include checks/*.mk
 
 # Full build and sign-off of every level, outside CI
