@@ -144,8 +144,10 @@ puts [format "port_registers: placed %d registers, at most %.3f um beside their 
 # ready register, and synthesis shares that gate with the arbiter. A ready
 # register at the far strip made the gate's inputs a die apart, so the
 # accept crossed the die twice: s_in_valid to the south station in run top
-# 13 (-57.6 ps, arbiter in the north) and n_wr_valid to the north write
-# data gate in its first rerun (-227.8 ps, arbiter in the south).
+# 13 (-57.6 ps, arbiter in the north). The arbiter itself is left to the
+# placer. Held in the south strip in a trial, it pulled the configuration
+# decode south, and n_wr_data crossed the die twice to n_rd_ready (-284 ps
+# after the tree's repair).
 set ready_count 0
 foreach inst [$block getInsts] {
     if {![regexp {^u_command_arbiter\.([ns]_[a-z_]+_ready)\$} [$inst getName] -> port]} continue
@@ -174,59 +176,6 @@ foreach inst [$block getInsts] {
 }
 if {$ready_count != 4} { error "port_registers: found $ready_count of the four ready registers" }
 puts "port_registers: 4 ready registers beside their pins"
-
-# Hold the command arbiter beside the south handshake pins
-# Left free, the placer put the arbiter in the north strip, where the south
-# handshakes reached it across the die. The south ports get 450 ps of the
-# cycle and the north ports 600 ps, so the arbiter's other registers stand in
-# the south strip's innermost free rows, centred on the south handshake pins.
-set arbiter {}
-foreach inst [$block getInsts] {
-    if {[string match u_command_arbiter.* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} { lappend arbiter $inst }
-}
-if {![llength $arbiter]} { error "port_registers: no u_command_arbiter registers in the netlist" }
-set handshake_x {}
-foreach bterm [$block getBTerms] {
-    if {![regexp {^s_(in|out_cmd|out)_(valid|ready)$} [$bterm getName]]} continue
-    set box [$bterm getBBox]
-    lappend handshake_x [expr {([$box xMin] + [$box xMax]) / 2}]
-}
-if {![llength $handshake_x]} { error "port_registers: no south handshake pins" }
-set centre_x [expr {[tcl::mathop::+ {*}$handshake_x] / [llength $handshake_x]}]
-
-set rows [dict get $edge_rows south]
-set deepest [expr {[dict get $edge_deepest south] + 1}]
-set free_rows [lrange [lreverse $rows] 0 [expr {[llength $rows] - $deepest - 1}]]
-if {[llength $free_rows] < 2} { error "port_registers: no free rows left in the south strip for the arbiter" }
-set per_row [expr {int(ceil([llength $arbiter] / 4.0))}]
-set index 0
-set row_count 0
-foreach row $free_rows {
-    if {$index >= [llength $arbiter]} break
-    set batch [lrange $arbiter $index [expr {$index + $per_row - 1}]]
-    set span 0
-    foreach inst $batch { incr span [[$inst getMaster] getWidth] }
-    set site [dict get $row site]
-    set low [dict get $row low]
-    set x [expr {$low + (($centre_x - $span / 2 - $low) / $site) * $site}]
-    foreach inst $batch {
-        set width [[$inst getMaster] getWidth]
-        foreach tap [dict get $row taps] {
-            lassign $tap tap_low tap_high
-            if {$tap_high <= $x || $tap_low >= $x + $width} continue
-            set x [expr {$low + (($tap_high - $low + $site - 1) / $site) * $site}]
-        }
-        $inst setOrient [dict get $row orient]
-        $inst setLocation $x [dict get $row y]
-        $inst setPlacementStatus FIRM
-        incr x $width
-    }
-    incr index [llength $batch]
-    incr row_count
-}
-if {$index < [llength $arbiter]} { error "port_registers: [expr {[llength $arbiter] - $index}] arbiter registers left without a row" }
-puts [format "port_registers: %d other arbiter registers in %d rows of the south strip, centred at x = %.2f um" \
-    [llength $arbiter] $row_count [expr {double($centre_x) / $dbu}]]
 
 # Seed the rest of the top logic in the strips
 # Global placement would start every free cell at the core centre, inside the
