@@ -5,7 +5,8 @@ FLAT_SDC ?= flow/insula_trf/constraints.sdc
 FLAT_CORNERS ?= slow fast typical
 FLAT_THREADS ?= 4
 FLAT_TIMEOUT ?= 5400
-FLAT_UNANNOTATED_LIMIT ?= 8
+FLAT_UNANNOTATED_LIMIT ?= 0
+FLAT_LINKS ?= vertical:vlink_out horizontal:hlink_out
 
 # Sign-off runs
 # Point FLAT_SIGNOFF at the folder that holds one sign-off output folder per
@@ -33,7 +34,7 @@ FLAT_ROTATOR_SPEF ?= $(FLAT_ROTATOR_RESULTS)/6_final.spef
 
 .PHONY: check-flat-timing check-flat-timing-test
 
-# Setup, hold, partition paths and clock arrival, one sta session per corner and mode
+# Setup, hold, partition paths, links, scan and clock arrival, one sta session per corner and mode
 check-flat-timing:
 	$(PYTHON) checks/flat/flat_timing.py \
 		--top-netlist '$(FLAT_TOP_NETLIST)' \
@@ -47,6 +48,7 @@ check-flat-timing:
 		--threads $(FLAT_THREADS) \
 		--timeout $(FLAT_TIMEOUT) \
 		--unannotated-limit $(FLAT_UNANNOTATED_LIMIT) \
+		--links $(FLAT_LINKS) \
 		--out $(FLAT_OUT)
 
 check-flat-timing-test:

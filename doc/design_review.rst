@@ -118,10 +118,15 @@ rows S1 to S3 from a second one.
      - In the shift sign-off mode ``scan_en`` is held at 1. If the timer then
        drops the clock behind every ICG, the scan paths between gated
        registers are timed in no mode, and a hold miss there signs off clean.
-     - The flat timing script adds a shift run with extracted parasitics at
-       both corners and no case analysis on ``scan_en``, and fails if any scan
-       register has no clock or any scan input is untimed.
-     - flat timing script (not built yet)
+     - The flat timing check times shift at the slow and fast corners with
+       extracted parasitics and no case analysis on ``scan_en``, which is
+       then timed itself at the 10 ns shift period. It fails if ``scan_en``
+       is still constant, if any scan register has no clock, or if
+       ``scan_en`` or a ``scan_in`` port has no timed setup or hold path.
+     - flat timing check (``flat_*_shift_scan_en_free``,
+       ``flat_*_shift_scan_clocks``, ``flat_*_shift_scan_inputs``); its
+       tests on the small design without scan logic and with a scan
+       register on an undriven clock
    * - S2
      - serious
      - A move-out accepted before a zeroing packet waits for a queue entry and

@@ -30,18 +30,27 @@ CLASSES = {
 }
 
 SESSIONS = (
-    ("slow", "func", ("setup", "hold", "clocks")),
-    ("slow", "shift", ("hold",)),
-    ("fast", "func", ("hold", "clocks")),
-    ("fast", "shift", ("hold",)),
+    ("slow", "func", ("setup", "hold", "clocks", "links", "slew")),
+    ("slow", "shift", ("setup", "hold", "scan")),
+    ("fast", "func", ("hold", "clocks", "links", "slew")),
+    ("fast", "shift", ("hold", "scan")),
     ("typical", "func", ("clocks",)),
 )
+
+# Neighbour link groups and the quadrant output ports that start them
+DEFAULT_LINKS = (("vertical", "vlink_out"), ("horizontal", "hlink_out"))
+
+SHIFT_PERIOD_PS = 10000.0
 
 LIBERTY_CORNERS = {"slow": "SS", "fast": "FF", "typical": "TT"}
 LIBERTY_GROUPS = {"AO": "211120", "INVBUF": "220122", "OA": "211120",
                   "SIMPLE": "211120", "SEQ": "220123"}
 
 LIMITS = {"insertion_ps": 595.0, "skew_ps": 100.0, "tap_spread_ps": 20.0}
+
+# Unannotated drivers: on no net, on a net without loads, on a net with loads,
+# and names that the session could not find again
+ANNOTATION_CLASSES = ("no_net", "no_load", "loaded", "unresolved")
 
 # The timer reports a slack of about 1e30 s where no path is constrained
 NO_PATH_PS = 1e9
@@ -80,7 +89,10 @@ def parse_session(text):
     """Read the MEASURE lines and the warnings of one sta session."""
     session = {
         "partitions": {}, "spef": {}, "parasitics": None, "annotation": None,
-        "unannotated": [], "sdc_objects": None, "sdc_bad": [], "wns": {}, "tns": {},
+        "annotation_classes": None, "unannotated": [], "sdc_objects": None,
+        "clock_period": None, "max_slew": None, "links": [], "missing_links": [],
+        "scan_en_value": None, "scan_registers": None, "scan_unclocked": [], "scan_ports": {},
+        "scan_ports_missing": False, "sdc_bad": [], "wns": {}, "tns": {},
         "failing_endpoints": {}, "paths": [], "class_endpoints": {}, "clock": None, "sinks": {},
         "earliest": {}, "latest": {}, "unclocked": None, "taps": {},
         "missing_taps": [], "boundary_missing": [], "leaf_instances": None,
@@ -117,8 +129,31 @@ def read_measure(session, fields):
         session["parasitics"] = rest[0]
     elif kind == "annotation":
         session["annotation"] = (int(rest[0]), int(rest[1]))
+    elif kind == "annotation_classes":
+        session["annotation_classes"] = dict(zip(ANNOTATION_CLASSES, map(int, rest[:4])))
     elif kind == "unannotated":
-        session["unannotated"].append(rest[0])
+        session["unannotated"].append((rest[0], rest[1]))
+    elif kind == "clock_period":
+        session["clock_period"] = float(rest[0])
+    elif kind == "max_slew_violations":
+        session["max_slew"] = int(rest[0])
+    elif kind == "link":
+        session["links"].append({
+            "group": rest[0], "source": rest[1], "destination": rest[2], "count": int(rest[3]),
+            "worst": float(rest[4]), "failing": int(rest[5])})
+    elif kind == "link_missing":
+        session["missing_links"].append((rest[0], rest[1]))
+    elif kind == "scan_en_value":
+        session["scan_en_value"] = rest[0]
+    elif kind == "scan_registers":
+        session["scan_registers"] = (int(rest[0]), int(rest[1]))
+    elif kind == "scan_unclocked":
+        session["scan_unclocked"].append(rest[0])
+    elif kind == "scan_port":
+        session["scan_ports"][rest[0]] = tuple(None if value == "none" else float(value)
+                                               for value in rest[1:3])
+    elif kind == "scan_port_missing":
+        session["scan_ports_missing"] = True
     elif kind == "sdc_objects":
         session["sdc_objects"] = (int(rest[0]), int(rest[1]))
     elif kind == "sdc_object":
@@ -178,7 +213,7 @@ def class_summary(session, side):
     return summary
 
 
-def judge(session, corner, mode, measures, returncode=0, unannotated_limit=8):
+def judge(session, corner, mode, measures, returncode=0, unannotated_limit=0, links=DEFAULT_LINKS):
     """FIGURE values and CHECK results of one session."""
     figures = []
     checks = []
@@ -211,14 +246,25 @@ def judge(session, corner, mode, measures, returncode=0, unannotated_limit=8):
     else:
         check(f"{prefix}_parasitics", len(read) == len(PARTITIONS) + 1,
               f"SPEF read for {len(read)} of {len(PARTITIONS) + 1} levels and instances")
-        if session["annotation"] is None:
+        classes = session["annotation_classes"]
+        if session["annotation"] is None or classes is None:
             check(f"{prefix}_annotation", False, "no annotation count")
+        elif sum(classes.values()) != session["annotation"][0]:
+            check(f"{prefix}_annotation", False,
+                  f"{sum(classes.values())} of {session['annotation'][0]} unannotated drivers sorted")
         else:
-            unannotated = sum(session["annotation"])
-            figures.append((f"{prefix}_unannotated_drivers", unannotated))
-            check(f"{prefix}_annotation", unannotated <= unannotated_limit,
-                  f"{session['annotation'][0]} unannotated and {session['annotation'][1]} "
-                  f"partially annotated drivers vs at most {unannotated_limit}")
+            partial = session["annotation"][1]
+            missing = classes["loaded"] + classes["unresolved"] + partial
+            figures += [(f"{prefix}_unannotated_drivers", missing),
+                        (f"{prefix}_drivers_without_net", classes["no_net"]),
+                        (f"{prefix}_drivers_without_load", classes["no_load"])]
+            detail = (f"{classes['loaded']} unannotated drivers with loads, {partial} partially "
+                      f"annotated vs at most {unannotated_limit}")
+            if classes["unresolved"]:
+                detail += f", {classes['unresolved']} drivers not found again"
+            detail += (f"; {classes['no_net']} on no net and {classes['no_load']} on nets "
+                       f"without loads need none")
+            check(f"{prefix}_annotation", missing <= unannotated_limit, detail)
 
     # Check the constraints as read
     if session["sdc_objects"] is None:
@@ -273,6 +319,73 @@ def judge(session, corner, mode, measures, returncode=0, unannotated_limit=8):
                 detail += ", no path for " + ", ".join(absent)
             check(name, entry["worst"] >= 0.0 and counted and not absent, detail)
 
+    # Check the slew limits
+    if "slew" in measures:
+        if session["max_slew"] is None:
+            check(f"{prefix}_max_slew", False, "not measured")
+        else:
+            figures.append((f"{prefix}_max_slew_violations", session["max_slew"]))
+            check(f"{prefix}_max_slew", session["max_slew"] == 0,
+                  f"{session['max_slew']} pins over their slew limit vs 0")
+
+    # Check hold over each neighbour link
+    if "links" in measures:
+        found = {(row["group"], row["source"]) for row in session["links"]}
+        absent = [f"{group} from {quadrant}" for group, _ in links for quadrant in QUADRANTS
+                  if (group, quadrant) not in found]
+        for row in sorted(session["links"], key=lambda row: (row["group"], row["source"])):
+            name = f"{prefix}_link_{row['group']}_{row['source'][2:]}_{row['destination'][2:]}"
+            figures += [(f"{name}_hold_ps", row["worst"]), (f"{name}_hold_failing", row["failing"])]
+            mismatch = tap_mismatch(session, row)
+            if mismatch is not None:
+                figures.append((f"{name}_tap_mismatch_ps", mismatch))
+        if session["links"]:
+            worst = min(row["worst"] for row in session["links"])
+            failing = sum(row["failing"] for row in session["links"])
+            detail = f"worst {worst:+.2f} ps vs 0 over {len(session['links'])} links, {failing} endpoints failing"
+        else:
+            worst, detail = -1.0, "no link path"
+        if absent:
+            detail += ", no path for " + ", ".join(absent)
+        check(f"{prefix}_link_hold", finished and not absent and worst >= 0.0, detail)
+
+    # Check the scan registers and the scan inputs in shift
+    if "scan" in measures:
+        value = session["scan_en_value"]
+        check(f"{prefix}_scan_en_free", value == "X",
+              "scan_en not measured" if value is None else
+              "no scan_en port" if value == "absent" else f"scan_en at {value}, X needed")
+        registers = session["scan_registers"]
+        if registers is None:
+            check(f"{prefix}_scan_clocks", False, "scan registers not counted")
+        else:
+            figures.append((f"{prefix}_scan_registers", registers[0]))
+            detail = f"{registers[1]} of {registers[0]} scan registers without a clock vs 0"
+            if session["scan_unclocked"]:
+                detail += ", first " + session["scan_unclocked"][0]
+            check(f"{prefix}_scan_clocks", registers[0] > 0 and registers[1] == 0, detail)
+        ports = session["scan_ports"]
+        untimed = [f"{name} {side}" for name, slacks in sorted(ports.items())
+                   for side, slack in zip(("setup", "hold"), slacks) if slack is None]
+        scan_in = [name for name in ports if name.startswith("scan_in")]
+        for name in ("scan_en", "scan_in"):
+            chosen = [slacks for port, slacks in ports.items() if port.startswith(name)]
+            for index, side in enumerate(("setup", "hold")):
+                values = [slacks[index] for slacks in chosen if slacks[index] is not None]
+                if values:
+                    figures.append((f"{prefix}_{name}_{side}_ps", min(values)))
+        period = session["clock_period"]
+        problems = []
+        if session["scan_ports_missing"] or "scan_en" not in ports or not scan_in:
+            problems.append("scan_en or scan_in ports absent")
+        if untimed:
+            problems.append("untimed: " + ", ".join(untimed[:6]))
+        if period is None or abs(period - SHIFT_PERIOD_PS) > 0.5:
+            problems.append(f"clock period {period} ps, not {SHIFT_PERIOD_PS:.0f} ps")
+        detail = (f"{len(ports)} scan inputs timed for setup and hold at a {period or 0:.0f} ps period"
+                  if not problems else "; ".join(problems))
+        check(f"{prefix}_scan_inputs", not problems and finished, detail)
+
     # Check clock arrival
     if "clocks" in measures:
         clocks = f"flat_{corner}"
@@ -311,6 +424,15 @@ def judge(session, corner, mode, measures, returncode=0, unannotated_limit=8):
     return figures, checks
 
 
+def tap_mismatch(session, row):
+    """Capture tap arrival minus launch tap arrival of a link, in ps."""
+    source = session["taps"].get(f"{row['source']}/clk")
+    destination = session["taps"].get(f"{row['destination']}/clk")
+    if source is None or destination is None:
+        return None
+    return destination - source
+
+
 def format_figure(name, value):
     if isinstance(value, int):
         return f"FIGURE {name} {value}"
@@ -343,6 +465,39 @@ def session_report(session, corner, mode, inputs, figures, checks):
             lines.append(f"No {side} path in this mode for: {', '.join(absent)}")
         lines.append("")
 
+    if session["links"]:
+        lines.append(f"{'Link':<12}{'From':<14}{'To':<14}{'Endpoints':>10}{'Hold (ps)':>11}"
+                     f"{'Failing':>9}{'Tap mismatch (ps)':>19}")
+        for row in sorted(session["links"], key=lambda row: (row["group"], row["source"])):
+            mismatch = tap_mismatch(session, row)
+            lines.append(f"{row['group']:<12}{row['source']:<14}{row['destination']:<14}"
+                         f"{row['count']:>10}{row['worst']:>11.2f}{row['failing']:>9}"
+                         f"{'-' if mismatch is None else f'{mismatch:.2f}':>19}")
+        lines.append("Tap mismatch is the capture quadrant's tap arrival minus the launch quadrant's.")
+        lines.append("")
+    for group, quadrant in session["missing_links"]:
+        lines.append(f"no {group} link path from {quadrant}")
+
+    if session["scan_registers"] is not None:
+        registers, unclocked = session["scan_registers"]
+        lines.append(f"scan_en {session['scan_en_value']}, {registers} scan registers, {unclocked} without a clock")
+        lines.append(f"{'Scan input':<22}{'Setup (ps)':>12}{'Hold (ps)':>12}")
+        for name, slacks in sorted(session["scan_ports"].items()):
+            lines.append(f"{name:<22}" + "".join(
+                f"{'untimed' if slack is None else f'{slack:.2f}':>12}" for slack in slacks))
+        for name in session["scan_unclocked"]:
+            lines.append(f"scan register without a clock: {name}")
+        lines.append("")
+
+    if session["annotation_classes"] is not None:
+        classes = session["annotation_classes"]
+        lines.append(f"unannotated drivers: {classes['no_net']} on no net, {classes['no_load']} on nets "
+                     f"without loads, {classes['loaded']} with loads, {classes['unresolved']} not found")
+    if session["max_slew"] is not None:
+        lines.append(f"pins over their slew limit: {session['max_slew']}")
+    if session["annotation_classes"] is not None or session["max_slew"] is not None:
+        lines.append("")
+
     if session["clock"] in ("ideal", "missing"):
         lines += [f"clock {session['clock']}, so no insertion, skew or tap figures", ""]
     if session["clock"] == "propagated":
@@ -362,8 +517,8 @@ def session_report(session, corner, mode, inputs, figures, checks):
 
     for kind, name in session["sdc_bad"][:20]:
         lines.append(f"constraint names a {kind.replace('_', ' ')}: {name}")
-    for driver in session["unannotated"][:20]:
-        lines.append(f"unannotated driver: {driver}")
+    for kind, driver in session["unannotated"][:20]:
+        lines.append(f"unannotated driver ({kind.replace('_', ' ')}): {driver}")
     for line in session["unexpected"][:20]:
         lines.append(f"unexpected: {line}")
     lines.append("")
@@ -413,13 +568,18 @@ def main():
     parser.add_argument("--macro-liberty", default=None)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=5400, help="seconds per session")
-    parser.add_argument("--unannotated-limit", type=int, default=8)
+    parser.add_argument("--unannotated-limit", type=int, default=0)
+    parser.add_argument("--links", nargs="+", default=[f"{group}:{port}" for group, port in DEFAULT_LINKS],
+                        help="neighbour link groups as GROUP:PORT_PREFIX")
     parser.add_argument("--ideal-clock", action="store_true")
     parser.add_argument("--sta", default="sta")
     args = parser.parse_args()
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
+    links = [tuple(item.split(":", 1)) for item in args.links]
+    if any(len(link) != 2 or not all(link) for link in links):
+        parser.error("--links wants GROUP:PORT_PREFIX")
     corners = [corner for item in args.corners for corner in item.split(",") if corner]
     voltages = [voltage for voltage in args.threshold_voltages.split(",") if voltage]
     macro_liberty = args.macro_liberty or os.path.join(args.liberty_dir, "fakeregfile_128x64.lib")
@@ -462,6 +622,7 @@ def main():
             "FLAT_NETLISTS": " ".join(netlists),
             "FLAT_SPEFS": " ".join(f"{path} {spef}" for path, spef in pairs),
             "FLAT_SDC": args.sdc, "FLAT_IDEAL_CLOCK": "1" if args.ideal_clock else "0",
+            "FLAT_LINKS": " ".join(f"{group} {port}" for group, port in links),
             "FLAT_PATHS": str(out / f"{corner}_{mode}_paths.rpt"),
             "FLAT_SDC_COPY": str(out / f"{corner}_{mode}_constraints.sdc"),
         })
@@ -484,7 +645,7 @@ def main():
         if session["seconds"] is None:
             session["seconds"] = int(time.time() - started)
         figures, checks = judge(session, corner, mode, measures, returncode,
-                                args.unannotated_limit)
+                                args.unannotated_limit, links)
         inputs = [("netlists", " ".join(netlists)),
                   ("parasitics", " ".join(f"{path}={spef}" for path, spef in pairs) or "none"),
                   ("constraints", args.sdc), ("libraries", f"{len(libraries)} cell, {macro_liberty}")]

@@ -8,6 +8,7 @@ namespace eval flat {
   variable partitions {u_quadrant0 u_quadrant1 u_quadrant2 u_quadrant3 u_coarse_rotator}
   variable quadrants {u_quadrant0 u_quadrant1 u_quadrant2 u_quadrant3}
   variable paths_file $::env(FLAT_PATHS)
+  variable links $::env(FLAT_LINKS)
   variable macro_cells {}
   variable worst_paths {}
   variable endpoints {}
@@ -146,7 +147,9 @@ namespace eval flat {
   }
 
   # Return the latest clock arrival at a pin in ps, empty where no clock arrives
+  # The timer gives an arrival of 0 at a pin that no clock reaches.
   proc clock_arrival {pin} {
+    if {![sta::is_clock $pin]} { return "" }
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || ![string is double $arrival] || abs($arrival) > 1e20} {
       return ""
@@ -243,6 +246,128 @@ namespace eval flat {
     }
   }
 
+  # Count the leaf loads and output ports on a net, across the hierarchy
+  proc net_loads {net} {
+    if {$net eq "" || $net eq "NULL"} { return -1 }
+    set loads 0
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+      if {[[$pins next] is_load]} { incr loads }
+    }
+    $pins finish
+    return $loads
+  }
+
+  # Sort the unannotated drivers by whether their nets have loads
+  # The tree builder's dummy loads (clkload*) drive no net, and an unused tie
+  # cell drives a net with no load, so neither has parasitics to read.
+  proc annotation {} {
+    with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+      error "flat_timing.tcl: report_parasitic_annotation gave no driver counts"
+    }
+    set counts [dict create no_net 0 no_load 0 loaded 0 unresolved 0]
+    set listed 0
+    set section ""
+    foreach line [split $text "\n"] {
+      if {[regexp {^Found \d+ unannotated} $line]} { set section whole }
+      if {[regexp {^Found \d+ partially} $line]} { set section partial }
+
+      # Drivers stand one space in, and a partial driver's loads two
+      if {$section ne "whole" || ![regexp {^ (\S+)\s*$} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      set port [get_ports -quiet $name]
+      if {[llength $pin] == 1} {
+        set loads [net_loads [$pin net]]
+      } elseif {[llength $port] == 1} {
+        set term [[sta::get_port_pin_error port $port] term]
+        set loads [net_loads [expr {$term eq "NULL" ? "NULL" : [$term net]}]]
+      } else {
+        set loads ""
+      }
+      set class [expr {$loads eq "" ? "unresolved" : $loads < 0 ? "no_net" : $loads == 0 ? "no_load" : "loaded"}]
+      dict incr counts $class
+      if {$class in {loaded unresolved} && [incr listed] <= 50} {
+        measure unannotated $class $name
+      }
+    }
+    measure annotation $unannotated $partial
+    measure annotation_classes {*}[dict values $counts]
+  }
+
+  # Check the scan registers' clocks and the timing of the scan inputs
+  proc scan_figures {} {
+    set port [get_ports -quiet scan_en]
+    set value [expr {[llength $port] ? [sta::pin_sim_logic_value [sta::get_port_pin_error port $port]] : "absent"}]
+    measure scan_en_value $value
+
+    set registers 0
+    set unclocked 0
+    foreach cell [all_registers -cells] {
+      set scan 0
+      set clocked 0
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "SI"} { set scan 1 }
+        if {[get_property $pin is_register_clock] && [clock_arrival $pin] ne ""} { set clocked 1 }
+      }
+      if {!$scan} continue
+      incr registers
+      if {!$clocked && [incr unclocked] <= 20} { measure scan_unclocked [get_full_name $cell] }
+    }
+    measure scan_registers $registers $unclocked
+
+    set ports [get_ports -quiet {scan_en scan_in*}]
+    if {![llength $ports]} {
+      measure scan_port_missing scan_en scan_in
+      return
+    }
+    foreach port $ports {
+      set row [list [get_full_name $port]]
+      foreach side {max min} {
+        set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        lappend row [expr {[llength $ends] ? [ps [[lindex $ends 0] slack]] : "none"}]
+      }
+      measure scan_port {*}$row
+    }
+  }
+
+  # Follow hold paths over each neighbour link group of each quadrant
+  proc link_paths {} {
+    variable quadrants
+    variable links
+    foreach {group pattern} $links {
+      foreach quadrant $quadrants {
+        set pins [get_pins -quiet $quadrant/$pattern*]
+        if {![llength $pins]} {
+          measure link_missing $group $quadrant
+          continue
+        }
+        set ends [find_timing_paths -through $pins -path_delay min \
+                    -group_path_count 100000000 -endpoint_path_count 1]
+        set rows {}
+        foreach end $ends {
+          set destination [level_of [$end pin]]
+          if {$destination ni $quadrants || $destination eq $quadrant} continue
+          set slack [$end slack]
+          if {![dict exists $rows $destination]} { dict set rows $destination [list 0 $slack 0] }
+          lassign [dict get $rows $destination] count least failing
+          incr count
+          if {$slack < 0} { incr failing }
+          if {$slack < $least} { set least $slack }
+          dict set rows $destination [list $count $least $failing]
+        }
+        if {![dict size $rows]} {
+          measure link_missing $group $quadrant
+        }
+        dict for {destination row} $rows {
+          lassign $row count least failing
+          measure link $group $quadrant $destination $count [ps $least] $failing
+        }
+      }
+    }
+  }
+
   # Check that the constraints, as the timer holds them, name only ports and leaf pins
   proc constraint_objects {copy} {
     write_sdc -no_timestamp $copy
@@ -321,18 +446,7 @@ foreach {path spef} $spef_files {
 
 # Count unannotated drivers
 if {[llength $spef_files]} {
-  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    error "flat_timing.tcl: report_parasitic_annotation gave no driver counts"
-  }
-  flat::measure annotation $unannotated $partial
-  set listed 0
-  foreach line [split $annotation "\n"] {
-    if {[regexp {^\s+(\S+)\s*$} $line -> driver] && [incr listed] <= 50} {
-      flat::measure unannotated $driver
-    }
-  }
+  flat::annotation
 } else {
   flat::measure parasitics none
 }
@@ -345,6 +459,22 @@ if {$::env(FLAT_IDEAL_CLOCK) ne "1"} {
 set ::env(SIGNOFF_MODE) $flat::mode
 flat::progress "reading $::env(FLAT_SDC)"
 read_sdc $::env(FLAT_SDC)
+flat::measure clock_period [get_property [get_clocks clk] period]
+
+# Free scan_en in shift
+# The constraints hold scan_en at 1 in the shift mode, and a clock gate whose
+# test enable is constant may then pass no clock, which would leave the scan
+# paths behind it untimed. Left free, scan_en is timed itself, at the shift
+# period, and both the capture and the shift paths are timed.
+if {$flat::mode eq "shift"} {
+  set scan_enable [get_ports -quiet scan_en]
+  if {[llength $scan_enable]} { unset_case_analysis $scan_enable }
+}
+
+# Time the checks that sign-off times
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 flat::constraint_objects $::env(FLAT_SDC_COPY)
 
 # Measure the slack of the whole design
@@ -368,6 +498,18 @@ foreach side {max min} name {setup hold} {
   }
 }
 
+# Measure hold over each neighbour link
+if {"links" in $flat::measures} {
+  flat::progress "hold paths over the neighbour links"
+  flat::link_paths
+}
+
+# Check the scan registers and inputs
+if {"scan" in $flat::measures} {
+  flat::progress "scan registers and inputs"
+  flat::scan_figures
+}
+
 # Write the worst path of each class
 set flat_paths [open $flat::paths_file a]
 dict for {key entry} $flat::worst_paths {
@@ -375,6 +517,14 @@ dict for {key entry} $flat::worst_paths {
   puts $flat_paths [lindex $entry 1]
 }
 close $flat_paths
+
+# Count pins over their slew limit
+# This comes after the path reports, because report_check_types leaves the
+# timer's path format changed.
+if {"slew" in $flat::measures} {
+  flat::measure max_slew_violations [sta::max_slew_violation_count]
+  report_check_types -max_slew -violators -digits 2 > [file rootname $flat::paths_file]_slew.rpt
+}
 
 # Measure clock arrival
 if {"clocks" in $flat::measures} {
