@@ -32,20 +32,29 @@ check-hold-buffers:
 		--level insula_trf $(PHYSICAL_FINAL_insula_trf) $(call physical_logs,insula_trf) 1
 
 # Static drop at 2 mW per macro
-# Inputs toggle in a tenth of the cycles, which is what the flow's own power
-# report assumes. Set PHYSICAL_IR_ACTIVITY to a workload's figure instead.
-PHYSICAL_IR_ACTIVITY ?= 0.1
+# Standard cells draw the power of the workload that sign-off simulates,
+# annotated from a simulation of each level's final netlist.
 PHYSICAL_IR = $(PHYSICAL_BUILD)/ir
 physical_ir_log = $(PHYSICAL_BUILD)/ir_$(1)/logs/asap7/$(1)/base/ir_drop.log
+physical_ir_saif = $(PHYSICAL_IR)/activity/$(1).saif
 PHYSICAL_IR_RUN = $(ORFS_FLOW) run RUN_SCRIPT=$(CURDIR)/checks/physical/ir_drop.tcl RUN_LOG_NAME_STEM=ir_drop \
 	IR_SOURCES=$(abspath $(PHYSICAL_IR)/sources) IR_OUT=$(abspath $(PHYSICAL_IR)) \
-	IR_SUPPLY=0.7 IR_MACRO_MW=2.0 IR_ACTIVITY=$(PHYSICAL_IR_ACTIVITY)
+	IR_SUPPLY=0.7 IR_MACRO_MW=2.0 IR_SAIF_SCOPE=ir_activity_harness/tb/dut/gates
 
-# Record the analysis settings, rewriting the file only when they change
-.PHONY: physical-ir-settings
-$(PHYSICAL_IR)/settings: physical-ir-settings
-	@mkdir -p $(@D)
-	@echo "activity $(PHYSICAL_IR_ACTIVITY)" | cmp -s - $@ || echo "activity $(PHYSICAL_IR_ACTIVITY)" > $@
+# Simulate each level's workload on its final netlist
+# The top simulates its partitions as their RTL.
+define PHYSICAL_IR_ACTIVITY
+$(call physical_ir_saif,$(1)): $(basename $(PHYSICAL_FINAL_$(1))).v designs/$(1).json signoff/$(1).toml \
+		$(wildcard tb/$(1)_tb.sv rtl/*.sv sim/*.sv) checks/physical/ir_activity.py
+	@mkdir -p $$(@D)
+	$(PYTHON) checks/physical/ir_activity.py --design designs/$(1).json --config signoff/$(1).toml \
+		--netlist $(basename $(PHYSICAL_FINAL_$(1))).v $(2) \
+		--build $(PHYSICAL_BUILD)/activity_$(1) --out $$@ --jobs $(FLOW_CORES) || { rm -f $$@; exit 1; }
+endef
+
+$(eval $(call PHYSICAL_IR_ACTIVITY,trf_quadrant))
+$(eval $(call PHYSICAL_IR_ACTIVITY,trf_coarse_rotator))
+$(eval $(call PHYSICAL_IR_ACTIVITY,insula_trf,--partition-rtl))
 
 $(PHYSICAL_IR)/sources/done: $(PHYSICAL_FINAL_insula_trf) $(PHYSICAL_BUMPS) checks/physical/ir_sources.py
 	@mkdir -p $(@D)
@@ -54,13 +63,14 @@ $(PHYSICAL_IR)/sources/done: $(PHYSICAL_FINAL_insula_trf) $(PHYSICAL_BUMPS) chec
 
 # Each level's run, kept only when it finishes
 define PHYSICAL_IR_LEVEL
-$(call physical_ir_log,$(1)): $(PHYSICAL_FINAL_$(1)) $(PHYSICAL_IR)/sources/done $(PHYSICAL_IR)/settings \
+$(call physical_ir_log,$(1)): $(PHYSICAL_FINAL_$(1)) $(PHYSICAL_IR)/sources/done $(call physical_ir_saif,$(1)) \
 		checks/physical/ir_drop.tcl checks/physical.mk $(2)
 	$(PHYSICAL_IR_RUN) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 		WORK_HOME=$(abspath $(PHYSICAL_BUILD)/ir_$(1)) IR_LEVEL=$(1) \
 		IR_ODB=$(abspath $(PHYSICAL_FINAL_$(1))) \
 		IR_SDC=$(abspath $(basename $(PHYSICAL_FINAL_$(1))).sdc) \
 		IR_SPEF=$(abspath $(basename $(PHYSICAL_FINAL_$(1))).spef) \
+		IR_SAIF=$(abspath $(call physical_ir_saif,$(1))) \
 		|| { rm -f $$@; exit 1; }
 endef
 

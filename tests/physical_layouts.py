@@ -37,13 +37,53 @@ def components(entries):
     return "\n".join(lines) + "\n"
 
 
+def pins(inputs, outputs):
+    lines = [f"PINS {len(inputs) + len(outputs)} ;"]
+    lines += [f"- {name} + NET {name} + DIRECTION INPUT + USE SIGNAL ;" for name in inputs]
+    lines += [f"- {name} + NET {name} + DIRECTION OUTPUT + USE SIGNAL ;" for name in outputs]
+    return "\n".join(lines + ["END PINS"]) + "\n"
+
+
+def nets(connections):
+    lines = [f"NETS {len(connections)} ;"]
+    lines += [f"- {name} {' '.join(f'( {pin} )' for pin in pins)} ;" for name, pins in connections]
+    return "\n".join(lines + ["END NETS"]) + "\n"
+
+
 def cells_layout(hold_buffers):
-    """Quadrant rows with hold buffers, 40 inverters, a tap and a filler."""
+    """Quadrant rows with hold buffers between ports, 40 inverters, a tap and a filler."""
     entries = [f"hold{index} HB1xp67_ASAP7_75t_R" for index in range(1, hold_buffers + 1)]
     entries += [f"u_logic{index} INVx1_ASAP7_75t_R" for index in range(40)]
     entries += ["TAP_0 TAPCELL_ASAP7_75t_R", "FILLER_0 FILLER_ASAP7_75t_R"]
+    numbers = range(1, hold_buffers + 1)
+    connections = [(f"in{index}", [f"PIN in{index}", f"hold{index} A"]) for index in numbers]
+    connections += [(f"out{index}", [f"hold{index} Y", f"PIN out{index}"]) for index in numbers]
     return HEADER.format(design="trf_quadrant", width=6000, height=2000) + QUADRANT_ROWS \
-        + components(entries) + "END DESIGN\n"
+        + components(entries) + pins([f"in{index}" for index in numbers], [f"out{index}" for index in numbers]) \
+        + nets(connections) + "END DESIGN\n"
+
+
+def hold_paths_layout():
+    """One hold buffer on a path of each class, with 100 idle inverters."""
+    entries = ["u_quadrant0 trf_quadrant", "u_quadrant1 trf_quadrant", "u_inverter INVx1_ASAP7_75t_R"]
+    entries += [f"u_{name}_register SDFHx1_ASAP7_75t_R" for name in ("port", "shift", "data")]
+    entries += [f"hold{index} HB1xp67_ASAP7_75t_R" for index in range(1, 7)]
+    entries += [f"u_logic{index} INVx1_ASAP7_75t_R" for index in range(100)]
+    connections = [
+        ("n_wr_data[0]", ["PIN n_wr_data[0]", "hold1 A"]),
+        ("port_held", ["hold1 Y", "u_port_register D"]),
+        ("port_data", ["u_port_register QN", "hold2 A", "hold5 A", "hold6 A"]),
+        ("shift_held", ["hold2 Y", "u_shift_register SI"]),
+        ("move_out", ["u_quadrant0 mo_data[0]", "hold3 A"]),
+        ("move_held", ["hold3 Y", "u_quadrant1 wr_data[0]"]),
+        ("rotate_out", ["u_quadrant0 mo_data[1]", "hold4 A"]),
+        ("rotate_held", ["hold4 Y", "u_inverter A"]),
+        ("rotate_inverted", ["u_inverter Y", "u_data_register D"]),
+        ("write_held", ["hold5 Y", "u_quadrant1 wr_data[1]"]),
+        ("local_held", ["hold6 Y", "u_shift_register D"]),
+    ]
+    return HEADER.format(design="insula_trf", width=6000, height=2000) + QUADRANT_ROWS \
+        + components(entries) + pins(["n_wr_data[0]"], []) + nets(connections) + "END DESIGN\n"
 
 
 def top_layout(east_x, quadrants=(0, 1, 2, 3), feeds=False):
@@ -60,6 +100,7 @@ def top_layout(east_x, quadrants=(0, 1, 2, 3), feeds=False):
 LAYOUTS = {
     "physical_cells": lambda: cells_layout(2),
     "physical_cells_heavy": lambda: cells_layout(8),
+    "physical_hold_paths": hold_paths_layout,
     "physical_channels_good": lambda: top_layout(55000),
     "physical_channels_wide": lambda: top_layout(58000),
     "physical_feeds": lambda: top_layout(55000, quadrants=(2,), feeds=True),

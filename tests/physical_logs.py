@@ -35,12 +35,16 @@ def write_hold_logs(folder):
     return str(folder)
 
 
-def header(level, stem, cells_mw, macros, total_mw, partitions=()):
+def header(level, stem, cells_mw, macros, total_mw, partitions=(), annotated=(75272, 75272), landings=980):
     lines = [f"ir: level {level}, database {stem}.odb",
              f"ir: parasitics from {stem}.spef",
-             f"ir: standard cells {cells_mw:.3f} mW at activity 0.5"]
+             f"ir: activity from build/checks_physical/ir/activity/{level}.saif, "
+             f"{annotated[0]} of {annotated[1]} pins annotated",
+             f"ir: standard cells {cells_mw:.3f} mW at the workload's activity"]
     lines += [f"ir: {name} ({master}) draws {mw:.3f} mW" for name, master, mw in partitions]
     lines.append(f"ir: {macros} macros at 2.000 mW, level total {total_mw:.3f} mW")
+    if partitions and landings:
+        lines.append(f"ir: partition pins cut to {landings} stack landings on 52 M6 pin shapes")
     return lines
 
 
@@ -63,8 +67,8 @@ def solve(net, feed, power, worst_voltage, average_drop, worst_drop, percent, vo
             "######################################"]
 
 
-def quadrant_log(second_vdd, power="2.80e-02", voltages=None, finished=True):
-    lines = header("trf_quadrant", QUADRANT, 12.0, 8, 28.0)
+def quadrant_log(second_vdd, power="2.80e-02", voltages=None, finished=True, annotated=(75272, 75272)):
+    lines = header("trf_quadrant", QUADRANT, 12.0, 8, 28.0, annotated=annotated)
     lines += solve("VDD", "u_quadrant0", power, "6.95e-01", "1.22e-03", "4.90e-03", "0.70")
     lines += solve("VDD", "u_quadrant2", power, *second_vdd, voltages=voltages)
     if finished:
@@ -92,13 +96,17 @@ def ir_lines(name, voltages):
         return quadrant_log(within, power="5.62e-02")
     if name == "quadrant_unfinished":
         return quadrant_log(within, finished=False)
+    if name == "quadrant_sparse":
+        return quadrant_log(within, annotated=(30825, 75272))
+    if name == "quadrant_no_activity":
+        return [line for line in quadrant_log(within) if not line.startswith("ir: activity")]
     if name == "rotator":
         return header("trf_coarse_rotator", ROTATOR, 10.0, 0, 10.0) \
             + solve("VDD", "u_coarse_rotator", "1.00e-02", "6.97e-01", "8.75e-04", "3.50e-03", "0.50") \
             + solve("VSS", "u_coarse_rotator", "1.00e-02", "3.80e-03", "9.50e-04", "3.80e-03", "0.54") \
             + ["ir: done"]
-    lines = header("insula_trf", TOP, 16.0, 0, 138.0, TOP_PARTITIONS)
-    if name == "top":
+    lines = header("insula_trf", TOP, 16.0, 0, 138.0, TOP_PARTITIONS, landings=0 if name == "top_whole_pins" else 980)
+    if name in ("top", "top_whole_pins"):
         lines += solve("VDD", "insula_trf", "1.38e-01", "6.87e-01", "3.32e-03", "1.33e-02", "1.90")
     elif name == "top_floating":
         lines += ["ir: solve VDD fed as insula_trf",

@@ -49,7 +49,7 @@ class PhysicalCase(unittest.TestCase):
     def tearDown(self):
         shutil.rmtree(self.folder)
 
-    def database(self, name, edit=None):
+    def database(self, name, edit=None, partitions="physical_partitions.lef"):
         """Build a database from a small layout, after an optional text edit."""
         definition = write_layout(name, self.folder)
         if edit:
@@ -63,7 +63,7 @@ class PhysicalCase(unittest.TestCase):
             handle.write(BUILD_DATABASE.format(
                 tech=os.path.join(ASAP7_LEF, "asap7_tech_1x_201209.lef"),
                 cells=os.path.join(ASAP7_LEF, "asap7sc7p5t_28_R_1x_220121a.lef"),
-                partitions=case("physical_partitions.lef"), definition=definition, database=database))
+                partitions=case(partitions), definition=definition, database=database))
         result = subprocess.run(["openroad", "-no_splash", "-exit", script], capture_output=True, text=True)
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
         return database
@@ -111,6 +111,7 @@ class HoldBufferTests(PhysicalCase):
         outcome = run("hold_buffers.py", "--level", "trf_quadrant", self.database("physical_cells"),
                       write_hold_logs(self.folder), "4")
         self.assertCheck(outcome, True, "CHECK hold_buffers_trf_quadrant PASS (6.250% vs 10.0%)")
+        self.assertIn("FIGURE hold_cells_other_trf_quadrant 2", outcome[1])
 
     def test_heavy_hold_repair(self):
         print("hold buffers: 8 of 48 logic cells", flush=True)
@@ -128,9 +129,30 @@ class HoldBufferTests(PhysicalCase):
 
     def test_unrecognised_names(self):
         print("hold buffers: repair logged, cells named otherwise", flush=True)
-        database = self.database("physical_cells", lambda text: text.replace("- hold", "- delay"))
+        database = self.database("physical_cells", lambda text: text.replace("hold", "delay"))
         outcome = run("hold_buffers.py", "--level", "trf_quadrant", database, write_hold_logs(self.folder), "4")
         self.assertCheck(outcome, False, "FAIL (naming not recognised")
+
+    def test_path_classes(self):
+        print("hold buffers: one hold buffer on a path of each class", flush=True)
+        database = self.database("physical_hold_paths", partitions="physical_hold_partitions.lef")
+        outcome = run("hold_buffers.py", "--level", "insula_trf", database, write_hold_logs(self.folder), "1")
+        self.assertCheck(outcome, True, "CHECK hold_classes_insula_trf PASS (6 hold cells classified)")
+        for name in ("data_ports", "scan", "partition_to_partition", "partition_to_top", "top_to_partition", "other"):
+            self.assertIn(f"FIGURE hold_cells_{name}_insula_trf 1", outcome[1])
+        self.assertIn("FIGURE hold_area_um2_scan_insula_trf 0.06", outcome[1])
+
+    def test_unclassified_hold_cell(self):
+        print("hold buffers: a hold buffer that drives nothing", flush=True)
+
+        def cut_scan_input(text):
+            return text.replace("- shift_held ( hold2 Y ) ( u_shift_register SI ) ;\n", "") \
+                .replace("NETS 11 ;", "NETS 10 ;")
+        database = self.database("physical_hold_paths", cut_scan_input, partitions="physical_hold_partitions.lef")
+        outcome = run("hold_buffers.py", "--level", "insula_trf", database, write_hold_logs(self.folder), "1")
+        self.assertCheck(outcome, False, "CHECK hold_classes_insula_trf FAIL (1 of 6 hold cells unclassified)")
+        self.assertIn("cannot classify hold2 is not connected as a buffer", outcome[1])
+        self.assertIn("CHECK hold_buffers_insula_trf PASS", outcome[1])
 
     def test_no_repair_record(self):
         print("hold buffers: no flow logs", flush=True)
@@ -175,6 +197,67 @@ class IrSourceTests(PhysicalCase):
                            case("physical_bumps_no_vss.toml"), os.path.join(self.folder, "sources"))
         self.assertNotEqual(code, 0, output)
         self.assertIn("FAIL no VSS bumps", output)
+
+
+class IrActivityTests(unittest.TestCase):
+
+    NETLIST = """module trf_quadrant (clk, rd_column, scan_en, scan_in, scan_out, rd_group);
+ input clk;
+ wire clk;
+ input rd_column;
+ input scan_en;
+ input [3:0] scan_in;
+ output [3:0] scan_out;
+ output [63:0] rd_group;
+ BUFx2_ASAP7_75t_R _001_ (.A(clk), .Y(net1));
+endmodule
+"""
+
+    @classmethod
+    def setUpClass(cls):
+        sys.path.insert(0, CHECKS)
+        import ir_activity
+        cls.activity = ir_activity
+
+    def test_workload_run(self):
+        print("ir activity: the run that sign-off takes for power", flush=True)
+        plusargs = ["+test=rotations +id=0", "+test=workload", "+test=random +seed=1"]
+        design = {"bench": {"plusargs": plusargs}}
+        self.assertEqual(self.activity.workload_run(design, {}), "+test=workload")
+        design = {"bench": {"plusargs": [plusargs[0], plusargs[2]]}}
+        self.assertEqual(self.activity.workload_run(design, {}), "+test=rotations +id=0")
+        named = {"power": {"workload": "test=random,seed=1"}}
+        self.assertEqual(self.activity.workload_run({"bench": {"plusargs": plusargs}}, named), plusargs[2])
+        with self.assertRaises(self.activity.ActivityError):
+            self.activity.workload_run({"bench": {"plusargs": plusargs}}, {"power": {"workload": "test=idle"}})
+
+    def test_scan_ports_held(self):
+        print("ir activity: scan ports tied off in the netlist's wrapper", flush=True)
+        held = self.activity.netlist_only_ports(
+            {"inserted": [{"hold": {"scan_en": 0}, "ports": ["scan_in*", "scan_out*"]}]})
+        renamed, wrapper = self.activity.shim(self.NETLIST, "trf_quadrant", held)
+        self.assertIn("module trf_quadrant_gates (clk,", renamed)
+        self.assertIn("  output wire [63:0] rd_group", wrapper)
+        self.assertIn("  wire [3:0] scan_in_tie = '0;", wrapper)
+        self.assertIn("    .scan_out()", wrapper)
+        self.assertNotIn("input wire scan_en", wrapper)
+
+    def test_wrong_module(self):
+        print("ir activity: netlist of another level", flush=True)
+        with self.assertRaises(self.activity.ActivityError):
+            self.activity.shim(self.NETLIST, "trf_coarse_rotator", {})
+
+    def test_missing_netlist(self):
+        print("ir activity: no netlist", flush=True)
+        folder = tempfile.mkdtemp(prefix="physical_activity_")
+        try:
+            outcome = run("ir_activity.py", "--design", "designs/trf_quadrant.json",
+                          "--config", "signoff/trf_quadrant.toml", "--netlist", os.path.join(folder, "none.v"),
+                          "--build", folder, "--out", os.path.join(folder, "trf_quadrant.saif"))
+        finally:
+            shutil.rmtree(folder)
+        self.assertEqual(outcome[0], 1, outcome[1])
+        self.assertIn("CHECK ir_activity FAIL (could not run:", outcome[1])
 
 
 class IrDropTests(unittest.TestCase):
@@ -244,6 +327,28 @@ class IrDropTests(unittest.TestCase):
         self.assertIn("CHECK ir_drop_insula_trf_VDD FAIL (no solution vs 2.0%)", outcome[1])
         self.assertIn("CHECK ir_drop_sum_VDD FAIL (no solution vs 3.0%)", outcome[1])
         self.assertIn("CHECK ir_drop_insula_trf_VSS PASS (1.300% vs 2.0%)", outcome[1])
+
+    def test_partitions_on_whole_pins(self):
+        print("ir drop: top drew the partitions' current from their whole pins", flush=True)
+        outcome = run("ir_drop.py", self.log("top_whole_pins"), database("insula_trf"), "--limit", "2.0",
+                      "--partition", self.log("quadrant"), database("trf_quadrant"),
+                      "--partition", self.log("rotator"), database("trf_coarse_rotator"))
+        self.assertEqual(outcome[0], 1, outcome[1])
+        self.assertIn("not from the stack landings", outcome[1])
+        self.assertIn("CHECK ir_drop FAIL (unread vs 2.0%)", outcome[1])
+
+    def test_sparse_activity(self):
+        print("ir drop: workload activity on 41% of the pins", flush=True)
+        outcome = run("ir_drop.py", self.log("quadrant_sparse"), database("trf_quadrant"), "--limit", "1.0")
+        self.assertEqual(outcome[0], 1, outcome[1])
+        self.assertIn("CHECK ir_activity_trf_quadrant FAIL (41.0% of 75272 pins annotated vs 95.0%)", outcome[1])
+        self.assertIn("CHECK ir_drop_trf_quadrant_VDD PASS (0.743% vs 1.0%)", outcome[1])
+
+    def test_no_activity_file(self):
+        print("ir drop: run without the workload's activity", flush=True)
+        outcome = run("ir_drop.py", self.log("quadrant_no_activity"), database("trf_quadrant"), "--limit", "1.0")
+        self.assertEqual(outcome[0], 1, outcome[1])
+        self.assertIn("no 'activity' line", outcome[1])
 
     def test_log_of_another_database(self):
         print("ir drop: log left from a run on another database", flush=True)

@@ -22,9 +22,140 @@ NONE_FOUND = "No hold violations found"
 # Taps, fill and decap are physical only, so the share is of logic cells.
 PHYSICAL_ONLY = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST")
 
+# Path classes
+# Every other cell is traced through as combinational logic.
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
+LATCH = re.compile(r"^(DHL|DLL)")
+CLASSES = ("data_ports", "scan", "partition_to_partition", "partition_to_top", "top_to_partition", "other")
+
+
+class Unclassified(Exception):
+    pass
+
+
+def signal_nets(inst, output):
+    terms = [term for term in inst.getITerms()
+             if (term.isOutputSignal() if output else term.isInputSignal()) and term.getNet() is not None]
+    return [term.getNet() for term in terms]
+
+
+class PathEnds:
+    """Start and end points that a net reaches through combinational cells."""
+
+    def __init__(self):
+        self.ends = {}
+        self.starts = {}
+
+    def loads(self, net):
+        """End points as (kind, scan) pairs."""
+        key = net.getId()
+        if key in self.ends:
+            if self.ends[key] is None:
+                raise Unclassified(f"sits in a combinational loop through net {net.getName()}")
+            return self.ends[key]
+        self.ends[key] = None
+        try:
+            found = self.trace_loads(net)
+        except Unclassified:
+            del self.ends[key]
+            raise
+        self.ends[key] = frozenset(found)
+        return self.ends[key]
+
+    def trace_loads(self, net):
+        found = set()
+        for port in net.getBTerms():
+            if port.getIoType() == "OUTPUT":
+                found.add(("port", port.getName().startswith("scan_out")))
+        for term in net.getITerms():
+            if not term.isInputSignal():
+                continue
+            inst = term.getInst()
+            master = inst.getMaster()
+            pin = term.getMTerm().getName()
+            if master.isBlock():
+                found.add(("partition", pin.startswith("scan_in")))
+            elif LATCH.match(master.getName()):
+                found.add(("register", self.feeds_scan(inst)))
+            elif SEQUENTIAL.match(master.getName()):
+                found.add(("register", pin == "SI"))
+            else:
+                for output in signal_nets(inst, True):
+                    found |= self.loads(output)
+        return found
+
+    def feeds_scan(self, latch):
+        """True for a lockup latch, whose output reaches scan inputs only."""
+        ends = set()
+        for output in signal_nets(latch, True):
+            ends |= self.loads(output)
+        return bool(ends) and all(scan for _, scan in ends)
+
+    def drivers(self, net):
+        """Start point kinds; tie cells start no path."""
+        key = net.getId()
+        if key in self.starts:
+            if self.starts[key] is None:
+                raise Unclassified(f"sits in a combinational loop through net {net.getName()}")
+            return self.starts[key]
+        self.starts[key] = None
+        try:
+            found = self.trace_drivers(net)
+        except Unclassified:
+            del self.starts[key]
+            raise
+        self.starts[key] = frozenset(found)
+        return self.starts[key]
+
+    def trace_drivers(self, net):
+        found = set()
+        for port in net.getBTerms():
+            if port.getIoType() == "INPUT":
+                found.add("port")
+        for term in net.getITerms():
+            if not term.isOutputSignal():
+                continue
+            inst = term.getInst()
+            master = inst.getMaster()
+            if master.isBlock():
+                found.add("partition")
+            elif SEQUENTIAL.match(master.getName()):
+                found.add("register")
+            elif not master.getName().startswith("TIE"):
+                for input_net in signal_nets(inst, False):
+                    found |= self.drivers(input_net)
+        return found
+
+    def classify(self, inst):
+        inputs = signal_nets(inst, False)
+        outputs = signal_nets(inst, True)
+        if len(inputs) != 1 or len(outputs) != 1:
+            raise Unclassified("is not connected as a buffer")
+        starts = self.drivers(inputs[0])
+        ends = self.loads(outputs[0])
+        if not starts:
+            raise Unclassified("has no timed start point behind it")
+        if not ends:
+            raise Unclassified("reaches no end point")
+
+        # Scan shift paths end on scan inputs only
+        if all(scan for _, scan in ends):
+            return "scan"
+        ends = {kind for kind, scan in ends if not scan}
+
+        # A partition on either side decides the class, ahead of ports
+        if "partition" in ends:
+            return "partition_to_partition" if "partition" in starts else "top_to_partition"
+        if "partition" in starts:
+            return "partition_to_top"
+        if "port" in starts and "register" in ends:
+            return "data_ports"
+        return "other"
+
 
 def measure(path):
-    """Hold cells and logic cell area of one database, in um2."""
+    """Hold cells, their classes and logic cell area of one database, in um2."""
+    sys.setrecursionlimit(100000)
     database = odb.dbDatabase.create()
     odb.read_db(database, path)
     block = database.getChip().getBlock()
@@ -32,6 +163,9 @@ def measure(path):
     hold_area = 0.0
     logic_area = 0.0
     hold_cells = 0
+    paths = PathEnds()
+    classes = {name: [0, 0.0] for name in CLASSES}
+    unclassified = []
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or master.getType() in PHYSICAL_ONLY:
@@ -43,7 +177,14 @@ def measure(path):
         if HOLD_NAME.search(inst.getName()):
             hold_area += area
             hold_cells += 1
-    return hold_cells, hold_area, logic_area
+            try:
+                name = paths.classify(inst)
+            except Unclassified as reason:
+                unclassified.append(f"{inst.getName()} {reason}")
+                continue
+            classes[name][0] += 1
+            classes[name][1] += area
+    return hold_cells, hold_area, logic_area, classes, unclassified
 
 
 def repair_record(folder):
@@ -82,7 +223,7 @@ def main():
             failed = unread = True
             continue
         print(f"hold_buffers: {name}: reading {path}", flush=True)
-        hold_cells, hold_area, logic_area = measure(path)
+        hold_cells, hold_area, logic_area, classes, unclassified = measure(path)
         inserted = repair_record(folder)
 
         # Recognise the repair
@@ -113,6 +254,18 @@ def main():
         print(f"CHECK hold_buffers_{name} {'PASS' if passed else 'FAIL'} ({share:.3f}% vs {arguments.max_pct}%)")
         total_hold += int(copies) * hold_area
         total_logic += int(copies) * logic_area
+
+        # Break the level's hold cells down by path class
+        for class_name, (cells, area) in classes.items():
+            print(f"FIGURE hold_cells_{class_name}_{name} {cells}")
+            print(f"FIGURE hold_area_um2_{class_name}_{name} {area:.2f}")
+        for line in unclassified[:20]:
+            print(f"hold_buffers: {name}: cannot classify {line}")
+        if unclassified:
+            failed = True
+            print(f"CHECK hold_classes_{name} FAIL ({len(unclassified)} of {hold_cells} hold cells unclassified)")
+        else:
+            print(f"CHECK hold_classes_{name} PASS ({hold_cells} hold cells classified)")
 
     # Judge the assembled design
     if len(arguments.level) > 1:

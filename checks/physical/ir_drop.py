@@ -7,10 +7,13 @@ import re
 import sys
 
 LEVEL = re.compile(r"^ir: level (\S+), database (\S+)")
-CELLS = re.compile(r"^ir: standard cells ([0-9.]+) mW at activity ([0-9.]+)")
+CELLS = re.compile(r"^ir: standard cells ([0-9.]+) mW at the workload's activity")
+ACTIVITY = re.compile(r"^ir: activity from (\S+), ([0-9]+) of ([0-9]+) pins annotated")
 TOTAL = re.compile(r"^ir: ([0-9]+) macros at ([0-9.]+) mW, level total ([0-9.]+) mW")
 SOLVE = re.compile(r"^ir: solve (\S+) fed as ([^\s,]+)(?:, voltages in (\S+))?")
 UNSOLVED = re.compile(r"^ir: no solution for (\S+) fed as (\S+) \((.*)\)")
+DRAWS = re.compile(r"^ir: (\S+) \((\S+)\) draws ([0-9.]+) mW")
+LANDINGS = re.compile(r"^ir: partition pins cut to ([0-9]+) stack landings")
 LIBERTY = re.compile(r"^ir: macro Liberty power ([0-9.]+) mW")
 POWER = re.compile(r"^Total power\s*:\s*([0-9.eE+-]+) W")
 DROP = re.compile(r"^Worstcase IR drop\s*:\s*([0-9.eE+-]+) V")
@@ -25,7 +28,8 @@ def read_log(path, database):
     """Figures of one level's run: level, powers and the worst drop of each rail and feed."""
     if not os.path.isfile(path):
         raise Unread(f"no log at {path}")
-    run = {"drops": {}, "solve_power": {}, "unsolved": {}, "voltages": {}, "liberty_mw": None, "done": False}
+    run = {"drops": {}, "solve_power": {}, "unsolved": {}, "voltages": {}, "liberty_mw": None, "done": False,
+           "partitions": 0, "landings": 0}
     solve = None
     with open(path, errors="replace") as handle:
         for line in handle:
@@ -35,7 +39,10 @@ def read_log(path, database):
                 run["database"] = match.group(2)
             elif match := CELLS.match(line):
                 run["cell_mw"] = float(match.group(1))
-                run["activity"] = float(match.group(2))
+            elif match := ACTIVITY.match(line):
+                run["activity"] = match.group(1)
+                run["annotated"] = int(match.group(2))
+                run["pins"] = int(match.group(3))
             elif match := TOTAL.match(line):
                 run["macros"] = int(match.group(1))
                 run["macro_mw"] = float(match.group(2))
@@ -46,6 +53,10 @@ def read_log(path, database):
             elif match := UNSOLVED.match(line):
                 run["unsolved"][(match.group(1), match.group(2))] = match.group(3)
                 solve = None
+            elif DRAWS.match(line):
+                run["partitions"] += 1
+            elif match := LANDINGS.match(line):
+                run["landings"] = int(match.group(1))
             elif match := LIBERTY.match(line):
                 run["liberty_mw"] = float(match.group(1))
             elif solve and (match := POWER.match(line)):
@@ -55,7 +66,7 @@ def read_log(path, database):
                 solve = None
             elif line == "ir: done":
                 run["done"] = True
-    for key in ("level", "cell_mw", "total_mw"):
+    for key in ("level", "activity", "cell_mw", "total_mw"):
         if key not in run:
             raise Unread(f"no '{key}' line in {path}")
     if not run["done"]:
@@ -65,6 +76,8 @@ def read_log(path, database):
     for rail in RAILS:
         if not any(net == rail for net, placement in list(run["drops"]) + list(run["unsolved"])):
             raise Unread(f"no {rail} drop in {path}")
+    if run["partitions"] and not run["landings"]:
+        raise Unread(f"{path} draws the partitions' current from their whole pins, not from the stack landings")
     if run["macros"] > 0 and run["liberty_mw"] is None:
         raise Unread(f"no macro Liberty figure in {path}")
     return run
@@ -100,6 +113,8 @@ def main():
                         help="log of a partition below this level and its database")
     parser.add_argument("--sum-limit", type=float, default=3.0, help="limit of the summed drop, in percent")
     parser.add_argument("--supply", type=float, default=0.7, help="supply in volts")
+    parser.add_argument("--min-annotated", type=float, default=95.0,
+                        help="share of pins that the workload's activity must reach, in percent")
     arguments = parser.parse_args()
 
     try:
@@ -112,9 +127,19 @@ def main():
 
     level = run["level"]
     failed = False
-    print(f"ir_drop: {level}: standard cells {run['cell_mw']:.3f} mW at activity {run['activity']}, "
+    print(f"ir_drop: {level}: standard cells {run['cell_mw']:.3f} mW at the activity of {run['activity']}, "
           f"{run['macros']} macros, {run['total_mw']:.3f} mW in all")
     print(f"FIGURE ir_power_mw_{level} {run['total_mw']:.3f}")
+
+    # Check that the workload covers the netlist
+    # Pins that the simulation missed would take the default toggle rate.
+    for checked in [run, *partitions]:
+        share = 100.0 * checked["annotated"] / checked["pins"] if checked["pins"] else 0.0
+        passed = share >= arguments.min_annotated
+        failed |= not passed
+        print(f"FIGURE ir_annotated_pct_{checked['level']} {share:.1f}")
+        print(f"CHECK ir_activity_{checked['level']} {'PASS' if passed else 'FAIL'} "
+              f"({share:.1f}% of {checked['pins']} pins annotated vs {arguments.min_annotated}%)")
 
     # Compare the macro power with the sign-off figure
     if run["macros"] > 0:

@@ -5,7 +5,8 @@ set sources_dir $::env(IR_SOURCES)
 set out_dir $::env(IR_OUT)
 set supply $::env(IR_SUPPLY)
 set macro_mw $::env(IR_MACRO_MW)
-set activity $::env(IR_ACTIVITY)
+set saif $::env(IR_SAIF)
+set saif_scope $::env(IR_SAIF_SCOPE)
 set script_dir [file dirname [file normalize [info script]]]
 file mkdir $out_dir
 puts "ir: level $level, database $::env(IR_ODB)"
@@ -33,8 +34,6 @@ set block [ord::get_db_block]
 
 # Hold the functional mode
 set_case_analysis 0 [get_ports scan_en]
-set_power_activity -input -activity $activity
-set_power_activity -input_ports [get_ports rst_n] -activity 0
 
 # Read or estimate parasitics
 if {$::env(IR_SPEF) ne "" && [file exists $::env(IR_SPEF)]} {
@@ -45,10 +44,23 @@ if {$::env(IR_SPEF) ne "" && [file exists $::env(IR_SPEF)]} {
     puts "ir: parasitics estimated from placement"
 }
 
+# Annotate the workload's activity
+# A pin that the simulation left out would fall back to the default toggle
+# rate, so the share of annotated pins is reported for the judging step.
+if {![file exists $saif]} {
+    error "ir: no activity file at $saif"
+}
+read_saif -scope $saif_scope $saif
+with_output_to_variable annotation { report_activity_annotation }
+if {![regexp {saif\s+([0-9]+)} $annotation match annotated] || ![regexp {unannotated\s+([0-9]+)} $annotation match unannotated]} {
+    error "ir: no activity annotation report: $annotation"
+}
+puts "ir: activity from $saif, $annotated of [expr {$annotated + $unannotated}] pins annotated"
+
 # Sum standard-cell power
 report_power
 set cell_mw [expr {[lindex [sta::design_power [sta::cmd_scene]] 3] * 1e3}]
-puts [format "ir: standard cells %.3f mW at activity %s" $cell_mw $activity]
+puts [format "ir: standard cells %.3f mW at the workload's activity" $cell_mw]
 
 # Set macro and partition power
 set macros 0
@@ -72,6 +84,67 @@ puts [format "ir: %d macros at %.3f mW, level total %.3f mW" $macros $macro_mw $
 set summary [open $out_dir/$level.power w]
 puts $summary [format "total_mw %.6f" $level_mw]
 close $summary
+
+# Draw each partition's current at its via stack landings
+# The solver ties a macro's pin shapes to one node at the centre of each
+# shape, so a partition would draw its whole current from the middle of its
+# M6 pins and the top would count the M6 run to the stacks as well. The
+# partition's own solve covers everything below the landings, so its pins are
+# cut down here to the footprint of each stack that lands on them.
+proc master_rect {inst box} {
+    set bbox [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    if {[$inst getOrient] in {MY R180}} {
+        lassign [list [expr {[$bbox xMax] - $x1}] [expr {[$bbox xMax] - $x0}]] x0 x1
+    } else {
+        lassign [list [expr {$x0 - [$bbox xMin]}] [expr {$x1 - [$bbox xMin]}]] x0 x1
+    }
+    if {[$inst getOrient] in {MX R180}} {
+        lassign [list [expr {[$bbox yMax] - $y1}] [expr {[$bbox yMax] - $y0}]] y0 y1
+    } else {
+        lassign [list [expr {$y0 - [$bbox yMin]}] [expr {$y1 - [$bbox yMin]}]] y0 y1
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+set landings [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni {trf_quadrant trf_coarse_rotator}} continue
+    if {[$inst getOrient] ni {R0 MX MY R180}} {
+        error "ir: [$inst getName] stands in [$inst getOrient], which the landing map does not handle"
+    }
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia]} continue
+                set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+                if {[[$via getBottomLayer] getName] ne "M6"} continue
+                lassign [master_rect $inst $wire] x0 y0 x1 y1
+                foreach mpin [[$master findMTerm $net_name] getMPins] {
+                    foreach box [$mpin getGeometry] {
+                        if {[[$box getTechLayer] getName] ne "M6"} continue
+                        if {$x1 <= [$box xMin] || $x0 >= [$box xMax] || $y1 <= [$box yMin] || $y0 >= [$box yMax]} continue
+                        dict lappend landings [list $mpin $box] [list [expr {max($x0, [$box xMin])}] [$box yMin] \
+                            [expr {min($x1, [$box xMax])}] [$box yMax]]
+                    }
+                }
+            }
+        }
+    }
+}
+set landed 0
+dict for {shape footprints} $landings {
+    lassign $shape mpin box
+    set layer [$box getTechLayer]
+    foreach footprint [lsort -unique $footprints] {
+        odb::dbBox_create $mpin $layer {*}$footprint
+        incr landed
+    }
+    odb::dbBox_destroy $box
+}
+if {$landed} {
+    puts "ir: partition pins cut to $landed stack landings on [dict size $landings] M6 pin shapes"
+}
 
 # Check the frame of the feed points
 set die [$block getDieArea]

@@ -1,0 +1,169 @@
+insula_trf hold buffers
+=======================
+
+The Insula-TRF Implementation Specification (Physical Targets) keeps hold
+buffers under 10% of cell area on every level. In run top 13 the top's hold
+cells take 16.02% of its logic cell area (5,733 cells, 577.91 of 3,608.05 um2),
+while the quadrant (7.08%) and the rotator (5.73%) pass and the assembled
+share is 8.58%. This record splits the top's hold cells by the class of path
+they sit on, finds the cause of each large class and proposes a fix for it.
+
+You get the class figures with ``make check-hold-buffers``. Each hold cell is
+traced forward through combinational cells to its end points and backward to
+its start points, and a cell that the trace cannot resolve fails the check.
+
+Classes in run top 13
+---------------------
+
+These figures are measured on run top 13's ``6_final.odb``.
+
+======================  =====  =========  ===============================================
+Class                   Cells  Area um2   Paths
+======================  =====  =========  ===============================================
+scan                    3,779  385.68     a top register's QN to the next register's SI
+data ports              1,686  172.07     n_wr_data and s_in_data (1,664), the index,
+                                          command and reset ports (22) to their registers
+partition to top          268   20.15     u_quadrant*/mo_data (267) and rd_slice (1) to
+                                          the move-out queue registers
+partition to partition      0    0.00
+top to partition            0    0.00
+other                       0    0.00
+total                   5,733  577.91
+======================  =====  =========  ===============================================
+
+The repair after the tree inserted 5,413 cells, all ``HB4xp67_ASAP7_75t_R``.
+The repair after global routing logs 4 more but resized 276 instances, and
+the final database holds 5,486 ``HB4xp67`` and 247 ``BUFx2`` cells named
+``hold``. The partition-to-top cells are all from that later repair, where the
+move-out queue's entries missed by up to 8.6 ps on the routed wires::
+
+    [INFO RSZ-0046] Found 5298 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -44.858 | -35120.699 | u_north_station.write_data[657]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 5413 hold buffers.
+    ...
+    [INFO RSZ-0046] Found 664 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% |  -8.576 | -379.459 | u_move_out_queue.entry0[413]$_DFF_P_/D
+
+Hold before repair
+------------------
+
+The clock tree stage's ``4_cts.odb`` was timed again with its 5,413 hold cells
+taken out, at the slow and fast corners with placement parasitics and the
+top's constraints, as the flow times it before its repair. The worst hold
+slack is -42.7 ps (the flow logged -44.9 ps) and 5,196 endpoints lie under
+the 15 ps margin. A model that puts one ``HB4xp67`` (40 ps at the fast corner)
+on every 40 ps missing gives 5,459 cells and a share of 16.13%, close to the
+measured figures, and the estimates below use that model.
+
+==========  =========  ===========  =============  =========================
+Class       Endpoints  Under 0 ps   Under 15 ps    Median slack before repair
+==========  =========  ===========  =============  =========================
+scan            4,805          520          3,641                   +7.1 ps
+data ports      1,555        1,534          1,555                  -19.8 ps
+==========  =========  ===========  =============  =========================
+
+Scan chains
+~~~~~~~~~~~
+
+``scan_stitch.tcl`` orders the flops by place alone, and the port registers
+of different clock gates stand interleaved bit by bit along the strips
+(``write_data[k]`` beside ``n_rd_data[k]``, the four move-out entries beside
+each other). Of the 4,805 hops, 2,688 pass from one clock subtree to another,
+such as 513 from ``read_data_clock`` to the write data gate and 494 back.
+Those hops needed 2,527 cells at the 15 ps margin and hold 499 of the 520
+real misses. The 2,113 hops inside one subtree needed 1,114 cells, and only
+21 of them missed hold at all, so their cells are there for the margin.
+
+Data ports
+~~~~~~~~~~
+
+Sign-off counts the minimum input delay of 0 from the early arrival of the
+register nearest the mean, while the port register captures at its own late
+arrival. On ``n_wr_data[657]`` before repair, the reference arrives at
+224.4 ps and ``write_data[657]`` at 279.9 ps at the fast corner, so the port's
+input buffer and wire (29.5 ps) cannot cover the 55.5 ps between them and the
+8.6 ps of hold time and uncertainty. In sign-off's report after repair the same
+path class is the worst hold at the fast corner::
+
+    Startpoint: s_in_data[257] (input port clocked by clk)
+    ...  0.2456 ^ u_north_station.write_data[871]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    ...  0.2990 ^ u_south_station.move_in_data[257]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    0.0058   slack (MET)
+
+The write data subtree carries a balance stage (``balance_delay_504021``,
+19 ps at the fast corner) although it is the port class that loses hold.
+Sign-off allows port registers 50 ps from the mean (43.1 ps used at the slow
+corner, by ``u_reset_pipeline.reset_stage1_n``), and the write data registers
+have at least 84.6 ps of hold to spare into the rotator.
+
+Margin
+~~~~~~
+
+The 15 ps margin is not larger than needed. With it, the data port paths came
+out at +5.8 ps at sign-off's fast corner and the scan paths at +12.0 ps (shift
+mode), so the routed and extracted design reads the data ports 9 ps worse
+than the flow did. A 10 ps margin would take about 1,030 cells out of the
+model, but only once the data ports have slack of their own, so no patch
+changes it.
+
+Proposed fixes
+--------------
+
+The fixes are written as patches against the flow and have not been through
+a top run. Every saving below is estimated from the timing without hold
+cells, with the model above, and each row's share includes the 25.5 um2 that
+the repair after global routing left.
+
+=========================================  ======  ========  =============
+Fix                                        Cells   Area um2  Top share
+=========================================  ======  ========  =============
+none (model of run top 13)                 5,459     557.1   16.13%
+scan chains ordered by clock, lockups      4,349     452.6   13.63%
+port registers 30 ps early (write data)    5,232     534.0   15.59%
+delay cells sized to the need              5,459     396.6   12.22%
+chains, ports and sizing together          4,122     294.4    9.55%
+=========================================  ======  ========  =============
+
+* Scan chains. ``scan_stitch.tcl`` orders the flops by clock net first and puts
+  a ``DLLx1`` lockup latch, clocked by the launching flop, where a chain
+  changes clock. With eight clock nets at stitch time there are at most
+  seven such places in the top's four chains, and the model counts 40
+  latches (8.7 um2) to stay on the safe side. The crossing hops are assumed to need cells at the rate
+  of today's same-subtree hops, which saves about 1,110 cells and 104 um2
+  with the latches paid. Sign-off must allow the latches (``[[allow]]`` with
+  ``what = "latch"``).
+* Port registers. ``balance_logic_clock.tcl`` aims subtrees of input port
+  registers alone 30 ps below the target at the slow corner, which drops the
+  write data subtree's balance stages. That is assumed to move
+  ``write_data`` 15 ps earlier at the fast corner relative to the mean and
+  saves about 230 cells. The move-in registers arrive late without any stage,
+  so this patch does not reach them.
+* Sized delay cells. After the repair in ``post_cts.tcl``, each ``HB4xp67``
+  takes the smallest of ``HB1xp67`` to ``HB3xp67`` that keeps the hold slack
+  through it at the margin. The flow already frees the HB cells from the
+  platform's DONT_USE (``FLOW_DONT_USE`` in ``flow/common/level.mk``), but
+  ``repair_timing`` inserts only its one best delay-per-area cell.
+
+  The sizing loop of the patch was run on ``4_cts.odb`` with its hold cells,
+  timed as above. In 50 s it sized 4,375 of the 5,413 cells down, to 2,538
+  ``HB1xp67``, 1,278 ``HB2xp67`` and 559 ``HB3xp67``, with 1,038 left at
+  ``HB4xp67``. The hold cells' area went from 552.5 to 396.0 um2 (the model
+  gave 160.5 um2 less, the run 156.5 um2), which puts the top at about 12.2%.
+  The worst hold slack went from +13.9 to +12.8 ps, because the loop judges
+  each cell by the slack through its own output and a path with two cells can
+  lose a little on each.
+
+The patches stand in the build folder ``build/helper/hold/`` as
+``scan_lockup.patch`` (with ``flow/insula_trf/config.mk`` and
+``signoff/insula_trf.toml``), ``port_register_lead.patch`` and
+``sized_hold_cells.patch``.
+
+Not checked
+-----------
+
+None of the patches has been through a top run, so sign-off's hold, the port
+skew window and the clock tree stage's handling of the lockup latches are
+unverified. The rate of same-subtree hops after reordering, the fast-corner
+gain of the port lead and the delays of the HB cells in place are
+assumptions of the model. Partition-to-top cells come from the repair after
+global routing and are left as they are.

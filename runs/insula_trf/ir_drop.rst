@@ -1,0 +1,149 @@
+insula_trf power grid and static drop
+=====================================
+
+The Insula-TRF Implementation Specification (Physical Targets) allows a
+static drop of 3% of the supply on each rail at 2 mW per macro. The locked
+limits give each partition 1% and the top 2%, because the drops of the levels
+add. This record explains why the project's own check and sign-off's check
+read the same quadrant so differently, corrects the own check, and rebuilds
+the top grid at the cause of its drop.
+
+All figures come from the final databases of the full run (runs quadrant 8,
+rotator 13 and top 13). The top was analysed on a copy of run top 13's
+``6_final.odb`` with the supply pins of ``htree_feeder_north`` and
+``htree_feeder_south`` connected. The new grid was built on a further copy,
+with the old supply wiring removed and ``pdn.tcl`` and ``post_pdn.tcl`` run
+again, so its signal wiring is run top 13's and was not routed around the new
+straps.
+
+Two models of the quadrant
+--------------------------
+
+Sign-off reads the quadrant at 0.66% and the own check read it at 1.671%,
+although the own check drew three fifths of sign-off's current.
+
+=========================  ===============================  ===============================
+Item                       Sign-off (``ir``)                Own check (``make check-ir-*``)
+=========================  ===============================  ===============================
+Feed points                every M6 supply pin over its     the 40 VDD and 35 VSS via stack
+                           whole length, 11 VDD and 10 VSS  landings of run top 13, on 8 of
+                                                            the 11 VDD pins
+Macro power                5.512 mW (7.87 mA) from the      2 mW (2.86 mA)
+                           Liberty view
+Standard cells             14.59 mW, 0.67 uW (0.96 uA) a    18.64 mW, 0.85 uW (1.22 uA) a
+                           cell                             cell
+Activity                   bench run ``rotations``, id 0,   every input toggling in a tenth
+                           on the final netlist (1,316 ns)  of the cycles
+Supply and percentage      0.7 V, TT                        0.7 V, TT
+Total                      58.69 mW                         34.64 mW
+Drop, VDD and VSS          0.66% and 0.64%                  1.671% and 1.671%
+=========================  ===============================  ===============================
+
+The feed points decide the figure. Sign-off holds all 21 M6 pins at the
+supply along their 109 um, so current only has to reach the nearest pin
+through the M5 straps. The own check feeds the quadrant where the top really
+reaches it, and in run top 13 that was five stack columns, 10.9 to 25.0 um
+apart, with 17.6 um of pin beyond the outer ones. The partitions' own M8
+straps ran over three VDD pins and blocked every stack on them. The worst pin
+is a macro of bank 0 at (4.7, 70.3) um, on the quadrant's west edge.
+
+The activity was the own check's error. It now simulates the same bench run
+that sign-off takes for power on the level's final netlist, and annotates
+every standard-cell pin from it (75,272 of 75,272). The quadrant's cells then
+draw 14.03 mW, 0.64 uW a cell, within 4% of sign-off's figure. The rotator's
+cells draw 17.20 mW instead of 10.72 mW (sign-off 16.96 mW), and the top's
+18.76 mW (sign-off 19.7 mW). Verilator leaves signals whose names begin with
+an underscore out of its traces unless told otherwise, so the first
+simulation annotated only 30,825 quadrant pins. The check now fails below
+95%.
+
+The own check also took each partition's current at the top from the middle
+of its M6 pins, where the solver ties a macro's pin shapes together, and so
+counted the run along the pins twice. It now cuts the partitions' pins down
+to the stack landings for the top's solve. Sign-off keeps that model and
+reads the old grid at 15.07%. A scratch solve with the same power and layer
+resistances, but with the pins cut at the landings, reads 4.52%, so about two
+thirds of sign-off's top figure is that run. The 3.96% and 4.40% recorded
+before for the top came from a run that gave the partitions no power, because
+it found no sign-off report of theirs for the GDS that it named::
+
+    "u_coarse_rotator" "0.0"
+    "u_quadrant0" "0.0"
+
+With the partitions' reports named, sign-off draws 271.5 mW::
+
+    fail drop/VDD: 15.067 % (at most 2), 105 mV at u_quadrant1 (65.88, 194.178)
+    fail drop/VSS: 14.392 % (at most 2), 101 mV at u_quadrant2 (187.728, 194.433)
+
+Top grid
+--------
+
+Run top 13's grid had three causes of drop. The bump rows ran from 30.46 to
+218.54 um, 47.02 um apart, so the north edge lay 35.0 um beyond the last row
+while the south edge lay 30.46 um beyond the first. Only five M9 straps of a
+rail crossed each quadrant, and each stack had 9, 9 and 6 cuts (2.87 ohm).
+And three of the quadrant's VDD pins had no stack at all.
+
+The new grid centres a 5 by 5 array of bump sites per rail on the die, at
+26.783 um plus multiples of 50 um in both directions. M8 and M9 carry a strap
+pair every 12.5 um, so every M9 strap drops a stack onto every M6 pin of its
+net that it crosses (99 VDD and 90 VSS stacks a quadrant, 57 a rail on the
+rotator). Each stack has 15, 15 and 10 cuts (1.72 ohm), with M7 pads 0.51 um
+wide. The partitions' M8 straps moved into the bands free of M6 pins. The top
+mesh's M8 pairs take the offset that puts one pair in each station strip and
+each channel beside the rotator, 1 um clear of the partitions. Six rows over
+both station strips (1.783 to 251.783 um) read worse in the scratch solve,
+3.76% and 3.97% against 3.23% and 3.38%.
+
+==============================  ====================  ======================  ======================
+Check                           Database              Before (run top 13's    After (new grid)
+                                                      grid)
+==============================  ====================  ======================  ======================
+Own, ``trf_quadrant``           run quadrant 8        1.543%, 1.571%          0.774%, 0.756%
+Own, ``trf_coarse_rotator``     run rotator 13        2.100%, 2.157%          0.881%, 0.860%
+Own, ``insula_trf``             top 13 copy           4.400%, 4.786%          2.943%, 3.414%
+Own, summed                     all three             6.500%, 6.943%          3.824%, 4.274%
+Own, quadrant landings at the   top 13 copy           1.64%, 1.55%            1.11%, 1.09%
+top
+Sign-off ``ir``                 top 13 copy           15.07%, 14.39%          12.45%, 12.07%
+Sign-off's power, pins cut at   top 13 copy           4.52%, 4.52%            3.23%, 3.38%
+the landings
+==============================  ====================  ======================  ======================
+
+Each cell gives VDD, then VSS. The own check runs at 2 mW per macro with the
+workload's activity (156.09 mW at the top). The partition figures are fed from
+the stacks of the grid in their column. The last row is the scratch solve, with
+the kit's layer resistances and the instance power of sign-off's power check,
+and with the partitions' pins cut to the stack landings.
+
+Both partitions now meet 1% without a change of their own grids. The rotator
+keeps 0.12 points of margin. A rotator grid with M5 straps every 2.7 um
+instead of 5.4 um read 0.443% and 0.436% on the same stacks.
+
+What is left
+------------
+
+The top misses its 2% in the north station strip. The worst pin is the clock
+buffer ``clkbuf_1_0_0_u_north_station.read_data_clock`` at (94.6, 249.2) um,
+20.6 mV on VDD and 23.9 mV on VSS. The strip draws 11.7 mW of the top's
+19.7 mW (sign-off's power table), most of it in its upper rows. Its rows near
+the M8 pair (242.76 to 247.56 um) drop about 12 mV, and the rows above it up
+to 6 mV more along the M5 straps. The quadrant landings are at 1.1%, so the
+mesh itself is within its share. The strip's M5 straps were not doubled,
+because 3,122 of the top's port pins are on M5 along the north and south
+edges, and the straps would take their tracks. A second M8 pair in the strip
+was tried, and pdngen built its VDD strap but not its VSS strap. A single VSS
+strap above the pair was not built either, which was not looked into.
+
+Sign-off's top check stays near 12% on the new grid, because every
+partition's current enters at the middle of its M6 pins. Drawn at the stack
+landings, sign-off's power reads 3.23% and 3.38% in the scratch solve, so the
+top would still fail sign-off's 2% by the north strip alone. The abstract's
+M6 supply pins could be written in pieces centred on the top's stack
+columns, but a trial with 5.4 um pieces made pdngen drop the stacks that
+straddled two pieces (562 failed vias against 122).
+
+The new grid was neither routed nor checked by the kit's DRC deck. The denser
+stacks close 13.2% of M7 over the partitions instead of 5.3%, and in run top 9
+M7 overflowed beside stacks as wide as the M9 strap. The M5 to M8 stacks,
+each of which closes six M6 tracks, number 202 a rail against 200 before.
