@@ -5,7 +5,8 @@ The plan was worked through case by case against the requirements: ordinary
 operation, limits and errors, mode changes and the budgets. Each row below is a
 fault that a concrete case showed, with the fix now in the design and the test
 or run that covers it. Rows R1 to R11 come from the first review of the plan,
-rows S1 to S3 from a second one.
+rows S1 to S3 from a second one, and rows P1 to P10 from a review of
+the changed power grid plan by a reviewer with no part in it.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +148,79 @@ rows S1 to S3 from a second one.
        the interface states, and the SDC sets them with the mean arrival as
        reference. The neighbours' clocks are balanced to that arrival.
      - sign-off port budgets in mode func
+   * - P1
+     - serious
+     - The changed grid still misses the drop shares at 2 mW per macro: the
+       top reads 2.943% on VDD and 3.414% on VSS against 2%, and summed with
+       the rotator 3.824% and 4.274% against 3%. The worst pin is a north
+       station clock buffer at (94.6, 249.2) um, in the strip's upper rows.
+     - Open. The north strip's own grid (a second M8 pair, or M5 straps at
+       half the pitch) is the next change; the strip has 16.55 um clear of
+       the quadrants.
+     - project IR check at 2 mW per macro (``make check-ir-insula_trf``);
+       pending row ``ir-2mw``
+   * - P2
+     - serious
+     - Sign-off reads the changed grid at 12.45% and 12.07%. It draws each
+       partition's current at the middle of its M6 pins and takes the
+       macros' Liberty power (5.5 mW each, 271.5 mW in all), and the project
+       cannot lower that power to the specification's 2 mW.
+     - Open, listed in ``signoff/pending`` with both figures and the cause.
+       A solve at sign-off's power with the partition pins cut at the stack
+       landings reads 3.23% and 3.38%.
+     - sign-off ``ir`` on the top; pending row ``insula_trf:ir``
+   * - P3
+     - moderate
+     - The shares are taken at 0.7 V, the TT supply that sign-off uses for
+       power, while the targets are stated at SS and 0.63 V. At 0.63 V and
+       the same power every drop rises by a factor of 1.235, and the rotator
+       (0.881%) would fail its 1%.
+     - Open. The drop is judged at sign-off's power corner (TT, 0.7 V); the
+       SS figure is to be added to the own check's report.
+     - project IR check
+   * - P4
+     - minor
+     - Three columns of stack cuts give a 0.28 um M7 pad and five give
+       0.51 um, so six would give 0.622 um, under the stated 0.64 um limit
+       that six columns were said to break in run top 10.
+     - Five columns are kept; the deck judges them in the next routed top.
+     - sign-off ``drc`` on the next top run
+   * - P5
+     - minor
+     - V8 has 10 cuts a stack where V6 and V7 have 15 (1.72 ohm instead of
+       1.51 ohm).
+     - None needed: 0.75 mV per quadrant stack.
+     - none
+   * - P6
+     - minor
+     - The VDD and VSS points of a site are 3.2 um apart, which no bump array
+       allows.
+     - The points model the package grid's feed onto the M9 straps, one per
+       rail at each 50 um site, not drawn bumps.
+     - none
+   * - P7
+     - minor
+     - The north channel's M8 pair ends 0.976 um from the north quadrants,
+       under the stated 1 um clearance.
+     - The clearance is 0.976 um; the text states it so.
+     - next top run's ``drc``
+   * - P8
+     - minor
+     - Top M5 straps every 5.4 um fall off the 0.048 um M5 track grid on
+       every second strap.
+     - Open for the north strip change (5.376 um keeps them on track).
+     - none yet
+   * - P9
+     - minor
+     - The macro bands and the M9 share were misquoted (12.96 to 46.56 um
+       for 13.50 to 47.10 um; 38% is the pairs' footprint, the metal is
+       25.6%).
+     - Corrected in the plan.
+     - none
+   * - P10
+     - minor
+     - The plan's Power section still named three columns of cuts and was
+       silent on the M7 that the stacks close.
+     - The section gives five columns and 13.2% of M7 closed over the
+       partitions.
+     - next top run's global route

@@ -522,15 +522,138 @@ four placements, so each budget takes the longest wire of the four.
 Power
 -----
 
-The top grid is a mesh on M8 and M9 fed from bump points on a 50 um pitch per
-rail, with rows of bumps over the macro bands. It reaches each partition's M6
-straps through via stacks. Partitions have M1 and M2 rails and M5 and M6
-straps, and the quadrant reaches its macros' M4 supply pins from M5. The
-top's own cells have M1 and M2 rails and M5 straps, which reach M8 directly.
-Via stacks that cross signal layers are kept narrow: three columns of cuts
-from M9 down to a partition's M6 straps, which keeps their M7 pads within the
-kit's M7 width limit, and M7 is closed along each stack column over the
-partitions, where a wire could not step around a stack, and four rows of cuts from M5 up to M8, which close six M6
-tracks instead of 24 under each M8 strap in the channels. The 3%
-static drop is shared out as 2% for the top and 1% for each partition,
-because the drops of the levels add. The analysis uses 2 mW per macro.
+The top grid is a mesh of M8 and M9 strap pairs fed from a bump array that
+covers the whole die. Every M9 strap of a net drops a via stack onto every M6
+supply pin of that net in the partitions it crosses. Partitions keep their own
+M1 and M2 rails and M5 and M6 straps, and the quadrant reaches its macros' M4
+supply pins from M5. The top's own cells in the station strips and channels
+have M1 and M2 rails and M5 straps every 5.4 um, which reach M8 directly.
+``flow/insula_trf/pdn.tcl`` builds the grid and ``flow/insula_trf/post_pdn.tcl``
+writes the bump points to ``power_sources.toml``, whose lines go into the
+``[power]`` sources of ``signoff/insula_trf.toml``.
+
+Bump array
+~~~~~~~~~~
+
+Each rail has a bump every 50 um in both directions, and the array is centred
+on the die (253.566 um square, centre at 126.783 um). Five columns and five
+rows fit, so each rail has 25 bumps.
+
+=====  ===========================================  ===========================
+Axis   Bump sites (um)                              Edge to the outer site (um)
+=====  ===========================================  ===========================
+x      26.783, 76.783, 126.783, 176.783, 226.783    26.783 on both sides
+y      26.783, 76.783, 126.783, 176.783, 226.783    26.783 on both sides
+=====  ===========================================  ===========================
+
+At each site the VDD bump sits on the VDD M9 strap 1.6 um east of the site
+and the VSS bump on the VSS strap 1.6 um west of it. The outer rows lie over
+the quadrants' macro bands (13.50 to 47.10 um and 201.88 to 235.48 um), and
+no point of the die is further than 26.8 um from a bump row or column, so the
+station strips are covered like the rest of the die. The earlier rows (30.46
+to 218.54 um) left the north edge 35.0 um beyond the last row.
+
+Mesh
+~~~~
+
+================  =========================================================
+Item              Value
+================  =========================================================
+M9 straps         1.6 um wide, 1.6 um apart in each pair, a pair every
+                  12.5 um, centred on the die (VDD at 15.883 + 12.5k um,
+                  VSS at 12.683 + 12.5k um, 19 straps a rail)
+M8 straps         the same pairs, offset so that each station strip and
+                  each channel beside the rotator holds one pair at least
+                  0.97 um clear of the partitions (pairs from 5.26 + 12.5k um,
+                  the north strip's from 242.76 um)
+Bumps             on every fourth M9 pair, 50 um apart along the strap
+Partition M8      one pair in each band of a partition free of M6 supply
+                  pins and at least 7.2 um tall (three in each quadrant,
+                  none over the rotator)
+M8 to M9 vias     196 cuts at each crossing (0.114 um pitch)
+M5 to M8 stacks   four rows of cuts at 0.078 um pitch, as before
+================  =========================================================
+
+M8 and M9 carry no signal wiring at the top, because signals stop at M7. The
+pairs' footprint covers 38% of M9 (the metal itself 25.6%), and the same
+share of M8 outside the partitions.
+
+Stacks to the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================  ===================  ===================
+Figure                     Before               After
+=========================  ===================  ===================
+M9 straps over a quadrant  5 a rail             9 a rail
+Quadrant pins with stacks  8 of 11 (VDD),       11 of 11 (VDD),
+                           7 of 10 (VSS)        10 of 10 (VSS)
+Stacks, VDD / VSS          192 / 172            453 / 417
+Cuts V6, V7, V8            9, 9, 6              15, 15, 10
+Stack resistance           2.87 ohm             1.72 ohm
+M7 pad width               0.28 um              0.51 um
+M7 closed over partitions  5.3%                 13.2%
+=========================  ===================  ===================
+
+Each stack takes five columns and three rows of cuts at 0.114 um. Its M7 pad
+stays under the kit's 0.64 um M7 width limit, which six columns broke in run
+top 10. The stack resistance uses the kit's cut resistances (8.2 ohm for V6
+and V7, 6.3 ohm for V8). Before, the partitions' M8 straps ran over three of
+the quadrant's eleven VDD pins and blocked the stacks there. They now stand
+in the bands free of M6 pins. A partition M8 strap closer than
+1.2 um to an M6 pin blocks the stacks on that pin, which is why the rotator,
+whose free bands are 6.3 and 6.6 um tall, has no M8 of its own.
+
+``stack_blockage.tcl`` closes M7 along each stack column over the partitions,
+so the denser stacks take 13.2% of M7 there instead of 5.3%. In run top 9,
+stacks as wide as the M9 strap closed 25 M7 tracks each and M7 overflowed
+beside every strap, so you should check the M7 overflow of the next global
+route.
+
+Drop shares
+~~~~~~~~~~~
+
+The static drop must stay within 3% of 0.7 V on each rail at 2 mW per macro.
+The drops of the levels add, so the share is 1% (7 mV) for each partition and
+2% (14 mV) for the top. Standard cells draw the power of the workload that
+sign-off simulates.
+
+========================  ==========  ==========  ==========  ==========
+Level                     Power (mW)  Current     Share       Share
+                                      (mA)        (%)         (mV)
+========================  ==========  ==========  ==========  ==========
+``trf_quadrant``          30.03       42.9        1           7
+``trf_coarse_rotator``    17.20       24.6        1           7
+``insula_trf``            156.09      223.0       2           14
+========================  ==========  ==========  ==========  ==========
+
+The top's figure includes the partitions. Each bump carries 8.9 mA on
+average, each quadrant stack 0.43 mA (0.75 mV across 1.72 ohm), and the die
+draws 2.43 W/mm2. Sign-off's power is higher (271.5 mW, 15.5 mA a bump,
+4.22 W/mm2), because it powers each macro from its Liberty view at 5.512 mW.
+
+Drop figures
+~~~~~~~~~~~~
+
+The own check (``make check-ir-<level>``) gives these figures on the full
+run's databases, with the top's grid rebuilt on a copy of run top 13's final
+database. Each cell gives VDD, then VSS.
+
+========================  ==============  ==============  ==========
+Level                     Run top 13's    This grid       Share
+                          grid
+========================  ==============  ==============  ==========
+``trf_quadrant``          1.543%, 1.571%  0.774%, 0.756%  1%
+``trf_coarse_rotator``    2.100%, 2.157%  0.881%, 0.860%  1%
+``insula_trf``            4.400%, 4.786%  2.943%, 3.414%  2%
+Summed                    6.500%, 6.943%  3.824%, 4.274%  3%
+========================  ==============  ==============  ==========
+
+Both partitions meet their share, and the quadrant's stack landings stand at
+1.11% and 1.09% at the top. The top misses its share in the upper rows of the
+north station strip, which draw most of the strip's 11.7 mW through M5
+straps 5.4 um apart. The worst pin is the clock buffer
+``clkbuf_1_0_0_u_north_station.read_data_clock`` at (94.6, 249.2) um.
+Sign-off reads this grid at 12.45% on VDD and 12.07% on VSS (run top 13's
+grid: 15.07% and 14.39%), because it draws each partition's current from the
+middle of its M6 pins and powers each macro at 5.512 mW.
+

@@ -44,5 +44,5 @@ lib = { slow = "build/insula_trf/views/trf_coarse_rotator_slow.lib", fast = "bui
 
 # Bump points on the M9 straps, as flow/insula_trf/post_pdn.tcl writes them for this floorplan
 [power]
-sources.VDD = [["M9", 28.404, 30.460], ["M9", 28.404, 77.480], ["M9", 28.404, 124.500], ["M9", 28.404, 171.520], ["M9", 28.404, 218.540], ["M9", 78.404, 30.460], ["M9", 78.404, 77.480], ["M9", 78.404, 124.500], ["M9", 78.404, 171.520], ["M9", 78.404, 218.540], ["M9", 128.404, 30.460], ["M9", 128.404, 77.480], ["M9", 128.404, 124.500], ["M9", 128.404, 171.520], ["M9", 128.404, 218.540], ["M9", 178.404, 30.460], ["M9", 178.404, 77.480], ["M9", 178.404, 124.500], ["M9", 178.404, 171.520], ["M9", 178.404, 218.540], ["M9", 228.404, 30.460], ["M9", 228.404, 77.480], ["M9", 228.404, 124.500], ["M9", 228.404, 171.520], ["M9", 228.404, 218.540]]
-sources.VSS = [["M9", 25.204, 30.460], ["M9", 25.204, 77.480], ["M9", 25.204, 124.500], ["M9", 25.204, 171.520], ["M9", 25.204, 218.540], ["M9", 75.204, 30.460], ["M9", 75.204, 77.480], ["M9", 75.204, 124.500], ["M9", 75.204, 171.520], ["M9", 75.204, 218.540], ["M9", 125.204, 30.460], ["M9", 125.204, 77.480], ["M9", 125.204, 124.500], ["M9", 125.204, 171.520], ["M9", 125.204, 218.540], ["M9", 175.204, 30.460], ["M9", 175.204, 77.480], ["M9", 175.204, 124.500], ["M9", 175.204, 171.520], ["M9", 175.204, 218.540], ["M9", 225.204, 30.460], ["M9", 225.204, 77.480], ["M9", 225.204, 124.500], ["M9", 225.204, 171.520], ["M9", 225.204, 218.540]]
+sources.VDD = [["M9", 28.383, 26.783], ["M9", 28.383, 76.783], ["M9", 28.383, 126.783], ["M9", 28.383, 176.783], ["M9", 28.383, 226.783], ["M9", 78.383, 26.783], ["M9", 78.383, 76.783], ["M9", 78.383, 126.783], ["M9", 78.383, 176.783], ["M9", 78.383, 226.783], ["M9", 128.383, 26.783], ["M9", 128.383, 76.783], ["M9", 128.383, 126.783], ["M9", 128.383, 176.783], ["M9", 128.383, 226.783], ["M9", 178.383, 26.783], ["M9", 178.383, 76.783], ["M9", 178.383, 126.783], ["M9", 178.383, 176.783], ["M9", 178.383, 226.783], ["M9", 228.383, 26.783], ["M9", 228.383, 76.783], ["M9", 228.383, 126.783], ["M9", 228.383, 176.783], ["M9", 228.383, 226.783]]
+sources.VSS = [["M9", 25.183, 26.783], ["M9", 25.183, 76.783], ["M9", 25.183, 126.783], ["M9", 25.183, 176.783], ["M9", 25.183, 226.783], ["M9", 75.183, 26.783], ["M9", 75.183, 76.783], ["M9", 75.183, 126.783], ["M9", 75.183, 176.783], ["M9", 75.183, 226.783], ["M9", 125.183, 26.783], ["M9", 125.183, 76.783], ["M9", 125.183, 126.783], ["M9", 125.183, 176.783], ["M9", 125.183, 226.783], ["M9", 175.183, 26.783], ["M9", 175.183, 76.783], ["M9", 175.183, 126.783], ["M9", 175.183, 176.783], ["M9", 175.183, 226.783], ["M9", 225.183, 26.783], ["M9", 225.183, 76.783], ["M9", 225.183, 126.783], ["M9", 225.183, 176.783], ["M9", 225.183, 226.783]]

@@ -8,30 +8,24 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # Find the partitions
 set partitions {}
-set quadrant_boxes {}
 foreach inst [$block getInsts] {
-    switch [[$inst getMaster] getName] {
-        trf_quadrant {
-            lappend partitions $inst
-            lappend quadrant_boxes [$inst getBBox]
-        }
-        trf_coarse_rotator {
-            lappend partitions $inst
-            set rotator_box [$inst getBBox]
-        }
+    if {[[$inst getMaster] getName] in {trf_quadrant trf_coarse_rotator}} {
+        lappend partitions $inst
     }
 }
 
 # Mesh sizes
-# Each rail has a bump every 50 um, so the straps of each rail are 25 um
-# apart in both directions and every second crossing carries a bump.
+# Each rail has a bump every 50 um, centred on the die. M8 and M9 carry a
+# strap pair every 12.5 um, so every fourth M9 pair holds a column of bumps,
+# and every M9 strap drops a stack onto each partition pin of its net.
 set mesh_width 1.6
 set mesh_spacing 1.6
-set mesh_pitch 25.0
+set mesh_pitch 12.5
 
 # Offset of a strap pair centred on a coordinate, all in microns
 proc pair_offset {centre origin width spacing pitch} {
@@ -40,40 +34,65 @@ proc pair_offset {centre origin width spacing pitch} {
     return [format %.3f $offset]
 }
 
-# Locate the channels
-set west_edge [tcl::mathfunc::min {*}[lmap box $quadrant_boxes {$box xMax}]]
-set east_edge [tcl::mathfunc::max {*}[lmap box $quadrant_boxes {$box xMin}]]
-set south_row_top [tcl::mathfunc::min {*}[lmap box $quadrant_boxes {$box yMax}]]
-set north_row_bottom [tcl::mathfunc::max {*}[lmap box $quadrant_boxes {$box yMin}]]
-set centre_channel [expr {($west_edge + $east_edge) / 2.0 / $dbu}]
-set south_channel [expr {($south_row_top + [$rotator_box yMin]) / 2.0 / $dbu}]
-set north_channel [expr {([$rotator_box yMax] + $north_row_bottom) / 2.0 / $dbu}]
+# Centre the M9 pairs on the die
+set die_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
+set m9_offset [pair_offset $die_x $core_x $mesh_width $mesh_spacing $mesh_pitch]
 
-# Place the mesh
-# A pair of M9 straps runs down the centre channel, which no other M9 strap
-# reaches. M8 takes two sets of straps, one centred on each channel beside
-# the rotator. Each set also crosses the station strip beyond it, because
-# the strips are about 100 um from the channels.
-set m9_offset [pair_offset $centre_channel $core_x $mesh_width $mesh_spacing $mesh_pitch]
-set m8_south_offset [pair_offset $south_channel $core_y $mesh_width $mesh_spacing $mesh_pitch]
-set m8_north_offset [pair_offset $north_channel $core_y $mesh_width $mesh_spacing $mesh_pitch]
-puts "pdn: M9 offset $m9_offset um, M8 offsets $m8_south_offset and $m8_north_offset um"
+# Place the M8 pairs
+# Each station strip and each channel beside the rotator must hold a whole
+# pair at least 1 um clear of the partitions, or pdngen drops the strap next
+# to the partition. Of the offsets that suit all four, the highest is taken,
+# which puts the north strip's pair nearest the north station's upper rows.
+# That station draws 11.7 mW of the top's 19.7 mW (run top 13).
+set pair [expr {2 * $mesh_width + $mesh_spacing}]
+set margin 1.0
+set quadrant_boxes {}
+foreach inst $partitions {
+    if {[[$inst getMaster] getName] eq "trf_quadrant"} { lappend quadrant_boxes [$inst getBBox] }
+    if {[[$inst getMaster] getName] eq "trf_coarse_rotator"} { set rotator_box [$inst getBBox] }
+}
+set um [expr {1.0 / $dbu}]
+set south_row_bottom [expr {[tcl::mathfunc::min {*}[lmap box $quadrant_boxes {$box yMin}]] * $um}]
+set south_row_top [expr {[tcl::mathfunc::min {*}[lmap box $quadrant_boxes {$box yMax}]] * $um}]
+set north_row_bottom [expr {[tcl::mathfunc::max {*}[lmap box $quadrant_boxes {$box yMin}]] * $um}]
+set north_row_top [expr {[tcl::mathfunc::max {*}[lmap box $quadrant_boxes {$box yMax}]] * $um}]
+set rows [list \
+    south_strip $core_y [expr {$south_row_bottom - $margin}] \
+    south_channel [expr {$south_row_top + $margin}] [expr {[$rotator_box yMin] * $um - $margin}] \
+    north_channel [expr {[$rotator_box yMax] * $um + $margin}] [expr {$north_row_bottom - $margin}] \
+    north_strip [expr {$north_row_top + $margin}] [expr {[$core yMax] * $um}]]
+proc pair_fits {bottom pitch pair rows} {
+    foreach {name low high} $rows {
+        set start [expr {$bottom + ceil(($low - $bottom) / $pitch) * $pitch}]
+        if {$start + $pair > $high} { return 0 }
+    }
+    return 1
+}
+set step 0.01
+set fits {}
+for {set index 0} {$index * $step < $mesh_pitch} {incr index} {
+    lappend fits [pair_fits [expr {$core_y + $index * $step}] $mesh_pitch $pair $rows]
+}
 
-# Check that each station strip holds a pair of M8 straps
-set pair [expr {$mesh_width + $mesh_spacing + $mesh_width}]
-set south_strip_top [tcl::mathfunc::min {*}[lmap box $quadrant_boxes {$box yMin}]]
-set north_strip_bottom [tcl::mathfunc::max {*}[lmap box $quadrant_boxes {$box yMax}]]
-set strips [list south $core_y [expr {$south_strip_top / double($dbu)}] $m8_south_offset \
-    north [expr {$north_strip_bottom / double($dbu)}] [expr {[$core yMax] / double($dbu)}] $m8_north_offset]
-foreach {name low high offset} $strips {
-    set start [expr {$core_y + $offset - $mesh_width / 2.0}]
-    set first [expr {$start + ceil(($low - $start) / $mesh_pitch) * $mesh_pitch}]
-    if {$first + $pair > $high} {
-        error "pdn.tcl: no M8 strap pair fits in the $name station strip ($low to $high um)"
+# Take the highest offset of the longest run that fits, around the pitch
+set count [llength $fits]
+set best_length 0
+set length 0
+for {set index 0} {$index < 2 * $count} {incr index} {
+    if {[lindex $fits [expr {$index % $count}]]} { incr length } else { set length 0 }
+    if {$length > $best_length && $length <= $count} {
+        set best_length $length
+        set best_end $index
     }
 }
+if {!$best_length} {
+    error "pdn.tcl: no M8 offset puts a strap pair in every station strip and channel"
+}
+set bottom [expr {fmod($best_end * $step, $mesh_pitch)}]
+set m8_offset [format %.3f [expr {$bottom + $mesh_width / 2.0}]]
+puts "pdn: M9 pairs centred on x = $die_x um, M9 offset $m9_offset um, M8 offset $m8_offset um"
 
 # Top logic grid
 # Rails and M5 straps serve the station strips and the channels, and the M5
@@ -85,24 +104,8 @@ define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
-add_pdn_stripe -grid {top} -layer {M8} -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_south_offset
-add_pdn_stripe -grid {top} -layer {M8} -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_north_offset
+add_pdn_stripe -grid {top} -layer {M8} -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset
 add_pdn_stripe -grid {top} -layer {M9} -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset
-
-# Add an M9 pair over the centre of each quadrant column
-# The quadrants' current enters the top at their M6 supply pins, which are
-# 0.288 um wide. In run top 10 it spread along them from the quadrant's
-# centre to the nearest stacks 12.4 um away, and the quadrant instances
-# dropped 131 mV, 18.8% of the supply. A pair centred on each column puts a
-# stack beside that entry point. The pairs fall between the mesh pairs.
-set column_centres [lmap box $quadrant_boxes {expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}}]
-set west_column [tcl::mathfunc::min {*}$column_centres]
-set east_column [tcl::mathfunc::max {*}$column_centres]
-set column_pitch [expr {$east_column - $west_column}]
-set column_offset [pair_offset $west_column $core_x $mesh_width $mesh_spacing $column_pitch]
-add_pdn_stripe -grid {top} -layer {M9} -width $mesh_width -spacing $mesh_spacing -pitch $column_pitch \
-    -offset $column_offset -number_of_straps 2
-puts "pdn: quadrant column pairs at $west_column and $east_column um"
 
 # Connect the layers
 # V6 cuts need 78 nm and V8 cuts 114 nm, wider than pdngen's default arrays.
@@ -116,22 +119,63 @@ add_pdn_connect -grid {top} -layers {M2 M5}
 add_pdn_connect -grid {top} -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114 0.114}
 
+# Find the free bands of a partition between its M6 supply pins
+# Returns the bottom and top of each band, in microns and top coordinates.
+# The partitions stand in R0, MX, MY or R180, so only a flip in y matters.
+proc free_bands {inst dbu} {
+    set bbox [$inst getBBox]
+    set flipped [expr {[$inst getOrient] in {MX R180}}]
+    set pins {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M6"} continue
+                if {$flipped} {
+                    lappend pins [list [expr {[$bbox yMax] - [$box yMax]}] [expr {[$bbox yMax] - [$box yMin]}]]
+                } else {
+                    lappend pins [list [expr {[$bbox yMin] + [$box yMin]}] [expr {[$bbox yMin] + [$box yMax]}]]
+                }
+            }
+        }
+    }
+    set bands {}
+    set low [$bbox yMin]
+    foreach pin [lsort -integer -index 0 $pins] {
+        lassign $pin bottom top
+        if {$bottom > $low} { lappend bands [list [expr {$low / double($dbu)}] [expr {$bottom / double($dbu)}]] }
+        set low [expr {max($low, $top)}]
+    }
+    if {[$bbox yMax] > $low} { lappend bands [list [expr {$low / double($dbu)}] [expr {[$bbox yMax] / double($dbu)}]] }
+    return $bands
+}
+
 # Reach the partitions
 # A macro grid's via stacks keep the top grid's M7 and M8 off the whole
-# partition, so each partition carries its own M8 straps, in line with the
-# south set. Via stacks drop from the M9 straps to the partition's M6 supply
-# pins wherever they cross. A stack as wide as the 1.6 um M9 strap closed 25
-# M7 tracks every 5.4 um under each strap, and the slice wires over the
-# quadrant rows overflowed M7 beside every strap (run top 9). With six
-# columns of cuts the M7 pads were 0.67 and 0.92 um wide, over the kit's
-# 0.64 um M7 width limit (20 markers in run top 10), so each stack takes
-# three columns.
+# partition, so each partition carries its own M8 straps. They stand in the
+# bands free of M6 supply pins, so that every M6 pin of either net gets a
+# stack under every M9 strap of its net that crosses it.
+# Each stack takes five columns of cuts, whose M7 pads are 0.51 um wide. Six
+# made pads of 0.67 and 0.92 um, over the kit's 0.64 um M7 width limit (20
+# markers in run top 10), and stacks as wide as the M9 strap overflowed M7
+# beside every strap (run top 9). A partition M8 strap closer than 1.2 um to
+# an M6 pin blocks the stacks on that pin.
+set clearance 1.2
 foreach inst $partitions {
     set name [$inst getName]
     set bottom [expr {[[$inst getBBox] yMin] / double($dbu)}]
-    set offset [pair_offset $south_channel $bottom $mesh_width $mesh_spacing $mesh_pitch]
+    set height [expr {[[$inst getBBox] yMax] / double($dbu) - $bottom}]
     define_pdn_grid -name $name -voltage_domains {CORE} -macro -instances "^$name\$" -grid_over_boundary
-    add_pdn_stripe -grid $name -layer {M8} -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $offset
-    add_pdn_connect -grid $name -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 3
+    set straps 0
+    foreach band [free_bands $inst $dbu] {
+        lassign $band low high
+        if {$high - $low < $pair + 2 * $clearance} continue
+        set offset [format %.3f [expr {($low + $high - $pair + $mesh_width) / 2.0 - $bottom}]]
+        add_pdn_stripe -grid $name -layer {M8} -width $mesh_width -spacing $mesh_spacing -pitch $height \
+            -offset $offset -number_of_straps 1
+        incr straps
+    }
+    puts "pdn: $name has $straps M8 strap pairs in its free bands"
+    add_pdn_connect -grid $name -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 5
     add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch {0.114 0.114}
 }
