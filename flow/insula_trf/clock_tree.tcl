@@ -464,12 +464,6 @@ foreach side {north south middle} {
     }
     if {[llength $free]} {
         lassign [htree::mean_position $free] x y
-        # Root the registers between the strips at the logic tap
-        # Rooted beside the reset port register at the west edge in run top
-        # 13, the root's balance stages stood there too, and the weak first
-        # stage took the 112 um wire from the tap: that register arrived
-        # 22 ps after every other top register. Here the root drives the wire.
-        if {$side eq "middle"} { lassign [htree::centre [$block findInst htree_tap_logic]] x y }
         set free_net [htree::buffer htree_free_$side x16f $feeder $x $y]
         $free_net setNonDefaultRule NULL
         foreach iterm $free { $iterm connect $free_net }
