@@ -46,6 +46,10 @@ rotator 13          c427e4b      sign-off      +24.4     0            +12.4     
 quadrant 9a         2e7b907+     sign-off      +5.7      0            +11.4      12,162      10,136  3,041
 quadrant 9          d30b781      sign-off      +5.7      0            +11.4      0           0       3,041
 top 13              2e7b907      sign-off      -57.6     -234.9       +5.8       1,326       4       3,608
+top 14a             9e192f0      clock tree    -227.8    n/r          n/r        n/r         n/r     n/r
+top 14b             ed3d502      clock tree    -231.5    n/r          n/r        n/r         n/r     n/r
+rotator 13b         c427e4b      sign-off      +24.4     0            +12.4      0           0       2,984
+top 14              abe2735      sign-off      -181.0    -2,744.0     -9.8       1,132       45      4,032
 ==================  ===========  ============  ========  ===========  =========  ==========  ======  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator
@@ -149,3 +153,21 @@ Top 13 is the top of that full run, with the clone brought forward to 2e7b907
 (top flow files only) before its first stage, on the views of quadrant 8 and
 rotator 13. Its overflow is the router's, and its slack, hold, DRC and area
 are sign-off's (``insula_trf/routed.rst``).
+
+Top 14a and top 14b are two trials of the command arbiter's place, run at
+the clock tree stage in the build folder and stopped there. In top 14a the
+arbiter's registers were held in the south strip, and in top 14b the same
+with the four ready registers at their own pins. Their slack is the flow's
+own after the repair that follows the tree, with ``scan_en`` free
+(``insula_trf/routed.rst``, run top 14).
+
+Rotator 13b is sign-off run again on the rotator's build folder (the
+database of run rotator 13, with its GDS written again after that run's
+sign-off), so that the top's sign-off finds a rotator report on the GDS it
+merges. Its figures equal run rotator 13's.
+
+Top 14 is the top on the views of runs quadrant 9 and rotator 13, written by
+the partition view script of commit abe2735, with the four ready registers at
+their pins, the H-tree's routed allowance, lockup latches in the top's scan
+chains and sized hold cells. Its overflow is the router's first global route,
+and its slack, hold, DRC and area are sign-off's (``insula_trf/routed.rst``).

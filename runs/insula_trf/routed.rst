@@ -362,3 +362,95 @@ machine: quadrant and rotator side by side (1 h 42 min and 1 h 16 min to
 GDS), the top 1 h 43 min from its views to GDS beside the partitions'
 sign-off runs, the top's sign-off 32 minutes at 12 threads, and the checks
 about 12 minutes.
+
+Run top 14: views from the flat-checked view script
+---------------------------------------------------
+
+Run top 14 is the top on the views of runs quadrant 9 and rotator 13, written
+by the partition view script of commit abe2735, which measures each input's
+checks at eight input slews with the derates and gives the pins the cells'
+slew limit (``flat_timing.rst``). It is built from commit abe2735 in the build
+folder at 8 threads; its synthesis and floorplan come from commit 9e192f0,
+whose later commits change only placement-stage and later files. Besides the
+views it carries the H-tree's routed allowance, leaf clusters of 35 um, a 30%
+slew margin, the four ready registers at their own pins, the top's scan
+chains ordered by clock with lockup latches, and hold cells sized to the
+delay they need.
+
+Two trials of the arbiter's place came first (runs top 14a and 14b, stopped
+after the clock tree stage). Held whole in the south strip, the arbiter moved
+the double crossing to the north: ``n_wr_valid`` ran to the accept gate beside
+the arbiter and back to the north write data gate, and the repair after the
+tree stalled at -227.8 ps. With the ready registers at their pins as well,
+the configuration decode followed the arbiter south and ``n_wr_data[16]``
+crossed the die twice to ``n_rd_ready`` (-284.2 ps before the repair). Run
+top 14 leaves the arbiter to the placer and holds only the ready registers.
+A timing-driven global placement of the same database, tried in a work
+folder, ran without the RSZ-2008 stop of earlier versions but left the
+clock tree stage at -228.7 ps and a TNS of -14,039 ps against -114.2 ps and
+-531.8 ps, so it was not kept.
+
+=====================  ==============================================================
+Check                  Run top 14 (run top 13 in brackets)
+=====================  ==============================================================
+verdict                SIGNOFF FAIL
+slack                  setup -181.0 ps at SS, ``s_out_cmd_valid`` to
+                       ``s_out_cmd_ready``, 52 endpoints, -2,744 ps in all (-57.6 ps);
+                       -49.7 ps at TT (+15.2); output setup -31.7 ps on scan_out[20]
+                       (-4.2 ps); hold -9.8 ps at FF, 29 endpoints from
+                       u_coarse_rotator/mo_data to the move-out queue (+5.8 ps)
+clocks                 port skew 40.7 ps, passes (43.1 ps); skew 98.3 ps; clock slew
+                       206.5 ps at TT on the reset port register and 54 more pins
+                       (65.8 ps on 15)
+electrical             4 pins over the 0.32 ns slew limit at SS, worst 0.334 ns (22
+                       pins, worst 0.384 ns)
+routing                376 router markers (57), beside the quadrants' corners at the
+                       centre channel (x = 120 to 122 um, y = 100 and 148 um)
+drc                    45 markers beyond a stock block's: M4 and M6 spacing, M6 bends
+                       (4)
+lvs                    34 shorts at the same corners (2)
+grid                   passes; the pending row for it is now stale (fail)
+ir                     15.12% VDD, 14.44% VSS, with each partition's own sign-off
+                       power, worst at u_quadrant1's pin middle (not measured)
+levels                 both partitions' reports pass on the GDS the top merges; the
+                       pending row for it is now stale (OPEN on quadrant 8)
+=====================  ==============================================================
+
+The flow's own figures: the clock tree stage gave tap arrivals with the
+routed allowance of 206.1 to 214.1 ps at the slow corner (spread 8.0 ps) and
+127.3 to 140.0 ps at the fast one (12.7 ps), 47 balance stages, and 2,708
+hold buffers (run top 13: 5,413), after which the sizing step reported 3,061
+hold cells sized down. The first global route overflowed by 1,132 (M6 711, M4 238, M2 106,
+M7 38), and the detailed route left 11,315 markers after its first round and
+371 after its eighth, in about an hour at 8 threads (53 minutes at 11 in
+top 13).
+
+The project's checks on this run (``make checks``): flat timing passes 76 of
+85. The tap spread is 3.5 ps slow, 9.7 ps typical and 15.4 ps fast (30.7,
+30.6 and 31.1 ps), insertion 544.7 ps and skew 76.9 ps at the slow corner
+(489.0 and 77.1 ps), annotation passes with no unannotated driver on a net
+with loads, and the eight neighbour links hold by 136.8 ps or more at the
+fast corner. It misses setup by 170.3 ps at SS (49 endpoints, the same
+handshake paths; commands -56.9 ps), func hold by 7.5 ps at FF (27 endpoints,
+partition to top), shift hold by 29.9 ps at SS and 28.8 ps at FF
+(``scan_en`` to the reset port register and 19 more), and slew on 12 pins at
+SS. The top's hold cells take 10.83% of its cell area (16.02%): 2,460 on the
+data ports, 2,829 on the scan chains (3,779) and 265 from partition to top.
+The scan shift passes on all 24 chains with the seven lockup latches. At 2 mW
+per macro the top's own drop is 3.96% and 4.53% on the old grid, summed
+6.06% and 6.69%.
+
+The setup miss is the ready registers' next state: each ready register stands
+at its pin, but its next-state gates also take the arbiter's state from the
+north strip and the other edge's valid, and the wire-length-driven placer
+leaves them beside the arbiter. ``s_out_cmd_valid`` then runs north to them
+and back to ``s_out_cmd_ready`` at the south pin, through an HB4 hold cell
+that the repair put on the port (138.5 ps). The tap allowance closed the tap
+spread, and the lockup latches cut the scan class of hold cells by a quarter,
+while the data port class grew. The clock slew miss came from rooting the
+reset port register at the logic tap, and commit b62127a takes that back.
+The routing faults sit where the slices climb the centre channel; commit
+e94dac2 (no M7 reserve) is aimed at them and was judged at global route only
+(``routing_markers.rst``).
+
+The layout picture is ``routed_top14.png``.

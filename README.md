@@ -8,54 +8,61 @@ copies of the bank quadrant `trf_quadrant`, one coarse rotator
 `trf_coarse_rotator`, and the top `insula_trf` with its own port stations and
 arbiter. The design is to be signed off flat.
 
-![Routed top: four quadrants around the rotator, with the port station strips at the north and south edges](runs/insula_trf/routed_top13.png)
+![Routed top: four quadrants around the rotator, with the port station strips at the north and south edges](runs/insula_trf/routed_top14.png)
 
-The picture is the routed top of run "top 13". The figures below name their
-run; each run is in `runs/runs.rst` with its commit. The newest come from the
-full `make signoff` run: runs quadrant 8, rotator 13 and top 13 and the
-project's own checks on them, from a clean clone of commit c427e4b brought
-forward to commit 2e7b907 before the top's first stage (those commits change
-only the top's flow files). Run quadrant 9 is run quadrant 8's routed database
-through the setup ECO of commit d30b781. The RTL is frozen (see below).
+The picture is the routed top of run "top 14". The figures below name their
+run; each run is in `runs/runs.rst` with its commit. The top's figures come
+from run top 14 (commit abe2735) and the project's own checks on it, with the
+partitions of run quadrant 9 (run quadrant 8's routed database from the full
+`make signoff` run of commit c427e4b, through the setup ECO of commit d30b781)
+and run rotator 13 (the same full run). The RTL is frozen (see below).
 
 ## Status
 
-The design is **not signed off**. Both partitions are: run rotator 13 ends
-SIGNOFF PASS in the full run, and run quadrant 9 ends SIGNOFF PASS once the
-final stage's setup ECO (flavour swaps on the extracted wires) lifts the one
-link input path from -0.6 ps to +5.7 ps. `runs/signoff.csv` holds run
-quadrant 9's figures and run rotator 12's, which run rotator 13 equals. The top of the full run (run top 13) is SIGNOFF FAIL, but
-much closer than before: setup -57.6 ps at SS on the south port's valid (10
-endpoints), hold met, port skew met, 65.8 ps of clock slew on 15 pins, 22
-slew pins, 53 router markers beside the quadrants' corners, 4 DRC markers and
-2 LVS shorts. Its strip feeders were left off the supply nets, which failed
-the grid check and stopped the IR analysis; commit 61b47e6 fixes that, and
-with the pins connected the top's drop reads 3.96% and 4.40% against 2%. The
-top has not yet been rebuilt on run quadrant 9 or with that fix. Flat timing
-meets insertion delay and skew, and misses setup by 130.8 ps on command and
-quadrant-to-rotator paths and the H-tree tap spread by 10.7 ps. A full
-`make -j2 signoff` took 4 h 10 min.
+The design is **not signed off**. Both partitions are: run quadrant 9 ends
+SIGNOFF PASS once the final stage's setup ECO (flavour swaps on the extracted
+wires) lifts the one link input path from -0.6 ps to +5.7 ps, and run rotator
+13 ends SIGNOFF PASS (its sign-off run again on the build folder, run rotator
+13b, gives the same figures). `runs/signoff.csv` holds run quadrant 9's
+figures and run rotator 12's, which run rotator 13 equals. The newest top,
+run top 14 (commit abe2735, on the views of runs quadrant 9 and rotator 13),
+is SIGNOFF FAIL: setup -181.0 ps at SS on the south move-out handshake, hold
+-9.8 ps at FF, 206.5 ps of clock slew on the reset port register, 376 router
+markers, 45 DRC markers and 34 LVS shorts at the quadrants' corners beside
+the centre channel, and an IR drop of 15.12% in sign-off's model. It closes
+the H-tree tap spread (3.5 ps slow, 15.4 ps fast in flat timing, from 30.7 and
+31.1 ps), the grid check and the levels check, and brings the top's hold cells
+from 16.02% to 10.83% of its cell area. Flat timing now agrees with the top
+timed on the partition views within a few ps, because the views carry their
+inputs' checks by input slew with the derates. Commits after run top 14 hold
+fixes that no routed top has seen yet: no M7 reserve in global routing (commit
+e94dac2, aimed at the corner markers), the redesigned power grid (commit
+f64cfe5) and the reset register's clock root (commit b62127a). The top's
+sign-off reads the macros at their Liberty power and each partition's current
+at its pin middles, so the project's IR check at 2 mW per macro stands in for
+it (`signoff/pending`, row `insula_trf:ir`). A full `make -j2 signoff` took
+4 h 10 min (run top 13).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Read and write throughput | 1.0 slice per cycle each | 1.0 and 1.0 | bench workload in every sign-off run |
 | Read latency | 7 cycles at most | 7 cycles | every bench run |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | all runs pass at every level; 100% lines and branches of each partition bench; quadrant 86.7% and 90%; rotator 93.3% and 90% | sign-off, runs quadrant 5, rotator 7 and top 9; passed again in runs quadrant 9, rotator 13 and top 13 |
-| Setup, slow corner | 0 or more | quadrant +5.7 ps, rotator +24.4 ps, top -57.6 ps (partitions as views) | sign-off, runs quadrant 9, rotator 13 and top 13 |
-| Hold, every corner | 0 or more | quadrant +11.4 ps, rotator +12.4 ps, top +5.8 ps at FF | sign-off, runs quadrant 9, rotator 13 and top 13 |
-| Flat timing, extracted | met | setup -130.8 ps at SS (commands, quadrant to rotator), hold -0.32 ps at FF on one endpoint; 48 of 61 checks pass | `make check-flat-timing`, full run (top 13) |
-| DRC and routing | no violation | partitions 0 and 0; top 53 router markers (57 in sign-off's reading), 4 DRC markers, 16 shorts to the supply nets, 2 LVS shorts | sign-off, runs quadrant 9, rotator 13 and top 13 |
-| Utilisation | quadrant 52%, rotator 50% (within 2 points) | quadrant 51.99%, rotator 51.10% | `make check-utilisation`, full run |
-| SLVT share | 35% of cells at most | quadrant 13.3%, rotator 33.2%, top 4.3% | `make check-vt-share`, full run |
-| Plain top channels | 12 um at most | 11.904 um | `make check-channels`, full run |
-| Tap spread, H-tree | 20 ps at most, every corner | 30.7 ps slow, 31.1 ps fast (fails) | flat timing, full run |
-| Insertion delay | 595 ps at most | 489.0 ps slow, 310.2 ps fast | flat timing, full run |
-| Skew, all registers flat | 100 ps at most | 77.1 ps slow, 60.1 ps fast | flat timing, full run |
-| Hold buffers | under 10% of cell area | quadrant 7.08%, rotator 5.73%, top 16.02% (fails), assembled 8.58% | `make check-hold-buffers`, full run |
-| Static IR drop | 1% per partition, 2% top, 3% together | sign-off: quadrant 0.662%, rotator 0.771%, top not measured in run top 13 (feeders off the supply nets; 3.96% and 4.40% with them connected); at 2 mW per macro: quadrant 1.671%, rotator 1.486%, top 8.41%, summed 10.09% (all fail) | sign-off, runs quadrant 9, rotator 13 and top 13; `make check-ir-*`, full run |
-| Scan shift, every chain | pattern returns | 24 of 24 chains, 20,506 flops | `make check-scan`, full run |
-| Four-state reset | no unknown control output | 0 unknown samples on the RTL and on the assembled netlists | `make check-reset-x`, full run |
-| Top global route | no overflow | 1,326, of which 909 on M6 | the flow's global route stage, run top 13 |
+| Setup, slow corner | 0 or more | quadrant +5.7 ps, rotator +24.4 ps, top -181.0 ps (partitions as views; -57.6 ps in run top 13) | sign-off, runs quadrant 9, rotator 13 and top 14 |
+| Hold, every corner | 0 or more | quadrant +11.4 ps, rotator +12.4 ps, top -9.8 ps at FF | sign-off, runs quadrant 9, rotator 13 and top 14 |
+| Flat timing, extracted | met | setup -170.3 ps at SS (handshakes; commands -56.9 ps), hold -7.45 ps at FF, shift hold -29.9 ps; 76 of 85 checks pass | `make check-flat-timing`, runs quadrant 9, rotator 13 and top 14 |
+| DRC and routing | no violation | partitions 0 and 0; top 376 router markers, 45 DRC markers, 34 LVS shorts (run top 13: 57, 4 and 2) | sign-off, runs quadrant 9, rotator 13 and top 14 |
+| Utilisation | quadrant 52%, rotator 50% (within 2 points) | quadrant 51.99%, rotator 51.10% | `make check-utilisation`, runs quadrant 9 and rotator 13 |
+| SLVT share | 35% of cells at most | quadrant 13.3%, rotator 33.2%, top 3.6% | `make check-vt-share`, run top 14 |
+| Plain top channels | 12 um at most | 11.904 um | `make check-channels`, run top 14 |
+| Tap spread, H-tree | 20 ps at most, every corner | 3.5 ps slow, 9.7 ps typical, 15.4 ps fast | flat timing, run top 14 |
+| Insertion delay | 595 ps at most | 544.7 ps slow, 364.3 ps fast | flat timing, run top 14 |
+| Skew, all registers flat | 100 ps at most | 76.9 ps slow, 65.6 ps fast | flat timing, run top 14 |
+| Hold buffers | under 10% of cell area | quadrant 7.08%, rotator 5.73%, top 10.83% (fails), assembled 7.66% | `make check-hold-buffers`, run top 14 |
+| Static IR drop | 1% per partition, 2% top, 3% together | sign-off: quadrant 0.662%, rotator 0.771%, top 15.12% (Liberty macro power, partition current at pin middles; see `signoff/pending`); at 2 mW per macro: quadrant 1.543%, rotator 2.157%, top 4.53%, summed 6.69% (all fail) | sign-off, runs quadrant 9, rotator 13 and top 14; `make check-ir-*`, run top 14 |
+| Scan shift, every chain | pattern returns | 24 of 24 chains, 20,506 flops, seven lockup latches in the top | `make check-scan`, run top 14 |
+| Four-state reset | no unknown control output | 0 unknown samples on the RTL and on the assembled netlists | `make check-reset-x`, run top 14 |
+| Top global route | no overflow | 1,132, of which 711 on M6 | the flow's global route stage, run top 14 |
 
 Every miss is listed with its figure in `signoff/pending`, and the runs are in
 `runs/runs.rst` with a record for each.
@@ -114,6 +121,7 @@ scratch folder.
 | `make insula_trf-route-probe PROBE_VARIANT=group_buffers` | a three-round global route of the top's clock tree database with one change under test (about five minutes) |
 | `make trf_quadrant-final`, `make trf_coarse_rotator-final`, `make insula_trf-final` | each level to GDS |
 | `make -j2 signoff` | every level from a clean checkout to GDS, a full `signoff` run of each, and the project's own checks (4 h 10 min on 15 cores with `FLOW_CORES=11 ROTATOR_CORES=4 TOP_CORES=11 SIGNOFF_CORES_TOP=12`, outside CI) |
+| `make handoff` | the hand-off views of each level (GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and a manifest) from its final database and sign-off run, into `build/handoff/` |
 | `make checks` | the project's own checks: scan shift, four-state reset, flat timing, channels, hold buffers, IR at 2 mW per macro, utilisation and SLVT share |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level |
 
