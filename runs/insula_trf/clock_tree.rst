@@ -114,3 +114,47 @@ quadrants, which the sign-off modes hold constant. Three north station data
 registers on one long-wire leaf moved to a leaf 10 to 13 um away. The tree
 has not been routed in this form; the top of the full ``make signoff`` run
 is its first route.
+
+H-tree tap spread: routed allowance (run top 14)
+------------------------------------------------
+
+Flat timing of run top 13 read the six taps 30.7 ps apart at the slow corner
+and 31.1 ps at the fast one, although the tuning at the clock tree stage had
+put them 3.2 ps apart. Timed on the same database, the quadrant taps came out
+of routing 26 to 33 ps later than the stage's placement estimate (the bars'
+long M6 wires, and each quadrant's own wire from its clock pin to its first
+buffer, which the flat check includes), the rotator and logic taps only 4 to
+9 ps later::
+
+   tap         estimate (slow, fast)   flat, routed (slow, fast)
+   quadrant0   176.8  107.7            209.0  140.6
+   quadrant1   176.5  107.6            203.9  136.6
+   rotator     177.2  104.8            183.5  114.2
+   logic       174.0  102.3            178.3  109.5
+
+``clock_tree.tcl`` now adds each tap's difference (``HTREE_ROUTED_DELAY``,
+from run top 13) to every arrival it tunes on, so the taps are matched as the
+flat check will read them. ``HTREE_LOGIC_INSERTION`` was refreshed to the
+logic's routed insertion below its tap (268 and 175 ps). Run top 14's tree
+stage reported::
+
+   clock_tree: quadrant taps x16f, mean 202.9 ps
+   clock_tree: rotator branch x4, 2 delay stages, tap x24, 6.8 ps off target
+   clock_tree: logic branch x16f, 4 delay stages, tap x16f, 6.2 ps off target
+     slow: spread 8.0 ps, latest tap 214.1 ps
+     fast: spread 12.7 ps, latest tap 140.0 ps
+
+======================  ===============  ===============
+Flat timing             Run top 13       Run top 14
+======================  ===============  ===============
+Tap spread, slow        30.7 ps          3.5 ps
+Tap spread, typical     30.6 ps          9.7 ps
+Tap spread, fast        31.1 ps          15.4 ps
+Latest tap, slow        209.0 ps         252.6 ps
+Insertion, slow         489.0 ps         544.7 ps
+Skew, slow              77.1 ps          76.9 ps
+======================  ===============  ===============
+
+The allowance is a measured offset of one routed run and holds only while the
+bars route as they did; the fast corner has 4.6 ps left. The later taps
+raised the insertion delay by 56 ps, still under 595 ps.
