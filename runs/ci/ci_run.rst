@@ -65,3 +65,14 @@ reads the rotator's floorplan abstract, whose M6 blockage file is now empty),
 the abstract's band opening and the top floorplan's row clearing, which CI
 does not reach. The ``CHECK ... FAIL`` lines in its log are the project's
 checks failing on their bad test inputs, as the unit tests require.
+
+Run on commit c2cb589
+---------------------
+
+``.ci/run`` passed from a fresh clone of commit c2cb589 with an empty
+``HOME`` in 748 s (45 min of CPU time), with no flow run beside it. It covers
+the partition views written with input checks by slew (the early top reads
+views of the placed quadrant and the rotator's floorplan), the lockup latch
+entry in the top's sign-off configuration, the hand-off include, and the own
+checks' new tests (hold cell classes, IR activity, flat annotation and shift
+mode).
