@@ -454,3 +454,12 @@ e94dac2 (no M7 reserve) is aimed at them and was judged at global route only
 (``routing_markers.rst``).
 
 The layout picture is ``routed_top14.png``.
+
+Left for the next top run: the commits after run top 14 (no M7 reserve, the
+redesigned grid, the reset register's root) have not been routed together;
+the ready registers' next-state gates need a place between the edges (a
+window in the channel's soft blockage for the arbiter, or a copy of each
+ready register's next-state gates beside it); the data port class of hold
+cells (2,460) waits for the port registers to be clocked at the early side
+of sign-off's port window; and the north station strip needs its own grid
+strengthened (design review P1).
