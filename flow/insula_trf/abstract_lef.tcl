@@ -1,9 +1,9 @@
 # Partition abstract
 
-# The abstract blocks M1 to M5 over the whole partition, except a window along
-# each edge pin's own track. M7 and above stay free for the top. The
-# partition's M6 blockage (all of M6 but the reserved bands and the pin
-# windows) goes to a blockage file beside the abstract, which the top's
+# The abstract blocks M1 to M5 over the whole partition, except a strip along
+# each edge that carries pins on that layer. M7 and above stay free for the
+# top. The partition's M6 blockage (all of M6 but the reserved bands and the
+# pin strips) goes to a blockage file beside the abstract, which the top's
 # floorplan turns into routing obstructions of its own. The global router
 # copies a block's obstructions on the layer just below the top routing layer
 # onto that layer (GlobalRouter::extendObstructions), so M6 in the abstract
@@ -245,53 +245,6 @@ foreach layer $blocked_layers {
             west  { set cut [list [$die xMin] [$die yMin] [expr {[$die xMin] + $depth}] [$die yMax]] }
         }
         set boxes [subtract $boxes $cut]
-
-        # Close the strip again but for a window on each pin's track
-        # The partition's own wires to its pins cross the strip, and some leave
-        # the pin's track there (11 on M4 along the quadrant's east edge in run
-        # quadrant 8). The abstract does not carry them, so an open strip would let
-        # the top route over them. A window is one spacing wider than its pin.
-        set spacing [[$tech findLayer $layer] getSpacing]
-        set windows {}
-        foreach pin $pins {
-            lassign [lindex $pin 4] xl yl xh yh
-            if {[lindex $pin 3] ne $layer} continue
-            switch $edge {
-                north { if {$yh < [$die yMax]} continue }
-                south { if {$yl > [$die yMin]} continue }
-                east  { if {$xh < [$die xMax]} continue }
-                west  { if {$xl > [$die xMin]} continue }
-            }
-            if {$edge in {north south}} {
-                lappend windows [list [expr {$xl - $spacing}] [expr {$xh + $spacing}]]
-            } else {
-                lappend windows [list [expr {$yl - $spacing}] [expr {$yh + $spacing}]]
-            }
-        }
-        if {$edge in {north south}} {
-            set position [$die xMin]
-            set stop [$die xMax]
-        } else {
-            set position [$die yMin]
-            set stop [$die yMax]
-        }
-        set gaps {}
-        foreach window [lsort -integer -index 0 $windows] {
-            lassign $window low high
-            if {$low > $position} { lappend gaps [list $position $low] }
-            set position [expr {max($position, $high)}]
-        }
-        if {$position < $stop} { lappend gaps [list $position $stop] }
-        foreach gap $gaps {
-            lassign $gap low high
-            switch $edge {
-                north { lappend boxes [list $low [expr {[$die yMax] - $depth}] $high [$die yMax]] }
-                south { lappend boxes [list $low [$die yMin] $high [expr {[$die yMin] + $depth}]] }
-                east  { lappend boxes [list [expr {[$die xMax] - $depth}] $low [$die xMax] $high] }
-                west  { lappend boxes [list [$die xMin] $low [expr {[$die xMin] + $depth}] $high] }
-            }
-        }
-        puts "abstract: $layer $edge strip closed but for [llength $windows] pin windows"
     }
     if {$layer eq $blockage_layer} {
         set blockage_boxes $boxes

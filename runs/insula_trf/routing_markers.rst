@@ -242,3 +242,16 @@ The congestion maps of the global route stage on run top 13's clock tree
 database are ``congestion_top13_stage.png`` (M7 reserve 15%) and
 ``congestion_m7_reserve_stage.png`` (no M7 reserve), drawn by
 ``congestion_map.py`` from the stage's tile report.
+
+Global route probe of the second patch
+--------------------------------------
+
+A probe of the commits after run top 14 (views rebuilt with the second
+patch, no M7 reserve, the redesigned grid) stopped at the global route
+stage's pin access::
+
+   [ERROR DRT-0073] No access point for u_quadrant0/hlink_in[0] (trf_quadrant).
+
+The windows leave the first link input pin of each quadrant without an
+access point, so the second patch was taken back; the first patch and the
+grid were not judged by this probe.
