@@ -46,21 +46,26 @@ class PathEnds:
         self.ends = {}
         self.starts = {}
 
+    @staticmethod
+    def cached(cache, net, trace):
+        """Trace a net once; a net met again while it is traced is a loop."""
+        key = net.getId()
+        if key in cache:
+            if cache[key] is None:
+                raise Unclassified(f"sits in a combinational loop through net {net.getName()}")
+            return cache[key]
+        cache[key] = None
+        try:
+            found = trace(net)
+        except Unclassified:
+            del cache[key]
+            raise
+        cache[key] = frozenset(found)
+        return cache[key]
+
     def loads(self, net):
         """End points as (kind, scan) pairs."""
-        key = net.getId()
-        if key in self.ends:
-            if self.ends[key] is None:
-                raise Unclassified(f"sits in a combinational loop through net {net.getName()}")
-            return self.ends[key]
-        self.ends[key] = None
-        try:
-            found = self.trace_loads(net)
-        except Unclassified:
-            del self.ends[key]
-            raise
-        self.ends[key] = frozenset(found)
-        return self.ends[key]
+        return self.cached(self.ends, net, self.trace_loads)
 
     def trace_loads(self, net):
         found = set()
@@ -93,19 +98,7 @@ class PathEnds:
 
     def drivers(self, net):
         """Start point kinds; tie cells start no path."""
-        key = net.getId()
-        if key in self.starts:
-            if self.starts[key] is None:
-                raise Unclassified(f"sits in a combinational loop through net {net.getName()}")
-            return self.starts[key]
-        self.starts[key] = None
-        try:
-            found = self.trace_drivers(net)
-        except Unclassified:
-            del self.starts[key]
-            raise
-        self.starts[key] = frozenset(found)
-        return self.starts[key]
+        return self.cached(self.starts, net, self.trace_drivers)
 
     def trace_drivers(self, net):
         found = set()

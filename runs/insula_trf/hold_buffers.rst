@@ -153,10 +153,13 @@ chains, ports and sizing together          4,122     294.4    9.55%
   each cell by the slack through its own output and a path with two cells can
   lose a little on each.
 
-The patches stand in the build folder ``build/helper/hold/`` as
-``scan_lockup.patch`` (with ``flow/insula_trf/config.mk`` and
-``signoff/insula_trf.toml``), ``port_register_lead.patch`` and
-``sized_hold_cells.patch``.
+The lockup latches and the hold cell sizing went into the flow in commit
+684aae2 and were first routed in run top 14, where the top's hold cells
+took 10.83% of its cell area (5,554 cells: 2,460 on the data ports, 2,829 on
+the scan chains, 265 from partition to top; ``routed.rst``). The port
+register lead was not applied, because aiming the input port registers 30 ps
+early may push the port skew past its bar; the data port class, which grew
+in run top 14, is still open.
 
 Not checked
 -----------

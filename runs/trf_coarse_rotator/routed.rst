@@ -154,7 +154,7 @@ pair, a die 24.336 um tall, so that the north edge keeps its old place on the
 M4 grid. It routed to 0 markers.
 
 Sign-off ran on run rotator 9 with a copy of the configuration whose three
-file paths point at the work folder (``build/lead/trial``, not committed):
+file paths point at the work folder under ``build/`` (not committed):
 
 ==================================  ====================  ====================
 Figure                              Rotator 7             Rotator 9

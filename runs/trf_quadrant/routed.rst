@@ -80,7 +80,7 @@ its own at 4 threads beside the top's detailed route. Detailed route, fill,
 final report and GDS took 4 h 15 min at that thread count, and the router
 ended its 64 rounds with one marker.
 Sign-off ran with a copy of the configuration whose three file paths point at
-that folder (``build/lead/trial``, not committed).
+that work folder under ``build/`` (not committed).
 
 ==================================  ====================  ====================
 Figure                              Quadrant 5            Quadrant 6
