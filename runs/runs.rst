@@ -50,6 +50,8 @@ top 14a             9e192f0      clock tree    -227.8    n/r          n/r       
 top 14b             ed3d502      clock tree    -231.5    n/r          n/r        n/r         n/r     n/r
 rotator 13b         c427e4b      sign-off      +24.4     0            +12.4      0           0       2,984
 top 14              abe2735      sign-off      -181.0    -2,744.0     -9.8       1,132       45      4,032
+top 14c             ed3d502+     clock tree    -228.7    -14,039.4    n/r        n/r         n/r     n/r
+top 15p             e94dac2+     global route  n/r       n/r          n/r        failed      n/r     n/r
 ==================  ===========  ============  ========  ===========  =========  ==========  ======  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator
@@ -171,3 +173,16 @@ the partition view script of commit abe2735, with the four ready registers at
 their pins, the H-tree's routed allowance, lockup latches in the top's scan
 chains and sized hold cells. Its overflow is the router's first global route,
 and its slack, hold, DRC and area are sign-off's (``insula_trf/routed.rst``).
+
+Top 14c is a timing-driven global placement (``GPL_TIMING_DRIVEN=1`` on the
+command line) of top 14b's placement input with the ready registers at their
+pins, carried to the clock tree stage in a work folder. Its slack and TNS are
+a sign-off-like reading at that stage (``scan_en`` held at 0, placement
+wires), against -114.2 ps and -531.8 ps for top 14 at the same stage, so it
+was not kept (``insula_trf/routed.rst``).
+
+Top 15p is a probe of the commits after top 14 (the redesigned grid, no M7
+reserve and the abstract's pin windows, with views rebuilt) in a work folder.
+It stopped at the global route stage's pin access with DRT-0073 on each
+quadrant's ``hlink_in[0]``, so the pin windows were taken back in commit
+258ae35 and the other changes were not judged (``insula_trf/routing_markers.rst``).
