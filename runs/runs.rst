@@ -50,8 +50,8 @@ top 14a             9e192f0      clock tree    -227.8    n/r          n/r       
 top 14b             ed3d502      clock tree    -231.5    n/r          n/r        n/r         n/r     n/r
 rotator 13b         c427e4b      sign-off      +24.4     0            +12.4      0           0       2,984
 top 14              abe2735      sign-off      -181.0    -2,744.0     -9.8       1,132       45      4,032
-top 14c             ed3d502+     clock tree    -228.7    -14,039.4    n/r        n/r         n/r     n/r
-top 15p             e94dac2+     global route  n/r       n/r          n/r        failed      n/r     n/r
+top 14c             896fa32+     clock tree    -228.7    -14,039.4    n/r        n/r         n/r     n/r
+top 15p             0ad387b      global route  n/r       n/r          n/r        failed      n/r     n/r
 ==================  ===========  ============  ========  ===========  =========  ==========  ======  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator
@@ -175,7 +175,7 @@ chains and sized hold cells. Its overflow is the router's first global route,
 and its slack, hold, DRC and area are sign-off's (``insula_trf/routed.rst``).
 
 Top 14c is a timing-driven global placement (``GPL_TIMING_DRIVEN=1`` on the
-command line) of top 14b's placement input with the ready registers at their
+command line) of top 14's placement input, with the ready registers at their
 pins, carried to the clock tree stage in a work folder. Its slack and TNS are
 a sign-off-like reading at that stage (``scan_en`` held at 0, placement
 wires), against -114.2 ps and -531.8 ps for top 14 at the same stage, so it
