@@ -139,43 +139,12 @@ dict for {edge items} $edge_items {
 }
 puts [format "port_registers: placed %d registers, at most %.3f um beside their pins" $moved [expr {double($worst) / $dbu}]]
 
-# Put each ready register at its pin
-# Each station forms its accept from its own valid pin and the arbiter's
-# ready register, and synthesis shares that gate with the arbiter. A ready
-# register at the far strip made the gate's inputs a die apart, so the
-# accept crossed the die twice: s_in_valid to the south station in run top
-# 13 (-57.6 ps, arbiter in the north). The arbiter itself is left to the
-# placer. Held in the south strip in a trial, it pulled the configuration
-# decode south, and n_wr_data crossed the die twice to n_rd_ready (-284 ps
-# after the tree's repair).
-set ready_count 0
-foreach inst [$block getInsts] {
-    if {![regexp {^u_command_arbiter\.([ns]_[a-z_]+_ready)\$} [$inst getName] -> port]} continue
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL"} { error "port_registers: no port $port for [$inst getName]" }
-    set edge [expr {[string index $port 0] eq "n" ? "north" : "south"}]
-    set index [dict get $edge_deepest $edge]
-    set row [lindex [dict get $edge_rows $edge] $index]
-    set box [$bterm getBBox]
-    set site [dict get $row site]
-    set low [dict get $row low]
-    set width [[$inst getMaster] getWidth]
-    set x [expr {$low + ((([$box xMin] + [$box xMax]) / 2 - $width / 2 - $low) / $site) * $site}]
-    set x [expr {max($x, [dict get $row next])}]
-    foreach tap [dict get $row taps] {
-        lassign $tap tap_low tap_high
-        if {$tap_high <= $x || $tap_low >= $x + $width} continue
-        set x [expr {$low + (($tap_high - $low + $site - 1) / $site) * $site}]
-    }
-    $inst setOrient [dict get $row orient]
-    $inst setLocation $x [dict get $row y]
-    $inst setPlacementStatus FIRM
-    dict set row next [expr {$x + $width}]
-    dict set edge_rows $edge [lreplace [dict get $edge_rows $edge] $index $index $row]
-    incr ready_count
-}
-if {$ready_count != 4} { error "port_registers: found $ready_count of the four ready registers" }
-puts "port_registers: 4 ready registers beside their pins"
+# Hold the south handshake registers beside the south control pins
+# Each ready register at its own pin (run top 14) still left the shared
+# next-state gates between the edges; south_registers.tcl moves every
+# register that takes a south control input, with a private copy of its
+# cone, to the south strip.
+source [file join [file dirname [info script]] south_registers.tcl]
 
 # Seed the rest of the top logic in the strips
 # Global placement would start every free cell at the core centre, inside the
