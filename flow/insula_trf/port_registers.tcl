@@ -139,12 +139,11 @@ dict for {edge items} $edge_items {
 }
 puts [format "port_registers: placed %d registers, at most %.3f um beside their pins" $moved [expr {double($worst) / $dbu}]]
 
-# Hold the south handshake registers beside the south control pins
-# Each ready register at its own pin (run top 14) still left the shared
-# next-state gates between the edges; south_registers.tcl moves every
-# register that takes a south control input, with a private copy of its
-# cone, to the south strip.
-source [file join [file dirname [info script]] south_registers.tcl]
+# Pack the control logic
+# Registers that take a control input within the cycle go beside their
+# edge's control pins, and the quadrants' command logic into the south
+# channel, each with a private copy of its fan-in cone (control_packs.tcl).
+source [file join [file dirname [info script]] control_packs.tcl]
 
 # Seed the rest of the top logic in the strips
 # Global placement would start every free cell at the core centre, inside the

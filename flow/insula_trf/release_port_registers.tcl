@@ -4,15 +4,15 @@
 # port_registers.tcl holds them FIRM through global placement, which would
 # otherwise spread them like any other cell. From here on they are PLACED, so
 # repair, detailed placement and the clock tree may move them where needed.
-# The copied cones of south_registers.tcl are released with them.
+# The control packs of control_packs.tcl are released with them.
 set released 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] && ![string match south_cone_* [$inst getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] && ![regexp {^(north|south|slot)_cone_[0-9]+$} [$inst getName]]} continue
     if {[$inst getPlacementStatus] ne "FIRM"} continue
     $inst setPlacementStatus PLACED
     incr released
 }
-puts "release_port_registers: $released port registers and cone copies set PLACED"
+puts "release_port_registers: $released port registers and control pack cells set PLACED"
 
 # Stitch the top logic's four chains now that every flop has a place
 source $::env(SCAN_STITCH_TCL)
