@@ -118,6 +118,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report_rc.tcl
 export HOLD_SLACK_MARGIN = 15
+# Hold cells that feed scan inputs alone are held to a smaller margin
+# (size_hold_cells.tcl).
+export SCAN_HOLD_MARGIN = 5
 
 # Slew repair margin
 # Run top 13's extracted wires left 22 pins over the 0.32 ns slew limit

@@ -17,6 +17,6 @@ repair_timing_helper -max_buffer_percent 40
 
 # Size the hold cells down to the delay they need
 source [file join [file dirname [info script]] size_hold_cells.tcl]
-puts "post_cts: [size_hold_cells] hold cells sized down"
+puts "post_cts: [size_hold_cells {estimate_parasitics -placement}] hold cells sized down or removed"
 report_worst_slack -min -digits 1
 detailed_placement

@@ -27,7 +27,7 @@ repair_timing_helper -max_passes 300
 # Run top 14's repair here left 2,257 HB4 hold cells at the end, against
 # 1,321 after the clock tree stage's sizing.
 source [file join [file dirname [info script]] size_hold_cells.tcl]
-puts "post_grt_repair: [size_hold_cells] hold cells sized down"
+puts "post_grt_repair: [size_hold_cells {estimate_parasitics -global_routing}] hold cells sized down or removed"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \

@@ -6,18 +6,63 @@
 # its hold cells, run top 13's clock tree database had 5,196 endpoints under
 # the 15 ps margin, of which 3,142 met hold. Each cell takes the smallest
 # delay cell that keeps the hold slack through it at the margin.
-# Sourced after each hold repair (post_cts.tcl, post_grt_repair.tcl); returns
-# the number of cells sized down.
-proc size_hold_cells {} {
+#
+# A cell that feeds scan inputs (SI) only is held to SCAN_HOLD_MARGIN
+# instead, and removed where its endpoints meet that margin without it. Such
+# a path runs between neighbouring flops of one chain, mostly on one leaf of
+# the tree, so the estimate's error there is small. On run top 17's clock
+# tree database 2,484 of the 4,090 hold cells fed scan inputs alone, and
+# 2,173 of those had 5 ps of hold slack or more without the cell, all of it
+# inside the 15 ps margin.
+#
+# Sourced after each hold repair (post_cts.tcl, post_grt_repair.tcl) with the
+# command that estimates the wires at that stage; returns the cells sized
+# down and removed.
+proc size_hold_cells {estimate} {
+    set block [ord::get_db_block]
+    set scan_margin $::env(SCAN_HOLD_MARGIN)
+
+    # Sort the hold cells by their loads
+    set scan_cells {}
+    set removable {}
+    foreach cell [get_cells -quiet hold*] {
+        set name [get_full_name $cell]
+        set output_net [[[$block findInst $name] findITerm Y] getNet]
+        set scan_only [expr {![llength [$output_net getBTerms]]}]
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[[$iterm getMTerm] getName] ne "SI"} { set scan_only 0 }
+        }
+        if {!$scan_only} continue
+        dict set scan_cells $name 1
+
+        # Slack without the cell, from its own earliest delay
+        set output [get_pins $name/Y]
+        set input [get_pins $name/A]
+        set delay [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                             [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+        if {[get_property $output slack_min] - $delay >= $scan_margin} { lappend removable $name }
+    }
+
+    # Remove the scan hold cells that their endpoints do without
+    set removed [llength $removable]
+    if {$removed} {
+        remove_buffers {*}$removable
+        eval $estimate
+    }
+
+    # Size the rest down
     set sized 0
     foreach cell [get_cells -quiet hold*] {
         set master [get_property $cell ref_name]
-        if {![regexp {^HB4xp67(_ASAP7_75t_[A-Z]+)$} $master -> suffix]} continue
+        if {![regexp {^HB[2-4]xp67(_ASAP7_75t_[A-Z]+)$} $master -> suffix]} continue
+        set margin [expr {[dict exists $scan_cells [get_full_name $cell]] ? $scan_margin : $::env(HOLD_SLACK_MARGIN)}]
         set output [get_pins [get_full_name $cell]/Y]
         set kept ""
         foreach size {HB1xp67 HB2xp67 HB3xp67} {
+            if {"${size}$suffix" eq $master} break
             replace_cell $cell [lindex [get_lib_cells */$size$suffix] 0]
-            if {[get_property $output slack_min] >= $::env(HOLD_SLACK_MARGIN)} {
+            if {[get_property $output slack_min] >= $margin} {
                 set kept $size
                 break
             }
@@ -28,5 +73,6 @@ proc size_hold_cells {} {
             incr sized
         }
     }
-    return $sized
+    puts "size_hold_cells: [dict size $scan_cells] cells feed scan inputs only, $removed of them removed"
+    return [expr {$sized + $removed}]
 }
