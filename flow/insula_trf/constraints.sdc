@@ -89,6 +89,15 @@ set_input_delay {*}$outside -min 0 $west_in
 set_output_delay {*}$outside -max $west_budget $west_out
 set_output_delay {*}$outside -min 0 $west_out
 
+# Scan inputs in functional mode
+# With scan_en held at 0 every scan flop takes its D input, so no scan input
+# reaches a register or an output (checks/flat/scan_inputs.py proves it on the
+# final netlists). Their setup paths into the SI pins are false in this mode,
+# and are timed in shift. Hold stays checked.
+if {$mode eq "func"} {
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+}
+
 # Fanout bound for the flow's repairs
 # The south station's scan enables came out of detailed routing at up to
 # 0.41 ns of slew against the 0.32 ns limit (157 pins in run top 10). Bounding
