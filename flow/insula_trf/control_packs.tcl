@@ -12,7 +12,8 @@
 #   n_wr_valid to the north station's write_index, -275.9 ps at placement in
 #   run top 16, with the write accept gate south beside n_wr_ready;
 #   move_in_grant (south) to the quadrants' wr_extent, -240.2 ps at placement
-#   in run top 16, through the arbiter's slot logic in the north strip.
+#   in run top 16, through the arbiter's slot logic, which the placer spread
+#   over the north strip.
 #
 # Three packs therefore take private copies of their fan-in cones (to
 # registers, partitions and ports) and are held through global placement:
@@ -20,14 +21,11 @@
 #     beside the south control pins;
 #   north: every other register that takes a north control input within the
 #     cycle, beside the north control pins;
-#   slot: the cones of the quadrants' command inputs (rd_* and wr_*), in the
-#     channel between the south quadrants and the rotator, at the middle,
-#     since the four quadrants' command pins face the rotator at x = 64 and
-#     187 um.
-# A north input then crosses the die once, within its 600 ps, and a register
-# output crosses at most once, within its cycle, before the slot logic. The
-# originals of copied gates keep their other loads, and a gate left without a
-# load is removed. The packs are FIRM through global placement only
+#   slot: the cones of the quadrants' command inputs (rd_* and wr_*), under
+#     the north pack, whence their outputs run down over the partitions.
+# A north input then crosses the die once, within its 600 ps, and the slot
+# logic stands in one place. The originals of copied gates keep their other
+# loads, and a gate left without a load is removed. The packs are FIRM through global placement only
 # (release_port_registers.tcl frees them).
 #
 # Inputs: block, dbu and the strip rows (edge_rows, edge_deepest) of
@@ -156,7 +154,7 @@ proc packs::copy_cone {block sinks prefix} {
 # Pack cells FIRM into rows, in a block centred on centre_x
 # rows: row dicts (row low high y height site orient next taps), nearest
 # first. Returns the rows with their fill.
-proc packs::pack {cells rows centre_x dbu label} {
+proc packs::pack {cells rows centre_x dbu label {width 0}} {
     set area 0
     foreach inst $cells {
         set master [$inst getMaster]
@@ -165,7 +163,7 @@ proc packs::pack {cells rows centre_x dbu label} {
     # Aim at half the block's sites filled, so that detailed placement can
     # interleave the repair buffers.
     set row_height [dict get [lindex $rows 0] height]
-    set block_width [expr {max(int(2.0 * $area / $row_height / [llength $rows]), 20 * $dbu)}]
+    set block_width [expr {max(int(2.0 * $area / $row_height / [llength $rows]), 20 * $dbu, $width)}]
     set low_x [expr {$centre_x - $block_width / 2}]
     set high_x [expr {$centre_x + $block_width / 2}]
     set index 0
@@ -256,15 +254,16 @@ foreach edge {south north} {
     dict set edge_rows $edge [concat [lrange [dict get $edge_rows $edge] 0 [expr {$deepest - 1}]] $rows]
 }
 
-# Copy and pack the quadrants' command cones in the south channel
+# Copy and pack the quadrants' command cones in the north strip
+# The pack stood first in the south channel's middle (run top 18), beside the
+# command pins, but the channels already carry the rotator's group nets and
+# the links, and the first global route overflowed 3,295 times there (539
+# without it). From the north strip its outputs run down over the partitions
+# on M7 to the quadrants' pins. It takes the rows of a 40 um block under the
+# north pack.
 set slot_sinks {}
-set rotator_bottom [[[$block findInst u_coarse_rotator] getBBox] yMin]
-set south_quadrant_top 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "trf_quadrant"} continue
-    if {[[$inst getBBox] yMax] <= $rotator_bottom} {
-        set south_quadrant_top [expr {max($south_quadrant_top, [[$inst getBBox] yMax])}]
-    }
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
         if {![regexp {^(rd|wr)_} [[$iterm getMTerm] getName]]} continue
@@ -273,29 +272,11 @@ foreach inst [$block getInsts] {
         lappend slot_sinks $iterm
     }
 }
-if {!$south_quadrant_top} { error "control_packs: no quadrant south of the rotator" }
 set slot_copies [packs::copy_cone $block $slot_sinks slot_cone]
 if {[llength $slot_copies] > 900} {
     error "control_packs: the slot pack ([llength $slot_copies] gates) is larger than this script was written for"
 }
-set channel_rows {}
-array set occupied {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-    set box [$inst getBBox]
-    lappend occupied([$box yMin]) [list [$box xMin] [$box xMax]]
-}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] < $south_quadrant_top || [$box yMax] > $rotator_bottom} continue
-    set taps [expr {[info exists occupied([$box yMin])] ? [lsort -integer -index 0 $occupied([$box yMin])] : {}}]
-    lappend channel_rows [dict create row $row low [$box xMin] high [$box xMax] y [$box yMin] height [$box dy] \
-        site [[$row getSite] getWidth] orient [$row getOrient] next [$box xMin] taps $taps]
-}
-if {![llength $channel_rows]} { error "control_packs: no rows in the south channel" }
-set channel_rows [lsort -integer -index 0 [lmap row $channel_rows { list [dict get $row y] $row }]]
-set channel_rows [lmap entry $channel_rows { lindex $entry 1 }]
-set quadrant_box [[$block findInst u_quadrant0] getBBox]
-set east_box [[$block findInst u_quadrant3] getBBox]
-set slot_middle [expr {([$quadrant_box xMax] + [$east_box xMin]) / 2}]
-packs::pack $slot_copies $channel_rows $slot_middle $dbu "slot"
+set deepest [dict get $edge_deepest north]
+set rows [lrange [dict get $edge_rows north] $deepest end]
+set rows [packs::pack $slot_copies $rows [dict get $control_middle north] $dbu "slot" [expr {40 * $dbu}]]
+dict set edge_rows north [concat [lrange [dict get $edge_rows north] 0 [expr {$deepest - 1}]] $rows]
