@@ -71,7 +71,7 @@ signoff:
 	test $$levels -eq 0 -a $$checks -eq 0
 
 # The project's own checks on the final databases and netlists
-checks: check-flat-timing check-physical
+checks: check-flat-timing check-scan-inputs check-physical
 
 signoff-levels: signoff-trf_quadrant signoff-trf_coarse_rotator signoff-insula_trf
 

@@ -53,3 +53,21 @@ check-flat-timing:
 
 check-flat-timing-test:
 	$(PYTHON) -m unittest tests/test_flat_checks.py
+
+# Scan inputs in the functional mode
+SCAN_INPUTS_OUT ?= build/checks/scan_inputs
+SCAN_INPUTS_TIMEOUT ?= 3600
+
+.PHONY: check-scan-inputs check-scan-inputs-test
+
+# No scan_in bit reaches a register or an output with scan_en at 0
+check-scan-inputs:
+	$(PYTHON) checks/flat/scan_inputs.py \
+		--top-netlist '$(FLAT_TOP_NETLIST)' \
+		--partition '$(FLAT_QUADRANT_NETLIST)' \
+		--partition '$(FLAT_ROTATOR_NETLIST)' \
+		--build $(SCAN_INPUTS_OUT) \
+		--timeout $(SCAN_INPUTS_TIMEOUT)
+
+check-scan-inputs-test:
+	$(PYTHON) -m unittest tests/test_scan_input_proof.py

@@ -93,8 +93,9 @@ set_output_delay {*}$outside -min 0 $west_out
 # With scan_en held at 0 every scan flop takes its D input, so no scan input
 # reaches a register or an output (checks/flat/scan_inputs.py proves it on the
 # final netlists). Their setup paths into the SI pins are false in this mode,
-# and are timed in shift. Hold stays checked.
-if {$mode eq "func"} {
+# and are timed in shift. Hold stays checked. The flow leaves scan_en free,
+# where the proof does not hold, so it keeps these paths.
+if {$signoff_run && $mode eq "func"} {
     set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 
