@@ -21,8 +21,9 @@
 #     beside the south control pins;
 #   north: every other register that takes a north control input within the
 #     cycle, beside the north control pins;
-#   slot: the cones of the quadrants' command inputs (rd_* and wr_*), under
-#     the north pack, whence their outputs run down over the partitions.
+#   slot: the cones of the quadrants' command inputs (rd_* and wr_*), one
+#     copy for each quadrant row, under the register pack of the strip on
+#     that row's side, whence their outputs run down over the partitions.
 # A north input then crosses the die once, within its 600 ps, and the slot
 # logic stands in one place. The originals of copied gates keep their other
 # loads, and a gate left without a load is removed. The packs are FIRM through global placement only
@@ -254,29 +255,36 @@ foreach edge {south north} {
     dict set edge_rows $edge [concat [lrange [dict get $edge_rows $edge] 0 [expr {$deepest - 1}]] $rows]
 }
 
-# Copy and pack the quadrants' command cones in the north strip
+# Copy and pack the quadrants' command cones in both strips
 # The pack stood first in the south channel's middle (run top 18), beside the
 # command pins, but the channels already carry the rotator's group nets and
 # the links, and the first global route overflowed 3,295 times there (539
-# without it). From the north strip its outputs run down over the partitions
-# on M7 to the quadrants' pins. It takes the rows of a 40 um block under the
-# north pack.
-set slot_sinks {}
+# without it). One pack in the north strip (run top 19) left the south
+# quadrants' rd_extent 108 ps short after the tree, through a south grant
+# that crossed the die to it and came back. Each quadrant row therefore takes
+# its own copy of the cones, in a 70 um block of the strip on its side of the
+# rotator, under that strip's register pack. The outputs run over the
+# partitions on M7.
+set rotator_bottom [[[$block findInst u_coarse_rotator] getBBox] yMin]
+set slot_sinks {north {} south {}}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "trf_quadrant"} continue
+    set edge [expr {[[$inst getBBox] yMax] <= $rotator_bottom ? "south" : "north"}]
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
         if {![regexp {^(rd|wr)_} [[$iterm getMTerm] getName]]} continue
         lassign [packs::driver [$iterm getNet]] kind driver
         if {$kind ne "inst" || [packs::sequential $driver]} continue
-        lappend slot_sinks $iterm
+        dict lappend slot_sinks $edge $iterm
     }
 }
-set slot_copies [packs::copy_cone $block $slot_sinks slot_cone]
-if {[llength $slot_copies] > 900} {
-    error "control_packs: the slot pack ([llength $slot_copies] gates) is larger than this script was written for"
+foreach edge {south north} {
+    set copies [packs::copy_cone $block [dict get $slot_sinks $edge] ${edge}_slot_cone]
+    if {[llength $copies] > 900} {
+        error "control_packs: the $edge slot pack ([llength $copies] gates) is larger than this script was written for"
+    }
+    set deepest [dict get $edge_deepest $edge]
+    set rows [lrange [dict get $edge_rows $edge] $deepest end]
+    set rows [packs::pack $copies $rows [dict get $control_middle $edge] $dbu "$edge slot" [expr {70 * $dbu}]]
+    dict set edge_rows $edge [concat [lrange [dict get $edge_rows $edge] 0 [expr {$deepest - 1}]] $rows]
 }
-set deepest [dict get $edge_deepest north]
-set rows [lrange [dict get $edge_rows north] $deepest end]
-set rows [packs::pack $slot_copies $rows [dict get $control_middle north] $dbu "slot" [expr {40 * $dbu}]]
-dict set edge_rows north [concat [lrange [dict get $edge_rows north] 0 [expr {$deepest - 1}]] $rows]
