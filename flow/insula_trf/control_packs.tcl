@@ -22,8 +22,8 @@
 #   north: every other register that takes a north control input within the
 #     cycle, beside the north control pins;
 #   slot: the cones of the quadrants' command inputs (rd_* and wr_*), one
-#     copy for each quadrant row, under the register pack of the strip on
-#     that row's side, whence their outputs run down over the partitions.
+#     copy for each column of quadrants, in the channel rows over its
+#     quadrants' command pins.
 # A north input then crosses the die once, within its 600 ps, and the slot
 # logic stands in one place. The originals of copied gates keep their other
 # loads, and a gate left without a load is removed. The packs are FIRM through global placement only
@@ -154,8 +154,9 @@ proc packs::copy_cone {block sinks prefix} {
 
 # Pack cells FIRM into rows, in a block centred on centre_x
 # rows: row dicts (row low high y height site orient next taps), nearest
-# first. Returns the rows with their fill.
-proc packs::pack {cells rows centre_x dbu label {width 0}} {
+# first. With spread set, each cell leaves its own width free beside it.
+# Returns the rows with their fill.
+proc packs::pack {cells rows centre_x dbu label {width 0} {spread 0}} {
     set area 0
     foreach inst $cells {
         set master [$inst getMaster]
@@ -188,7 +189,7 @@ proc packs::pack {cells rows centre_x dbu label {width 0}} {
         $inst setOrient [dict get $row orient]
         $inst setLocation $x [dict get $row y]
         $inst setPlacementStatus FIRM
-        dict set row next [expr {$x + $width + $site}]
+        dict set row next [expr {$x + $width + ($spread ? max($site, $width) : $site)}]
         lset rows $index $row
     }
     puts [format "control_packs: %s: %d cells in %d rows of a %.1f um block at x = %.1f um" $label [llength $cells] \
@@ -255,36 +256,79 @@ foreach edge {south north} {
     dict set edge_rows $edge [concat [lrange [dict get $edge_rows $edge] 0 [expr {$deepest - 1}]] $rows]
 }
 
-# Copy and pack the quadrants' command cones in both strips
-# The pack stood first in the south channel's middle (run top 18), beside the
-# command pins, but the channels already carry the rotator's group nets and
-# the links, and the first global route overflowed 3,295 times there (539
-# without it). One pack in the north strip (run top 19) left the south
-# quadrants' rd_extent 108 ps short after the tree, through a south grant
-# that crossed the die to it and came back. Each quadrant row therefore takes
-# its own copy of the cones, in a 70 um block of the strip on its side of the
-# rotator, under that strip's register pack. The outputs run over the
-# partitions on M7.
-set rotator_bottom [[[$block findInst u_coarse_rotator] getBBox] yMin]
-set slot_sinks {north {} south {}}
+# Copy and pack the quadrants' command cones in the channels
+# One pack in the south channel's middle (run top 18) met timing after the
+# tree, but it crowded the channel where the quadrants' inner corners meet
+# the centre channel, and the first global route overflowed 3,295 times
+# there (539 without it). Packs in the strips (runs top 19 and top 20) routed
+# like the rest (534), but their paths crossed the die from the other strip's
+# grant registers and came back, and missed by 108 to 187 ps after the tree.
+# Each column of quadrants therefore takes its own copy of the cones, in the
+# channel rows beside the rotator (100 um wide, half filled) straight over
+# its quadrants' command pins, the west one in the south channel and the east
+# one in the north channel, away from the crowded corners and the group
+# buffers' rows along the quadrants.
+set rotator_box [[$block findInst u_coarse_rotator] getBBox]
+set rotator_middle_x [expr {([$rotator_box xMin] + [$rotator_box xMax]) / 2}]
+set slot_sinks {west {} east {}}
+set slot_x {west {} east {}}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "trf_quadrant"} continue
-    set edge [expr {[[$inst getBBox] yMax] <= $rotator_bottom ? "south" : "north"}]
+    set box [$inst getBBox]
+    set side [expr {([$box xMin] + [$box xMax]) / 2 < $rotator_middle_x ? "west" : "east"}]
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
         if {![regexp {^(rd|wr)_} [[$iterm getMTerm] getName]]} continue
         lassign [packs::driver [$iterm getNet]] kind driver
         if {$kind ne "inst" || [packs::sequential $driver]} continue
-        dict lappend slot_sinks $edge $iterm
+        dict lappend slot_sinks $side $iterm
+        set pin [$iterm getBBox]
+        dict lappend slot_x $side [expr {([$pin xMin] + [$pin xMax]) / 2}]
     }
 }
-foreach edge {south north} {
-    set copies [packs::copy_cone $block [dict get $slot_sinks $edge] ${edge}_slot_cone]
-    if {[llength $copies] > 900} {
-        error "control_packs: the $edge slot pack ([llength $copies] gates) is larger than this script was written for"
+
+# Rows of each channel, nearest the rotator first
+set south_top 0
+set north_bottom [$rotator_box yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "trf_quadrant"} continue
+    set box [$inst getBBox]
+    if {[$box yMax] <= [$rotator_box yMin]} { set south_top [expr {max($south_top, [$box yMax])}] }
+    if {[$box yMin] >= [$rotator_box yMax]} {
+        set north_bottom [expr {$north_bottom == [$rotator_box yMax] ? [$box yMin] : min($north_bottom, [$box yMin])}]
     }
-    set deepest [dict get $edge_deepest $edge]
-    set rows [lrange [dict get $edge_rows $edge] $deepest end]
-    set rows [packs::pack $copies $rows [dict get $control_middle $edge] $dbu "$edge slot" [expr {70 * $dbu}]]
-    dict set edge_rows $edge [concat [lrange [dict get $edge_rows $edge] 0 [expr {$deepest - 1}]] $rows]
+}
+array set occupied {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    lappend occupied([$box yMin]) [list [$box xMin] [$box xMax]]
+}
+set channel_rows {south {} north {}}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $south_top && [$box yMax] <= [$rotator_box yMin]} {
+        set channel south
+        set distance [expr {[$rotator_box yMin] - [$box yMax]}]
+    } elseif {[$box yMin] >= [$rotator_box yMax] && [$box yMax] <= $north_bottom} {
+        set channel north
+        set distance [expr {[$box yMin] - [$rotator_box yMax]}]
+    } else {
+        continue
+    }
+    set taps [expr {[info exists occupied([$box yMin])] ? [lsort -integer -index 0 $occupied([$box yMin])] : {}}]
+    dict lappend channel_rows $channel [list $distance [dict create row $row low [$box xMin] high [$box xMax] \
+        y [$box yMin] height [$box dy] site [[$row getSite] getWidth] orient [$row getOrient] next [$box xMin] taps $taps]]
+}
+
+foreach {side channel} {west south east north} {
+    set copies [packs::copy_cone $block [dict get $slot_sinks $side] ${side}_slot_cone]
+    if {[llength $copies] > 900} {
+        error "control_packs: the $side slot pack ([llength $copies] gates) is larger than this script was written for"
+    }
+    set rows [lmap entry [lsort -integer -index 0 [dict get $channel_rows $channel]] { lindex $entry 1 }]
+    if {![llength $rows]} { error "control_packs: no rows in the $channel channel" }
+    set xs [dict get $slot_x $side]
+    set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    packs::pack $copies $rows $centre_x $dbu "$side slot" [expr {100 * $dbu}] 1
 }
