@@ -263,11 +263,12 @@ foreach edge {south north} {
 # there (539 without it). Packs in the strips (runs top 19 and top 20) routed
 # like the rest (534), but their paths crossed the die from the other strip's
 # grant registers and came back, and missed by 108 to 187 ps after the tree.
-# Each column of quadrants therefore takes its own copy of the cones, in the
-# channel rows beside the rotator (100 um wide, half filled) straight over
-# its quadrants' command pins, the west one in the south channel and the east
-# one in the north channel, away from the crowded corners and the group
-# buffers' rows along the quadrants.
+# Each column of quadrants therefore takes its own copy of the cones, in a
+# 40 um block of channel rows straight over its quadrants' command pins, the
+# rows beside the rotator first, the west one in the south channel and the
+# east one in the north channel, away from the crowded corners. The block is
+# kept dense: spread over 100 um at half fill (run top 21), the cone's own
+# wires cost 240 ps.
 set rotator_box [[$block findInst u_coarse_rotator] getBBox]
 set rotator_middle_x [expr {([$rotator_box xMin] + [$rotator_box xMax]) / 2}]
 set slot_sinks {west {} east {}}
@@ -330,5 +331,5 @@ foreach {side channel} {west south east north} {
     if {![llength $rows]} { error "control_packs: no rows in the $channel channel" }
     set xs [dict get $slot_x $side]
     set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    packs::pack $copies $rows $centre_x $dbu "$side slot" [expr {100 * $dbu}] 1
+    packs::pack $copies $rows $centre_x $dbu "$side slot" [expr {40 * $dbu}]
 }
