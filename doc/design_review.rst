@@ -154,9 +154,13 @@ the changed power grid plan by a reviewer with no part in it.
        top reads 2.943% on VDD and 3.414% on VSS against 2%, and summed with
        the rotator 3.824% and 4.274% against 3%. The worst pin is a north
        station clock buffer at (94.6, 249.2) um, in the strip's upper rows.
-     - Open. The north strip's own grid (a second M8 pair, or M5 straps at
-       half the pitch) is the next change; the strip has 16.55 um clear of
-       the quadrants.
+     - Changed in the plan, not yet routed. Narrow M8 straps fill both
+       station strips around the mesh pair and a second M5 set stands
+       halfway between the strips' straps. On a copy of run top 14 the top
+       reads 1.743% and 1.771% and the sums 2.624% and 2.631%. A global route
+       probe on run top 14's tree database gave an overflow of 519 against
+       583 for the mesh alone, and a deck run on the supply shapes of the
+       strips found no new rule.
      - project IR check at 2 mW per macro (``make check-ir-insula_trf``);
        pending row ``ir-2mw``
    * - P2
@@ -208,8 +212,10 @@ the changed power grid plan by a reviewer with no part in it.
      - minor
      - Top M5 straps every 5.4 um fall off the 0.048 um M5 track grid on
        every second strap.
-     - Open for the north strip change (5.376 um keeps them on track).
-     - none yet
+     - Fixed in the plan: the top's M5 pitch is 5.376 um (112 tracks) with
+       an offset of 0.306 um, so both straps of every pair stand on tracks.
+       All 86 straps were off the grid before, not only every second one.
+     - next top run's ``drc``
    * - P9
      - minor
      - The macro bands and the M9 share were misquoted (12.96 to 46.56 um

@@ -322,6 +322,15 @@ insula_trf
   and the rotator's width. The script ``flow/insula_trf/outline.py`` derives
   the die from the partition abstracts.
 
+  The control logic is placed in packs before global placement
+  (``flow/insula_trf/control_packs.tcl``). Every register that takes a south
+  control input within the cycle, the four ready registers among them, stands
+  beside the south control pins. The north station's command registers and
+  the zeroing registers stand beside the north control pins, and the logic
+  behind the quadrants' command inputs stands under the north pack. Each pack
+  has its own copy of its fan-in cone, so no gate serves both edges, and a
+  south input, which has 450 ps inside the die, does not cross it.
+
 =============  ===========  ===============  ==========================
 Instance       Position     Orientation      Group lanes
 =============  ===========  ===============  ==========================
@@ -527,7 +536,10 @@ covers the whole die. Every M9 strap of a net drops a via stack onto every M6
 supply pin of that net in the partitions it crosses. Partitions keep their own
 M1 and M2 rails and M5 and M6 straps, and the quadrant reaches its macros' M4
 supply pins from M5. The top's own cells in the station strips and channels
-have M1 and M2 rails and M5 straps every 5.4 um, which reach M8 directly.
+have M1 and M2 rails and M5 straps every 5.376 um (112 M5 tracks, so both
+straps of each pair stand on tracks), which reach M8 directly. The station
+strips have a second M5 set halfway between, and narrow M8 straps fill them
+around the mesh pair.
 ``flow/insula_trf/pdn.tcl`` builds the grid and ``flow/insula_trf/post_pdn.tcl``
 writes the bump points to ``power_sources.toml``, whose lines go into the
 ``[power]`` sources of ``signoff/insula_trf.toml``.
@@ -572,7 +584,16 @@ Partition M8      one pair in each band of a partition free of M6 supply
                   none over the rotator)
 M8 to M9 vias     196 cuts at each crossing (0.114 um pitch)
 M5 to M8 stacks   four rows of cuts at 0.078 um pitch, as before
+Strip M8          0.96 um straps of alternating nets, 1.04 um apart, filling
+                  each station strip around its mesh pair (four in the north
+                  strip, two in the south)
+Strip M5          a second set of 0.12 um pairs halfway between the
+                  5.376 um ones, in the station strips only
 ================  =========================================================
+
+pdngen cannot limit a strap set to part of a grid, so ``post_pdn.tcl`` builds
+the strips' second M5 set in a pass of its own while a temporary M5
+obstruction covers the quadrant rows and the channels.
 
 M8 and M9 carry no signal wiring at the top, because signals stop at M7. The
 pairs' footprint covers 38% of M9 (the metal itself 25.6%), and the same
@@ -634,26 +655,28 @@ draws 2.43 W/mm2. Sign-off's power is higher (271.5 mW, 15.5 mA a bump,
 Drop figures
 ~~~~~~~~~~~~
 
-The own check (``make check-ir-<level>``) gives these figures on the full
-run's databases, with the top's grid rebuilt on a copy of run top 13's final
-database. Each cell gives VDD, then VSS.
+The own check (``make check-ir-<level>``) gives these figures, each with the
+top's grid rebuilt on a copy of a routed top (run top 13's for the mesh, run
+top 14's for the strips). Each cell gives VDD, then VSS.
 
-========================  ==============  ==============  ==========
-Level                     Run top 13's    This grid       Share
-                          grid
-========================  ==============  ==============  ==========
-``trf_quadrant``          1.543%, 1.571%  0.774%, 0.756%  1%
-``trf_coarse_rotator``    2.100%, 2.157%  0.881%, 0.860%  1%
-``insula_trf``            4.400%, 4.786%  2.943%, 3.414%  2%
-Summed                    6.500%, 6.943%  3.824%, 4.274%  3%
-========================  ==============  ==============  ==========
+========================  ==============  ==============  ==============  ======
+Level                     Run top 13's    Mesh            Mesh and        Share
+                          grid            (run top 13)    strips
+                                                          (run top 14)
+========================  ==============  ==============  ==============  ======
+``trf_quadrant``          1.543%, 1.571%  0.774%, 0.756%  0.774%, 0.756%  1%
+``trf_coarse_rotator``    2.100%, 2.157%  0.881%, 0.860%  0.881%, 0.860%  1%
+``insula_trf``            4.400%, 4.786%  2.943%, 3.414%  1.743%, 1.771%  2%
+Summed                    6.500%, 6.943%  3.824%, 4.274%  2.624%, 2.631%  3%
+========================  ==============  ==============  ==============  ======
 
-Both partitions meet their share, and the quadrant's stack landings stand at
-1.11% and 1.09% at the top. The top misses its share in the upper rows of the
-north station strip, which draw most of the strip's 11.7 mW through M5
-straps 5.4 um apart. The worst pin is the clock buffer
-``clkbuf_1_0_0_u_north_station.read_data_clock`` at (94.6, 249.2) um.
-Sign-off reads this grid at 12.45% on VDD and 12.07% on VSS (run top 13's
+With the mesh alone the top missed its share in the upper rows of the north
+station strip, which drew most of the strip's 11.7 mW through M5 straps
+5.4 um apart (on run top 14's copy, 2.729% and 3.171%). The strip straps
+bring the top under its share. Its worst pins are then two clock buffers of
+the north strip, at (103.6, 249.2) um for VDD and (181.3, 248.9) um for VSS.
+None of these grids has been routed in a top run yet.
+Sign-off reads the mesh at 12.45% on VDD and 12.07% on VSS (run top 13's
 grid: 15.07% and 14.39%), because it draws each partition's current from the
 middle of its M6 pins and powers each macro at 5.512 mW.
 

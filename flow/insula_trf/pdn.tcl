@@ -99,13 +99,53 @@ puts "pdn: M9 pairs centred on x = $die_x um, M9 offset $m9_offset um, M8 offset
 # straps reach M8 directly. The top has no M6 straps, because in the channels
 # beside the rotator they took 27 of the 185 M6 tracks that the group
 # spreading needs. The partitions' obstructions stop the straps at each
-# partition edge.
+# partition edge. M5 only takes wires on its 0.048 um tracks, so the M5 pitch
+# is 112 tracks and the offset puts both straps of each pair on a track.
 define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.376} -offset {0.306}
 add_pdn_stripe -grid {top} -layer {M8} -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset
 add_pdn_stripe -grid {top} -layer {M9} -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset
+
+# Fill the station strips with M8
+# The strips' cells reach M8 only through M5 straps, and in run top 14 the
+# north strip's rows farthest from its mesh pair dropped up to 8 mV more than
+# the rows beside it. Narrow straps of alternating nets fill the rest of each
+# strip. pdngen drops a strap whose spacing halo meets that of another strap
+# or of a partition, so each gap is just over the sum of both halos (1.0 um
+# for a mesh strap, 0.5 um for a strap under 1 um wide).
+set strip_width 0.96
+set strip_gap 1.04
+set pair_gap 1.52
+set partition_gap 0.52
+set pair_start [expr {$core_y + $m8_offset - $mesh_width / 2.0}]
+set strips [list $core_y [expr {$south_row_bottom - $partition_gap}] \
+    [expr {$north_row_top + $partition_gap}] [expr {[$core yMax] * $um}]]
+foreach {low high} $strips {
+    set pair_bottom [expr {$pair_start + ceil(($low - $pair_start) / $mesh_pitch) * $mesh_pitch}]
+    set straps {}
+    set edge [expr {$pair_bottom - $pair_gap}]
+    set net VDD
+    while {$edge - $strip_width >= $low} {
+        lappend straps $net [expr {$edge - $strip_width}]
+        set edge [expr {$edge - $strip_width - $strip_gap}]
+        set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    }
+    set edge [expr {$pair_bottom + $pair + $pair_gap}]
+    set net VSS
+    while {$edge + $strip_width <= $high} {
+        lappend straps $net $edge
+        set edge [expr {$edge + $strip_width + $strip_gap}]
+        set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    }
+    foreach {net bottom} $straps {
+        set offset [format %.3f [expr {$bottom + $strip_width / 2.0 - $core_y}]]
+        add_pdn_stripe -grid {top} -layer {M8} -width $strip_width -pitch $mesh_pitch -offset $offset \
+            -number_of_straps 1 -nets $net -allow_out_of_core
+        puts [format "pdn: %s strip strap from %.3f um" $net $bottom]
+    }
+}
 
 # Connect the layers
 # V6 cuts need 78 nm and V8 cuts 114 nm, wider than pdngen's default arrays.

@@ -4,6 +4,35 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
+# Add M5 straps to the station strips
+# The strips' cells sat up to 2.7 um from the nearest M5 strap, and their
+# clock buffer clusters and east ends dropped most (run top 14). A second set
+# halfway between the straps of pdn.tcl serves the strips only. pdngen cannot
+# limit a strap set to part of a grid, so a second pass builds it while a
+# temporary M5 obstruction covers the quadrant rows and the channels. The
+# first pass's rails are fixed in the second, and the rails at the core edge
+# are too narrow for a via pad, so each new strap warns once (PDN-0195) and
+# skips the outermost rail.
+set core [$block getCoreArea]
+set rows_bottom [$core yMax]
+set rows_top [$core yMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "trf_quadrant"} continue
+    set rows_bottom [expr {min($rows_bottom, [[$inst getBBox] yMin])}]
+    set rows_top [expr {max($rows_top, [[$inst getBBox] yMax])}]
+}
+set closed [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+    [$core xMin] $rows_bottom [$core xMax] $rows_top]
+pdngen -reset
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+define_pdn_grid -name {strips} -voltage_domains {CORE}
+add_pdn_stripe -grid {strips} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.376} \
+    -offset [format %.3f [expr {0.306 + 5.376 / 2}]]
+add_pdn_connect -grid {strips} -layers {M2 M5}
+add_pdn_connect -grid {strips} -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
+pdngen
+odb::dbObstruction_destroy $closed
+
 # Place the bump sites
 # Each rail has a bump every 50 um in both directions, centred on the die
 # like the M9 pairs. The outer sites stand 26.8 um inside the die edges, about

@@ -147,3 +147,50 @@ The new grid was neither routed nor checked by the kit's DRC deck. The denser
 stacks close 13.2% of M7 over the partitions instead of 5.3%, and in run top 9
 M7 overflowed beside stacks as wide as the M9 strap. The M5 to M8 stacks,
 each of which closes six M6 tracks, number 202 a rail against 200 before.
+
+Station strip grid
+------------------
+
+The strips' grid was changed next, judged on a copy of run top 14's final
+database with the grid rebuilt (each variant's own check through
+``make check-ir-*`` with ``PHYSICAL_FINAL_insula_trf`` and
+``PHYSICAL_BUMPS`` pointing at the copy, and run top 14's activity). On that
+copy the committed mesh reads 2.729% and 3.171%, not run top 13's 2.943% and
+3.414%. Each cell gives VDD, then VSS.
+
+========================================  ==============  ==============
+Variant                                   Top             Summed
+========================================  ==============  ==============
+mesh alone (commit f64cfe5)               2.729%, 3.171%  3.610%, 4.031%
+narrow M8 straps filling the strips       2.129%, 2.214%  3.010%, 3.074%
+the same with a second M5 set in the      1.743%, 1.771%  2.624%, 2.631%
+strips and the M5 pitch on the track
+grid (committed)
+the same with 2.0 um M9 straps            1.643%, 1.600%  2.509%, 2.453%
+the same with 3.2 um M9 straps            1.443%, 1.457%  2.284%, 2.281%
+========================================  ==============  ==============
+
+The partitions read 0.774% and 0.756% (quadrant) and 0.881% and 0.860%
+(rotator) with the committed variant. A single 1.6 um M8 strap beside the
+pair was dropped by pdngen, which drops every strap whose spacing halo meets
+another's, so the strips take 0.96 um straps 1.04 um apart. The M9 widths
+were not taken, because 2.0 um is the deck's largest M9 width and 3.2 um is
+beyond it, and the committed variant already meets 2%. A diagnostic solve
+that scales the layers' resistance put about 7 mV of the north strip's old
+drop in the M9 run from the bump row at 226.8 um and 8 to 11 mV in its M5
+runs and M5 to M8 stacks.
+
+In the north strip the grid now takes 15.4% of M5 (8.5% before) and 88% of
+M8, and the new M5 to M8 stacks touch 15.8% of the M6 tracks and 9.6% of the
+M7 tracks there (5.3% and 4.7% before). A global route probe on run top
+14's tree database, with 10 rounds, gave an overflow of 519 against 583 for
+the mesh alone, none of it in the strips. The kit's deck, cut to M3 to M9 and
+run on the supply shapes of two windows over the strips, found no new rule,
+though its via rules count twice as many cuts. The flow's own grid step
+builds the variant on run top 14's floorplan database, with one PDN-0195
+warning for each new strip strap (no via to the narrow rail at the core
+edge).
+
+Not checked: detailed routing with this grid (pin access under the denser
+M2 to M5 stacks in the strips), the deck on a layout with signal wiring, and
+sign-off's own IR check on it.
