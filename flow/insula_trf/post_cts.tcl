@@ -13,10 +13,10 @@ source $::env(TOP_SDC)
 # The data ports' inputs need hold buffers, and the default cap of 20% of the
 # instances stopped the repair at 3,495 buffers with RSZ-0060 on run top 10's
 # placement.
-repair_timing_helper -max_buffer_percent 40
+source [file join [file dirname [info script]] size_hold_cells.tcl]
+repair_with_scan_margin -max_buffer_percent 40
 
 # Size the hold cells down to the delay they need
-source [file join [file dirname [info script]] size_hold_cells.tcl]
 puts "post_cts: [size_hold_cells {estimate_parasitics -placement}] hold cells sized down or removed"
 report_worst_slack -min -digits 1
 detailed_placement

@@ -21,12 +21,12 @@ global_route -end_incremental \
 
 # Setup and hold on the routed wires
 estimate_parasitics -global_routing
-repair_timing_helper -max_passes 300
+source [file join [file dirname [info script]] size_hold_cells.tcl]
+repair_with_scan_margin -max_passes 300
 
 # Size this repair's hold cells down too
 # Run top 14's repair here left 2,257 HB4 hold cells at the end, against
 # 1,321 after the clock tree stage's sizing.
-source [file join [file dirname [info script]] size_hold_cells.tcl]
 puts "post_grt_repair: [size_hold_cells {estimate_parasitics -global_routing}] hold cells sized down or removed"
 global_route -start_incremental
 detailed_placement

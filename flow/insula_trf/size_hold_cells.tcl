@@ -76,3 +76,18 @@ proc size_hold_cells {estimate} {
     puts "size_hold_cells: [dict size $scan_cells] cells feed scan inputs only, $removed of them removed"
     return [expr {$sized + $removed}]
 }
+
+# Repair with the scan inputs held to their own margin
+# The repair after global routing took back every scan cell that the clock
+# tree stage had removed, one endpoint an iteration: in run top 22 it had
+# found 5,318 endpoints under the 15 ps margin and was still at -44.4 ps after
+# 510 iterations, when it was stopped. The scan inputs' hold is therefore set
+# aside for the main repair and repaired alone to SCAN_HOLD_MARGIN after it.
+proc repair_with_scan_margin {args} {
+    set scan_pins [get_pins -quiet */SI]
+    if {![llength $scan_pins]} { error "repair_with_scan_margin: no scan input pins" }
+    set_false_path -hold -to $scan_pins
+    repair_timing_helper {*}$args
+    unset_path_exceptions -hold -to $scan_pins
+    log_cmd repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN) -max_buffer_percent 40 -verbose
+}
