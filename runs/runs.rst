@@ -52,6 +52,14 @@ rotator 13b         c427e4b      sign-off      +24.4     0            +12.4     
 top 14              abe2735      sign-off      -181.0    -2,744.0     -9.8       1,132       45      4,032
 top 14c             896fa32+     clock tree    -228.7    -14,039.4    n/r        n/r         n/r     n/r
 top 15p             0ad387b      global route  n/r       n/r          n/r        failed      n/r     n/r
+top 16              c232c10      global route  -154.4    -3,713.6     n/r        539         n/r     n/r
+top 17              ff6e1af      clock tree    -88.6     -316.9       n/r        n/r         n/r     n/r
+top 18              545eb53      global route  -13.7     -24.3        n/r        3,295       n/r     n/r
+top 19              4760a0f      global route  -108.1    -2,226.4     n/r        534         n/r     n/r
+top 20              75bb1f1      global route  -187.1    -3,431.4     n/r        1,505       n/r     n/r
+top 21              0b04064      global route  -239.4    -8,853.7     n/r        1,650       n/r     n/r
+top 22              e4fd584      sign-off      -62.7     -612.2       n/r        1,693       n/r     n/r
+top 23              cb8ac01+     global route  -128.3    -2,643.8     n/r        1,508       n/r     n/r
 ==================  ===========  ============  ========  ===========  =========  ==========  ======  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator
@@ -186,3 +194,56 @@ reserve and the abstract's pin windows, with views rebuilt) in a work folder.
 It stopped at the global route stage's pin access with DRT-0073 on each
 quadrant's ``hlink_in[0]``, so the pin windows were taken back in commit
 258ae35 and the other changes were not judged (``insula_trf/routing_markers.rst``).
+
+Top 16 is the first top on the commits after top 14 (the redesigned grid, no
+M7 reserve, the free root back beside its registers) with the south control
+pack of c232c10, from synthesis in a work folder on the views of top 14. Its
+slack and TNS are a sign-off-like reading at the clock tree stage (``scan_en``
+held at 0, placement wires), and its overflow is its first global route. It
+was stopped during the global route stage's repair, because the quadrants'
+``wr_extent`` inputs missed by up to 154.4 ps (``insula_trf/control_packs.rst``).
+
+Top 17 adds the north pack and the slot pack of ff6e1af on the same
+floorplan, placed and built to the clock tree at 4 threads in a work folder.
+It was stopped early in global routing once the scan hold cells were found to
+be most of the hold repair (``insula_trf/hold_buffers.rst``).
+
+Top 18 is a run from synthesis in a work folder at commit 545eb53 (the three
+packs, the scan hold margin and the functional false path from the scan
+inputs), on the views of top 14. Its slack and TNS are the sign-off-like
+reading at the clock tree stage, and its overflow is its first global route:
+the slot pack in the south channel's middle crowded the channel and the
+quadrants' inner corners, so the run was stopped in the global route stage
+(``insula_trf/control_packs.rst``).
+
+Top 19 moves the slot pack to the north strip (commit 4760a0f), from
+synthesis in a work folder. Its first global route is back at 534, but its
+slot paths to the south quadrants missed by up to 108.1 ps at the clock tree
+stage, so it was stopped in the global route stage. From top 18 on, the
+sign-off-like reading leaves out the scan inputs' setup, as sign-off's
+functional mode does.
+
+Top 20 copies the slot pack once for each quadrant row, into the strip on
+that row's side (commit 75bb1f1), from synthesis in a work folder. The north
+copy took the south grants across the die and missed the north quadrants'
+``rd_extent`` by 187.1 ps at the clock tree stage, so the run was carried on
+at the lowest priority for its first global route and then stopped.
+
+Top 21 puts one slot pack over each column of quadrants, in the channel rows
+beside the rotator (commit 0b04064), spread over 100 um at half fill. The
+cones' own wires then cost about 240 ps, and the run was stopped after its
+first global route.
+
+Top 22 packs the same two slot copies into 40 um blocks (commit e4fd584),
+from synthesis in a work folder on the views of top 14, and is the top that
+this series carried to sign-off. Its slack and TNS in the table are the
+sign-off-like reading at the clock tree stage, and its overflow is its first
+global route (``insula_trf/control_packs.rst``).
+
+Top 23 is a trial on a branch in a work folder: top 20's slot packs in the
+strips, in 60 um blocks, on the strip grid of commit cb8ac01 (the floorplan
+built again with it). It missed ``rd_extent`` by 128.3 ps at the clock tree
+stage, and its first global route overflowed 1,508 times (1,505 in top 20 on
+the previous grid), so the strip grid leaves the overflow where it was. It
+was stopped after that route.
+

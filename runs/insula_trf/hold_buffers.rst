@@ -161,6 +161,60 @@ register lead was not applied, because aiming the input port registers 30 ps
 early may push the port skew past its bar; the data port class, which grew
 in run top 14, is still open.
 
+Scan margin
+-----------
+
+Run top 14 took the share to 10.83%, but at the clock tree stage of runs top
+17 and top 18 the repair still put most of its cells on scan inputs. Classed
+by their loads on run top 17's ``4_cts.odb`` (placement wires, both corners):
+
+==================================  =====
+Load of the hold cell               Cells
+==================================  =====
+scan inputs (SI) only               2,484
+an input buffer, from a data port   1,565
+data inputs (D)                        35
+other                                   6
+total                               4,090
+==================================  =====
+
+Timed at the fast corner with each scan cell taken out, 2,173 of the 2,484
+scan endpoints kept 5 ps of hold slack or more, and 1,154 kept 10 ps or
+more. Their cells were there for the 15 ps margin alone. A scan hop runs
+between neighbouring flops of one chain, mostly on one leaf of the tree, so
+the error of the wire estimate there is small against that margin.
+
+Commit c02a08e holds cells that feed scan inputs alone to a margin of 5 ps
+(``SCAN_HOLD_MARGIN``) in ``size_hold_cells.tcl``, after the repair at the
+clock tree stage and again after the repair at global routing. A cell whose
+endpoints meet that margin without it is removed, and the rest are sized to
+it. In run top 18 the clock tree stage inserted 4,091 cells, of which 2,484
+fed scan inputs only and 2,442 were removed (runs top 19 to 22 alike), which left 1,649 hold cells and
+a worst hold slack of -0.9 ps on the placement estimate for the repair after
+global routing to settle::
+
+    [INFO RSZ-0032] Inserted 4091 hold buffers.
+    size_hold_cells: 2484 cells feed scan inputs only, 2442 of them removed
+    post_cts: 2806 hold cells sized down or removed
+    worst slack min -0.9
+
+The repair after global routing then undid it. It still held every endpoint
+to 15 ps, found the scan hops under that margin again and took their cells
+back one endpoint an iteration. In run top 22 it had found 5,318 endpoints
+and was at -44.4 ps after 510 iterations (about 35 a minute), when it was
+stopped::
+
+    [INFO RSZ-0046] Found 5318 endpoints with hold violations.
+          510 |       0 |       7 |            0 |    +0.1% | -44.359 | -17115.406 | u_north_station.n_rd_data[730]$_DFF_P_/D
+
+Commit caf3bff sets the scan inputs' hold aside (a hold false path to every
+``SI`` pin) for the main repair in both stages, takes the exception back and
+repairs hold alone to ``SCAN_HOLD_MARGIN`` after it. The data port class
+(1,565 cells, one behind each data input's port buffer) is now the largest
+and is left as it is. Whether 5 ps is enough on the routed and extracted
+scan hops is for sign-off's shift mode at the fast corner to show, and no
+top with this margin has been routed yet.
+
 Not checked
 -----------
 

@@ -34,13 +34,29 @@ the H-tree tap spread (3.5 ps slow, 15.4 ps fast in flat timing, from 30.7 and
 31.1 ps), the grid check and the levels check, and brings the top's hold cells
 from 16.02% to 10.83% of its cell area. Flat timing now agrees with the top
 timed on the partition views within a few ps, because the views carry their
-inputs' checks by input slew with the derates. Commits after run top 14 hold
-fixes that no routed top has seen yet: no M7 reserve in global routing (commit
-e94dac2, aimed at the corner markers), the redesigned power grid (commit
-f64cfe5) and the reset register's clock root (commit b62127a). The top's
-sign-off reads the macros at their Liberty power and each partition's current
-at its pin middles, so the project's IR check at 2 mW per macro stands in for
-it (`signoff/pending`, row `insula_trf:ir`). A full `make -j2 signoff` took
+inputs' checks by input slew with the derates.
+
+The commits after run top 14 have been judged at the clock tree stage and the
+first global route only (runs top 16 to top 24, `runs/runs.rst`); none of
+them has been routed. Control packs with private copies of their fan-in
+cones (`runs/insula_trf/control_packs.rst`) take the south handshakes out of
+the top's setup misses: after the tree, sign-off's functional constraints on
+placement wires read -62.7 ps and -612.2 ps of TNS in run top 22 (commit
+e4fd584), against -114.2 ps and -531.8 ps for run top 14, with the
+quadrants' `rd_extent` inputs now the worst. The first global route of
+run top 22 overflows 1,693 times, most of it at the quadrants' inner corners
+beside the centre channel, so routing stays open. Hold cells on scan inputs
+are held to a 5 ps margin (`runs/insula_trf/hold_buffers.rst`), which took
+the clock tree stage's hold cells from about 4,100 to about 1,650 in runs top
+18 to 22. Setup from the scan inputs is false in sign-off's functional mode,
+and `make check-scan-inputs` proves on the final netlists that no scan input
+reaches a register or an output there (run top 14's netlists). Narrow M8
+straps and a second M5 set in the station strips bring the top's drop at
+2 mW per macro to 1.743% and 1.771% on a copy of run top 14 (commit cb8ac01,
+`runs/insula_trf/ir_drop.rst`). The top's sign-off reads the macros at
+their Liberty power and each partition's current at its pin middles, so the
+project's IR check at 2 mW per macro stands in for it (`signoff/pending`,
+row `insula_trf:ir`). A full `make -j2 signoff` took
 4 h 10 min (run top 13).
 
 | Target | Limit | Measured | Source |
@@ -59,7 +75,7 @@ it (`signoff/pending`, row `insula_trf:ir`). A full `make -j2 signoff` took
 | Insertion delay | 595 ps at most | 544.7 ps slow, 364.3 ps fast | flat timing, run top 14 |
 | Skew, all registers flat | 100 ps at most | 76.9 ps slow, 65.6 ps fast | flat timing, run top 14 |
 | Hold buffers | under 10% of cell area | quadrant 7.08%, rotator 5.73%, top 10.83% (fails), assembled 7.66% | `make check-hold-buffers`, run top 14 |
-| Static IR drop | 1% per partition, 2% top, 3% together | sign-off: quadrant 0.662%, rotator 0.771%, top 15.12% (Liberty macro power, partition current at pin middles; see `signoff/pending`); at 2 mW per macro: quadrant 1.543%, rotator 2.157%, top 4.53%, summed 6.69% (all fail) | sign-off, runs quadrant 9, rotator 13 and top 14; `make check-ir-*`, run top 14 |
+| Static IR drop | 1% per partition, 2% top, 3% together | sign-off: quadrant 0.662%, rotator 0.771%, top 15.12% (Liberty macro power, partition current at pin middles; see `signoff/pending`); at 2 mW per macro: quadrant 1.543%, rotator 2.157%, top 4.53%, summed 6.69% (all fail); with the grid of commit cb8ac01 on a copy of run top 14: quadrant 0.774%, rotator 0.881%, top 1.771%, summed 2.631% (not routed) | sign-off, runs quadrant 9, rotator 13 and top 14; `make check-ir-*`, run top 14 and its copy |
 | Scan shift, every chain | pattern returns | 24 of 24 chains, 20,506 flops, seven lockup latches in the top | `make check-scan`, run top 14 |
 | Four-state reset | no unknown control output | 0 unknown samples on the RTL and on the assembled netlists | `make check-reset-x`, run top 14 |
 | Top global route | no overflow | 1,132, of which 711 on M6 | the flow's global route stage, run top 14 |
@@ -122,7 +138,7 @@ scratch folder.
 | `make trf_quadrant-final`, `make trf_coarse_rotator-final`, `make insula_trf-final` | each level to GDS |
 | `make -j2 signoff` | every level from a clean checkout to GDS, a full `signoff` run of each, and the project's own checks (4 h 10 min on 15 cores with `FLOW_CORES=11 ROTATOR_CORES=4 TOP_CORES=11 SIGNOFF_CORES_TOP=12`, outside CI) |
 | `make handoff` | the hand-off views of each level (GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and a manifest) from its final database and sign-off run, into `build/handoff/` |
-| `make checks` | the project's own checks: scan shift, four-state reset, flat timing, channels, hold buffers, IR at 2 mW per macro, utilisation and SLVT share |
+| `make checks` | the project's own checks: scan shift, four-state reset, flat timing, the proof that no scan input reaches a register or an output in functional mode (`make check-scan-inputs`), channels, hold buffers, IR at 2 mW per macro, utilisation and SLVT share |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level |
 
 CI runs `.ci/run`, which installs what it needs and calls `make -j3 test`.
