@@ -36,10 +36,13 @@ proc size_hold_cells {estimate} {
         if {!$scan_only} continue
         dict set scan_cells $name 1
 
-        # Slack without the cell, from its own earliest delay
+        # Slack without the cell, less its larger edge delay
+        # The slack may be set by either edge, so the estimate takes the
+        # larger delay. With the smaller one, the clock tree stage of run top
+        # 24 removed 256 of the 328 cells that its scan repair had just put in.
         set output [get_pins $name/Y]
         set input [get_pins $name/A]
-        set delay [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+        set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
                              [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
         if {[get_property $output slack_min] - $delay >= $scan_margin} { lappend removable $name }
     }
