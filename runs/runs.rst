@@ -58,7 +58,7 @@ top 18              545eb53      global route  -13.7     -24.3        n/r       
 top 19              4760a0f      global route  -108.1    -2,226.4     n/r        534         n/r     n/r
 top 20              75bb1f1      global route  -187.1    -3,431.4     n/r        1,505       n/r     n/r
 top 21              0b04064      global route  -239.4    -8,853.7     n/r        1,650       n/r     n/r
-top 22              e4fd584      sign-off      -62.7     -612.2       n/r        1,693       n/r     n/r
+top 22              e4fd584+     global route  -62.7     -612.2       n/r        1,693       n/r     n/r
 top 23              cb8ac01+     global route  -128.3    -2,643.8     n/r        1,508       n/r     n/r
 ==================  ===========  ============  ========  ===========  =========  ==========  ======  ==========
 
@@ -235,10 +235,13 @@ cones' own wires then cost about 240 ps, and the run was stopped after its
 first global route.
 
 Top 22 packs the same two slot copies into 40 um blocks (commit e4fd584),
-from synthesis in a work folder on the views of top 14, and is the top that
-this series carried to sign-off. Its slack and TNS in the table are the
-sign-off-like reading at the clock tree stage, and its overflow is its first
-global route (``insula_trf/control_packs.rst``).
+from synthesis in a work folder on the views of top 14. Its floorplan stage
+ran after the strip grid of commit cb8ac01 had been applied to the working
+tree, so it has that grid. Its slack and TNS are the sign-off-like reading at
+the clock tree stage, and its overflow is its first global route
+(``insula_trf/control_packs.rst``). Its repair after global routing took the
+removed scan hold cells back one endpoint an iteration, and the run was
+stopped (``insula_trf/hold_buffers.rst``).
 
 Top 23 is a trial on a branch in a work folder: top 20's slot packs in the
 strips, in 60 um blocks, on the strip grid of commit cb8ac01 (the floorplan

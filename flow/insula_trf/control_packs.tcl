@@ -154,9 +154,8 @@ proc packs::copy_cone {block sinks prefix} {
 
 # Pack cells FIRM into rows, in a block centred on centre_x
 # rows: row dicts (row low high y height site orient next taps), nearest
-# first. With spread set, each cell leaves its own width free beside it.
-# Returns the rows with their fill.
-proc packs::pack {cells rows centre_x dbu label {width 0} {spread 0}} {
+# first. Returns the rows with their fill.
+proc packs::pack {cells rows centre_x dbu label {width 0}} {
     set area 0
     foreach inst $cells {
         set master [$inst getMaster]
@@ -189,7 +188,7 @@ proc packs::pack {cells rows centre_x dbu label {width 0} {spread 0}} {
         $inst setOrient [dict get $row orient]
         $inst setLocation $x [dict get $row y]
         $inst setPlacementStatus FIRM
-        dict set row next [expr {$x + $width + ($spread ? max($site, $width) : $site)}]
+        dict set row next [expr {$x + $width + $site}]
         lset rows $index $row
     }
     puts [format "control_packs: %s: %d cells in %d rows of a %.1f um block at x = %.1f um" $label [llength $cells] \

@@ -79,7 +79,7 @@ top 19     one, north strip middle, 40 um              -108.1    -2,226.4    534
 top 20     one per quadrant row, in its strip, 70 um   -187.1    -3,431.4    1,505
 top 21     one per quadrant column, channel, 100 um    -239.4    -8,853.7    1,650
            at half fill
-top 22     one per quadrant column, channel, 40 um     -62.7     -612.2      see below
+top 22     one per quadrant column, channel, 40 um     -62.7     -612.2      1,693
 =========  ==========================================  ========  ==========  ========
 
 The slot logic is about twelve gates deep. Packed in 20 um at the middle of
@@ -92,4 +92,16 @@ over each column's pins (tops 21 and 22) keep the wires short on both
 sides, but their inputs run from the strips' middle down the centre channel,
 and the overflow at the inner corners rose again (1,650 in top 21).
 
-Run top 22 was carried on to sign-off.
+Runs top 22 and top 24 (the same placement, with the strip grid) have the
+dense channel copies. Their first global route overflows 1,693 times, 1,077
+of them on M6, again at the inner corners. Neither was routed: the repair
+after global routing of run top 22 stalled on the scan hold cells
+(``hold_buffers.rst``), and run top 24 was stopped in that stage when the
+session's time ran out.
+
+What is left open: the slot logic needs a place where both its timing and
+the corners' routing hold. The measured options bracket it (-13.7 ps with
+3,295 overflow, -108.1 ps with 534), and two ways were not tried. One keeps
+the strip packs but gives the crossing wires and the cone's gates their own
+repair on the routed estimate; the other clears the inner corners for the
+channel copies by moving group spreading away from them.
