@@ -366,6 +366,13 @@ Chains     Level instance                Length (flip-flops)
 20 to 23   ``u_quadrant3``               821, 821, 821, 822
 =========  ============================  ===========================
 
+With ``scan_en`` low every scan flip-flop takes its ``D`` input, so the scan
+inputs reach no register and no output. The functional mode's constraints
+therefore declare setup from ``scan_in`` false, and keep its hold check.
+``make check-scan-inputs`` proves the first on the assembled netlists (run
+top 14's). You need not time ``scan_in`` against the 1 GHz clock, but it must
+meet the shift mode's budget when ``scan_en`` is high.
+
 A full load takes 1,202 shift cycles. Each chain stays within one level
 instance and every flip-flop takes the rising edge of ``clk``, so no chain has
 a lockup latch. Hold in shift comes from the hold repair of each level and was
