@@ -60,6 +60,7 @@ top 20              75bb1f1      global route  -187.1    -3,431.4     n/r       
 top 21              0b04064      global route  -239.4    -8,853.7     n/r        1,650       n/r     n/r
 top 22              e4fd584+     global route  -62.7     -612.2       n/r        1,693       n/r     n/r
 top 23              cb8ac01+     global route  -128.3    -2,643.8     n/r        1,508       n/r     n/r
+top 24              caf3bff      global route  -62.7     -612.2       n/r        1,693       n/r     n/r
 ==================  ===========  ============  ========  ===========  =========  ==========  ======  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator
@@ -249,4 +250,15 @@ built again with it). It missed ``rd_extent`` by 128.3 ps at the clock tree
 stage, and its first global route overflowed 1,508 times (1,505 in top 20 on
 the previous grid), so the strip grid leaves the overflow where it was. It
 was stopped after that route.
+
+Top 24 is the flow of commit caf3bff from synthesis in a work folder, with
+the size_hold_cells change of 7dd90f7 from its global route stage on. Its
+placement, tree-stage slack and first global route equal top 22's. After the
+tree it kept 1,799 hold cells (72 on scan inputs, 1,563 behind data ports).
+The repair after global routing, on the route's wires and the flow's own
+constraints, left setup at -264.4 ps (``u_quadrant2/rd_extent[1]``) and then
+found 3,622 endpoints under the 15 ps hold margin with the scan inputs set
+aside, the worst at -50.0 ps on the move-out queue's entries. It was stopped
+at iteration 100 of that hold repair when the session's time ran out
+(``insula_trf/hold_buffers.rst``).
 

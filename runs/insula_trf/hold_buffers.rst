@@ -209,7 +209,20 @@ stopped::
 
 Commit caf3bff sets the scan inputs' hold aside (a hold false path to every
 ``SI`` pin) for the main repair in both stages, takes the exception back and
-repairs hold alone to ``SCAN_HOLD_MARGIN`` after it. The data port class
+repairs hold alone to ``SCAN_HOLD_MARGIN`` after it. In run top 24 the clock
+tree stage then inserted 1,727 cells for the other endpoints and 328 for
+the scan inputs, and kept 1,799 after sizing. Its repair after global routing
+still found 3,622 endpoints under the 15 ps margin, with the scan inputs set
+aside, worst -50.0 ps on the move-out queue's entries, which the clock tree
+stage had left at 15 ps on placement wires::
+
+    [INFO RSZ-0046] Found 3622 endpoints with hold violations.
+          100 |      79 |     100 |            0 |    +0.0% | -49.504 | -61072.207 | u_move_out_queue.entry0[399]$_DFF_P_/D
+
+So the larger part of the repair after global routing comes from the move
+between the placement and global route estimates of the clock and data
+wires, not from the scan margin. That repair works one endpoint an
+iteration, and the run was stopped at iteration 100. The data port class
 (1,565 cells, one behind each data input's port buffer) is now the largest
 and is left as it is. Whether 5 ps is enough on the routed and extracted
 scan hops is for sign-off's shift mode at the fast corner to show, and no
