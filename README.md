@@ -43,9 +43,11 @@ cones (`runs/insula_trf/control_packs.rst`) take the south handshakes out of
 the top's setup misses: after the tree, sign-off's functional constraints on
 placement wires read -62.7 ps and -612.2 ps of TNS in run top 22 (commit
 e4fd584), against -114.2 ps and -531.8 ps for run top 14, with the
-quadrants' `rd_extent` inputs now the worst. The first global route of
-run top 22 overflows 1,693 times, most of it at the quadrants' inner corners
-beside the centre channel, so routing stays open. Hold cells on scan inputs
+quadrants' `rd_extent` inputs now the worst. On the global route's wires
+the same placement reads -264.4 ps on those inputs after repair (run top 24,
+commit caf3bff), and its first global route overflows 1,693 times, most of it
+at the quadrants' inner corners beside the centre channel, so setup and
+routing stay open. Hold cells on scan inputs
 are held to a 5 ps margin (`runs/insula_trf/hold_buffers.rst`), which took
 the clock tree stage's hold cells from about 4,100 to about 1,650 in runs top
 18 to 22. Setup from the scan inputs is false in sign-off's functional mode,
