@@ -259,6 +259,5 @@ The repair after global routing, on the route's wires and the flow's own
 constraints, left setup at -264.4 ps (``u_quadrant2/rd_extent[1]``) and then
 found 3,622 endpoints under the 15 ps hold margin with the scan inputs set
 aside, the worst at -50.0 ps on the move-out queue's entries. It was stopped
-at iteration 100 of that hold repair when the session's time ran out
-(``insula_trf/hold_buffers.rst``).
+at iteration 100 of that hold repair (``insula_trf/hold_buffers.rst``).
 

@@ -85,9 +85,9 @@ top 22     one per quadrant column, channel, 40 um     -62.7     -612.2      1,6
 The slot logic is about twelve gates deep. Packed in 20 um at the middle of
 the south channel (top 18) it met timing, but it crowded the quadrants'
 inner corners at the centre channel, which were already the worst place of
-the first global route. In a strip (tops 19 and 20) it routed like the rest,
-but paths from the other strip's registers crossed the die to it and came
-back. Spread wide (tops 20 and 21), its own wires cost 100 to 240 ps. Copies
+the first global route. In the north strip (top 19) it routed like the rest
+(534), but paths from the other strip's registers crossed the die to it and
+came back. Spread wide (tops 20 and 21), its own wires cost 100 to 240 ps. Copies
 over each column's pins (tops 21 and 22) keep the wires short on both
 sides, but their inputs run from the strips' middle down the centre channel,
 and the overflow at the inner corners rose again (1,650 in top 21).
@@ -96,8 +96,9 @@ Runs top 22 and top 24 (the same placement, with the strip grid) have the
 dense channel copies. Their first global route overflows 1,693 times, 1,077
 of them on M6, again at the inner corners. Neither was routed: the repair
 after global routing of run top 22 stalled on the scan hold cells
-(``hold_buffers.rst``), and run top 24 was stopped in that stage when the
-session's time ran out.
+(``hold_buffers.rst``), and run top 24 was stopped in that stage's hold
+repair, after its setup repair had left -264.4 ps on ``rd_extent`` on the
+route's wires.
 
 What is left open: the slot logic needs a place where both its timing and
 the corners' routing hold. The measured options bracket it (-13.7 ps with
