@@ -76,3 +76,10 @@ views of the placed quadrant and the rotator's floorplan), the lockup latch
 entry in the top's sign-off configuration, the hand-off include, and the own
 checks' new tests (hold cell classes, IR activity, flat annotation and shift
 mode).
+
+``.ci/run`` passed from a fresh clone of commit 8248e2a with an empty
+``HOME`` in 697 s, with no flow run beside it. It covers the scan input
+proof's tests (their FAIL lines in the log are the bad inputs that the tests
+expect to fail), the control packs in the flow through placement and the
+top's functional false path from the scan inputs in the early top run, where
+``exceptions`` passes.

@@ -147,4 +147,4 @@ CI runs `.ci/run`, which installs what it needs and calls `make -j3 test`.
 From a clean clone it passed in 655 s (commit a3efaa1), 837 s (commit
 ed0f28b) and 834 s (commit 6ae8fae, with coverage at every level, on a
 machine loaded by two flow runs), 1,015 s (commit 8fc2913, beside the
-top's sign-off) 893 s (commit 9aaff2a) and 748 s (commit c2cb589); see `runs/ci/ci_run.rst`.
+top's sign-off) 893 s (commit 9aaff2a), 748 s (commit c2cb589) and 697 s (commit 8248e2a); see `runs/ci/ci_run.rst`.
