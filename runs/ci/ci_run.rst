@@ -80,6 +80,6 @@ mode).
 ``.ci/run`` passed from a fresh clone of commit 8248e2a with an empty
 ``HOME`` in 697 s, with no flow run beside it. It covers the scan input
 proof's tests (their FAIL lines in the log are the bad inputs that the tests
-expect to fail), the control packs in the flow through placement and the
-top's functional false path from the scan inputs in the early top run, where
-``exceptions`` passes.
+expect to fail) and the top's functional false path from the scan inputs in
+the early top run, where ``exceptions`` passes. The top's placement, and with
+it the control packs, is not part of CI.
