@@ -26,8 +26,8 @@
 #     quadrants' command pins.
 # A north input then crosses the die once, within its 600 ps, and the slot
 # logic stands in one place. The originals of copied gates keep their other
-# loads, and a gate left without a load is removed. The packs are FIRM through global placement only
-# (release_port_registers.tcl frees them).
+# loads, and a gate left without a load is removed. The packs are FIRM
+# through global placement only (release_port_registers.tcl frees them).
 #
 # Inputs: block, dbu and the strip rows (edge_rows, edge_deepest) of
 # port_registers.tcl. Clock, scan enable and scan input pins are not traced.
@@ -288,15 +288,13 @@ foreach inst [$block getInsts] {
 }
 
 # Rows of each channel, nearest the rotator first
-set south_top 0
+set south_top [$rotator_box yMin]
 set north_bottom [$rotator_box yMax]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "trf_quadrant"} continue
     set box [$inst getBBox]
-    if {[$box yMax] <= [$rotator_box yMin]} { set south_top [expr {max($south_top, [$box yMax])}] }
-    if {[$box yMin] >= [$rotator_box yMax]} {
-        set north_bottom [expr {$north_bottom == [$rotator_box yMax] ? [$box yMin] : min($north_bottom, [$box yMin])}]
-    }
+    if {[$box yMax] <= [$rotator_box yMin]} { set south_top [$box yMax] }
+    if {[$box yMin] >= [$rotator_box yMax]} { set north_bottom [$box yMin] }
 }
 array set occupied {}
 foreach inst [$block getInsts] {

@@ -58,6 +58,7 @@ set south_row_bottom [expr {[tcl::mathfunc::min {*}[lmap box $quadrant_boxes {$b
 set south_row_top [expr {[tcl::mathfunc::min {*}[lmap box $quadrant_boxes {$box yMax}]] * $um}]
 set north_row_bottom [expr {[tcl::mathfunc::max {*}[lmap box $quadrant_boxes {$box yMin}]] * $um}]
 set north_row_top [expr {[tcl::mathfunc::max {*}[lmap box $quadrant_boxes {$box yMax}]] * $um}]
+set ::top_quadrant_rows [list $south_row_bottom $north_row_top]
 set rows [list \
     south_strip $core_y [expr {$south_row_bottom - $margin}] \
     south_channel [expr {$south_row_top + $margin}] [expr {[$rotator_box yMin] * $um - $margin}] \
@@ -104,7 +105,9 @@ puts "pdn: M9 pairs centred on x = $die_x um, M9 offset $m9_offset um, M8 offset
 define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.376} -offset {0.306}
+set ::top_m5_pitch 5.376
+set ::top_m5_offset 0.306
+add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch $::top_m5_pitch -offset $::top_m5_offset
 add_pdn_stripe -grid {top} -layer {M8} -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset
 add_pdn_stripe -grid {top} -layer {M9} -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset
 

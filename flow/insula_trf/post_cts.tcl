@@ -9,14 +9,15 @@ source [file join [file dirname [info script]] balance_logic_clock.tcl]
 # again once the tree exists and at_mean_arrival can find its reference pin.
 source $::env(TOP_SDC)
 
+source [file join [file dirname [info script]] size_hold_cells.tcl]
+
 # Allow the hold repair more buffers
 # The data ports' inputs need hold buffers, and the default cap of 20% of the
 # instances stopped the repair at 3,495 buffers with RSZ-0060 on run top 10's
 # placement.
-source [file join [file dirname [info script]] size_hold_cells.tcl]
 repair_with_scan_margin -max_buffer_percent 40
 
 # Size the hold cells down to the delay they need
-puts "post_cts: [size_hold_cells {estimate_parasitics -placement}] hold cells sized down or removed"
+puts "post_cts: [size_hold_cells] hold cells sized down"
 report_worst_slack -min -digits 1
 detailed_placement

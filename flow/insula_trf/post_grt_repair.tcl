@@ -27,7 +27,7 @@ repair_with_scan_margin -max_passes 300
 # Size this repair's hold cells down too
 # Run top 14's repair here left 2,257 HB4 hold cells at the end, against
 # 1,321 after the clock tree stage's sizing.
-puts "post_grt_repair: [size_hold_cells {estimate_parasitics -global_routing}] hold cells sized down or removed"
+puts "post_grt_repair: [size_hold_cells] hold cells sized down"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \

@@ -12,22 +12,17 @@ set die [$block getDieArea]
 # temporary M5 obstruction covers the quadrant rows and the channels. The
 # first pass's rails are fixed in the second, and the rails at the core edge
 # are too narrow for a via pad, so each new strap warns once (PDN-0195) and
-# skips the outermost rail.
+# skips the outermost rail. pdn.tcl leaves the M5 pitch and offset and the
+# quadrant rows' span in globals.
 set core [$block getCoreArea]
-set rows_bottom [$core yMax]
-set rows_top [$core yMin]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "trf_quadrant"} continue
-    set rows_bottom [expr {min($rows_bottom, [[$inst getBBox] yMin])}]
-    set rows_top [expr {max($rows_top, [[$inst getBBox] yMax])}]
-}
+lassign $::top_quadrant_rows rows_bottom rows_top
 set closed [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
-    [$core xMin] $rows_bottom [$core xMax] $rows_top]
+    [$core xMin] [expr {round($rows_bottom * $dbu)}] [$core xMax] [expr {round($rows_top * $dbu)}]]
 pdngen -reset
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 define_pdn_grid -name {strips} -voltage_domains {CORE}
-add_pdn_stripe -grid {strips} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.376} \
-    -offset [format %.3f [expr {0.306 + 5.376 / 2}]]
+add_pdn_stripe -grid {strips} -layer {M5} -width {0.12} -spacing {0.072} -pitch $::top_m5_pitch \
+    -offset [format %.3f [expr {$::top_m5_offset + $::top_m5_pitch / 2}]]
 add_pdn_connect -grid {strips} -layers {M2 M5}
 add_pdn_connect -grid {strips} -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 pdngen

@@ -8,23 +8,21 @@
 # delay cell that keeps the hold slack through it at the margin.
 #
 # A cell that feeds scan inputs (SI) only is held to SCAN_HOLD_MARGIN
-# instead, and removed where its endpoints meet that margin without it. Such
-# a path runs between neighbouring flops of one chain, mostly on one leaf of
-# the tree, so the estimate's error there is small. On run top 17's clock
-# tree database 2,484 of the 4,090 hold cells fed scan inputs alone, and
-# 2,173 of those had 5 ps of hold slack or more without the cell, all of it
-# inside the 15 ps margin.
+# instead. Such a path runs between neighbouring flops of one chain, mostly on
+# one leaf of the tree, so the estimate's error there is small. On run top
+# 17's clock tree database 2,484 of the 4,090 hold cells fed scan inputs
+# alone, and 2,173 of those had 5 ps of hold slack or more without the cell,
+# all of it inside the 15 ps margin. repair_with_scan_margin below inserts
+# those cells to that margin in the first place.
 #
-# Sourced after each hold repair (post_cts.tcl, post_grt_repair.tcl) with the
-# command that estimates the wires at that stage; returns the cells sized
-# down and removed.
-proc size_hold_cells {estimate} {
+# Sourced after each hold repair (post_cts.tcl, post_grt_repair.tcl); returns
+# the number of cells sized down.
+proc size_hold_cells {} {
     set block [ord::get_db_block]
     set scan_margin $::env(SCAN_HOLD_MARGIN)
 
-    # Sort the hold cells by their loads
+    # Find the cells that feed scan inputs only
     set scan_cells {}
-    set removable {}
     foreach cell [get_cells -quiet hold*] {
         set name [get_full_name $cell]
         set output_net [[[$block findInst $name] findITerm Y] getNet]
@@ -33,28 +31,10 @@ proc size_hold_cells {estimate} {
             if {[$iterm isOutputSignal]} continue
             if {[[$iterm getMTerm] getName] ne "SI"} { set scan_only 0 }
         }
-        if {!$scan_only} continue
-        dict set scan_cells $name 1
-
-        # Slack without the cell, less its larger edge delay
-        # The slack may be set by either edge, so the estimate takes the
-        # larger delay. With the smaller one, the clock tree stage of run top
-        # 24 removed 256 of the 328 cells that its scan repair had just put in.
-        set output [get_pins $name/Y]
-        set input [get_pins $name/A]
-        set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
-                             [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
-        if {[get_property $output slack_min] - $delay >= $scan_margin} { lappend removable $name }
+        if {$scan_only} { dict set scan_cells $name 1 }
     }
 
-    # Remove the scan hold cells that their endpoints do without
-    set removed [llength $removable]
-    if {$removed} {
-        remove_buffers {*}$removable
-        eval $estimate
-    }
-
-    # Size the rest down
+    # Size each cell to its margin
     set sized 0
     foreach cell [get_cells -quiet hold*] {
         set master [get_property $cell ref_name]
@@ -76,16 +56,17 @@ proc size_hold_cells {estimate} {
             incr sized
         }
     }
-    puts "size_hold_cells: [dict size $scan_cells] cells feed scan inputs only, $removed of them removed"
-    return [expr {$sized + $removed}]
+    puts "size_hold_cells: [dict size $scan_cells] cells feed scan inputs only"
+    return $sized
 }
 
 # Repair with the scan inputs held to their own margin
-# The repair after global routing took back every scan cell that the clock
-# tree stage had removed, one endpoint an iteration: in run top 22 it had
-# found 5,318 endpoints under the 15 ps margin and was still at -44.4 ps after
-# 510 iterations, when it was stopped. The scan inputs' hold is therefore set
-# aside for the main repair and repaired alone to SCAN_HOLD_MARGIN after it.
+# Removing scan hold cells after a repair at 15 ps (commit c02a08e) did not
+# last: the repair after global routing took them back one endpoint an
+# iteration, and in run top 22 it had found 5,318 endpoints and was still at
+# -44.4 ps after 510 iterations when it was stopped. The scan inputs' hold is
+# therefore set aside for the main repair and repaired alone to
+# SCAN_HOLD_MARGIN after it.
 proc repair_with_scan_margin {args} {
     set scan_pins [get_pins -quiet */SI]
     if {![llength $scan_pins]} { error "repair_with_scan_margin: no scan input pins" }

@@ -222,7 +222,12 @@ stage had left at 15 ps on placement wires::
 So the larger part of the repair after global routing comes from the move
 between the placement and global route estimates of the clock and data
 wires, not from the scan margin. That repair works one endpoint an
-iteration, and the run was stopped at iteration 100. The data port class
+iteration, and the run was stopped at iteration 100.
+
+With the scan inputs repaired to their own margin, removing scan hold cells
+after the repair only took out cells that the scan repair had just put in,
+so the removal was dropped and ``size_hold_cells.tcl`` now only sizes each
+hold cell to its margin. That state has not been through a run. The data port class
 (1,565 cells, one behind each data input's port buffer) is now the largest
 and is left as it is. Whether 5 ps is enough on the routed and extracted
 scan hops is for sign-off's shift mode at the fast corner to show, and no
