@@ -132,8 +132,10 @@ export SLEW_MARGIN = 30
 # nets in the channels (opening M2 and M4 there to the group spreading) and
 # takes the double-spacing rule off the clock nets, and it lets every
 # incremental route accept congestion. Global routing accepts congestion,
-# and detailed routing stops after eight rounds, which bounds its run time.
-# Whatever is left is reported by sign-off and listed.
+# and detailed routing stops after twenty rounds, which bounds its run time.
+# Run top 14 still fell from 433 to 371 markers in its eighth round, and a
+# round then took 1.5 to 3 minutes at 8 threads. Whatever is left is
+# reported by sign-off and listed.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 # post_grt_repair.tcl repairs after global routing in place of the flow's own
 # repair, with a bound on the repair passes.
@@ -144,7 +146,7 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_grt_repair.tcl
 # EST-0005 ("Run global_route before estimating parasitics") in run top 9.
 export SKIP_ANTENNA_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 10 -verbose
-export DETAILED_ROUTE_END_ITERATION = 8
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # Partition layouts for the GDS merge
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/trf_quadrant/results/asap7/trf_quadrant/base/6_final.gds \

@@ -255,78 +255,32 @@ foreach edge {south north} {
     dict set edge_rows $edge [concat [lrange [dict get $edge_rows $edge] 0 [expr {$deepest - 1}]] $rows]
 }
 
-# Copy and pack the quadrants' command cones in the channels
-# One pack in the south channel's middle (run top 18) met timing after the
-# tree, but it crowded the channel where the quadrants' inner corners meet
-# the centre channel, and the first global route overflowed 3,295 times
-# there (539 without it). Packs in the strips (runs top 19 and top 20) routed
-# like the rest (534), but their paths crossed the die from the other strip's
-# grant registers and came back, and missed by 108 to 187 ps after the tree.
-# Each column of quadrants therefore takes its own copy of the cones, in a
-# 40 um block of channel rows straight over its quadrants' command pins, the
-# rows beside the rotator first, the west one in the south channel and the
-# east one in the north channel, away from the crowded corners. The block is
-# kept dense: spread over 100 um at half fill (run top 21), the cone's own
-# wires cost 240 ps.
-set rotator_box [[$block findInst u_coarse_rotator] getBBox]
-set rotator_middle_x [expr {([$rotator_box xMin] + [$rotator_box xMax]) / 2}]
-set slot_sinks {west {} east {}}
-set slot_x {west {} east {}}
+# Copy and pack the quadrants' command cones in the north strip
+# In the channels beside the rotator the pack met timing after the tree
+# (-13.7 ps in run top 18, -62.7 ps in run top 22 with one copy per column),
+# but the channels already carry the rotator's group nets and the links, and
+# the first global route overflowed 1,693 to 3,295 times at the quadrants'
+# inner corners. On that route's wires the setup repair of run top 24 left
+# -264.4 ps on rd_extent. From the north strip (run top 19, -108.1 ps after
+# the tree) the first global route overflowed 534 times, and the outputs run
+# down over the partitions on M7 to the quadrants' pins. The pack takes the
+# rows of a 40 um block under the north pack.
+set slot_sinks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "trf_quadrant"} continue
-    set box [$inst getBBox]
-    set side [expr {([$box xMin] + [$box xMax]) / 2 < $rotator_middle_x ? "west" : "east"}]
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
         if {![regexp {^(rd|wr)_} [[$iterm getMTerm] getName]]} continue
         lassign [packs::driver [$iterm getNet]] kind driver
         if {$kind ne "inst" || [packs::sequential $driver]} continue
-        dict lappend slot_sinks $side $iterm
-        set pin [$iterm getBBox]
-        dict lappend slot_x $side [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        lappend slot_sinks $iterm
     }
 }
-
-# Rows of each channel, nearest the rotator first
-set south_top [$rotator_box yMin]
-set north_bottom [$rotator_box yMax]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "trf_quadrant"} continue
-    set box [$inst getBBox]
-    if {[$box yMax] <= [$rotator_box yMin]} { set south_top [$box yMax] }
-    if {[$box yMin] >= [$rotator_box yMax]} { set north_bottom [$box yMin] }
+set slot_copies [packs::copy_cone $block $slot_sinks slot_cone]
+if {[llength $slot_copies] > 900} {
+    error "control_packs: the slot pack ([llength $slot_copies] gates) is larger than this script was written for"
 }
-array set occupied {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-    set box [$inst getBBox]
-    lappend occupied([$box yMin]) [list [$box xMin] [$box xMax]]
-}
-set channel_rows {south {} north {}}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $south_top && [$box yMax] <= [$rotator_box yMin]} {
-        set channel south
-        set distance [expr {[$rotator_box yMin] - [$box yMax]}]
-    } elseif {[$box yMin] >= [$rotator_box yMax] && [$box yMax] <= $north_bottom} {
-        set channel north
-        set distance [expr {[$box yMin] - [$rotator_box yMax]}]
-    } else {
-        continue
-    }
-    set taps [expr {[info exists occupied([$box yMin])] ? [lsort -integer -index 0 $occupied([$box yMin])] : {}}]
-    dict lappend channel_rows $channel [list $distance [dict create row $row low [$box xMin] high [$box xMax] \
-        y [$box yMin] height [$box dy] site [[$row getSite] getWidth] orient [$row getOrient] next [$box xMin] taps $taps]]
-}
-
-foreach {side channel} {west south east north} {
-    set copies [packs::copy_cone $block [dict get $slot_sinks $side] ${side}_slot_cone]
-    if {[llength $copies] > 900} {
-        error "control_packs: the $side slot pack ([llength $copies] gates) is larger than this script was written for"
-    }
-    set rows [lmap entry [lsort -integer -index 0 [dict get $channel_rows $channel]] { lindex $entry 1 }]
-    if {![llength $rows]} { error "control_packs: no rows in the $channel channel" }
-    set xs [dict get $slot_x $side]
-    set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    packs::pack $copies $rows $centre_x $dbu "$side slot" [expr {40 * $dbu}]
-}
+set deepest [dict get $edge_deepest north]
+set rows [lrange [dict get $edge_rows north] $deepest end]
+set rows [packs::pack $slot_copies $rows [dict get $control_middle north] $dbu "slot" [expr {40 * $dbu}]]
+dict set edge_rows north [concat [lrange [dict get $edge_rows north] 0 [expr {$deepest - 1}]] $rows]

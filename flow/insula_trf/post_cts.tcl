@@ -14,10 +14,11 @@ source [file join [file dirname [info script]] size_hold_cells.tcl]
 # Allow the hold repair more buffers
 # The data ports' inputs need hold buffers, and the default cap of 20% of the
 # instances stopped the repair at 3,495 buffers with RSZ-0060 on run top 10's
-# placement.
+# placement. The hold cells keep their full size until the global route:
+# sized down to the margin on placement wires (run top 24), 3,622 endpoints
+# fell under it on the route's wires (worst -60.8 ps, against 1,484 and
+# -37.8 ps in run top 14), and that stage's repair takes one endpoint an
+# iteration.
 repair_with_scan_margin -max_buffer_percent 40
-
-# Size the hold cells down to the delay they need
-puts "post_cts: [size_hold_cells] hold cells sized down"
 report_worst_slack -min -digits 1
 detailed_placement

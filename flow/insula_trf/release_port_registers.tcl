@@ -7,7 +7,7 @@
 # The control packs of control_packs.tcl are released with them.
 set released 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] && ![regexp {^((north|south)_cone|(west|east)_slot_cone)_[0-9]+$} [$inst getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] && ![regexp {^((north|south)_cone|slot_cone)_[0-9]+$} [$inst getName]]} continue
     if {[$inst getPlacementStatus] ne "FIRM"} continue
     $inst setPlacementStatus PLACED
     incr released
