@@ -61,6 +61,9 @@ top 21              0b04064      global route  -239.4    -8,853.7     n/r       
 top 22              e4fd584+     global route  -62.7     -612.2       n/r        1,693       n/r     n/r
 top 23              cb8ac01+     global route  -128.3    -2,643.8     n/r        1,508       n/r     n/r
 top 24              caf3bff      global route  -62.7     -612.2       n/r        1,693       n/r     n/r
+top 25              9243732      TOP25_STAGE
+top 26              9243732+     clock tree    -204.2    -8,860.5     n/r        n/r         n/r     n/r
+top 27              3728e5b      global route  -168.1    -5,430.2     n/r        521         n/r     n/r
 ==================  ===========  ============  ========  ===========  =========  ==========  ======  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator
@@ -260,4 +263,22 @@ constraints, left setup at -264.4 ps (``u_quadrant2/rd_extent[1]``) and then
 found 3,622 endpoints under the 15 ps hold margin with the scan inputs set
 aside, the worst at -50.0 ps on the move-out queue's entries. It was stopped
 at iteration 100 of that hold repair (``insula_trf/hold_buffers.rst``).
+
+Top 26 is a trial on a branch in a work folder: top 25's flow with the north
+strip's slot pack split into one copy over each quadrant column. The copies'
+inputs still come from the strip's middle, and the clock tree stage missed
+by 204.2 ps (``wr_extent`` and ``rd_extent``), so it was stopped there.
+
+Top 27 is a trial on a branch in a work folder: top 25's flow with the top's
+wires estimated at M5 values before routing (``set_wire_rc -signal -layer
+M5``) instead of the platform's 32 ohm/um. Its placement differs from top
+25's. Its repair after global routing found 1,641 endpoints under the 15 ps
+hold margin, worst -28.2 ps and -545.1 ps in all, where top 25 found 3,359,
+worst -48.2 ps and -36,143 ps in all, and left one endpoint at -22.7 ps
+(``u_move_out_queue.entry1[369]``). It found 1,182 setup endpoints on the
+flow's constraints instead of 156, and the repair took as long (57 minutes).
+It was stopped after that stage (``insula_trf/hold_buffers.rst``). Its slack and TNS in the
+table are the sign-off-like reading at the clock tree stage on the platform's
+estimate, which the tree stage's repair, working on the smaller M5 estimate,
+left at -168.1 ps against top 25's -108.1 ps.
 

@@ -22,6 +22,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a top scan chain passes from one clock gate's registers to another's"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_coarse_rotator.scan_in", "u_quadrant*.scan_in"]
+reason = "scan data, whose setup the functional mode declares false: with scan_en at 0 no scan input reaches a register or an output (make check-scan-inputs proves it on the final netlists), and the shift mode times these paths"
+
 [[mode]]
 name = "func"
 sdc = ["flow/insula_trf/constraints.sdc"]

@@ -80,6 +80,9 @@ top 20     one per quadrant row, in its strip, 70 um   -187.1    -3,431.4    1,5
 top 21     one per quadrant column, channel, 100 um    -239.4    -8,853.7    1,650
            at half fill
 top 22     one per quadrant column, channel, 40 um     -62.7     -612.2      1,693
+top 25     one, north strip middle, 40 um (as top 19)  -108.1    -2,227.1    495
+top 26     one per quadrant column, north strip,       -204.2    -8,860.5    n/r
+           40 um
 =========  ==========================================  ========  ==========  ========
 
 The slot logic is about twelve gates deep. Packed in 20 um at the middle of
@@ -100,9 +103,40 @@ after global routing of run top 22 stalled on the scan hold cells
 repair, after its setup repair had left -264.4 ps on ``rd_extent`` on the
 route's wires.
 
-What is left open: the slot logic needs a place where both its timing and
-the corners' routing hold. The measured options bracket it (-13.7 ps with
-3,295 overflow, -108.1 ps with 534), and two ways were not tried. One keeps
-the strip packs but gives the crossing wires and the cone's gates their own
-repair on the routed estimate; the other clears the inner corners for the
-channel copies by moving group spreading away from them.
+Run top 25 (commit 9243732) takes the pack back to the north strip middle,
+because the channel copies could not be routed: on the global route's wires
+the setup repair of run top 24 left -264.4 ps on ``rd_extent``, where the
+tree stage had read -62.7 ps. Its placement and tree-stage slack equal top
+19's, and with the strip grid its first global route overflows 495 times.
+Run top 26 (a trial on a branch) split the north strip pack into one copy
+over each quadrant column, which only lengthened the inputs' wires from the
+strip's middle (-204.2 ps).
+
+The worst path of run top 25 after the tree shows why no place in the strips
+meets timing. It starts at the move-out grant register in the south pack and
+crosses the die twice::
+
+    466.9  u_command_arbiter.move_out_grant/CLK
+    548.7  move_out_grant/QN
+    766.5  rebuffer10128/Y            (216 ps of buffered wire to the north strip)
+   1153.1  slot_cone_900/Y            (12 gates of the slot cone, 387 ps)
+   1283.5  u_quadrant0/rd_extent[4]   (130 ps of wire back down to the south row)
+   1175.4  required
+
+The slot cone takes commands from both strips, so from any place in a strip
+one of them crosses the die to the pack and the result crosses back to the
+other row. The quadrant budgets its command inputs at 550 ps outside,
+counted from the mean clock arrival, and this path uses about 817 ps there.
+The quadrant's timing view passes on the room that its own register leaves,
+so the miss is 108.1 ps and not 267 ps. To close it, either the cone must be
+shorter, for example with each candidate command's extent looked up a cycle
+earlier and registered beside the command, which is an RTL change that must
+keep the order in which configurations act (design review S2), or the
+quadrant must take less of the cycle on these inputs, which means a quadrant
+run with a larger command budget for the top.
+
+What is left open: the slot logic still misses. In the strips it routes
+(495 to 539 overflow, at the same corners as without it) and misses by
+108.1 ps after the tree; in the channels it meets timing after the tree and
+does not route. The RTL and quadrant budget changes above were not tried,
+because each needs a quadrant or RTL run beyond the frozen partitions.

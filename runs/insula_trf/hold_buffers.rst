@@ -233,6 +233,39 @@ and is left as it is. Whether 5 ps is enough on the routed and extracted
 scan hops is for sign-off's shift mode at the fast corner to show, and no
 top with this margin has been routed yet.
 
+Run top 25
+----------
+
+Run top 25 (commit 9243732) keeps the hold cells at full size after the
+tree, and its repair after global routing no longer inserted cells by the
+thousand. The tree stage inserted 1,731 cells for the main repair and 293
+for the scan inputs. On the global route's wires the repair then found 3,359
+endpoints under the 15 ps margin (worst -48.2 ps), as many as before, but
+mended them by resizing 502 cells and inserting 28, and left two endpoints
+it could not mend::
+
+    [INFO RSZ-0046] Found 3359 endpoints with hold violations.
+        final |     502 |      28 |            0 |    +0.5% | -11.705 | -30.068 | u_move_out_queue.entry1[3]$_DFF_P_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    post_grt_repair: 2530 hold cells sized down
+
+The repair still took 57 minutes, one endpoint an iteration. Most of the
+move between the two estimates is in the data wires. A probe on the tree
+stage's database timed the hold path from the rotator's ``mo_data[367]`` to
+the move-out queue on both estimates: the 100 um wire down to the south
+strip took 31.8 ps on placement wires and 12.4 ps on the global route's,
+which put it on M7, and the capture clock came 11.5 ps later, so the path
+fell from +20.3 ps to -6.6 ps. The platform estimates every signal wire at
+32 ohm/um, where M7 has 12.5. Run top 27 (a trial on a branch) estimates the
+top's wires at M5 values before routing, to bring the two estimates closer.
+Its repair after global routing found 1,641 endpoints under the margin
+(worst -28.2 ps, -545.1 ps in all, against -36,143 ps), but the tree stage's
+setup repair, working on the smaller estimate, left the sign-off-like slack
+at -168.1 ps instead of -108.1 ps, and the repair after global routing took
+as long. The change was not taken into the flow. One estimate for every
+wire does not fit both the top's long wires over the partitions and its
+short wires in the strips.
+
 Not checked
 -----------
 
