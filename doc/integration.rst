@@ -10,10 +10,10 @@ their behaviour are given in the Insula-TRF interface document.
 
 Every figure names the run that produced it, and the Insula-TRF runs table
 gives each run's commit. The latest runs are quadrant 9, rotator 13 and top
-13. Note that run top 13 is not signed off (SIGNOFF FAIL, see `Open items`_)
-and was built on the views of run quadrant 8, not quadrant 9. Figures that
-follow the top's layout (clock arrivals, bump points, IR drop) will change
-with the next top run.
+25. Run top 25 is built on the views of runs quadrant 9 and rotator 13, which
+are both SIGNOFF PASS, but the top itself is not signed off (SIGNOFF FAIL, see
+`Open items`_). Figures that follow the top's layout (clock arrivals, bump
+points, IR drop) will change with the next top run.
 
 Hand-off views
 --------------
@@ -56,7 +56,7 @@ run of each level, because the build does not record it:
 
    make handoff HANDOFF_RUN_trf_quadrant="quadrant 9" \
        HANDOFF_RUN_trf_coarse_rotator="rotator 13" \
-       HANDOFF_RUN_insula_trf="top 13" HANDOFF_TOP_RUN_trf_quadrant="quadrant 8"
+       HANDOFF_RUN_insula_trf="top 25" HANDOFF_TOP_RUN_trf_quadrant="quadrant 9"
 
 ===========================================  ==================================================
 Variable                                     Default
@@ -71,6 +71,7 @@ Variable                                     Default
 ===========================================  ==================================================
 
 ``make handoff-test`` runs the input and netlist checks on doctored inputs.
+The views of run top 25 have not been written yet.
 
 The SDC and Liberty files are in ps and fF, as the constraints are written.
 ASAP7 has one set of extraction rules, so the three SPEF files of a level are
@@ -83,16 +84,17 @@ the shift arcs. Port drivers are left out of them, because a driver on
 ``clk`` would be counted into every arc. Clock arcs include the block's own
 insertion delay, with the clock source latency at zero. The top's view has no
 hold arc on ``scan_en``, because the flow's mode leaves that hold out (in
-``func`` and ``shift`` it is a constant). In run top 13, ``clk`` to
-``n_rd_data[0]`` takes 535 ps at SS, 407 ps at TT and 335 ps at FF at the
-smallest load of the table.
+``func`` and ``shift`` it is a constant). In run top 13's view, ``clk`` to
+``n_rd_data[0]`` took 535 ps at SS, 407 ps at TT and 335 ps at FF at the
+smallest load of the table. This arc was not measured for run top 25, because
+its views have not been written.
 
 Outline, pins and keep-outs
 ---------------------------
 
 The outline is a square of 253.566 um, fixed at RTL freeze. Every signal pin
 is a 0.024 um wide, 0.384 um deep rectangle at the die edge. The pins below
-are those of the run top 13 database.
+are those of the run top 25 database.
 
 ======  =====  ===========================================  ======  =======  ======================
 Edge    Layer  Ports                                        Inputs  Outputs  Span (um)
@@ -109,16 +111,15 @@ East    none
 group, bit by bit, as the Insula-TRF interface document describes under
 "Pin order", and your matrix engine and vector unit must route to that order.
 
-``VDD`` and ``VSS`` are pins on M9, eleven straps each, 1.6 um wide, that run
-the whole height of the block (y = 0.531 to 252.999 um).
+``VDD`` and ``VSS`` are pins on M9, nineteen straps each, 1.6 um wide and
+12.5 um apart, that run the whole height of the block (y = 0.531 to
+252.999 um). The straps below are those of the run top 25 database.
 
 ======  ===================================================================================
 Rail    Strap centres, x (um)
 ======  ===================================================================================
-VDD     28.404, 53.404, 67.480, 78.404, 103.404, 128.404, 153.404, 178.404, 189.328,
-        203.404, 228.404
-VSS     25.204, 50.204, 64.280, 75.204, 100.204, 125.204, 150.204, 175.204, 186.128,
-        200.204, 225.204
+VDD     15.883 to 240.883, every 12.5 um
+VSS     12.683 to 237.683, every 12.5 um
 ======  ===================================================================================
 
 The top's abstract (``insula_trf.lef``) obstructs M1 to M9 over the whole
@@ -154,7 +155,7 @@ registers by the block's mean insertion.
 =========================================  ========  ========  ========
 Mean register arrival from ``clk`` (ps)    SS        TT        FF
 =========================================  ========  ========  ========
-``insula_trf``, top logic (run top 13)     414.2     318.5     264.8
+``insula_trf``, top logic (run top 25)     481.2     372.5     310.9
 ``trf_quadrant`` (run quadrant 9)          310.7     224.1     176.6
 ``trf_coarse_rotator`` (run rotator 13)    261.3     195.4     159.3
 =========================================  ========  ========  ========
@@ -184,9 +185,10 @@ arrival and not before. It also means that an output of Insula-TRF is only
 known to hold until that arrival, so the hold time of your capturing register
 and any clock skew against the mean must be covered by your own wire.
 ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``, by case
-analysis. In run top 13 the top's sign-off left -57.6 ps of setup at SS on
-``s_in_valid`` (10 endpoints) and -4.2 ps on ``scan_out[23]``, and met hold
-(+5.8 ps at FF).
+analysis. In run top 25 the top's sign-off left -49.8 ps of setup at SS on
+``s_out_cmd_valid`` (8 endpoints), -13.6 ps on ``n_wr_valid`` (2 endpoints)
+and -12.1 ps on ``scan_out[23]``, and met hold at every port (+6.5 ps at FF,
+on ``n_wr_data[116]``).
 
 Partition budgets
 -----------------
@@ -237,10 +239,12 @@ In ``shift`` every partition port has 3,000 ps. Inputs are driven by a
 mode ``scan_en`` has 250 ps, so that setup repair does not chase the clock
 gates' test enables. Note that the top times a partition only through its
 Liberty view, so the top's sign-off does not prove these budgets. Flat
-timing of run top 13 (``make check-flat-timing``) does: it met the neighbour
-links (+43.6 ps setup at SS), rotator to quadrant (+162.6 ps) and partition
-to top (+500.5 ps), and missed commands (-130.8 ps) and quadrant to rotator
-(-128.7 ps).
+timing of run top 25 (``make check-flat-timing``) does. For setup at SS it
+met the neighbour links (+74.0 ps), quadrant to rotator (+36.2 ps), rotator
+to quadrant (+197.7 ps) and partition to top (+502.3 ps), and missed
+commands (-253.0 ps, 55 endpoints). For hold at FF it missed rotator to
+quadrant (-4.9 ps, one endpoint) and partition to top (-13.9 ps, 22
+endpoints).
 
 Clock
 -----
@@ -249,42 +253,45 @@ Clock
 (``flow/insula_trf/clock_tree.tcl``) on M6 and M7 in the channels. The trunk
 runs along the north channel to ``htree_centre`` on the centre line, which
 drives a bar in the north and one in the south channel and two branches. Each
-bar drives the taps of the two quadrants in its row. The rotator branch has
-one delay stage and the logic branch two. The tree's buffers are fixed and
-dont-touch. Its nets are timed at twice the width and spacing while the taps
-are matched, but routed at the default rule, because the global router
-dropped the wide rule net by net on congested nets and restarted each time.
+bar drives the taps of the two quadrants in its row. In run top 25 the
+rotator branch has two delay stages and the logic branch four. The tree's
+buffers are fixed and dont-touch. Its nets are timed at twice the width and
+spacing while the taps are matched, but routed at the default rule, because
+the global router dropped the wide rule net by net on congested nets and
+restarted each time.
 Each partition builds its own tree below its clock pin, and
 ``htree_tap_logic`` is the root of the top logic's tree.
 
-The positions are those of the run top 13 database, and the arrivals are the
-late rise arrival from the ``clk`` port in flat timing of run top 13, with the
+The positions are those of the run top 25 database, and the arrivals are the
+late rise arrival from the ``clk`` port in flat timing of run top 25, with the
 port's driver and 5% derate. A partition's tap is read at the first loads of
 its clock pin inside the partition, and the logic tap at its input.
 
 =======================  ===============  ====================  =======  =======  =======
 Tap                      Lower left (um)  Drives                SS (ps)  TT (ps)  FF (ps)
 =======================  ===============  ====================  =======  =======  =======
-``htree_tap_quadrant0``  65.3, 101.5      ``u_quadrant0``       209.0    165.2    140.6
-``htree_tap_quadrant1``  65.3, 147.4      ``u_quadrant1``       203.9    161.0    136.6
-``htree_tap_quadrant2``  187.2, 147.4     ``u_quadrant2``       202.1    159.2    134.9
-``htree_tap_quadrant3``  187.2, 101.5     ``u_quadrant3``       207.0    163.4    138.9
-``htree_tap_rotator``    126.6, 137.7     ``u_coarse_rotator``  183.5    139.2    114.2
-``htree_tap_logic``      132.2, 142.6     top logic tree        178.3    134.6    109.5
+``htree_tap_quadrant0``  65.3, 101.5      ``u_quadrant0``       251.3    203.8    176.7
+``htree_tap_quadrant1``  65.3, 147.4      ``u_quadrant1``       212.6    165.4    139.1
+``htree_tap_quadrant2``  187.2, 147.4     ``u_quadrant2``       213.5    166.4    140.1
+``htree_tap_quadrant3``  187.2, 101.5     ``u_quadrant3``       277.8    228.4    200.2
+``htree_tap_rotator``    126.6, 137.7     ``u_coarse_rotator``  215.3    162.3    131.8
+``htree_tap_logic``      132.2, 142.6     top logic tree        212.0    158.9    128.2
 =======================  ===============  ====================  =======  =======  =======
 
 =====================================  ========  ========  ========  ========
-Figure, run top 13, flat               SS        TT        FF        Limit
+Figure, run top 25, flat               SS        TT        FF        Limit
 =====================================  ========  ========  ========  ========
-Tap spread (ps)                        30.7      30.6      31.1      20
-Insertion, latest register (ps)        489.0     373.4     310.2     595
-Skew, all registers (ps)               77.1      65.7      60.1      100
+Tap spread (ps)                        65.8      69.5      71.9      20
+Insertion, latest register (ps)        545.7     433.8     370.8     595
+Skew, all registers (ps)               103.6     102.8     102.9     100
 =====================================  ========  ========  ========  ========
 
-The tap spread misses its limit because the quadrant taps arrived 26 to
-33 ps later on the routed wires than the clock tree stage had estimated. The
-next top run matches the taps with that allowance (``HTREE_ROUTED_DELAY`` in
-the top's flow configuration).
+Run top 25 matched the taps with the routed allowance that run top 13
+measured (``HTREE_ROUTED_DELAY`` in the top's flow configuration), but its
+route laid the tree's wires out differently. The south bar was routed 296 um
+long and the root 126 um, against 157 um and 205 um in run top 14, so the
+north taps arrived about 37 ps earlier and the south taps later than the
+allowance assumed. The tap spread and the skew therefore miss their limits.
 
 You may change how the chip's tree reaches ``clk``, as long as your
 neighbours stay balanced to the mean register arrival above. The block
@@ -300,51 +307,63 @@ Power
 -----
 
 The block has one supply, ``VDD`` at 0.7 V at the typical corner, with
-``VSS``. Its grid is a mesh on M8 and M9 at a 25 um pitch, with an extra M9
-pair over the centre of each quadrant column, and it reaches the partitions'
-M6 straps through via stacks. The analysis feeds it at bump points on a
-50 um pitch per rail, each on an M9 strap. Your bumps must stand at these
-points, or the drop must be analysed again. The points below are those of run
-top 13 (``flow/insula_trf/post_pdn.tcl`` writes them for each floorplan).
+``VSS``. In run top 25 its grid is a mesh of strap pairs on M8 and M9 at a
+12.5 um pitch, and it reaches the partitions' M6 straps through via stacks.
+Narrow M8 straps fill both station strips, and a second set of M5 straps
+stands halfway between the strips' M5 straps. The analysis feeds it at bump
+points on a 50 um pitch per rail, each on an M9 strap. Your bumps must stand
+at these points, or the drop must be analysed again. The points below are those of run
+top 25 (``flow/insula_trf/post_pdn.tcl`` writes them for each floorplan).
 
 ======  ================================================  ========================================
 Rail    x (um)                                            y (um), every column
 ======  ================================================  ========================================
-VDD     28.404, 78.404, 128.404, 178.404, 228.404         30.460, 77.480, 124.500, 171.520,
-                                                          218.540
-VSS     25.204, 75.204, 125.204, 175.204, 225.204         the same
+VDD     28.383, 78.383, 128.383, 178.383, 228.383         26.783, 76.783, 126.783, 176.783,
+                                                          226.783
+VSS     25.183, 75.183, 125.183, 175.183, 225.183         the same
 ======  ================================================  ========================================
 
 =========================================================  ===========  ===============
-Load, run top 13                                           Power (mW)   Current per rail
+Load                                                       Power (mW)   Current per rail
 =========================================================  ===========  ===============
 Sign-off's workload at TT, four quadrants and the rotator  271.5        388 mA
 at their own runs' power (58.7 and 17.0 mW), top logic
-19.7 mW
-The IR check's load, 2 mW per macro, inputs toggling in a  168.9        241 mA
-tenth of the cycles (``make check-ir-insula_trf``)
+19.7 mW (run top 13, not re-measured for run top 25)
+The IR check's load at the workload's activity, 2 mW per   159.4        228 mA
+macro, quadrants 30.0 mW, rotator 17.2 mW, top logic
+22.1 mW (``make check-ir-insula_trf``, run top 25)
 =========================================================  ===========  ===============
+
+Run top 25's sign-off power check passed, with each partition at its own
+run's power, but it does not report the top's total, so that row still holds
+run top 13's figure.
 
 The specification's 3% static drop is shared out as 2% for the top and 1% for
 each partition, because the drops of the levels add.
 
-==============================  ==========  ====================  ================================
-Level                           Share       Sign-off (workload)   Own check, 2 mW per macro
-==============================  ==========  ====================  ================================
-``trf_quadrant``                1%          0.662% (quadrant 9)   1.671% (quadrant 8)
-``trf_coarse_rotator``          1%          0.771% (rotator 13)   1.457% VDD, 1.486% VSS
-``insula_trf``                  2%          not measured          8.41% VDD, 7.99% VSS (top 13)
-Summed                          3%                                10.09% VDD, 9.66% VSS
-==============================  ==========  ====================  ================================
+==============================  ==========  ======================  ================================
+Level                           Share       Sign-off (workload)     Own check, 2 mW per macro
+==============================  ==========  ======================  ================================
+``trf_quadrant``                1%          0.662% (quadrant 9)     0.774% VDD, 0.756% VSS
+``trf_coarse_rotator``          1%          0.771% (rotator 13)     0.881% VDD, 0.860% VSS
+``insula_trf``                  2%          12.088% VDD, 12.07%     1.857% VDD, 1.657% VSS
+                                            VSS (see below)
+Summed                          3%                                  2.739% VDD, 2.517% VSS
+==============================  ==========  ======================  ================================
 
-Run top 13's sign-off could not analyse the drop, because its two strip
-feeders had their supply pins on no net. With those pins connected on a copy
-of the database, sign-off's check gave 3.96% on VDD and 4.40% on VSS, worst at
-a clock buffer of the north station at (94.6, 249.5) um, 30 um beyond the
-outermost bump row. That analysis gave each partition instance no power, so
-it covers the top's own cells only. At 2 mW per macro every level fails its
-share, and the top fails its share at the workload too, so the grid or the
-bump rows must change before the block is signed off.
+The own check figures come from the checks of run top 25, on the databases
+of runs quadrant 9, rotator 13 and top 25, with each partition fed at the
+stacks that the top's grid drops onto its M6 pins. At 2 mW per macro
+every level meets its share, and so does the sum. The top's worst drop is at
+clock buffers of the north station's read data clock, at (74.9, 249.2) um on
+``VDD`` and (182.2, 249.5) um on ``VSS``.
+
+Sign-off's own IR check on run top 25 reads 12.088% on ``VDD`` and 12.07% on
+``VSS``. That is a limitation of the tool, not of the grid. Sign-off takes
+each SRAM macro at its Liberty power (5.512 mW) instead of the 2 mW that the
+specification sets, and it draws each partition's whole current at the middle
+of its M6 pins. The project's check at 2 mW per macro stands in for it until
+sign-off can do the same.
 
 Scan
 ----
@@ -353,7 +372,7 @@ The block has 24 scan chains from ``scan_in[c]`` to ``scan_out[c]``. With
 ``scan_en`` high they shift at up to 100 MHz (the ``shift`` mode's 10 ns
 period). Scan flip-flops (``SDFH``) have only an inverting output, so a chain
 of odd length returns its input inverted. The lengths are those of run top
-13's assembly (runs quadrant 8 and rotator 13).
+25's assembly (runs quadrant 9 and rotator 13).
 
 =========  ============================  ===========================
 Chains     Level instance                Length (flip-flops)
@@ -370,17 +389,25 @@ With ``scan_en`` low every scan flip-flop takes its ``D`` input, so the scan
 inputs reach no register and no output. The functional mode's constraints
 therefore declare setup from ``scan_in`` false, and keep its hold check.
 ``make check-scan-inputs`` proves the first on the assembled netlists (run
-top 14's). You need not time ``scan_in`` against the 1 GHz clock, but it must
+top 25's). You need not time ``scan_in`` against the 1 GHz clock, but it must
 meet the shift mode's budget when ``scan_en`` is high.
 
 A full load takes 1,202 shift cycles. Each chain stays within one level
-instance and every flip-flop takes the rising edge of ``clk``, so no chain has
-a lockup latch. Hold in shift comes from the hold repair of each level and was
-met in flat timing of run top 13 (+38.3 ps at SS, +13.6 ps at FF). The scan
-shift simulation (``make check-scan``) on the assembled netlists of the same
-run returned its pattern on 24 of 24 chains, 20,506 flip-flops in all. Clock
-gates pass the clock while ``scan_en`` is high. The tile storage is not in
-the chains.
+instance, and every flip-flop takes the rising edge of ``clk``. The top
+logic's registers sit behind several clock gates or on the free clock, and a
+top chain that passes from one clock's registers to another's does so through
+a lockup latch (``DLLx1`` or ``DLLx3``, named ``scan_lockup_*``). Run top 25
+has seven. The latch is open while the clock is low, so the next flip-flop
+takes the bit half a cycle later, and the latch adds no shift cycle. The
+partitions' chains have no lockup latch.
+
+Hold in shift comes from the hold repair of each level. In flat timing of run
+top 25 it missed by 43.4 ps at SS (one endpoint) and by 32.2 ps at FF (73
+endpoints), worst at both corners from ``scan_en`` to
+``u_reset_pipeline.reset_stage1_n``. The scan shift simulation
+(``make check-scan``) on the assembled netlists of the same run returned its
+pattern on 24 of 24 chains, 20,506 flip-flops in all. Clock gates pass the
+clock while ``scan_en`` is high. The tile storage is not in the chains.
 
 Reset
 -----
@@ -403,7 +430,7 @@ cycle ``n``                        cycle ``n+4``, when a command can first be ac
 
 Reset does not clear the tile storage. The four-state reset simulation
 (``make check-reset-x``) found no unknown control output after reset, on the
-RTL and on the assembled netlists of run top 13.
+RTL and on the assembled netlists of run top 25.
 
 What rests on an estimate
 -------------------------
@@ -418,10 +445,11 @@ Bank macro ``fakeregfile_128x64``                 its Liberty is typical only, a
 Bank macro layout                                 the macro has no layout, and the GDS holds an
                                                   empty cell for it. You must merge the real
                                                   macro's layout.
-Macro power                                       the IR analyses use 2 mW per macro, as the
-                                                  specification says. Sign-off's power takes the
-                                                  macro Liberty's figure (44.1 mW for the eight
-                                                  macros of a quadrant in run quadrant 9).
+Macro power                                       the project's IR check uses 2 mW per macro, as
+                                                  the specification says. Sign-off's power and IR
+                                                  take the macro Liberty's figure (5.512 mW a
+                                                  macro, 44.1 mW for the eight macros of a
+                                                  quadrant in run quadrant 9).
 Top timing, power and clock at sign-off           the top is timed with the partitions as
                                                   Liberty views and powered at their own runs'
                                                   figures, and its clock figures count only the
@@ -434,17 +462,37 @@ The top's Liberty view                            its partition arcs come from t
 Open items
 ----------
 
-Run top 13 ends SIGNOFF FAIL. What it leaves open stands in
+Run top 25 ends SIGNOFF FAIL. What it leaves open stands in
 ``signoff/pending`` with its figure. For integration, these matter:
 
-* Setup at SS misses by 57.6 ps on ``s_in_valid`` (top's sign-off) and by
-  130.8 ps on command and quadrant-to-rotator paths (flat timing).
-* The detailed route left 53 router markers beside the quadrants' corners,
-  with 4 DRC markers and 2 LVS shorts, one of them VDD to VSS.
-* The strip feeders' supply pins are unconnected in the database, and the IR
-  drop of the top is over its share.
-* The H-tree tap spread is 30.7 ps against 20 ps.
-* The top stands on run quadrant 8, whose sign-off is OPEN on setup
-  (-0.6 ps). Run quadrant 9 is SIGNOFF PASS, but the top has not been rebuilt
-  on it, so the quadrant views in the top's ``partitions/`` folder are run
-  quadrant 8's.
+* Setup at SS misses by 256.8 ps in the top's sign-off, worst from
+  ``u_command_arbiter.move_out_grant`` to ``u_quadrant1/rd_extent[4]``
+  (67 endpoints, -6.128 ns in all, among them ``s_out_cmd_valid`` at
+  -49.8 ps). Flat timing misses by 253.0 ps (68 endpoints, 55 of them on
+  command paths), and 69 of its 85 checks pass.
+* Output setup misses by 12.1 ps from ``u_quadrant3/scan_out[3]`` to
+  ``scan_out[23]``.
+* Hold at FF misses by 16.0 ps from ``u_coarse_rotator/rd_slice[520]`` to
+  ``u_north_station.n_rd_data[520]`` in sign-off (34 endpoints), and by
+  13.9 ps in flat timing (487 endpoints). Flat timing in shift misses by
+  43.4 ps at SS from ``scan_en``.
+* Two pins exceed the 0.32 ns slew limit at SS (worst 0.3346 ns).
+* Port skew is 57.7 ps against 50 ps, on
+  ``u_move_out_queue.s_out_data[346]``. Clock slew at TT reaches 107.8 ps
+  against 60 ps on 62 pins, worst at ``u_move_out_queue.entry1[342]/CLK``,
+  because a clock tree leaf in the south strip spans 155 um with 33 sinks.
+* The H-tree tap spread is 65.8 ps against 20 ps, and the skew over all
+  registers 103.6 ps against 100 ps (flat, SS).
+* The detailed route left 5 router markers, all shorts beside the north-west
+  quadrant's inner corner. LVS found 4 shorts: ``VDD`` to
+  ``read_slice[371]``, ``VSS`` to ``read_slice[887]`` and two between
+  signals. The kit's deck, run on 136 of the die's 676 windows, found 44
+  markers of one rule that stock blocks do not break (M7.W.2, M7 wider than
+  0.64 um across), all 0.744 um wide pads at the grid's M7 to M8 vias.
+* Sign-off's IR check reads 12.088% on ``VDD`` and 12.07% on ``VSS``, because
+  of the macro power limitation described under `Power`_. The project's check
+  at 2 mW per macro meets every share.
+* The crossings check failed only because ``scan_in`` into the partitions was
+  not listed. It is listed in the sign-off configuration now, and the
+  crossings check alone passes on run top 25, but the full sign-off has not
+  been run again.

@@ -61,9 +61,9 @@ top 21              0b04064      global route  -239.4    -8,853.7     n/r       
 top 22              e4fd584+     global route  -62.7     -612.2       n/r        1,693       n/r     n/r
 top 23              cb8ac01+     global route  -128.3    -2,643.8     n/r        1,508       n/r     n/r
 top 24              caf3bff      global route  -62.7     -612.2       n/r        1,693       n/r     n/r
-top 25              9243732      TOP25_STAGE
+top 25              9243732      sign-off      -256.8    -6,128.0     -16.0      495         44      3,971
 top 26              9243732+     clock tree    -204.2    -8,860.5     n/r        n/r         n/r     n/r
-top 27              3728e5b      global route  -168.1    -5,430.2     n/r        521         n/r     n/r
+top 27              9243732+     global route  -168.1    -5,430.2     n/r        521         n/r     n/r
 ==================  ===========  ============  ========  ===========  =========  ==========  ======  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator
@@ -263,6 +263,18 @@ constraints, left setup at -264.4 ps (``u_quadrant2/rd_extent[1]``) and then
 found 3,622 endpoints under the 15 ps hold margin with the scan inputs set
 aside, the worst at -50.0 ps on the move-out queue's entries. It was stopped
 at iteration 100 of that hold repair (``insula_trf/hold_buffers.rst``).
+
+Top 25 is the flow of commit 9243732 from synthesis in a work folder on the
+views of runs quadrant 9 and rotator 13, moved into the build folder after
+its GDS and signed off there (``insula_trf/routed.rst``). It has the control
+packs with the slot pack in the north strip, no M7 reserve, the strip grid,
+the scan hold margin and full-size hold cells after the tree, and twenty
+detailed routing rounds. Its tree-stage reading equals top 19's (-108.1 ps,
+-2,227.1 ps). Its first global route overflowed 495 times and the detailed
+route left 5 markers. Sign-off reads setup -256.8 ps at SS on the slot cone
+and hold -16.0 ps at FF, and the DRC column counts the deck's M7.W.2
+markers on 136 of 676 windows. The area is the top's standard cells with
+taps, from the hold buffer check.
 
 Top 26 is a trial on a branch in a work folder: top 25's flow with the north
 strip's slot pack split into one copy over each quadrant column. The copies'

@@ -158,3 +158,30 @@ Skew, slow              77.1 ps          76.9 ps
 The allowance is a measured offset of one routed run and holds only while the
 bars route as they did; the fast corner has 4.6 ps left. The later taps
 raised the insertion delay by 56 ps, still under 595 ps.
+
+Run top 25
+----------
+
+Run top 25 kept the same allowance, and its tree stage matched the taps as in
+run top 14 (8.0 ps of spread at the slow corner with the allowance). Flat
+timing of the routed top then read a tap spread of 65.8 ps at SS, 69.5 ps at
+TT and 71.9 ps at FF, and a skew of 103.6 ps:
+
+======================  ===============  ===============
+Tap arrival, slow       Run top 14       Run top 25
+======================  ===============  ===============
+``u_quadrant0/clk``     250.4 ps         251.3 ps
+``u_quadrant1/clk``     252.2 ps         212.6 ps
+``u_quadrant2/clk``     251.8 ps         213.5 ps
+``u_quadrant3/clk``     249.1 ps         277.8 ps
+``u_coarse_rotator``    252.6 ps         215.3 ps
+``htree_tap_logic``     249.4 ps         212.0 ps
+======================  ===============  ===============
+
+The tree's nets were routed differently. In run top 25 the root is 126 um
+long (205 um in run top 14) and the south bar 296 um, 173 um of it on M7
+(157 um and 34 um). The shorter root moved every tap about 37 ps earlier,
+and the detour of the south bar moved the south taps back by up to 65 ps against the north ones.
+The allowance, a measured offset of one routed run, cannot follow a route
+that changes from run to run. The H-tree's nets need a route fixed ahead of
+the rest, which has not been done.

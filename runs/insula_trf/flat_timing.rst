@@ -196,3 +196,16 @@ flat. The views are written with ``scan_en`` free, as before. The flat check
 reads the kit's sequential libraries as they are, whereas sign-off strips the
 ICG arcs' ``when`` conditions. Sign-off's parasitics folder for the quadrant
 was empty, so ``FLAT_SIGNOFF`` could not be used on this run.
+
+Run top 25
+----------
+
+Flat timing on the final netlists and SPEF of runs quadrant 9, rotator 13 and
+top 25 passes 69 of 85 checks. Annotation passes with no unannotated driver
+on a net with loads. The misses are setup at SS (-253.0 ps, 68 endpoints, 55
+of them the quadrants' command inputs from the slot cone), func hold at FF
+(-13.9 ps, 487 endpoints, 22 of them partition to top and one rotator to
+quadrant at -4.9 ps), shift hold (-43.4 ps at SS on one endpoint, -32.2 ps at
+FF on 73), slew on 4 pins at SS, the skew (103.6 ps) and the tap spread
+(65.8 ps, ``clock_tree.rst``). The sign-off of the same top reads setup
+-256.8 ps and hold -16.0 ps, so the two still agree within a few ps.

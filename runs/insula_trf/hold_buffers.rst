@@ -266,6 +266,27 @@ as long. The change was not taken into the flow. One estimate for every
 wire does not fit both the top's long wires over the partitions and its
 short wires in the strips.
 
+After routing, ``make check-hold-buffers`` on run top 25 reads::
+
+    hold_buffers: insula_trf: 4448 hold cells (2052 inserted by the flow), 364.43 of 3971.02 um2
+    CHECK hold_buffers_insula_trf PASS (9.177% vs 10.0%)
+    CHECK hold_buffers_assembled PASS (7.303% vs 10.0%)
+
+==========================  ===============  ===============
+Class (top)                 Run top 14       Run top 25
+==========================  ===============  ===============
+data input ports            2,460            2,224
+scan inputs                 2,829            388
+partition to top            265              1,834
+partition to partition      n/r              2
+share of cell area          10.83%           9.177%
+==========================  ===============  ===============
+
+The scan class fell by seven eighths. The partition-to-top class grew from
+265 to 1,834 cells; the cause was not traced. Hold on those paths still
+misses at FF, by 16.0 ps in sign-off (34 endpoints, the rotator's read slice
+to the north read data registers) and by 13.9 ps flat.
+
 Not checked
 -----------
 

@@ -194,3 +194,23 @@ edge).
 Not checked: detailed routing with this grid (pin access under the denser
 M2 to M5 stacks in the strips), the deck on a layout with signal wiring, and
 sign-off's own IR check on it.
+
+Routed with run top 25
+----------------------
+
+Run top 25 is the first top routed on this grid. The project's check at 2 mW
+per macro, with the workload's activity (``make check-ir-insula_trf``), gives::
+
+    CHECK ir_drop_insula_trf_VDD PASS (1.857% vs 2.0%)
+    CHECK ir_drop_sum_VDD PASS (2.739% vs 3.0%)
+    CHECK ir_drop_insula_trf_VSS PASS (1.657% vs 2.0%)
+    CHECK ir_drop_sum_VSS PASS (2.517% vs 3.0%)
+
+with the quadrant at 0.774% and 0.756% and the rotator at 0.881% and 0.860%,
+so every level and the sums meet their shares. The copy of run top 14 had
+read 1.743% and 1.771% for the top. Sign-off's own check reads 12.088% on VDD
+and 12.07% on VSS (15.12% and 14.44% in run top 14), still with the macros at
+their Liberty power and each partition's current at its pin middles. The
+kit's deck found 44 markers of M7.W.2 on the windows it read: pads of
+0.744 um across at the grid's M7 to M8 vias, over the 0.64 um limit. The
+M7 to M8 connections need a narrower via array; this was not tried.

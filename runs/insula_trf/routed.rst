@@ -463,3 +463,108 @@ ready register's next-state gates beside it); the data port class of hold
 cells (2,460) waits for the port registers to be clocked at the early side
 of sign-off's port window; and the north station strip needs its own grid
 strengthened (design review P1).
+
+Run top 25: control packs in the strips, no M7 reserve, strip grid
+-------------------------------------------------------------------
+
+Run top 25 is the first routed top since run top 14. It is built from
+synthesis on commit 9243732 in a work folder at 8 threads, on the views of
+runs quadrant 9 and rotator 13, and moved into the build folder after its
+GDS for sign-off and the project's checks. It carries every change judged
+after run top 14 at the tree stage or the first global route: the control
+packs with the slot pack in the north strip (``control_packs.rst``), no M7
+reserve in global routing, the strip grid of commit cb8ac01 (``ir_drop.rst``),
+the scan inputs' hold repaired to 5 ps and the hold cells kept at full size
+after the tree (``hold_buffers.rst``), and twenty detailed routing rounds
+instead of eight. Sign-off ran with ``signoff run signoff/insula_trf.toml
+--out build/signoff/insula_trf -j 8`` (39 minutes, the deck most of it), and
+``make checks`` ran beside it.
+
+.. image:: routed_top25.png
+
+The flow's figures: the first global route overflowed 495 times, almost all
+at the quadrants' inner corners beside the centre channel. The repair after
+global routing took 67 minutes, most of it the hold repair of 3,359 endpoints
+one an iteration. The detailed route ran from 10,441 markers after its first
+round to 5 after its last (rounds 0 to 20), in 86 minutes::
+
+    [INFO DRT-0199]   Number of violations = 10441.
+    [INFO DRT-0199]   Number of violations = 562.
+    [INFO DRT-0199]   Number of violations = 210.
+    [INFO DRT-0199]   Number of violations = 5.
+
+=====================  ==============================================================
+Check                  Run top 25 (run top 14 in brackets)
+=====================  ==============================================================
+verdict                SIGNOFF FAIL
+slack                  setup -256.8 ps at SS, ``move_out_grant`` to
+                       ``u_quadrant1/rd_extent[4]``, 67 endpoints, -6,128 ps in all
+                       (-181.0 ps on the south handshake); output setup -12.1 ps on
+                       ``scan_out[23]`` (-31.7 ps); hold -16.0 ps at FF, 34 endpoints
+                       from ``u_coarse_rotator/rd_slice`` to the north read data
+                       registers (-9.8 ps)
+clocks                 port skew 57.7 ps on ``s_out_data[346]`` (40.7 ps); clock slew
+                       107.8 ps at TT on the move-out queue's second entry and 61 more
+                       pins (206.5 ps)
+electrical             2 pins over the 0.32 ns slew limit at SS, worst 0.3346 ns (4)
+routing                5 router markers, shorts beside the north-west quadrant's inner
+                       corner (376)
+drc                    44 markers of M7.W.2 on 136 of 676 windows, pads at the grid's
+                       M7 to M8 vias (45 of other rules at the corners)
+lvs                    4 shorts, two of them a supply to a slice net (34)
+crossings              fails on ``scan_in`` into the partitions, taken as asynchronous
+                       since the functional setup from it is false (passed)
+ir                     12.088% VDD, 12.07% VSS in sign-off's model (15.12%, 14.44%)
+other checks           21 pass, among them equiv, bench, coverage, mutants, gatesim,
+                       grid, levels, power, exceptions and sdc
+=====================  ==============================================================
+
+The project's checks: flat timing passes 69 of 85 checks. It misses setup by
+253.0 ps at SS (68 endpoints, the slot cone's paths), func hold by 13.9 ps at
+FF (487 endpoints), shift hold by 43.4 ps at SS and 32.2 ps at FF, slew on 4
+pins at SS, skew by 3.6 ps and the tap spread by far (65.8 ps at SS, 69.5 ps
+TT, 71.9 ps FF). Insertion (545.7 ps), annotation, the neighbour links
+(+74.0 ps setup at SS, +90.2 ps hold at FF) and the scan checks pass. The
+top's hold cells take 9.177% of its cell area and pass (10.83%): 2,224 on
+data ports, 388 on scan inputs (2,829), 1,834 from partition to top. The
+assembled share is 7.303%. At 2 mW per macro the top's drop is 1.857% on VDD
+and 1.657% on VSS and the sums 2.739% and 2.517%, all within their shares
+(4.53% and 6.69% on the old grid). The scan shift passes on all 24 chains,
+the four-state reset check finds no unknown control output, the scan input
+proof passes, and the channel, utilisation and SLVT checks pass (top SLVT
+5.1%).
+
+What changed and why, by class:
+
+* Routing closed from 371 markers to 5. Without the M7 reserve the slices no
+  longer climb the centre channel, and twenty rounds gave the router time to
+  settle the corners (433 to 371 markers in rounds 7 and 8 of run top 14,
+  326 to 5 in rounds 6 to 20 here). The 5 that are left sit in the north-west
+  quadrant's corner, two of them slice nets on M6 inside the quadrant's M6
+  blockage across its supply straps. A repair round on a copy of the routed
+  database (the marker nets ripped up, given new guides by an incremental
+  global route and routed again) spent about 35 minutes in the router's two
+  full passes, reached 4 markers in its fifth round and held there for three
+  more, so it was stopped and not taken into the flow.
+* Setup got worse. The handshakes that failed run top 14 now meet timing, but
+  the slot cone, which reads commands from both strips, is the worst path,
+  and it lost 149 ps from the tree stage (-108.1 ps) to sign-off, on wires
+  that cross the die twice (``control_packs.rst``).
+* The tap spread broke. The tree stage matched the taps with run top 13's
+  routed allowance as before, but the route laid the H-tree out differently:
+  its south bar is 296 um long (157 um in run top 14, 173 um of it on M7) and
+  its root 126 um (205 um). The north taps and the rotator's arrive about
+  37 ps earlier than in run top 14 and the south ones 1 to 29 ps later. The
+  allowance does not follow such a change, so the H-tree's own nets need a
+  route that does not move with the rest, for example by routing them first.
+* Clock slew: one leaf of the move-out queue's second entry spans 155 um of
+  the south strip with 33 sinks, as built by the tree stage, and reaches
+  107.8 ps at TT.
+* The new grid's M7 to M8 vias leave M7 pads 0.744 um wide, over the deck's
+  0.64 um limit for M7 across (44 markers on the windows the deck read).
+* Hold cells: keeping them full size after the tree and repairing the scan
+  inputs to their own margin brought the top under 10% for the first time.
+
+The layout picture is ``routed_top25.png``, and ``congestion_top25.png``
+shows the first global route's guides against the free tracks of each 4 um
+tile.

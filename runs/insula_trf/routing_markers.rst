@@ -255,3 +255,18 @@ stage's pin access::
 The windows leave the first link input pin of each quadrant without an
 access point, so the second patch was taken back; the first patch and the
 grid were not judged by this probe.
+
+Run top 25
+----------
+
+Run top 25 (commit 9243732, no M7 reserve, control packs in the strips, the
+strip grid) is the first routed top without the reserve. Its first global
+route overflowed 495 times, still at the inner corners, and the detailed
+route, given twenty rounds, ended at 5 markers (371 in run top 14 after
+eight). All five are shorts beside the north-west quadrant's inner corner:
+``read_slice[371]`` and ``read_slice[887]`` on M6 inside the quadrant's M6
+blockage across its supply straps, and a group wire against a buffer's net on
+M5 at the corner. Sign-off's LVS reads them as 4 shorts. A repair round on a
+copy of the routed database, which ripped up the four marker nets, gave them
+new guides and routed them again, ended at 4 markers after eight rounds and
+was not taken into the flow (``routed.rst``).

@@ -8,14 +8,15 @@ copies of the bank quadrant `trf_quadrant`, one coarse rotator
 `trf_coarse_rotator`, and the top `insula_trf` with its own port stations and
 arbiter. The design is to be signed off flat.
 
-![Routed top: four quadrants around the rotator, with the port station strips at the north and south edges](runs/insula_trf/routed_top14.png)
+![Routed top: four quadrants around the rotator, with the port station strips at the north and south edges](runs/insula_trf/routed_top25.png)
 
-The picture is the routed top of run "top 14". The figures below name their
+The picture is the routed top of run "top 25". The figures below name their
 run; each run is in `runs/runs.rst` with its commit. The top's figures come
-from run top 14 (commit abe2735) and the project's own checks on it, with the
-partitions of run quadrant 9 (run quadrant 8's routed database from the full
-`make signoff` run of commit c427e4b, through the setup ECO of commit d30b781)
-and run rotator 13 (the same full run). The RTL is frozen (see below).
+from run top 25 (commit 9243732, sign-off configuration of commit e6759f9)
+and the project's own checks on it, with the partitions of run quadrant 9
+(run quadrant 8's routed database from the full `make signoff` run of commit
+c427e4b, through the setup ECO of commit d30b781) and run rotator 13 (the
+same full run). The RTL is frozen (see below).
 
 ## Status
 
@@ -25,62 +26,48 @@ wires) lifts the one link input path from -0.6 ps to +5.7 ps, and run rotator
 13 ends SIGNOFF PASS (its sign-off run again on the build folder, run rotator
 13b, gives the same figures). `runs/signoff.csv` holds run quadrant 9's
 figures and run rotator 12's, which run rotator 13 equals. The newest top,
-run top 14 (commit abe2735, on the views of runs quadrant 9 and rotator 13),
-is SIGNOFF FAIL: setup -181.0 ps at SS on the south move-out handshake, hold
--9.8 ps at FF, 206.5 ps of clock slew on the reset port register, 376 router
-markers, 45 DRC markers and 34 LVS shorts at the quadrants' corners beside
-the centre channel, and an IR drop of 15.12% in sign-off's model. It closes
-the H-tree tap spread (3.5 ps slow, 15.4 ps fast in flat timing, from 30.7 and
-31.1 ps), the grid check and the levels check, and brings the top's hold cells
-from 16.02% to 10.83% of its cell area. Flat timing now agrees with the top
-timed on the partition views within a few ps, because the views carry their
-inputs' checks by input slew with the derates.
+run top 25 (commit 9243732, on the views of runs quadrant 9 and rotator 13),
+is SIGNOFF FAIL.
 
-The commits after run top 14 have been judged at the clock tree stage and the
-first global route only (runs top 16 to top 24, `runs/runs.rst`); none of
-them has been routed. Control packs with private copies of their fan-in
-cones (`runs/insula_trf/control_packs.rst`) take the south handshakes out of
-the top's setup misses: after the tree, sign-off's functional constraints on
-placement wires read -62.7 ps and -612.2 ps of TNS in run top 22 (commit
-e4fd584), against -114.2 ps and -531.8 ps for run top 14, with the
-quadrants' `rd_extent` inputs now the worst. On the global route's wires
-the same placement reads -264.4 ps on those inputs after repair (run top 24,
-commit caf3bff), and its first global route overflows 1,693 times, most of it
-at the quadrants' inner corners beside the centre channel, so setup and
-routing stay open. Hold cells on scan inputs
-are held to a 5 ps margin (`runs/insula_trf/hold_buffers.rst`), which took
-the clock tree stage's hold cells from about 4,100 to about 1,650 in runs top
-18 to 22. Setup from the scan inputs is false in sign-off's functional mode,
-and `make check-scan-inputs` proves on the final netlists that no scan input
-reaches a register or an output there (run top 14's netlists). Narrow M8
-straps and a second M5 set in the station strips bring the top's drop at
-2 mW per macro to 1.743% and 1.771% on a copy of run top 14 (commit cb8ac01,
-`runs/insula_trf/ir_drop.rst`). The top's sign-off reads the macros at
-their Liberty power and each partition's current at its pin middles, so the
-project's IR check at 2 mW per macro stands in for it (`signoff/pending`,
-row `insula_trf:ir`). A full `make -j2 signoff` took
-4 h 10 min (run top 13).
+Closed with run top 25: the top's hold cells (9.18% of its cell area, from
+10.83%), the IR drop at 2 mW per macro at every level and summed (top 1.857%,
+summed 2.739%), and most of the routing (5 router markers and 4 LVS shorts,
+from 376 and 34). Open: setup at SS (-256.8 ps in sign-off, -253.0 ps flat)
+on the quadrants' command inputs, whose slot logic reads commands from both
+station strips, so one of them crosses the die twice
+(`runs/insula_trf/control_packs.rst`); hold at FF (-16.0 ps); the H-tree tap
+spread (65.8 ps flat, from 3.5 ps), because the route laid the tree's south
+bar and root out differently from the runs that set its allowance; a clock
+tree leaf in the south strip that reaches 107.8 ps of clock slew; 44 DRC
+markers at the new grid's M7 to M8 vias; and sign-off's IR figure (12.09%),
+which takes the macros at their Liberty power, so the project's 2 mW check
+stands in for it (`signoff/pending`, row `insula_trf:ir`). Run top 25's full
+sign-off also failed crossings on the scan inputs into the partitions; commit
+e6759f9 lists them with the scan input proof as reason, and the crossings
+check then passes alone. Run top 25's record is
+`runs/insula_trf/routed.rst`. A full `make -j2 signoff` took 4 h 10 min (run
+top 13).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Read and write throughput | 1.0 slice per cycle each | 1.0 and 1.0 | bench workload in every sign-off run |
 | Read latency | 7 cycles at most | 7 cycles | every bench run |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | all runs pass at every level; 100% lines and branches of each partition bench; quadrant 86.7% and 90%; rotator 93.3% and 90% | sign-off, runs quadrant 5, rotator 7 and top 9; passed again in runs quadrant 9, rotator 13 and top 13 |
-| Setup, slow corner | 0 or more | quadrant +5.7 ps, rotator +24.4 ps, top -181.0 ps (partitions as views; -57.6 ps in run top 13) | sign-off, runs quadrant 9, rotator 13 and top 14 |
-| Hold, every corner | 0 or more | quadrant +11.4 ps, rotator +12.4 ps, top -9.8 ps at FF | sign-off, runs quadrant 9, rotator 13 and top 14 |
-| Flat timing, extracted | met | setup -170.3 ps at SS (handshakes; commands -56.9 ps), hold -7.45 ps at FF, shift hold -29.9 ps; 76 of 85 checks pass | `make check-flat-timing`, runs quadrant 9, rotator 13 and top 14 |
-| DRC and routing | no violation | partitions 0 and 0; top 376 router markers, 45 DRC markers, 34 LVS shorts (run top 13: 57, 4 and 2) | sign-off, runs quadrant 9, rotator 13 and top 14 |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | all runs pass at every level; 100% lines and branches of each partition bench; quadrant 86.7% and 90%; rotator 93.3% and 90% | sign-off, runs quadrant 5, rotator 7 and top 9; passed again in runs quadrant 9, rotator 13 and top 25 |
+| Setup, slow corner | 0 or more | quadrant +5.7 ps, rotator +24.4 ps, top -256.8 ps (partitions as views; -57.6 ps in run top 13) | sign-off, runs quadrant 9, rotator 13 and top 25 |
+| Hold, every corner | 0 or more | quadrant +11.4 ps, rotator +12.4 ps, top -16.0 ps at FF | sign-off, runs quadrant 9, rotator 13 and top 25 |
+| Flat timing, extracted | met | setup -253.0 ps at SS (commands), hold -13.9 ps at FF, shift hold -43.4 ps; 69 of 85 checks pass | `make check-flat-timing`, runs quadrant 9, rotator 13 and top 25 |
+| DRC and routing | no violation | partitions 0 and 0; top 5 router markers, 44 DRC markers (M7.W.2), 4 LVS shorts (run top 14: 376, 45 and 34) | sign-off, runs quadrant 9, rotator 13 and top 25 |
 | Utilisation | quadrant 52%, rotator 50% (within 2 points) | quadrant 51.99%, rotator 51.10% | `make check-utilisation`, runs quadrant 9 and rotator 13 |
-| SLVT share | 35% of cells at most | quadrant 13.3%, rotator 33.2%, top 3.6% | `make check-vt-share`, run top 14 |
-| Plain top channels | 12 um at most | 11.904 um | `make check-channels`, run top 14 |
-| Tap spread, H-tree | 20 ps at most, every corner | 3.5 ps slow, 9.7 ps typical, 15.4 ps fast | flat timing, run top 14 |
-| Insertion delay | 595 ps at most | 544.7 ps slow, 364.3 ps fast | flat timing, run top 14 |
-| Skew, all registers flat | 100 ps at most | 76.9 ps slow, 65.6 ps fast | flat timing, run top 14 |
-| Hold buffers | under 10% of cell area | quadrant 7.08%, rotator 5.73%, top 10.83% (fails), assembled 7.66% | `make check-hold-buffers`, run top 14 |
-| Static IR drop | 1% per partition, 2% top, 3% together | sign-off: quadrant 0.662%, rotator 0.771%, top 15.12% (Liberty macro power, partition current at pin middles; see `signoff/pending`); at 2 mW per macro: quadrant 1.543%, rotator 2.157%, top 4.53%, summed 6.69% (all fail); with the grid of commit cb8ac01 on a copy of run top 14: quadrant 0.774%, rotator 0.881%, top 1.771%, summed 2.631% (not routed) | sign-off, runs quadrant 9, rotator 13 and top 14; `make check-ir-*`, run top 14 and its copy |
-| Scan shift, every chain | pattern returns | 24 of 24 chains, 20,506 flops, seven lockup latches in the top | `make check-scan`, run top 14 |
-| Four-state reset | no unknown control output | 0 unknown samples on the RTL and on the assembled netlists | `make check-reset-x`, run top 14 |
-| Top global route | no overflow | 1,132, of which 711 on M6 | the flow's global route stage, run top 14 |
+| SLVT share | 35% of cells at most | quadrant 13.3%, rotator 33.2%, top 5.1% | `make check-vt-share`, run top 25 |
+| Plain top channels | 12 um at most | 11.904 um | `make check-channels`, run top 25 |
+| Tap spread, H-tree | 20 ps at most, every corner | 65.8 ps slow, 69.5 ps typical, 71.9 ps fast (fails; run top 14: 3.5, 9.7 and 15.4 ps) | flat timing, run top 25 |
+| Insertion delay | 595 ps at most | 545.7 ps slow, 370.8 ps fast | flat timing, run top 25 |
+| Skew, all registers flat | 100 ps at most | 103.6 ps slow, 102.9 ps fast (fails) | flat timing, run top 25 |
+| Hold buffers | under 10% of cell area | quadrant 7.08%, rotator 5.73%, top 9.18%, assembled 7.30% | `make check-hold-buffers`, run top 25 |
+| Static IR drop | 1% per partition, 2% top, 3% together | at 2 mW per macro: quadrant 0.774%, rotator 0.881%, top 1.857%, summed 2.739% (VDD; VSS lower); sign-off: quadrant 0.662%, rotator 0.771%, top 12.09% (Liberty macro power, partition current at pin middles; see `signoff/pending`) | `make check-ir-*`, run top 25; sign-off, runs quadrant 9, rotator 13 and top 25 |
+| Scan shift, every chain | pattern returns | 24 of 24 chains, 20,506 flops, seven lockup latches in the top | `make check-scan`, run top 25 |
+| Four-state reset | no unknown control output | 0 unknown samples on the RTL and on the assembled netlists | `make check-reset-x`, run top 25 |
+| Top global route | no overflow | 495, at the quadrants' inner corners beside the centre channel | the flow's global route stage, run top 25 |
 
 Every miss is listed with its figure in `signoff/pending`, and the runs are in
 `runs/runs.rst` with a record for each.
