@@ -492,7 +492,3 @@ Run top 25 ends SIGNOFF FAIL. What it leaves open stands in
 * Sign-off's IR check reads 12.088% on ``VDD`` and 12.07% on ``VSS``, because
   of the macro power limitation described under `Power`_. The project's check
   at 2 mW per macro meets every share.
-* The crossings check failed only because ``scan_in`` into the partitions was
-  not listed. It is listed in the sign-off configuration now, and the
-  crossings check alone passes on run top 25, but the full sign-off has not
-  been run again.

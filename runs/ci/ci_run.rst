@@ -83,3 +83,8 @@ proof's tests (their FAIL lines in the log are the bad inputs that the tests
 expect to fail) and the top's functional false path from the scan inputs in
 the early top run, where ``exceptions`` passes. The top's placement, and with
 it the control packs, is not part of CI.
+
+``.ci/run`` passed from a fresh clone of commit d7ab945 with an empty
+``HOME`` in 859 s, beside a full sign-off of the top at 8 threads. It covers
+the crossing entry for the scan inputs in the top's sign-off configuration,
+which the early runs read without searching crossings.

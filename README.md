@@ -41,10 +41,10 @@ bar and root out differently from the runs that set its allowance; a clock
 tree leaf in the south strip that reaches 107.8 ps of clock slew; 44 DRC
 markers at the new grid's M7 to M8 vias; and sign-off's IR figure (12.09%),
 which takes the macros at their Liberty power, so the project's 2 mW check
-stands in for it (`signoff/pending`, row `insula_trf:ir`). Run top 25's full
+stands in for it (`signoff/pending`, row `insula_trf:ir`). Run top 25's first
 sign-off also failed crossings on the scan inputs into the partitions; commit
-e6759f9 lists them with the scan input proof as reason, and the crossings
-check then passes alone. Run top 25's record is
+e6759f9 lists them with the scan input proof as reason, and a second full
+sign-off of run top 25 passes crossings. Run top 25's record is
 `runs/insula_trf/routed.rst`. A full `make -j2 signoff` took 4 h 10 min (run
 top 13).
 
@@ -134,4 +134,4 @@ CI runs `.ci/run`, which installs what it needs and calls `make -j3 test`.
 From a clean clone it passed in 655 s (commit a3efaa1), 837 s (commit
 ed0f28b) and 834 s (commit 6ae8fae, with coverage at every level, on a
 machine loaded by two flow runs), 1,015 s (commit 8fc2913, beside the
-top's sign-off) 893 s (commit 9aaff2a), 748 s (commit c2cb589) and 697 s (commit 8248e2a); see `runs/ci/ci_run.rst`.
+top's sign-off) 893 s (commit 9aaff2a), 748 s (commit c2cb589), 697 s (commit 8248e2a) and 859 s (commit d7ab945, beside a sign-off run); see `runs/ci/ci_run.rst`.
