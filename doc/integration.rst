@@ -488,7 +488,8 @@ Run top 25 ends SIGNOFF FAIL. What it leaves open stands in
   ``read_slice[371]``, ``VSS`` to ``read_slice[887]`` and two between
   signals. The kit's deck, run on 136 of the die's 676 windows, found 44
   markers of one rule that stock blocks do not break (M7.W.2, M7 wider than
-  0.64 um across), all 0.744 um wide pads at the grid's M7 to M8 vias.
+  0.64 um across), all 0.744 um wide M7 pads in the via stacks from the partitions'
+  M6 pins to M9.
 * Sign-off's IR check reads 12.088% on ``VDD`` and 12.07% on ``VSS``, because
   of the macro power limitation described under `Power`_. The project's check
   at 2 mW per macro meets every share.

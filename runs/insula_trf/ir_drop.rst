@@ -212,5 +212,8 @@ read 1.743% and 1.771% for the top. Sign-off's own check reads 12.088% on VDD
 and 12.07% on VSS (15.12% and 14.44% in run top 14), still with the macros at
 their Liberty power and each partition's current at its pin middles. The
 kit's deck found 44 markers of M7.W.2 on the windows it read: pads of
-0.744 um across at the grid's M7 to M8 vias, over the 0.64 um limit. The
-M7 to M8 connections need a narrower via array; this was not tried.
+0.744 um across in the via stacks from the partitions' M6 pins to M9 (at
+(115.9, 18.0) um, ``via6_7_1600_288_3_5_114_114`` and
+``via7_8_1600_288_3_5_114_114``), over the 0.64 um limit. Run top 14's
+five-column stacks left 0.51 um pads. A narrower via array in those stacks
+was not tried.

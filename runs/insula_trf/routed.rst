@@ -512,8 +512,9 @@ clocks                 port skew 57.7 ps on ``s_out_data[346]`` (40.7 ps); clock
 electrical             2 pins over the 0.32 ns slew limit at SS, worst 0.3346 ns (4)
 routing                5 router markers, shorts beside the north-west quadrant's inner
                        corner (376)
-drc                    44 markers of M7.W.2 on 136 of 676 windows, pads at the grid's
-                       M7 to M8 vias (45 of other rules at the corners)
+drc                    44 markers of M7.W.2 on 136 of 676 windows, M7 pads in the via
+                       stacks to the partitions' M6 pins (45 of other rules at the
+                       corners)
 lvs                    4 shorts, two of them a supply to a slice net (34)
 crossings              failed on ``scan_in`` into the partitions, taken as asynchronous
                        since the functional setup from it is false; passes in the
@@ -564,8 +565,13 @@ What changed and why, by class:
 * Clock slew: one leaf of the move-out queue's second entry spans 155 um of
   the south strip with 33 sinks, as built by the tree stage, and reaches
   107.8 ps at TT.
-* The new grid's M7 to M8 vias leave M7 pads 0.744 um wide, over the deck's
-  0.64 um limit for M7 across (44 markers on the windows the deck read).
+* The via stacks from the partitions' M6 pins to the M9 straps now leave M7
+  pads 0.744 um wide, over the deck's 0.64 um limit for M7 across (44
+  markers on the windows the deck read). The stack at the marker at
+  (115.9, 18.0) um is ``via6_7_1600_288_3_5_114_114`` with
+  ``via7_8_1600_288_3_5_114_114``. Run top 14's five-column stacks left pads
+  of 0.51 um, and the grid of commit f64cfe5 gave the stacks more cuts; which
+  connection widened the pads was not traced.
 * Hold cells: keeping them full size after the tree and repairing the scan
   inputs to their own margin brought the top under 10% for the first time.
 

@@ -39,7 +39,7 @@ station strips, so one of them crosses the die twice
 spread (65.8 ps flat, from 3.5 ps), because the route laid the tree's south
 bar and root out differently from the runs that set its allowance; a clock
 tree leaf in the south strip that reaches 107.8 ps of clock slew; 44 DRC
-markers at the new grid's M7 to M8 vias; and sign-off's IR figure (12.09%),
+markers at the via stacks from the partitions' M6 pins to M9; and sign-off's IR figure (12.09%),
 which takes the macros at their Liberty power, so the project's 2 mW check
 stands in for it (`signoff/pending`, row `insula_trf:ir`). Run top 25's first
 sign-off also failed crossings on the scan inputs into the partitions; commit
