@@ -30,9 +30,9 @@ run top 25 (commit 9243732, on the views of runs quadrant 9 and rotator 13),
 is SIGNOFF FAIL.
 
 Closed with run top 25: the top's hold cells (9.18% of its cell area, from
-10.83%), the IR drop at 2 mW per macro at every level and summed (top 1.857%,
-summed 2.739%), and most of the routing (5 router markers and 4 LVS shorts,
-from 376 and 34). Open: setup at SS (-256.8 ps in sign-off, -253.0 ps flat)
+10.83%) and the IR drop at 2 mW per macro at every level and summed (top
+1.857%, summed 2.739%). Much closer: routing, with 5 router markers and 4 LVS
+shorts left (from 376 and 34). Open: setup at SS (-256.8 ps in sign-off, -253.0 ps flat)
 on the quadrants' command inputs, whose slot logic reads commands from both
 station strips, so one of them crosses the die twice
 (`runs/insula_trf/control_packs.rst`); hold at FF (-16.0 ps); the H-tree tap
