@@ -71,7 +71,8 @@ Variable                                     Default
 ===========================================  ==================================================
 
 ``make handoff-test`` runs the input and netlist checks on doctored inputs.
-The views of run top 25 have not been written yet.
+The command above wrote run top 25's views from commit f4fc1cd, a clean
+checkout, in about 18 minutes (28 files for the top).
 
 The SDC and Liberty files are in ps and fF, as the constraints are written.
 ASAP7 has one set of extraction rules, so the three SPEF files of a level are
@@ -84,10 +85,10 @@ the shift arcs. Port drivers are left out of them, because a driver on
 ``clk`` would be counted into every arc. Clock arcs include the block's own
 insertion delay, with the clock source latency at zero. The top's view has no
 hold arc on ``scan_en``, because the flow's mode leaves that hold out (in
-``func`` and ``shift`` it is a constant). In run top 13's view, ``clk`` to
-``n_rd_data[0]`` took 535 ps at SS, 407 ps at TT and 335 ps at FF at the
-smallest load of the table. This arc was not measured for run top 25, because
-its views have not been written.
+``func`` and ``shift`` it is a constant). In run top 25's view, ``clk`` to
+``n_rd_data[0]`` takes 611 ps (rise) and 619 ps (fall) at SS, 465 and 470 ps
+at TT and 382 and 385 ps at FF, at the smallest load of the table (run top 13:
+535, 407 and 335 ps).
 
 Outline, pins and keep-outs
 ---------------------------

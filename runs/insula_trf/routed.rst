@@ -575,6 +575,12 @@ What changed and why, by class:
 * Hold cells: keeping them full size after the tree and repairing the scan
   inputs to their own margin brought the top under 10% for the first time.
 
+``make handoff`` then built the views of every level from commit f4fc1cd
+(clean), with run top 25's database and second sign-off, in about 18
+minutes. Its manifest gives the top's sign-off verdict as FAIL and the
+partitions' as PASS, and its input checks found every file the one that
+sign-off read.
+
 The layout picture is ``routed_top25.png``, and ``congestion_top25.png``
 shows the first global route's guides against the free tracks of each 4 um
 tile.
