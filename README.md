@@ -29,24 +29,32 @@ figures and run rotator 12's, which run rotator 13 equals. The newest top,
 run top 25 (commit 9243732, on the views of runs quadrant 9 and rotator 13),
 is SIGNOFF FAIL.
 
-Closed with run top 25: the top's hold cells (9.18% of its cell area, from
+Run top 25 closes the top's hold cells (9.18% of its cell area, from
 10.83%) and the IR drop at 2 mW per macro at every level and summed (top
-1.857%, summed 2.739%). Much closer: routing, with 5 router markers and 4 LVS
-shorts left (from 376 and 34). Open: setup at SS (-256.8 ps in sign-off, -253.0 ps flat)
-on the quadrants' command inputs, whose slot logic reads commands from both
-station strips, so one of them crosses the die twice
-(`runs/insula_trf/control_packs.rst`); hold at FF (-16.0 ps); the H-tree tap
-spread (65.8 ps flat, from 3.5 ps), because the route laid the tree's south
-bar and root out differently from the runs that set its allowance; a clock
-tree leaf in the south strip that reaches 107.8 ps of clock slew; 44 DRC
-markers at the via stacks from the partitions' M6 pins to M9; and sign-off's IR figure (12.09%),
-which takes the macros at their Liberty power, so the project's 2 mW check
-stands in for it (`signoff/pending`, row `insula_trf:ir`). Run top 25's first
-sign-off also failed crossings on the scan inputs into the partitions; commit
-e6759f9 lists them with the scan input proof as reason, and a second full
-sign-off of run top 25 passes crossings. Run top 25's record is
-`runs/insula_trf/routed.rst`. A full `make -j2 signoff` took 4 h 10 min (run
-top 13).
+1.857%, summed 2.739%). Its routing is much closer, with 5 router markers
+and 4 LVS shorts left (from 376 and 34). These stay open:
+
+- Setup at SS misses by 256.8 ps in sign-off (253.0 ps flat) on the
+  quadrants' command inputs. Their slot logic reads commands from both
+  station strips, so one of them crosses the die twice
+  (`runs/insula_trf/control_packs.rst`).
+- Hold at FF misses by 16.0 ps.
+- The H-tree tap spread is 65.8 ps flat (3.5 ps in run top 14), because the
+  route laid the tree's south bar and root out differently from the runs
+  that set its allowance.
+- A clock tree leaf in the south strip reaches 107.8 ps of clock slew.
+- The deck finds 44 DRC markers in the via stacks from the partitions' M6
+  pins to M9.
+- Sign-off's IR figure (12.09%) takes the macros at their Liberty power, so
+  the project's 2 mW check stands in for it (`signoff/pending`, row
+  `insula_trf:ir`).
+
+Run top 25's first sign-off also failed crossings on the scan inputs into the
+partitions. Commit e6759f9 lists them with the scan input proof as reason,
+and a second full sign-off of run top 25 passes crossings. `make handoff`
+built every level's views from run top 25 (commit f4fc1cd). Run top 25's
+record is `runs/insula_trf/routed.rst`. A full `make -j2 signoff` took 4 h
+10 min (run top 13), and none has run on the current commits.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
