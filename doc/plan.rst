@@ -611,13 +611,14 @@ Quadrant pins with stacks  8 of 11 (VDD),       11 of 11 (VDD),
 Stacks, VDD / VSS          192 / 172            453 / 417
 Cuts V6, V7, V8            9, 9, 6              15, 15, 10
 Stack resistance           2.87 ohm             1.72 ohm
-M7 pad width               0.28 um              0.51 um
+M7 pad width (V6 cuts)     0.516 um             0.744 um
 M7 closed over partitions  5.3%                 13.2%
 =========================  ===================  ===================
 
-Each stack takes five columns and three rows of cuts at 0.114 um. Its M7 pad
-stays under the kit's 0.64 um M7 width limit, which six columns broke in run
-top 10. The stack resistance uses the kit's cut resistances (8.2 ohm for V6
+Each stack takes five columns and three rows of cuts at 0.114 um. The wide
+power rule's V6 cuts are 0.288 um across, so the M7 pad under them is
+0.744 um wide and breaks the kit's 0.64 um M7 width limit (44 markers in run
+top 25, as six columns did in run top 10). Four columns would give 0.630 um. The stack resistance uses the kit's cut resistances (8.2 ohm for V6
 and V7, 6.3 ohm for V8). Before, the partitions' M8 straps ran over three of
 the quadrant's eleven VDD pins and blocked the stacks there. They now stand
 in the bands free of M6 pins. A partition M8 strap closer than

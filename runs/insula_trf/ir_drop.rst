@@ -88,8 +88,9 @@ The new grid centres a 5 by 5 array of bump sites per rail on the die, at
 26.783 um plus multiples of 50 um in both directions. M8 and M9 carry a strap
 pair every 12.5 um, so every M9 strap drops a stack onto every M6 pin of its
 net that it crosses (99 VDD and 90 VSS stacks a quadrant, 57 a rail on the
-rotator). Each stack has 15, 15 and 10 cuts (1.72 ohm), with M7 pads 0.51 um
-wide. The partitions' M8 straps moved into the bands free of M6 pins. The top
+rotator). Each stack has 15, 15 and 10 cuts (1.72 ohm). Its V7 cuts leave M7 pads
+0.49 um wide, but its V6 cuts, 0.288 um across, leave pads 0.744 um wide,
+which run top 25's DRC found over the 0.64 um limit. The partitions' M8 straps moved into the bands free of M6 pins. The top
 mesh's M8 pairs take the offset that puts one pair in each station strip and
 each channel beside the rotator, 1 um clear of the partitions. Six rows over
 both station strips (1.783 to 251.783 um) read worse in the scratch solve,
@@ -214,6 +215,7 @@ their Liberty power and each partition's current at its pin middles. The
 kit's deck found 44 markers of M7.W.2 on the windows it read: pads of
 0.744 um across in the via stacks from the partitions' M6 pins to M9 (at
 (115.9, 18.0) um, ``via6_7_1600_288_3_5_114_114`` and
-``via7_8_1600_288_3_5_114_114``), over the 0.64 um limit. Run top 14's
-five-column stacks left 0.51 um pads. A narrower via array in those stacks
-was not tried.
+``via7_8_1600_288_3_5_114_114``), over the 0.64 um limit. The redesign
+gave these stacks five columns of V6 cuts, 0.288 um across each at a
+0.114 um pitch, where three (0.516 um pads) had passed. Four columns would
+give 0.630 um pads; neither that nor its cost in drop has been measured.

@@ -569,9 +569,11 @@ What changed and why, by class:
   pads 0.744 um wide, over the deck's 0.64 um limit for M7 across (44
   markers on the windows the deck read). The stack at the marker at
   (115.9, 18.0) um is ``via6_7_1600_288_3_5_114_114`` with
-  ``via7_8_1600_288_3_5_114_114``. Run top 14's five-column stacks left pads
-  of 0.51 um, and the grid of commit f64cfe5 gave the stacks more cuts; which
-  connection widened the pads was not traced.
+  ``via7_8_1600_288_3_5_114_114``. Commit f64cfe5 raised the stacks from
+  three columns of cuts to five, and the wide power rule's V6 cuts are
+  0.288 um across, so five columns at 0.114 um make 0.744 um pads (three made
+  0.516 um). Four columns would give 0.630 um; the change and its cost in IR
+  drop were not tried.
 * Hold cells: keeping them full size after the tree and repairing the scan
   inputs to their own margin brought the top under 10% for the first time.
 
