@@ -187,8 +187,11 @@ the changed power grid plan by a reviewer with no part in it.
      - Three columns of stack cuts give a 0.28 um M7 pad and five give
        0.51 um, so six would give 0.622 um, under the stated 0.64 um limit
        that six columns were said to break in run top 10.
-     - Five columns are kept; the deck judges them in the next routed top.
-     - sign-off ``drc`` on the next top run
+     - Open. The figures counted the V7 cuts. The wide power rule's V6 cuts
+       are 0.288 um across, so five columns make 0.744 um pads, and run top
+       25's deck found 44 M7.W.2 markers there (three columns make 0.516 um,
+       four 0.630 um).
+     - sign-off ``drc``, run top 25
    * - P5
      - minor
      - V8 has 10 cuts a stack where V6 and V7 have 15 (1.72 ohm instead of
