@@ -21,9 +21,8 @@
 #     beside the south control pins;
 #   north: every other register that takes a north control input within the
 #     cycle, beside the north control pins;
-#   slot: the cones of the quadrants' command inputs (rd_* and wr_*), one
-#     copy for each column of quadrants, in the channel rows over its
-#     quadrants' command pins.
+#   slot: the cones of the quadrants' command inputs (rd_* and wr_*), in
+#     one block of the north strip under the north pack.
 # A north input then crosses the die once, within its 600 ps, and the slot
 # logic stands in one place. The originals of copied gates keep their other
 # loads, and a gate left without a load is removed. The packs are FIRM
