@@ -200,11 +200,11 @@ proc free_bands {inst dbu} {
 # stack under every M9 strap of its net that crosses it.
 # Each stack takes five columns of cuts. The V6 cuts of the wide power rule
 # are 0.288 um across, so the M7 pads come out 0.744 um wide, over the kit's
-# 0.64 um M7 width limit (44 markers in run top 25); three columns (0.516 um)
+# 0.64 um M7 width limit (44 markers in run top 25). Three columns (0.516 um)
 # passed in run top 14, and four would give 0.630 um. Six made pads of 0.67
 # and 0.92 um (20 markers in run top 10), and stacks as wide as the M9 strap
-# overflowed M7 beside every strap (run top 9). A partition M8 strap closer than 1.2 um to
-# an M6 pin blocks the stacks on that pin.
+# overflowed M7 beside every strap (run top 9). A partition M8 strap closer
+# than 1.2 um to an M6 pin blocks the stacks on that pin.
 set clearance 1.2
 foreach inst $partitions {
     set name [$inst getName]

@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] balance_logic_clock.tcl]
 # again once the tree exists and at_mean_arrival can find its reference pin.
 source $::env(TOP_SDC)
 
+# Load the hold repair procedures
 source [file join [file dirname [info script]] size_hold_cells.tcl]
 
 # Allow the hold repair more buffers
