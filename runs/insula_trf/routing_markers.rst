@@ -270,3 +270,14 @@ M5 at the corner. Sign-off's LVS reads them as 4 shorts. A repair round on a
 copy of the routed database, which ripped up the four marker nets, gave them
 new guides and routed them again, ended at 4 markers after eight rounds and
 was not taken into the flow (``routed.rst``).
+
+A three-round global route of run top 19's tree database (the same packs in
+the strips), with its guides written out, showed what fills the corners. The
+overflow is horizontal, mostly on M6 (562 of 917), in the gcells just inside
+the quadrants' inner corners at y = 148 to 157 um and 92 to 100 um, which lie
+in each north quadrant's first free M6 band next to the channel. The guides
+crossing the north-west corner on M6 belong to repair buffer chains of the
+group spreading (146 nets), slice nets jogging to their rotator columns (53)
+and links (17). In the centre channel above the corner M2 and M6 stay more
+than half free, so the crossing is short of tracks only where the channel
+and the first band meet.
