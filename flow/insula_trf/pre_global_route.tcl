@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] layer_adjustment.tcl]
 # Buffer the group nets in the channels (group_buffers.tcl)
 source [file join [file dirname [info script]] group_buffers.tcl]
 
+# Route the H-tree ahead of the signal nets (htree_route.tcl)
+source [file join [file dirname [info script]] htree_route.tcl]
+
 # Accept congestion in every incremental route
 # The flow's stage calls global_route -end_incremental around its power
 # recovery without -allow_congestion, and on a route with overflow that call
@@ -18,6 +21,10 @@ if {![llength [info commands ::insula_trf_global_route]]} {
     proc ::global_route {args} {
         if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
             lappend args -allow_congestion -congestion_iterations 10
+        }
+        if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
+            htree_route_first $args
+            return
         }
         uplevel 1 [list ::insula_trf_global_route {*}$args]
     }
