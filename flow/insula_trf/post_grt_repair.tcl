@@ -35,6 +35,14 @@ repair_with_scan_margin -max_passes 300
 # Run top 14's repair here left 2,257 HB4 hold cells at the end, against
 # 1,321 after the clock tree stage's sizing.
 puts "post_grt_repair: [size_hold_cells] hold cells sized down"
+
+# Repair the slew behind the hold cells
+# The hold repair buffers up to the slew limit itself, without the design
+# repair's margin. In run top 34 a BUFx2 hold buffer that fed three move-out
+# queue registers reached 0.3275 ns at SS on the extracted wires.
+estimate_parasitics -global_routing
+repair_design_helper
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \
