@@ -209,6 +209,37 @@ foreach row [$block getRows] {
 }
 puts "Rows: $removed removed between the quadrants, $shortened cut to the centre channel in the channels beside the rotator"
 
+# Keep cells out of the quadrants' inner corners
+# Run top 34's detailed route left 24 of its 30 markers at quadrant 3's inner
+# corner, where the horizontal links reach the west edge and the write groups
+# the north edge, and five repair buffers stood in the first rows beside that
+# edge within 5 um of the corner. A hard blockage over those rows leaves each
+# inner corner to the wires.
+set corner_depth [expr {round(2.16 * $dbu)}]
+set corner_length [expr {round(5.0 * $dbu)}]
+set corner_mouth [expr {round(1.5 * $dbu)}]
+dict for {number inst} $quadrants {
+    set box [$inst getBBox]
+    set north [expr {$number == 1 || $number == 2}]
+    set east [expr {$number == 2 || $number == 3}]
+    if {$east} {
+        set xl [expr {[$box xMin] - $corner_mouth}]
+        set xh [expr {[$box xMin] + $corner_length}]
+    } else {
+        set xl [expr {[$box xMax] - $corner_length}]
+        set xh [expr {[$box xMax] + $corner_mouth}]
+    }
+    if {$north} {
+        set yl [expr {[$box yMin] - $corner_depth}]
+        set yh [$box yMin]
+    } else {
+        set yl [$box yMax]
+        set yh [expr {[$box yMax] + $corner_depth}]
+    }
+    odb::dbBlockage_create $block $xl $yl $xh $yh
+    puts "Hard blockage at [$inst getName]'s inner corner: ([microns $xl], [microns $yl]) to ([microns $xh], [microns $yh]) um"
+}
+
 # Pin procedures
 # ORFS sources this hook inside a procedure, so the shared values are globals.
 set ::top_pin_depth 0.384

@@ -286,4 +286,34 @@ stages and the logic tap arrives at 293 ps at SS, against the 260 ps budget
 from the clock port to a tap. Before the balance the run's tree stage had
 the six taps within 8 ps (206.1 to 214.1 ps at SS). The next step is to
 route the H-tree's nets before the signal nets, so that the bars keep the
-channel's M6, and to rerun the balance on that route. No run has tried it.
+channel's M6, and to rerun the balance on that route.
+
+Tree routed first
+-----------------
+
+``flow/insula_trf/htree_route.tcl`` (commit 7d7cc8c) routes the tree's 24
+nets alone, in a session of their own on a copy of the database, with the
+clock layers set to M6 and M7. The full route then runs as before, and the
+tree nets' routes are replaced by the tree's own before the first estimate
+and before the guides are saved for the detailed router. Two other ways
+failed in probes on run top 34's tree database. Routing the tree with
+``set_nets_to_route`` and the rest in one session is not possible, because
+the router keeps that list for every later route of the session. An
+incremental route of the rest after the tree's route crashed in
+``GlobalRouter::addDirtyNet`` (the other nets are unknown to the router),
+and marking nets changed by moving a cell there and back leaves them
+unrouted again, since the router then finds no pin moved.
+
+The same database, routed in full with and without the tree first:
+
+=========================  ==================  =================
+Guide length               Full route          Tree routed first
+=========================  ==================  =================
+``htree_bar_south_net``    336.9 um            131.7 um
+``htree_bar_north_net``    206.9 um            131.7 um
+=========================  ==================  =================
+
+Reading the routes back empties the router's usage, so the stage's later
+incremental routes place the repaired nets without congestion and report
+no overflow. The first route's overflow stays in the stage's log. Run top
+35 is the first run with it.
