@@ -213,11 +213,13 @@ puts "Rows: $removed removed between the quadrants, $shortened cut to the centre
 # Run top 34's detailed route left 24 of its 30 markers at quadrant 3's inner
 # corner, where the horizontal links reach the west edge and the write groups
 # the north edge, and five repair buffers stood in the first rows beside that
-# edge within 5 um of the corner. A hard blockage over those rows leaves each
-# inner corner to the wires.
+# edge within 5 um of the corner. The rows there are cut back, so that no
+# cell, tap cell included, stands in a corner. A hard blockage over rows that
+# already hold tap cells fails the placement check (DPL-0033).
 set corner_depth [expr {round(2.16 * $dbu)}]
 set corner_length [expr {round(5.0 * $dbu)}]
 set corner_mouth [expr {round(1.5 * $dbu)}]
+set corner_boxes {}
 dict for {number inst} $quadrants {
     set box [$inst getBBox]
     set north [expr {$number == 1 || $number == 2}]
@@ -236,9 +238,45 @@ dict for {number inst} $quadrants {
         set yl [$box yMax]
         set yh [expr {[$box yMax] + $corner_depth}]
     }
-    odb::dbBlockage_create $block $xl $yl $xh $yh
-    puts "Hard blockage at [$inst getName]'s inner corner: ([microns $xl], [microns $yl]) to ([microns $xh], [microns $yh]) um"
+    lappend corner_boxes [list $xl $yl $xh $yh]
+    puts "Rows cut at [$inst getName]'s inner corner: ([microns $xl], [microns $yl]) to ([microns $xh], [microns $yh]) um"
 }
+set cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set gaps {}
+    foreach corner $corner_boxes {
+        lassign $corner xl yl xh yh
+        if {[$box yMax] <= $yl || [$box yMin] >= $yh || [$box xMax] <= $xl || [$box xMin] >= $xh} continue
+        lappend gaps [list $xl $xh]
+    }
+    if {![llength $gaps]} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set orient [$row getOrient]
+    set name [$row getName]
+    set row_xl [$box xMin]
+    set row_xh [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set from $row_xl
+    set part 0
+    foreach gap [lsort -integer -index 0 $gaps] {
+        lassign $gap xl xh
+        set sites [expr {($xl - $from) / $site_width}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_$part $site $from $y $orient HORIZONTAL $sites $site_width
+            incr part
+        }
+        set from [expr {$row_xl + (($xh - $row_xl + $site_width - 1) / $site_width) * $site_width}]
+    }
+    set sites [expr {($row_xh - $from) / $site_width}]
+    if {$sites > 0} {
+        odb::dbRow_create $block ${name}_$part $site $from $y $orient HORIZONTAL $sites $site_width
+    }
+    incr cut
+}
+puts "Rows: $cut cut at the quadrants' inner corners"
 
 # Pin procedures
 # ORFS sources this hook inside a procedure, so the shared values are globals.
