@@ -448,8 +448,13 @@ Instance                                            Place
 ``htree_delay_rotator_N``, ``htree_delay_logic_N``  delay stages of a branch, if any
 ==================================================  ===============================================
 
-The tree's nets are routed at twice the width and spacing and are marked
-dont-touch. Clock nets that drive no register, which include the upper levels
+The tree's nets are marked dont-touch. They carry twice the width and
+spacing through the tree stage, and the rule is taken off before global
+routing, where the router would drop it on congested nets anyway. The global
+route stage routes the tree's nets first, alone and on M6 and M7
+(``flow/insula_trf/htree_route.tcl``), and puts these routes in place of the
+full route's, because the group wires fill the channels and the full route
+detoured the south bar through quadrant 3 in three runs. Clock nets that drive no register, which include the upper levels
 of the top logic's tree, are routed on M6 and M7. ``htree_tap_logic`` is the
 root of the top logic's own tree. The step moves the top logic's clock sinks to
 its output net and lists that net, with every net behind a clock gate, as the
