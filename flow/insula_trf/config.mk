@@ -129,7 +129,7 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 35 -repa
 	-buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
-export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final_report.tcl
 export HOLD_SLACK_MARGIN = 15
 # Hold cells that feed scan inputs alone are held to a smaller margin
 # (size_hold_cells.tcl).

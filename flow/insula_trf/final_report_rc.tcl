@@ -5,6 +5,3 @@
 # of the final report (PSM-0021) on the top's power mesh.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-
-# Swap flavours on the routed wires (eco_flavours.tcl)
-source [file join [file dirname [info script]] eco_flavours.tcl]
