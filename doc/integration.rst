@@ -17,11 +17,13 @@ points, IR drop) will change with the next top run.
 
 Since run top 25 the top's command arbiter changed inside (the ports, their
 timing and the cycle behaviour did not), and the top's flow now balances the
-H-tree taps on the global route. Runs top 31 and top 34 carry these changes
-and are signed off (both SIGNOFF FAIL). ``make handoff`` wrote run top 34's
-views from commit c67f231, but this document has not been revised for it,
-so every top figure below is still run top 25's. Run top 34's own figures
-are in the README and in the run records.
+H-tree taps on the global route, routes the H-tree's nets before the signal
+nets and swaps cell flavours on the extracted wires in its final stage.
+Runs top 31, top 34, top 35 and top 36 carry these changes and are signed
+off (all SIGNOFF FAIL). ``make handoff`` wrote run top 34's views from commit
+c67f231 and has not run on run top 36. This document has not been revised
+for either, so every top figure below is still run top 25's. The figures of
+run top 36, the latest, are in the README and in the run records.
 
 Hand-off views
 --------------

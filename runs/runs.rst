@@ -70,6 +70,8 @@ top 30              f8a6cb7      clock tree    -90.9     -623.8       n/r       
 top 31              5e68e87      sign-off      -137.8    -6,984.0     -31.5      750         6       4,091
 top 33              dd9e4f8      global route  n/r       n/r          n/r        675         n/r     n/r
 top 34              8a8b83e      sign-off      -83.5     -2,518.0     -34.9      724         6       4,155
+top 35              2bcdbb5+     sign-off      -32.2     -147.8       -5.7       815         0       3,983
+top 36              74027b5+     sign-off      -26.0     -73.5        -3.2       626         0       3,978
 ==================  ===========  ============  ========  ===========  =========  ==========  ======  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator
@@ -358,4 +360,41 @@ of 85 checks, with setup -80.6 ps at SS, hold -32.7 ps at FF, tap spread
 30.9 ps at SS and insertion 634.4 ps at SS. The grid check passes, and the
 project's IR check at 2 mW per macro reads 1.929% for the top and 2.810%
 summed. The hold cells take 9.687% of the top's cell area.
+
+Top 35 (commit 2bcdbb5 for synthesis to detailed routing, 7 then 8 threads)
+routes the H-tree's nets alone before the full global route and puts their
+routes in place of the full route's (commit 7d7cc8c), so both bars run
+straight along their channels (131.7 um of guide each). Before the balance
+the six taps were within 16.2 ps at SS and 5.1 ps at FF on the global
+route's wires, and the balance added one trim stage to each south quadrant
+tap and none to the logic tap (``insula_trf/clock_tree.rst``). The repair
+after global routing found 1,251 hold endpoints (3,638 in top 34), met hold
+on the estimate and took 18 minutes against 78. The stage also repairs the
+slew behind the hold cells (commit 2bcdbb5). The first global route
+overflowed 815 times, and the detailed route left 23 markers after twenty
+rounds, 15 of them again at quadrant 3's inner corner. Its final stage ran
+the flavour ECO of commit e8bdf87 (326 cells one flavour faster). Sign-off
+(SIGNOFF FAIL) reads setup -32.2 ps at SS on 12 endpoints (``s_in_tile[1]``
+to ``u_command_arbiter.move_in_rows[4]``), ``scan_out[23]`` -20.2 ps, hold
+-5.7 ps at FF on 17 endpoints (the rotator's ``mo_data`` to the move-out
+queue), 3 LVS shorts and no DRC marker in the deck's windows. Clock slew
+and the electrical checks pass. Flat timing passes 79 of 85 checks, with
+insertion 514.4 ps and skew 84.3 ps at SS, tap spread 18.3 ps at SS and
+22.4 ps at FF. The top's hold cells take 5.909% of its cell area. Its IR
+check did not run, because the flavour ECO then sat in the hook that the IR
+check also sources (fixed in commit 16cee35).
+
+Top 36 (commit 74027b5 for synthesis to detailed routing, 7 threads, beside
+top 35) adds the cut rows at the quadrants' inner corners. Its first global
+route overflowed 626 times, the balance chose the same two trim stages, and
+the detailed route took 83 minutes to 19 markers, none of them at the inner
+corners: 18 lie on the west quadrants' east edges beside the centre channel
+(quadrant 0 at y = 47 and 56 um, quadrant 1 at y = 195 um), where the
+horizontal links reach their pins, and one at quadrant 2's west edge. The
+flavour ECO swapped 250 cells faster and 1 slower. Sign-off (SIGNOFF FAIL)
+reads setup -26.0 ps at SS on 11 endpoints (the same south input path),
+``scan_out[19]`` -0.3 ps, hold -3.2 ps at FF on 2 endpoints, 4 LVS shorts
+(two of them to a supply at quadrant 0's east edge) and no DRC marker.
+Flat timing passes 77 of 85 checks (``insula_trf/routed.rst``). Top 36 is
+the canonical top.
 

@@ -315,5 +315,38 @@ Guide length               Full route          Tree routed first
 
 Reading the routes back empties the router's usage, so the stage's later
 incremental routes place the repaired nets without congestion and report
-no overflow. The first route's overflow stays in the stage's log. Run top
-35 is the first run with it.
+no overflow. The first route's overflow stays in the stage's log.
+
+Runs top 35 and top 36 are the first runs with it. Their taps on the global
+route before the balance (run top 35)::
+
+    htree_rebalance: tap arrivals on the global route before the balance (ps)
+      quadrant0  u_quadrant0/clk           196.2    129.8
+      quadrant1  u_quadrant1/clk           201.7    130.2
+      quadrant2  u_quadrant2/clk           202.2    130.7
+      quadrant3  u_quadrant3/clk           196.4    130.0
+      rotator    u_coarse_rotator/clk      212.4    129.0
+      logic      htree_tap_logic/A         209.5    125.6
+      slow: spread 16.2 ps, latest tap 212.4 ps
+      fast: spread 5.1 ps, latest tap 130.7 ps
+    htree_rebalance: trim stages quadrant0 1 (x16f), quadrant1 none, quadrant2 none, quadrant3 1 (x16f), logic none, predicted spread 15.8 ps
+
+The south taps now come early, not late, and the logic tap needs no trim.
+The balance weighs both corners with run top 25's calibration, so its one
+trim on each south tap, chosen for the slow corner, lifts the fast-corner
+spread from 5.1 ps to a predicted 17.3 ps:
+
+======================  ==============  ==============  ==============
+Flat timing             Run top 36      Run top 35      Run top 34
+======================  ==============  ==============  ==============
+Tap spread, SS          18.2 ps         18.3 ps         30.9 ps
+Tap spread, TT          18.2 ps         19.1 ps         4.3 ps
+Tap spread, FF          21.7 ps         22.4 ps         12.2 ps
+Insertion, SS           502.7 ps        514.4 ps        634.4 ps
+Skew, SS                72.5 ps         84.3 ps         137.1 ps
+======================  ==============  ==============  ==============
+
+The spread meets the target at SS and TT and misses at FF by 1.7 ps (run
+top 36), where the calibration is about 4 ps short. Insertion and skew now
+meet their targets at every corner. A balance that weighs the fast corner's
+calibration error, or one trim stage less, was not tried.

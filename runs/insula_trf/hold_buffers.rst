@@ -332,3 +332,27 @@ unverified. The rate of same-subtree hops after reordering, the fast-corner
 gain of the port advance and the delays of the HB cells in place are
 assumptions of the model. Partition-to-top cells come from the repair after
 global routing and are left as they are.
+
+Runs top 35 and top 36
+----------------------
+
+With the H-tree routed first, the balance added no trim stage to the logic
+tap, which in run top 34 had delayed every top register's capture by about
+45 ps at FF behind the rotator's data. The repair after global routing then
+found 1,251 hold endpoints (run top 35; 1,034 in run top 36) against 3,638
+and met hold on the global route's estimate, with 905 and 830 hold cells
+sized down. ``make check-hold-buffers``:
+
+======================  ==============  ==============  ==============
+Hold cell share         Run top 36      Run top 35      Run top 34
+======================  ==============  ==============  ==============
+Top                     5.745%          5.909%          9.687%
+Assembled               6.590%          6.624%          7.431%
+Sign-off hold, FF       -3.2 ps, 2      -5.7 ps, 17     -34.9 ps, 73
+======================  ==============  ==============  ==============
+
+The endpoints left at FF run from the rotator's ``mo_data`` outputs through
+one RVT ``BUFx2`` hold buffer into the move-out queue, so the final stage's
+flavour ECO (``eco_flavours.tcl``) finds no slower flavour there. A hold
+cell added after routing would need the router's second pass, which broke
+the database in the trial above.

@@ -8,18 +8,20 @@ copies of the bank quadrant `trf_quadrant`, one coarse rotator
 `trf_coarse_rotator`, and the top `insula_trf` with its own port stations and
 arbiter. The design is to be signed off flat.
 
-![Routed top: four quadrants around the rotator, with the port station strips at the north and south edges](runs/insula_trf/routed_top34.png)
+![Routed top: four quadrants around the rotator, with the port station strips at the north and south edges](runs/insula_trf/routed_top36.png)
 
-The picture is the routed top of run "top 34". The figures below name their
+The picture is the routed top of run "top 36". The figures below name their
 run; each run is in `runs/runs.rst` with its commit. The top's figures come
-from runs top 34 (commit 8a8b83e), top 31 (commit 5e68e87) and top 25
-(commit 9243732), each signed off with the sign-off configuration of its
-day (the limits have not changed since commit e6759f9), and the project's
-own checks on them, with the partitions of run quadrant 9 (run quadrant 8's
-routed database from the full `make signoff` run of commit c427e4b, through
-the setup ECO of commit d30b781) and run rotator 13 (the same full run). The
-RTL has changed once since its freeze, in the top's arbiter (see `RTL
-freeze`).
+from run top 36 (commit 74027b5 through detailed routing, with the flavour
+ECO of commit e8bdf87 in its final stage; later commits move that ECO to its
+own hook file and change only documents), signed off with the sign-off
+configuration of its day (the limits have not changed since commit
+e6759f9), and the project's own checks on it, with the partitions of run
+quadrant 9 (run quadrant 8's routed database from the full `make signoff`
+run of commit c427e4b, through the setup ECO of commit d30b781) and run
+rotator 13 (the same full run). Runs top 35, top 34, top 31 and top 25 are
+given for comparison. The RTL has changed once since its freeze, in the
+top's arbiter (see `RTL freeze`).
 
 ## Status
 
@@ -29,38 +31,38 @@ wires) lifts the one link input path from -0.6 ps to +5.7 ps, and run rotator
 13 ends SIGNOFF PASS (its sign-off run again on the build folder, run rotator
 13b, gives the same figures). `runs/signoff.csv` holds run quadrant 9's
 figures and run rotator 12's, which run rotator 13 equals. Every top signed
-off so far is SIGNOFF FAIL. The last, run top 34 (commit 8a8b83e, on the
-views of runs quadrant 9 and rotator 13), is the one in the table below
+off so far is SIGNOFF FAIL. The last, run top 36 (on the views of runs
+quadrant 9 and rotator 13), is the one in the table below
 (`runs/insula_trf/routed.rst`):
 
-- Setup at SS misses by 83.5 ps in sign-off (80.6 ps flat), on the south
-  shape registers to the north quadrants' `wr_extent`, against 137.8 ps in
-  run top 31. The slot gates fed only from the south now stand in the south
-  strip and the shared selects beside the quadrants' pins, so no command
-  crosses the die twice.
-- The first global route detoured the H-tree's south bar. The tap balance
-  could only delay the other five taps to match, so the logic tap arrives
-  at 323.5 ps and the insertion delay at SS grew to 634.4 ps, with the tap
-  spread at 30.9 ps at SS (12.2 ps at FF) and the skew at 137.1 ps.
-- Hold at FF misses by 34.9 ps on 73 endpoints in sign-off (803 in run top
-  31), from the rotator's move-out data to the move-out queue. The balance
-  now runs before the hold repair.
-- The detailed route left 30 router markers, 24 of them at quadrant 3's
-  inner corner under the rotator, with 2 LVS shorts and 6 DRC markers
-  (M4.S.2 and M6.AUX.3) at the markers. The first global route overflowed
-  724 times.
-- Clock slew at TT reaches 93.7 ps on 3 registers that the tree builder
-  left on first-level clock nets. Commit 405e518 moves them to their leaves,
-  which no full run has built yet. 8 data pins exceed the slew limit by up
-  to 7.5 ps.
+- Setup at SS misses by 26.0 ps on 11 endpoints in sign-off, all on the
+  south input `s_in_tile` to the arbiter's move-in shape registers, whose
+  clock arrives 77 ps before that of the port register that the input delay
+  counts from. `scan_out[19]` misses by 0.3 ps.
+- Hold at FF misses by 3.2 ps on 2 endpoints, from the rotator's move-out
+  data through one hold buffer into the move-out queue.
+- The detailed route left 19 router markers on the west quadrants' east
+  edges beside the centre channel, with 4 LVS shorts there. The first global
+  route overflowed 626 times. The DRC deck finds no marker.
+- Flat timing passes 77 of 85 checks. The H-tree tap spread is 18.2 ps at SS
+  and TT but 21.7 ps at FF, and flat timing finds two partition input
+  buffers over the slew limit that the views leave out.
 - Sign-off's IR figure (12.4%) takes the macros at their Liberty power, so
   the project's 2 mW check stands in for it (`signoff/pending`, row
-  `insula_trf:ir`).
+  `insula_trf:ir`). That check reads 2.014% for the top on VDD against its
+  2% share, at two clock buffers side by side in the north station strip
+  (1.929% in run top 34), and 2.896% summed, which passes.
 
-Closed in run top 34: the power grid check (the H-tree trim stages are tied
-to the supplies), the hold cell share (top 9.687%, assembled 7.431%), the IR
-drop at 2 mW per macro (top 1.929%, summed 2.810%), port skew, scan shift,
-the scan input proof, the four-state reset, and flat tap spread at TT and FF.
+Closed in runs top 35 and top 36: insertion delay (502.7 ps at SS) and skew
+(72.5 ps at SS) at every corner, clock slew, data slew and capacitance in
+sign-off, the DRC deck, the hold cell share (top 5.745%, assembled 6.590%),
+port skew, scan shift, the scan input proof and the four-state reset. Two
+flow changes made the difference. The H-tree's nets are now routed alone
+before the signal nets, so the south bar no longer detours through quadrant
+3, and the balance no longer delays the logic tap behind it
+(`runs/insula_trf/clock_tree.rst`). The final stage swaps cell flavours on
+the extracted wires for setup and hold, which leaves every wire in place
+(`flow/insula_trf/eco_flavours.tcl`).
 
 A hold repair on extracted wires after detailed routing was tried on run top
 31's routed database. It met hold at FF before routing, but the router's
@@ -71,29 +73,29 @@ not in the flow
 
 `make handoff` built every level's views from run top 34 (commit c67f231, 28
 files for the top, about 16 minutes) and earlier from run top 25 (commit
-f4fc1cd). A full `make -j2 signoff` took
+f4fc1cd); it has not run on run top 36. A full `make -j2 signoff` took
 4 h 10 min (run top 13), and none has run on the current commits.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Read and write throughput | 1.0 slice per cycle each | 1.0 and 1.0 | bench workload in every sign-off run |
 | Read latency | 7 cycles at most | 7 cycles | every bench run |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | all runs pass at every level; 100% lines and branches of each partition bench; quadrant 86.7% and 90%; rotator 93.3% and 90% | sign-off, runs quadrant 5, rotator 7 and top 9; passed again in runs quadrant 9, rotator 13, top 25 and top 34 |
-| Setup, slow corner | 0 or more | quadrant +5.7 ps, rotator +24.4 ps, top -83.5 ps (partitions as views; run top 31 -137.8 ps, run top 25 -256.8 ps) | sign-off, runs quadrant 9, rotator 13, top 34, top 31 and top 25 |
-| Hold, every corner | 0 or more | quadrant +11.4 ps, rotator +12.4 ps, top -34.9 ps at FF (run top 31 -31.5 ps, run top 25 -16.0 ps) | sign-off, runs quadrant 9, rotator 13, top 34, top 31 and top 25 |
-| Flat timing, extracted | met | run top 34: 70 of 85 checks pass; setup -80.6 ps at SS (commands), hold -32.7 ps at FF and -11.2 ps at SS, shift hold -32.7 ps at FF. Run top 31: 69 of 85, setup -133.7 ps, hold -48.1 ps at FF. Run top 25: 69 of 85, setup -253.0 ps | `make check-flat-timing`, runs quadrant 9, rotator 13, top 34, top 31 and top 25 |
-| DRC and routing | no violation | partitions 0 and 0; top 30 router markers, 6 DRC markers (4 M4.S.2, 2 M6.AUX.3), 2 LVS shorts in run top 34 (run top 31: 31, 6 and 2; run top 25: 5, 44 and 4) | sign-off, runs quadrant 9, rotator 13, top 34, top 31 and top 25 |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | all runs pass at every level; 100% lines and branches of each partition bench; quadrant 86.7% and 90%; rotator 93.3% and 90% | sign-off, runs quadrant 5, rotator 7 and top 9; passed again in runs quadrant 9, rotator 13, top 25, top 34 and top 36 |
+| Setup, slow corner | 0 or more | quadrant +5.7 ps, rotator +24.4 ps, top -26.0 ps (partitions as views; run top 35 -32.2 ps, run top 34 -83.5 ps, run top 25 -256.8 ps) | sign-off, runs quadrant 9, rotator 13, top 36, top 35, top 34 and top 25 |
+| Hold, every corner | 0 or more | quadrant +11.4 ps, rotator +12.4 ps, top -3.2 ps at FF on 2 endpoints (run top 35 -5.7 ps, run top 34 -34.9 ps) | sign-off, runs quadrant 9, rotator 13, top 36, top 35 and top 34 |
+| Flat timing, extracted | met | run top 36: 77 of 85 checks pass; setup -20.6 ps at SS (3 endpoints), hold -10.9 ps at FF (2 endpoints), shift hold -4.0 ps at FF, 3 partition input buffer pins over the slew limit. Run top 35: 79 of 85, setup -46.1 ps, hold -6.7 ps at FF. Run top 34: 70 of 85, setup -80.6 ps | `make check-flat-timing`, runs quadrant 9, rotator 13, top 36, top 35 and top 34 |
+| DRC and routing | no violation | partitions 0 and 0; top 19 router markers, no DRC marker, 4 LVS shorts in run top 36 (run top 35: 23, 0 and 3; run top 34: 30, 6 and 2) | sign-off, runs quadrant 9, rotator 13, top 36, top 35 and top 34 |
 | Utilisation | quadrant 52%, rotator 50% (within 2 points) | quadrant 51.99%, rotator 51.10% | `make check-utilisation`, runs quadrant 9 and rotator 13 |
-| SLVT share | 35% of cells at most | quadrant 13.3%, rotator 33.2%, top 5.2% | `make check-vt-share`, run top 34 |
-| Plain top channels | 12 um at most | 11.904 um | `make check-channels`, run top 34 |
-| Tap spread, H-tree | 20 ps at most, every corner | run top 34: 30.9 ps slow (fails), 4.3 ps typical, 12.2 ps fast; run top 31: 20.3 ps slow, 3.1 ps typical, 12.6 ps fast; run top 25: 65.8, 69.5 and 71.9 ps | flat timing, runs top 34, top 31 and top 25 |
-| Insertion delay | 595 ps at most | run top 34: 634.4 ps slow (fails), 412.5 ps fast; run top 31: 604.9 ps slow; run top 25: 545.7 ps slow | flat timing, runs top 34, top 31 and top 25 |
-| Skew, all registers flat | 100 ps at most | run top 34: 137.1 ps slow, 103.7 ps typical (fail), 96.8 ps fast; run top 31: 131.1 ps slow; run top 25: 103.6 ps slow | flat timing, runs top 34, top 31 and top 25 |
-| Hold buffers | under 10% of cell area | quadrant 7.08%, rotator 5.73%, top 9.687%, assembled 7.431% | `make check-hold-buffers`, run top 34 |
-| Static IR drop | 1% per partition, 2% top, 3% together | at 2 mW per macro: quadrant 0.774%, rotator 0.881%, top 1.929%, summed 2.810% (VDD; VSS lower); sign-off: quadrant 0.662%, rotator 0.771%, top 12.4% (Liberty macro power, partition current at pin middles; see `signoff/pending`) | `make check-ir-*`, run top 34; sign-off, runs quadrant 9, rotator 13 and top 34 |
-| Scan shift, every chain | pattern returns | 24 of 24 chains, 20,632 top flops in chains | `make check-scan`, run top 34 |
-| Four-state reset | no unknown control output | 0 unknown samples on the RTL and on the assembled netlists | `make check-reset-x`, run top 34 |
-| Top global route | no overflow | 724 in run top 34 (750 in run top 31, 495 in run top 25), at the quadrants' inner corners beside the centre channel | the flow's global route stage, runs top 34, top 31 and top 25 |
+| SLVT share | 35% of cells at most | quadrant 13.3%, rotator 33.2%, top 5.9% | `make check-vt-share`, run top 36 |
+| Plain top channels | 12 um at most | 11.904 um | `make check-channels`, run top 36 |
+| Tap spread, H-tree | 20 ps at most, every corner | run top 36: 18.2 ps slow, 18.2 ps typical, 21.7 ps fast (fails); run top 35: 18.3, 19.1 and 22.4 ps; run top 34: 30.9, 4.3 and 12.2 ps | flat timing, runs top 36, top 35 and top 34 |
+| Insertion delay | 595 ps at most | run top 36: 502.7 ps slow, 384.7 ps typical, 319.3 ps fast; run top 35: 514.4 ps slow; run top 34: 634.4 ps slow | flat timing, runs top 36, top 35 and top 34 |
+| Skew, all registers flat | 100 ps at most | run top 36: 72.5 ps slow, 59.3 ps typical, 55.9 ps fast; run top 35: 84.3 ps slow; run top 34: 137.1 ps slow | flat timing, runs top 36, top 35 and top 34 |
+| Hold buffers | under 10% of cell area | quadrant 7.08%, rotator 5.73%, top 5.745%, assembled 6.590% (run top 34: top 9.687%) | `make check-hold-buffers`, run top 36 |
+| Static IR drop | 1% per partition, 2% top, 3% together | at 2 mW per macro: quadrant 0.774%, rotator 0.881%, top 2.014% (fails by 0.014 points, at two clock buffers in the north station strip; run top 34 1.929%), summed 2.896% (VDD; VSS 1.829% and 2.689%); sign-off: quadrant 0.662%, rotator 0.771%, top 12.4% (Liberty macro power, partition current at pin middles; see `signoff/pending`) | `make check-ir-*`, run top 36; sign-off, runs quadrant 9, rotator 13 and top 36 |
+| Scan shift, every chain | pattern returns | 24 of 24 chains, 20,632 top flops in chains | `make check-scan`, run top 36 |
+| Four-state reset | no unknown control output | 0 unknown samples on the RTL and on the assembled netlists | `make check-reset-x`, run top 36 |
+| Top global route | no overflow | 626 in run top 36 (815 in run top 35, 724 in run top 34), at the quadrants' edges beside the centre channel | the flow's global route stage, runs top 36, top 35 and top 34 |
 
 Every miss is listed with its figure in `signoff/pending`, and the runs are in
 `runs/runs.rst` with a record for each.
