@@ -94,3 +94,9 @@ which the early runs read without searching crossings.
 pending list with the grid row removed. The top's flow hooks of this round
 (balance order, slot gate sort, trunk registers) are not run by CI, since
 the top's placement is not part of CI.
+
+``.ci/run`` passed from a fresh clone of commit 16cee35 with an empty
+``HOME`` in 754 s, beside the top's IR check. The top's flow hooks of this
+round (the H-tree routed first, the rows cut at the inner corners, the
+design repair after the hold repair and the final stage's flavour ECO) are
+not run by CI, since the top's placement is not part of CI.
