@@ -41,9 +41,10 @@ quadrant 9 and rotator 13), is the one in the table below
   counts from. `scan_out[19]` misses by 0.3 ps.
 - Hold at FF misses by 3.2 ps on 2 endpoints, from the rotator's move-out
   data through one hold buffer into the move-out queue.
-- The detailed route left 19 router markers on the west quadrants' east
-  edges beside the centre channel, with 4 LVS shorts there. The first global
-  route overflowed 626 times. The DRC deck finds no marker.
+- The detailed route left 19 router markers, 18 of them on the west
+  quadrants' east edges beside the centre channel, and 4 LVS shorts, two
+  of them to a supply at those markers. The first global route overflowed 626 times. The DRC deck finds
+  no marker.
 - Flat timing passes 77 of 85 checks. The H-tree tap spread is 18.2 ps at SS
   and TT but 21.7 ps at FF, and flat timing finds two partition input
   buffers over the slew limit that the views leave out.
