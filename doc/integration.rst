@@ -21,8 +21,8 @@ H-tree taps on the global route, routes the H-tree's nets before the signal
 nets and swaps cell flavours on the extracted wires in its final stage.
 Runs top 31, top 34, top 35 and top 36 carry these changes and are signed
 off (all SIGNOFF FAIL). ``make handoff`` wrote run top 34's views from commit
-c67f231 and has not run on run top 36. This document has not been revised
-for either, so every top figure below is still run top 25's. The figures of
+c67f231 and run top 36's from commit 5477878. This document has not been
+revised for either, so every top figure below is still run top 25's. The figures of
 run top 36, the latest, are in the README and in the run records.
 
 Hand-off views

@@ -72,10 +72,10 @@ touched (on the unchanged database the same pass keeps the wires), so it is
 not in the flow
 (`runs/insula_trf/hold_buffers.rst`).
 
-`make handoff` built every level's views from run top 34 (commit c67f231, 28
-files for the top, about 16 minutes) and earlier from run top 25 (commit
-f4fc1cd); it has not run on run top 36. A full `make -j2 signoff` took
-4 h 10 min (run top 13), and none has run on the current commits.
+`make handoff` built every level's views from run top 36 (commit 5477878, a
+clean tree, 28 files for the top, about 18 minutes), and earlier from runs
+top 34 and top 25. A full `make -j2 signoff` took 4 h 10 min (run top 13),
+and none has run on the current commits.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
