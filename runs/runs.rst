@@ -396,5 +396,6 @@ reads setup -26.0 ps at SS on 11 endpoints (the same south input path),
 ``scan_out[19]`` -0.3 ps, hold -3.2 ps at FF on 2 endpoints, 4 LVS shorts
 (two of them to a supply at quadrant 0's east edge) and no DRC marker.
 Flat timing passes 77 of 85 checks (``insula_trf/routed.rst``). Top 36 is
-the canonical top.
+the canonical top, and ``make handoff`` wrote its views at commit 5477878
+(28 files for the top, about 18 minutes).
 
