@@ -71,6 +71,7 @@ top 31              5e68e87      sign-off      -137.8    -6,984.0     -31.5     
 top 33              dd9e4f8      global route  n/r       n/r          n/r        675         n/r     n/r
 top 34              8a8b83e      sign-off      -83.5     -2,518.0     -34.9      724         6       4,155
 top 35              2bcdbb5+     sign-off      -32.2     -147.8       -5.7       815         0       3,983
+top 36a             0b050c3      placement     n/r       n/r          n/r        n/r         n/r     n/r
 top 36              74027b5+     sign-off      -26.0     -73.5        -3.2       626         0       3,978
 ==================  ===========  ============  ========  ===========  =========  ==========  ======  ==========
 
@@ -383,6 +384,11 @@ insertion 514.4 ps and skew 84.3 ps at SS, tap spread 18.3 ps at SS and
 22.4 ps at FF. The top's hold cells take 5.909% of its cell area. Its IR
 check did not run, because the flavour ECO then sat in the hook that the IR
 check also sources (fixed in commit 16cee35).
+
+Top 36a (commit 0b050c3) first kept cells out of the inner corners with hard
+placement blockages. Detailed placement stopped with DPL-0033, because the
+blockages lay over tap and edge cells already placed in those rows ("Placed
+in rows check failed (18)"), so commit 74027b5 cuts the rows instead.
 
 Top 36 (commit 74027b5 for synthesis to detailed routing, 7 threads, beside
 top 35) adds the cut rows at the quadrants' inner corners. Its first global

@@ -1,19 +1,7 @@
 # Top flavour ECO on the routed wires
 
-# Extract the routed wires in a session of its own
-# The quadrant's ECO found that extraction in the final report's session
-# changes the wires that the final database then holds (run quadrant 9a), so
-# a separate session writes the SPEF that this one reads.
-set spef $::env(RESULTS_DIR)/6_eco.spef
-set script $::env(OBJECTS_DIR)/eco_extract.tcl
-set channel [open $script w]
-puts $channel "source \$::env(SCRIPTS_DIR)/load.tcl"
-puts $channel "load_design 6_1_fill.odb 6_1_fill.sdc"
-puts $channel "define_process_corner -ext_model_index 0 X"
-puts $channel "extract_parasitics -ext_model_file \$::env(RCX_RULES)"
-puts $channel "write_spef $spef"
-close $channel
-exec [info nameofexecutable] -exit -no_init -no_splash $script >@ stdout 2>@ stderr
+# Extract the routed wires in a session of its own (eco_extract.tcl)
+source [file join [file dirname [info script]] .. common eco_extract.tcl]
 
 # Time the routed wires
 set_propagated_clock [all_clocks]
@@ -52,59 +40,46 @@ proc eco_output_slack {inst check} {
     return $worst
 }
 
-# Swap flavours on the paths that miss setup
+# Swap flavours along the paths under a margin
 # A cell's flavours share its layout, so a swap leaves every wire in place.
-# Each round moves the logic cells of every path under the margin one
-# flavour faster (RVT to LVT, LVT to SLVT), as long as hold through the cell
-# keeps its margin.
-set setup_margin 5.0
-set hold_margin 2.0
-set faster_swaps 0
-for {set round 1} {$round <= 3} {incr round} {
-    set count 0
-    dict for {name inst} [eco_path_cells max $setup_margin] {
-        set master [$inst getMaster]
-        set name_from [$master getName]
-        if {[regsub {_R$} $name_from {_L} name_to] == 0 && [regsub {_L$} $name_from {_SL} name_to] == 0} continue
-        set target [[ord::get_db] findMaster $name_to]
-        if {$target eq "NULL"} continue
-        $inst swapMaster $target
-        if {[eco_output_slack $inst min] < $hold_margin} {
-            $inst swapMaster $master
-            continue
+# Each round moves the logic cells of every path under the margin one step
+# along the flavour map, as long as the other check through the cell keeps
+# its own margin. Returns the number of cells swapped.
+proc eco_swap_flavours {check margin steps guard guard_margin label} {
+    set swapped 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set count 0
+        dict for {name inst} [eco_path_cells $check $margin] {
+            set master [$inst getMaster]
+            set name_to ""
+            foreach {from to} $steps {
+                if {[regsub "_$from\$" [$master getName] "_$to" name_to]} break
+                set name_to ""
+            }
+            if {$name_to eq ""} continue
+            set target [[ord::get_db] findMaster $name_to]
+            if {$target eq "NULL"} continue
+            $inst swapMaster $target
+            if {[eco_output_slack $inst $guard] < $guard_margin} {
+                $inst swapMaster $master
+                continue
+            }
+            incr count
         }
-        incr count
+        incr swapped $count
+        puts "eco_flavours: $label round $round, $count cells swapped"
+        if {!$count} break
     }
-    incr faster_swaps $count
-    puts "eco_flavours: setup round $round, $count cells one flavour faster"
-    if {!$count} break
+    return $swapped
 }
 
-# Swap flavours on the paths that miss hold
+# Speed up the paths that miss setup, then slow down those that miss hold
 # The hold repair works on the global route's estimate with a 15 ps margin,
-# and extraction reads some short paths faster. Each round moves the logic
-# cells of every path under the hold margin one flavour slower (SLVT to LVT,
-# LVT to RVT), as long as setup through the cell keeps its margin.
-set slower_swaps 0
-for {set round 1} {$round <= 3} {incr round} {
-    set count 0
-    dict for {name inst} [eco_path_cells min $hold_margin] {
-        set master [$inst getMaster]
-        set name_from [$master getName]
-        if {[regsub {_SL$} $name_from {_L} name_to] == 0 && [regsub {_L$} $name_from {_R} name_to] == 0} continue
-        set target [[ord::get_db] findMaster $name_to]
-        if {$target eq "NULL"} continue
-        $inst swapMaster $target
-        if {[eco_output_slack $inst max] < $setup_margin} {
-            $inst swapMaster $master
-            continue
-        }
-        incr count
-    }
-    incr slower_swaps $count
-    puts "eco_flavours: hold round $round, $count cells one flavour slower"
-    if {!$count} break
-}
+# and extraction reads some short paths faster.
+set setup_margin 5.0
+set hold_margin 2.0
+set faster_swaps [eco_swap_flavours max $setup_margin {R L L SL} min $hold_margin setup]
+set slower_swaps [eco_swap_flavours min $hold_margin {SL L L R} max $setup_margin hold]
 puts "eco_flavours: $faster_swaps swaps to a faster flavour, $slower_swaps to a slower one"
 
 # Report the worst paths after the swaps

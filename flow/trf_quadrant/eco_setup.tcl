@@ -1,19 +1,7 @@
 # Quadrant setup ECO on the routed wires
 
-# Extract the routed wires in a session of its own
-# Extraction in this session changed the wires that the final database and
-# DEF then held (12,162 router markers in sign-off, run quadrant 9a),
-# so a separate session writes the SPEF that this one reads.
-set spef $::env(RESULTS_DIR)/6_eco.spef
-set script $::env(OBJECTS_DIR)/eco_extract.tcl
-set channel [open $script w]
-puts $channel "source \$::env(SCRIPTS_DIR)/load.tcl"
-puts $channel "load_design 6_1_fill.odb 6_1_fill.sdc"
-puts $channel "define_process_corner -ext_model_index 0 X"
-puts $channel "extract_parasitics -ext_model_file \$::env(RCX_RULES)"
-puts $channel "write_spef $spef"
-close $channel
-exec [info nameofexecutable] -exit -no_init -no_splash $script >@ stdout 2>@ stderr
+# Extract the routed wires in a session of its own (eco_extract.tcl)
+source [file join [file dirname [info script]] .. common eco_extract.tcl]
 
 # Time the routed wires
 set ::clock_tree_built 1
