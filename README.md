@@ -14,7 +14,10 @@ The picture is the routed top of run "top 36". The figures below name their
 run; each run is in `runs/runs.rst` with its commit. The top's figures come
 from run top 36 (commit 74027b5 through detailed routing, with the flavour
 ECO of commit e8bdf87 in its final stage; later commits move that ECO to its
-own hook file and change only documents), signed off with the sign-off
+own hook file, fold its two swap loops into one procedure and share its
+extraction step with the quadrant's setup ECO, which gives the same 349 swaps
+on run top 34's final database, and change documents; the quadrant's final
+stage has not run with the shared step), signed off with the sign-off
 configuration of its day (the limits have not changed since commit
 e6759f9), and the project's own checks on it, with the partitions of run
 quadrant 9 (run quadrant 8's routed database from the full `make signoff`
