@@ -100,3 +100,7 @@ the top's placement is not part of CI.
 round (the H-tree routed first, the rows cut at the inner corners, the
 design repair after the hold repair and the final stage's flavour ECO) are
 not run by CI, since the top's placement is not part of CI.
+
+``.ci/run`` passed again from a fresh clone of commit a013dda in 745 s,
+after the flavour ECO's extraction step moved to ``flow/common`` and the
+quadrant's setup ECO began to source it.

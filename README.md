@@ -173,4 +173,4 @@ CI runs `.ci/run`, which installs what it needs and calls `make -j3 test`.
 From a clean clone it passed in 655 s (commit a3efaa1), 837 s (commit
 ed0f28b) and 834 s (commit 6ae8fae, with coverage at every level, on a
 machine loaded by two flow runs), 1,015 s (commit 8fc2913, beside the
-top's sign-off) 893 s (commit 9aaff2a), 748 s (commit c2cb589), 697 s (commit 8248e2a), 859 s (commit d7ab945, beside a sign-off run), 745 s (commit c4b3e69, beside `make handoff`) and 754 s (commit 16cee35); see `runs/ci/ci_run.rst`.
+top's sign-off) 893 s (commit 9aaff2a), 748 s (commit c2cb589), 697 s (commit 8248e2a), 859 s (commit d7ab945, beside a sign-off run), 745 s (commit c4b3e69, beside `make handoff`) 754 s (commit 16cee35) and 745 s (commit a013dda); see `runs/ci/ci_run.rst`.
