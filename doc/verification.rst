@@ -202,6 +202,11 @@ The first two are power-saving enables, and the third changes a value that no
 reachable state selects. The command's proof that they change no output
 did not finish on a design of this size, so they count as survivors.
 
+The third argument needs the reset to last its minimum length. A reset of a
+single edge leaves the move-out queue's count two entries above its contents
+until the next full reset, and the mutant then changes ``s_out_cmd_ready``.
+No run drives a reset shorter than the minimum, so this case is not tested.
+
 Faults put in by hand
 ~~~~~~~~~~~~~~~~~~~~~
 
