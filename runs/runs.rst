@@ -73,6 +73,10 @@ top 34              8a8b83e      sign-off      -83.5     -2,518.0     -34.9     
 top 35              2bcdbb5+     sign-off      -32.2     -147.8       -5.7       815         0       3,983
 top 36a             0b050c3      placement     n/r       n/r          n/r        n/r         n/r     n/r
 top 36              74027b5+     sign-off      -26.0     -73.5        -3.2       626         0       3,978
+quadrant 10         b3f3fb9      sign-off      +5.7      0            +11.4      0           0       3,041
+rotator 14          b3f3fb9      sign-off      +24.4     0            +12.4      0           0       2,984
+top 37              b3f3fb9      sign-off      -24.2     -87.3        -3.9       626         0       3,978
+top 38              7619110      sign-off      -14.4     -41.5        -3.0       626         n/r     n/r
 ==================  ===========  ============  ========  ===========  =========  ==========  ======  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator
@@ -405,3 +409,51 @@ Flat timing passes 77 of 85 checks (``insula_trf/routed.rst``). Top 36 is
 the canonical top, and ``make handoff`` wrote its views at commit 5477878
 (28 files for the top, about 18 minutes).
 
+Quadrant 10, rotator 14 and top 37 are the release run: one ``make -j2
+signoff`` on a clean clone of commit b3f3fb9 with an empty build folder,
+with ``FLOW_CORES=11 ROTATOR_CORES=4 TOP_CORES=7 SIGNOFF_CORES=4
+SIGNOFF_CORES_TOP=11``, from 23:46 UTC on 26 December 2026. The quadrant and
+the rotator came out identical to runs quadrant 9 and rotator 13 (the same
+DEF and netlist, and extracted wires that differ only in the date line), and
+both end SIGNOFF PASS again. The top's views, its global route stage and its
+route guides are the same as run top 36's, but its detailed route did not
+repeat at the same 7 threads: the first round left 17,809 violations where
+run top 36's left 17,359, and the route ended after 2 h 10 min with 19
+markers, beside run top 38's route. The flavour ECO swapped 254 cells faster
+and 3 slower. Sign-off ends SIGNOFF OPEN, since every failed check is on
+the pending list: setup -24.2 ps at SS on 14 endpoints (the south shape
+registers behind ``s_in_tile`` and ``s_out_cmd_tile``), output setup
+``scan_out[21]`` -10.6 ps, hold -3.9 ps at FF on 3 endpoints, 19 markers, 3
+LVS shorts, no DRC marker, and sign-off's IR at the Liberty's macro power
+(the ``tool:`` row). The run's own checks step passes every check but two:
+flat timing (78 of 85, with setup -30.5 ps at SS, hold -10.9 ps at FF and
+the tap spread at FF, 21.6 ps) and the top's IR at 2 mW per macro (2.014%
+on ``VDD``). The whole run took 6 h 7 min, and ``make signoff`` exits 2
+because of those checks. A first ``make checks`` started by hand beside
+the top's sign-off ran before the top's final database existed; its top
+results were not used.
+
+Top 38 (commit 7619110 on the views of runs quadrant 9 and rotator 13) starts
+from run top 36's clock tree database and changes only the repair after
+global routing. The balance uses the allowances fitted again to run top 36
+(``insula_trf/clock_tree.rst``), and the input capture registers get delay
+stages on their clock pins (``insula_trf/capture_skew.rst``). Its global
+route stage ran at 4 threads beside the release run and its detailed route
+at 6, at low priority. The balance read the taps at 14.2 ps (SS) and 6.7 ps
+(FF) before and added no trim, and the capture step put 21 stages on 14 of
+the 17 move-in and move-out shape registers that missed setup. The stage ended at -42.8 ps on
+``scan_out[23]`` alone, where run top 36's ended at -63.6 ps with a TNS of
+-114.9 ps. The detailed route left 15 markers after 2 h 30 min. The flavour
+ECO swapped 224 cells faster and 1 slower, after which the stage's own
+timing reads ``scan_out[19]`` at -8.3 ps and ``move_in_rows[2]`` at -4.5 ps
+(run top 36: ``move_in_rows[4]`` at -16.6 ps). Its sign-off (at low
+priority beside the release run's, out ``build/signoff/insula_trf_top38``)
+reads setup -14.4 ps at SS on 6 endpoints (TNS -41.5 ps), the worst
+``s_in_tile[2]`` to ``move_in_rows[2]``, which took no stage because its own
+outputs had 17.7 ps on the estimate, no output setup miss, hold -3.0 ps at
+FF on 2 endpoints (the rotator's ``mo_data[133]`` again), 15 router
+markers and 2 LVS shorts at quadrant 0's east edge, and passes the clock
+and electrical checks. It was stopped in the DRC deck, before its size and
+record checks, and its project checks were stopped too, to let the release
+run's checks finish, so its DRC, flat timing, tap spread and IR are not
+measured.

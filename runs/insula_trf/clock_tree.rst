@@ -350,3 +350,38 @@ The spread meets the target at SS and TT and misses at FF by 1.7 ps (run
 top 36), where the calibration is about 4 ps short. Insertion and skew now
 meet their targets at every corner. A balance that weighs the fast corner's
 calibration error, or one trim stage less, was not tried.
+
+Balance calibration from run top 36
+-----------------------------------
+
+The balance's calibration (``HTREE_GRT_WIRE_FACTOR`` and
+``HTREE_GRT_ALLOWANCE``) was fitted to run top 25, whose bars detoured
+through the quadrants. With the tree routed first, the estimate on run top
+36's global route database, read again without the allowances, and flat
+timing's arrivals at the tap pins compare as follows (ps, the two trimmed
+taps marked):
+
+==============  ============  ============  ============  ============
+Tap             Estimate SS   Flat SS       Estimate FF   Flat FF
+==============  ============  ============  ============  ============
+quadrant0 (1)   205.7         218.8         128.0         145.2
+quadrant1       191.2         201.7         116.3         130.6
+quadrant2       191.7         200.9         116.7         129.9
+quadrant3 (1)   206.7         219.1         128.9         145.5
+rotator         215.7         209.7         128.4         127.4
+logic           214.4         205.6         126.5         123.8
+==============  ============  ============  ============  ============
+
+Fitted over the untrimmed taps with the same wire factor, the allowances
+become quadrant 5.9 and 10.7 ps, rotator -6.2 and -1.3 ps and logic -9.0
+and -3.0 ps (slow and fast), against 6.5 and 10.9, -3.6 and 0.3, and -5.1 and
+-1.2 ps before. The rotator and logic taps now come out earlier in flat
+timing than the estimate says, and the old allowances had them late, which
+made the balance trim the south taps to meet them. Each trimmed tap also
+came out about 3 ps later than its untrimmed neighbours against the
+estimate (2.9 ps slow, 3.0 ps fast), so each trim stage now carries that
+much (``HTREE_GRT_TRIM_ALLOWANCE``). Run top 38 ran the balance with the new
+figures on run top 36's tree database. The taps read 14.2 ps at SS and 6.7 ps
+at FF before the balance, no trim made either corner better, and the balance
+added none. Its flat timing was not run, so the spread that extraction gives
+is not measured yet.

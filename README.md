@@ -8,112 +8,129 @@ copies of the bank quadrant `trf_quadrant`, one coarse rotator
 `trf_coarse_rotator`, and the top `insula_trf` with its own port stations and
 arbiter. The design is to be signed off flat.
 
-![Routed top: four quadrants around the rotator, with the port station strips at the north and south edges](runs/insula_trf/routed_top36.png)
+![Routed top: four quadrants around the rotator, with the port station strips at the north and south edges](runs/insula_trf/routed_top37.png)
 
-The picture is the routed top of run "top 36". The figures below name their
-run; each run is in `runs/runs.rst` with its commit. The top's figures come
-from run top 36 (commit 74027b5 through detailed routing, with the flavour
-ECO of commit e8bdf87 in its final stage; later commits move that ECO to its
-own hook file, fold its two swap loops into one procedure and share its
-extraction step with the quadrant's setup ECO, which gives the same 349 swaps
-on run top 34's final database, and change documents; the quadrant's final
-stage has not run with the shared step), signed off with the sign-off
-configuration of its day (the limits have not changed since commit
-e6759f9), and the project's own checks on it, with the partitions of run
-quadrant 9 (run quadrant 8's routed database from the full `make signoff`
-run of commit c427e4b, through the setup ECO of commit d30b781) and run
-rotator 13 (the same full run). Runs top 35, top 34, top 31 and top 25 are
-given for comparison. The RTL has changed once since its freeze, in the
-top's arbiter (see `RTL freeze`).
+The picture is the routed top of run "top 37", the release run below.
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. Its figures come from one
+`make -j2 signoff` on a clean clone of commit b3f3fb9, with `build/` empty,
+run as
+
+    make -j2 signoff FLOW_CORES=11 ROTATOR_CORES=4 TOP_CORES=7 SIGNOFF_CORES=4 SIGNOFF_CORES_TOP=11
+
+on 15 cores from 23:47 on 26 December 2026 to 05:54 on 27 December UTC (6 h 7 min). The commits between
+b3f3fb9 and the release change documents and records only. The run built
+every level from synthesis to GDS, ran `signoff` on each, and then the
+project's own checks. Its levels are recorded as runs "quadrant 10",
+"rotator 14" and "top 37" in `runs/runs.rst`. The partitions came out
+identical to runs quadrant 9 and rotator 13 (the same DEF, netlist and
+extracted wires). The top's views, global route and route guides matched run
+top 36's, but its detailed route did not repeat at the same thread count, so
+its markers and timing differ from run top 36's by a little.
+
+| Level | Verdict |
+|---|---|
+| `trf_quadrant` | SIGNOFF PASS |
+| `trf_coarse_rotator` | SIGNOFF PASS |
+| `insula_trf` | SIGNOFF OPEN: every failed check is on the pending list, so the top is not signed off |
+| Project checks (`make checks`) | 78 of 85 flat timing checks pass; the top's IR at 2 mW per macro misses (2.014% on VDD); every other check passes; `make checks` exits 2 |
+
+**The release is not signed off.** The top misses setup by 24.2 ps and hold
+by 3.9 ps in sign-off, leaves 19 router markers and 3 LVS shorts, and flat
+timing passes 78 of 85 checks. Every open item is in `signoff/pending`
+with its figure, its cause and what was tried, and the status below gives
+them. `signoff run --release` was not run, because it needs every level
+to pass. The integration notes (`doc/integration.rst`) give the figures of
+run top 36, the same flow on the same views, and `make handoff` last wrote
+the views from run top 36 (commit 5477878); it has not been run on the
+release run's databases.
 
 ## Status
 
-The design is **not signed off**. Both partitions are: run quadrant 9 ends
-SIGNOFF PASS once the final stage's setup ECO (flavour swaps on the extracted
-wires) lifts the one link input path from -0.6 ps to +5.7 ps, and run rotator
-13 ends SIGNOFF PASS (its sign-off run again on the build folder, run rotator
-13b, gives the same figures). `runs/signoff.csv` holds run quadrant 9's
-figures and run rotator 12's, which run rotator 13 equals. Every top signed
-off so far is SIGNOFF FAIL. The last, run top 36 (on the views of runs
-quadrant 9 and rotator 13), is the one in the table below
-(`runs/insula_trf/routed.rst`):
+Both partitions are signed off, and neither has changed since runs quadrant 9
+and rotator 13. `runs/signoff.csv` holds their figures, which the release
+run repeats. The top is not signed off. In the release run (run top 37,
+`runs/insula_trf/routed.rst`):
 
-- Setup at SS misses by 26.0 ps on 11 endpoints in sign-off, all on the
-  south input `s_in_tile` to the arbiter's move-in shape registers, whose
-  clock arrives 77 ps before that of the port register that the input delay
-  counts from. `scan_out[19]` misses by 0.3 ps.
-- Hold at FF misses by 3.2 ps on 2 endpoints, from the rotator's move-out
-  data through one hold buffer into the move-out queue.
+- Setup at SS misses by 24.2 ps on 14 endpoints in sign-off, all of them
+  shape registers behind the south tile ports (`s_in_tile`,
+  `s_out_cmd_tile`). Sign-off counts their input delay from a reference
+  register's late clock and gives that reference no reconvergence credit,
+  which takes about 70 ps of the 550 ps budget from the seven-cell cone.
+  `scan_out[21]` and `scan_out[19]` miss by 10.6 ps and 7.8 ps.
+- Hold at FF misses by 3.9 ps on 3 endpoints, two from the rotator's
+  move-out data straight into the move-out queue and one from `s_in_data[29]`
+  through two hold cells.
 - The detailed route left 19 router markers, 18 of them on the west
-  quadrants' east edges beside the centre channel, and 4 LVS shorts, two
-  of them to a supply at those markers. The first global route overflowed 626 times. The DRC deck finds
-  no marker.
-- Flat timing passes 77 of 85 checks. The H-tree tap spread is 18.2 ps at SS
-  and TT but 21.7 ps at FF, and flat timing finds two partition input
-  buffers over the slew limit that the views leave out.
-- Sign-off's IR figure (12.4%) takes the macros at their Liberty power, so
-  the project's 2 mW check stands in for it (`signoff/pending`, row
-  `insula_trf:ir`). That check reads 2.014% for the top on VDD against its
-  2% share, at two clock buffers side by side in the north station strip
-  (1.929% in run top 34), and 2.896% summed, which passes.
+  quadrants' east edges where the horizontal links reach their pins, and 3
+  LVS shorts, two of them to a supply at those markers. The first global
+  route overflowed 626 times. The DRC deck finds no marker.
+- Flat timing passes 78 of 85 checks: setup -30.5 ps at SS on 4 endpoints,
+  one partition input buffer over the slew limit, hold -10.9 ps at FF on 2
+  endpoints, partition-to-top hold -1.7 ps and shift hold -5.1 ps at FF, and
+  the H-tree tap spread at FF (21.6 ps), because the balance trims the south
+  taps for the slow corner.
+- Sign-off's IR figure (12.404%) takes the macros at their Liberty power, so
+  the project's check at 2 mW per macro stands in for it (`signoff/pending`,
+  row `insula_trf:ir`). That check reads 2.014% for the top on VDD against
+  its 2% share, at clock buffers in the north station strip, and 2.896%
+  summed, which passes 3%.
 
-Closed in runs top 35 and top 36: insertion delay (502.7 ps at SS) and skew
-(72.5 ps at SS) at every corner, clock slew, data slew and capacitance in
-sign-off, the DRC deck, the hold cell share (top 5.745%, assembled 6.590%),
-port skew, scan shift, the scan input proof and the four-state reset. Two
-flow changes made the difference. The H-tree's nets are now routed alone
-before the signal nets, so the south bar no longer detours through quadrant
-3, and the balance no longer delays the logic tap behind it
-(`runs/insula_trf/clock_tree.rst`). The final stage swaps cell flavours on
-the extracted wires for setup and hold, which leaves every wire in place
-(`flow/insula_trf/eco_flavours.tcl`).
+Closed at the top since run top 34: insertion delay and skew at every
+corner, clock slew, data slew and capacitance in sign-off, the DRC deck, the
+hold cell share, port skew, scan shift, the scan input proof and the
+four-state reset. Two flow changes made the difference. The H-tree's nets
+are routed alone before the signal nets, so its bars run straight along the
+channels, and the final stage swaps cell flavours on the extracted wires for
+setup and hold, which leaves every wire in place
+(`runs/insula_trf/clock_tree.rst`, `flow/insula_trf/eco_flavours.tcl`).
+
+Two changes after the release address the top's setup and tap spread
+(commit 7619110). Run top 38 tried them from run top 36's clock tree
+database, and its sign-off reads setup -14.4 ps on 6 endpoints, no output
+setup miss and hold -3.0 ps; its flat timing was not run (`runs/runs.rst`). The H-tree
+balance's calibration is fitted again to run top 36's flat timing, so the
+balance no longer trims the south taps for the slow corner and lifts the
+fast-corner spread. The input capture registers behind a logic cone get one
+or two delay stages on their clock pins after global routing
+(`runs/insula_trf/capture_skew.rst`). The south shape registers' misses
+come from sign-off's input delay reference, which gets no reconvergence
+credit, not from a late port register as the earlier records said.
 
 A hold repair on extracted wires after detailed routing was tried on run top
 31's routed database. It met hold at FF before routing, but the router's
 second pass over the repaired database broke nets that the repair had not
-touched (on the unchanged database the same pass keeps the wires), so it is
-not in the flow
-(`runs/insula_trf/hold_buffers.rst`).
+touched, so it is not in the flow (`runs/insula_trf/hold_buffers.rst`).
 
-`make handoff` built every level's views from run top 36 (commit 5477878, a
-clean tree, 28 files for the top, about 18 minutes), and earlier from runs
-top 34 and top 25. A full `make -j2 signoff` took 4 h 10 min (run top 13),
-and none has run on the current commits.
+`make handoff` builds every level's views from the final databases and
+sign-off runs into `build/handoff/` (28 files for the top, about 18 minutes
+for run top 36 from a clean tree).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Read and write throughput | 1.0 slice per cycle each | 1.0 and 1.0 | bench workload in every sign-off run |
 | Read latency | 7 cycles at most | 7 cycles | every bench run |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | all runs pass at every level; 100% lines and branches of each partition bench; quadrant 86.7% and 90%; rotator 93.3% and 90% | sign-off, runs quadrant 5, rotator 7 and top 9; passed again in runs quadrant 9, rotator 13, top 25, top 34 and top 36 |
-| Setup, slow corner | 0 or more | quadrant +5.7 ps, rotator +24.4 ps, top -26.0 ps (partitions as views; run top 35 -32.2 ps, run top 34 -83.5 ps, run top 25 -256.8 ps) | sign-off, runs quadrant 9, rotator 13, top 36, top 35, top 34 and top 25 |
-| Hold, every corner | 0 or more | quadrant +11.4 ps, rotator +12.4 ps, top -3.2 ps at FF on 2 endpoints (run top 35 -5.7 ps, run top 34 -34.9 ps) | sign-off, runs quadrant 9, rotator 13, top 36, top 35 and top 34 |
-| Flat timing, extracted | met | run top 36: 77 of 85 checks pass; setup -20.6 ps at SS (3 endpoints), hold -10.9 ps at FF (2 endpoints), shift hold -4.0 ps at FF, 3 partition input buffer pins over the slew limit. Run top 35: 79 of 85, setup -46.1 ps, hold -6.7 ps at FF. Run top 34: 70 of 85, setup -80.6 ps | `make check-flat-timing`, runs quadrant 9, rotator 13, top 36, top 35 and top 34 |
-| DRC and routing | no violation | partitions 0 and 0; top 19 router markers, no DRC marker, 4 LVS shorts in run top 36 (run top 35: 23, 0 and 3; run top 34: 30, 6 and 2) | sign-off, runs quadrant 9, rotator 13, top 36, top 35 and top 34 |
-| Utilisation | quadrant 52%, rotator 50% (within 2 points) | quadrant 51.99%, rotator 51.10% | `make check-utilisation`, runs quadrant 9 and rotator 13 |
-| SLVT share | 35% of cells at most | quadrant 13.3%, rotator 33.2%, top 5.9% | `make check-vt-share`, run top 36 |
-| Plain top channels | 12 um at most | 11.904 um | `make check-channels`, run top 36 |
-| Tap spread, H-tree | 20 ps at most, every corner | run top 36: 18.2 ps slow, 18.2 ps typical, 21.7 ps fast (fails); run top 35: 18.3, 19.1 and 22.4 ps; run top 34: 30.9, 4.3 and 12.2 ps | flat timing, runs top 36, top 35 and top 34 |
-| Insertion delay | 595 ps at most | run top 36: 502.7 ps slow, 384.7 ps typical, 319.3 ps fast; run top 35: 514.4 ps slow; run top 34: 634.4 ps slow | flat timing, runs top 36, top 35 and top 34 |
-| Skew, all registers flat | 100 ps at most | run top 36: 72.5 ps slow, 59.3 ps typical, 55.9 ps fast; run top 35: 84.3 ps slow; run top 34: 137.1 ps slow | flat timing, runs top 36, top 35 and top 34 |
-| Hold buffers | under 10% of cell area | quadrant 7.08%, rotator 5.73%, top 5.745%, assembled 6.590% (run top 34: top 9.687%) | `make check-hold-buffers`, run top 36 |
-| Static IR drop | 1% per partition, 2% top, 3% together | at 2 mW per macro: quadrant 0.774%, rotator 0.881%, top 2.014% (fails by 0.014 points, at two clock buffers in the north station strip; run top 34 1.929%), summed 2.896% (VDD; VSS 1.829% and 2.689%); sign-off: quadrant 0.662%, rotator 0.771%, top 12.4% (Liberty macro power, partition current at pin middles; see `signoff/pending`) | `make check-ir-*`, run top 36; sign-off, runs quadrant 9, rotator 13 and top 36 |
-| Scan shift, every chain | pattern returns | 24 of 24 chains, 20,632 top flops in chains | `make check-scan`, run top 36 |
-| Four-state reset | no unknown control output | 0 unknown samples on the RTL and on the assembled netlists | `make check-reset-x`, run top 36 |
-| Top global route | no overflow | 626 in run top 36 (815 in run top 35, 724 in run top 34), at the quadrants' edges beside the centre channel | the flow's global route stage, runs top 36, top 35 and top 34 |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | all runs pass at every level; 100% lines and branches of each partition bench; top 29 of 30 and 18 of 20 mutants caught, the three survivors equivalent (`doc/verification.rst`) | sign-off, release run |
+| Setup, slow corner | 0 or more | quadrant +5.7 ps, rotator +24.4 ps, top -24.2 ps on 14 endpoints (partitions as views; run top 36 -26.0 ps, run top 34 -83.5 ps) | sign-off, release run (runs quadrant 10, rotator 14, top 37) |
+| Hold, every corner | 0 or more | quadrant +11.4 ps, rotator +12.4 ps, top -3.9 ps at FF on 3 endpoints (run top 36 -3.2 ps, run top 34 -34.9 ps) | sign-off, release run |
+| Flat timing, extracted | met | 78 of 85 checks pass: setup -30.5 ps at SS (4 endpoints), hold -10.9 ps at FF (2 endpoints), partition-to-top hold -1.7 ps and shift hold -5.1 ps at FF, 1 partition input buffer pin over the slew limit, tap spread at FF (run top 36: 77 of 85) | `make check-flat-timing`, release run |
+| DRC and routing | no violation | partitions 0 and 0; top 19 router markers, no DRC marker and 3 LVS shorts (run top 36: 19, 0 and 4) | sign-off, release run |
+| Utilisation | quadrant 52%, rotator 50% (within 2 points) | quadrant 51.99%, rotator 51.10% | `make check-utilisation`, release run |
+| SLVT share | 35% of cells at most | quadrant 13.3%, rotator 33.2%, top 5.9% | `make check-vt-share`, release run |
+| Plain top channels | 12 um at most | 11.904 um | `make check-channels`, release run |
+| Tap spread, H-tree | 20 ps at most, every corner | 17.4 ps slow, 18.2 ps typical, 21.6 ps fast (fails; run top 36: 18.2, 18.2 and 21.7 ps) | flat timing, release run |
+| Insertion delay | 595 ps at most | 504.2 ps slow, 387.3 ps typical, 322.5 ps fast | flat timing, release run |
+| Skew, all registers flat | 100 ps at most | 73.1 ps slow, 61.2 ps typical, 58.2 ps fast | flat timing, release run |
+| Hold buffers | under 10% of cell area | quadrant 7.08%, rotator 5.73%, top 5.745%, assembled 6.590% | `make check-hold-buffers`, release run |
+| Static IR drop | 1% per partition, 2% top, 3% together | at 2 mW per macro: quadrant 0.774%, rotator 0.881%, top 2.014% (fails by 0.014 points, at clock buffers in the north station strip), summed 2.896% (VDD; VSS 1.829% and 2.689%); sign-off: quadrant 0.662%, rotator 0.771%, top 12.404% (Liberty macro power, partition current at pin middles; see `signoff/pending`) | `make check-ir-*` and sign-off, release run |
+| Scan shift, every chain | pattern returns | 24 of 24 chains, 20,632 top flops in chains | `make check-scan`, release run |
+| Four-state reset | no unknown control output | 0 unknown samples on the RTL and on the assembled netlists | `make check-reset-x`, release run |
+| Top global route | no overflow | 626 in the release run and run top 36 (815 in run top 35), at the quadrants' edges beside the centre channel | the flow's global route stage |
 
 Every miss is listed with its figure in `signoff/pending`, and the runs are in
 `runs/runs.rst` with a record for each.
-
-At placement the quadrant holds 18,800 standard cells at `PENDING_DEPTH` 6
-(run quadrant 8, whose placement run quadrant 9 keeps), the rotator 23,439
-(run rotator 13) and the top's own logic 16,419 (run top 13). The Insula-TRF
-Implementation Specification (Partitions) estimates about 21,000, 20,000 and
-12,000, and the assembled design places 115,058 cells against its 116,000.
-Clock trees, hold repair and the top's 2,048 group buffers bring the final
-databases to 21,826, 25,294 and 24,800 cells, 137,398 in all. The counts leave
-out the macros, the taps (`TAPCELL_ASAP7_75t_L`), and the fill (`FILLER`,
-`FILLERxp5`) and decap (`DECAPx1` to `DECAPx10`) cells of the L, R and SL
-libraries.
 
 ## RTL freeze
 
@@ -164,13 +181,11 @@ scratch folder.
 | `make insula_trf-grt` | partition views, top synthesis, floorplan, placement and global route |
 | `make insula_trf-route-probe PROBE_VARIANT=group_buffers` | a three-round global route of the top's clock tree database with one change under test (about five minutes) |
 | `make trf_quadrant-final`, `make trf_coarse_rotator-final`, `make insula_trf-final` | each level to GDS |
-| `make -j2 signoff` | every level from a clean checkout to GDS, a full `signoff` run of each, and the project's own checks (4 h 10 min on 15 cores with `FLOW_CORES=11 ROTATOR_CORES=4 TOP_CORES=11 SIGNOFF_CORES_TOP=12`, outside CI) |
+| `make -j2 signoff` | every level from a clean checkout to GDS, a full `signoff` run of each, and the project's own checks (6 h 7 min for the release run on 15 cores with `FLOW_CORES=11 ROTATOR_CORES=4 TOP_CORES=7 SIGNOFF_CORES=4 SIGNOFF_CORES_TOP=11`, outside CI) |
 | `make handoff` | the hand-off views of each level (GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and a manifest) from its final database and sign-off run, into `build/handoff/` |
 | `make checks` | the project's own checks: scan shift, four-state reset, flat timing, the proof that no scan input reaches a register or an output in functional mode (`make check-scan-inputs`), channels, hold buffers, IR at 2 mW per macro, utilisation and SLVT share |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level |
 
 CI runs `.ci/run`, which installs what it needs and calls `make -j3 test`.
-From a clean clone it passed in 655 s (commit a3efaa1), 837 s (commit
-ed0f28b) and 834 s (commit 6ae8fae, with coverage at every level, on a
-machine loaded by two flow runs), 1,015 s (commit 8fc2913, beside the
-top's sign-off) 893 s (commit 9aaff2a), 748 s (commit c2cb589), 697 s (commit 8248e2a), 859 s (commit d7ab945, beside a sign-off run), 745 s (commit c4b3e69, beside `make handoff`) 754 s (commit 16cee35) and 745 s (commit a013dda); see `runs/ci/ci_run.rst`.
+From a clean clone with an empty `HOME` it passed in 745 s (commit a013dda);
+every run is in `runs/ci/ci_run.rst`.
