@@ -116,10 +116,17 @@ export HTREE_ROUTED_DELAY = quadrant0 32.2 32.9 quadrant1 27.4 29.0 quadrant2 26
 # extraction reads more delay than the global route estimate, so the wire
 # from each net's driver to a tap buffer counts HTREE_GRT_WIRE_FACTOR times
 # (slow then fast), and HTREE_GRT_ALLOWANCE adds each kind of tap's own wire
-# in flat timing (ps, slow then fast). Both are fitted to run top 25's flat
-# timing, which they reproduce within 1.8 ps.
+# in flat timing (ps, slow then fast). The wire factor was fitted to run top
+# 25's flat timing. The allowances were fitted again to run top 36, the first
+# run with the tree routed before the signal nets, from the untrimmed taps.
+# Its two trimmed quadrant taps came out 2.9 ps (slow) and 3.0 ps (fast) later
+# in flat timing than the untrimmed ones against the estimate, which
+# HTREE_GRT_TRIM_ALLOWANCE adds for each trim stage. With the old allowances
+# the balance trimmed both south taps and took the fast spread from 5.1 ps
+# to 21.7 ps in flat timing.
 export HTREE_GRT_WIRE_FACTOR = 1.5 1.4
-export HTREE_GRT_ALLOWANCE = quadrant 6.5 10.9 rotator -3.6 0.3 logic -5.1 -1.2
+export HTREE_GRT_ALLOWANCE = quadrant 5.9 10.7 rotator -6.2 -1.3 logic -9.0 -3.0
+export HTREE_GRT_TRIM_ALLOWANCE = 2.9 3.0
 
 # Leaf clusters
 # With the tree builder's 50 um cluster diameter, the move-out queue's leaves

@@ -19,6 +19,7 @@ proc htree_rebalance::measure {} {
     variable corners
     variable wire_factor
     variable allowance
+    variable trim_allowance
     sta::worst_slack_cmd max
     set result {}
     dict for {label pin} $tap_pins {
@@ -31,10 +32,12 @@ proc htree_rebalance::measure {} {
         set at_tap [htree::arrival htree_tap_$label/A]
         set at_driver [htree::arrival $driver]
         set kind [expr {[string match quadrant* $label] ? "quadrant" : $label}]
-        foreach corner $corners factor $wire_factor {
+        set stages 0
+        while {[[ord::get_db_block] findInst htree_trim_${label}_[expr {$stages + 1}]] ne "NULL"} { incr stages }
+        foreach corner $corners factor $wire_factor trim $trim_allowance {
             set wire [expr {[dict get $at_tap $corner] - [dict get $at_driver $corner]}]
             dict set result $label $corner [expr {[dict get $at_pin $corner] + ($factor - 1.0) * $wire \
-                + [dict get $allowance $kind $corner]}]
+                + [dict get $allowance $kind $corner] + $stages * $trim}]
         }
     }
     return $result
@@ -105,11 +108,13 @@ set ::htree_rebalance::corners [lrange [sta::scenes] 0 1]
 # Read the calibration
 # HTREE_GRT_WIRE_FACTOR is extracted over estimated wire delay behind the
 # taps, slow then fast. HTREE_GRT_ALLOWANCE is each kind of tap's flat
-# arrival less its calibrated estimate (ps, slow then fast).
-foreach name {HTREE_GRT_WIRE_FACTOR HTREE_GRT_ALLOWANCE} {
+# arrival less its calibrated estimate, and HTREE_GRT_TRIM_ALLOWANCE the
+# same for each trim stage (ps, slow then fast).
+foreach name {HTREE_GRT_WIRE_FACTOR HTREE_GRT_ALLOWANCE HTREE_GRT_TRIM_ALLOWANCE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "htree_rebalance: $name is not set" }
 }
 set ::htree_rebalance::wire_factor $::env(HTREE_GRT_WIRE_FACTOR)
+set ::htree_rebalance::trim_allowance $::env(HTREE_GRT_TRIM_ALLOWANCE)
 set ::htree_rebalance::allowance {}
 foreach {kind slow fast} $::env(HTREE_GRT_ALLOWANCE) {
     dict set ::htree_rebalance::allowance $kind \

@@ -26,6 +26,11 @@ global_route -end_incremental \
 # top 25.
 source [file join [file dirname [info script]] htree_rebalance.tcl]
 
+# Delay the clocks of input capture registers that miss setup (capture_skew.tcl)
+# On placement wires the worst of them read +9.9 ps after the tree of run top
+# 36 and -63.5 ps on the routed wires, so the step waits for the global route.
+source [file join [file dirname [info script]] capture_skew.tcl]
+
 # Setup and hold on the routed wires
 estimate_parasitics -global_routing
 source [file join [file dirname [info script]] size_hold_cells.tcl]
