@@ -7,9 +7,10 @@
 # by 26.0 ps at SS behind a seven-cell cone from s_in_tile, although their
 # clocks arrive within 2 ps of the reference's, with 40 to 120 ps of setup
 # slack on their own outputs and 59 ps of hold slack on their inputs. Each
-# register that misses the target from an input port gets delay stages in
+# register that misses setup from an input port gets delay stages in
 # front of its clock pin, one at a time, while its own outputs and its input
-# hold keep their margins.
+# hold keep their margins. A path of buffers and hold cells only (a data
+# port) is left to the repair, which sizes its hold cells for setup.
 # The global route estimate read the worst of these paths 34.8 ps kinder
 # than sign-off in run top 36 (+8.8 ps against -26.0 ps), so the target
 # carries that much. It read their own outputs 19 ps harsher (+63.0 ps
@@ -43,14 +44,22 @@ foreach port [all_inputs] {
 }
 set candidates {}
 foreach path [find_timing_paths -from $inputs -path_delay max \
-        -group_path_count 200 -endpoint_path_count 1 -slack_max $capture_target] {
+        -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
     set pin [get_property $path endpoint]
     if {[get_property $pin lib_pin_name] ne "D"} continue
     set inst [$pin instance]
     if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
+    set logic {}
+    foreach point [lrange [get_property $path points] 0 end-1] {
+        set point_pin [get_property $point pin]
+        if {[$point_pin is_top_level_port]} continue
+        set cell [$point_pin instance]
+        if {![regexp {^(BUF|HB|INV)} [get_property $cell ref_name]]} { dict set logic [get_full_name $cell] 1 }
+    }
+    if {![dict size $logic]} continue
     lappend candidates $inst
 }
-puts "capture_skew: [llength $candidates] register inputs under $capture_target ps from input ports"
+puts "capture_skew: [llength $candidates] register inputs miss setup from input ports"
 
 # Add stages while every margin holds
 global_route -start_incremental
@@ -105,4 +114,8 @@ if {$added} {
     set_dont_touch [get_cells $stages]
     set_dont_touch [get_nets [lmap name $stages { string cat $name _clock }]]
 }
+
+# Clear the estimator's list of edited nets before the route estimate
+# Left full, it stops the next repair with EST-0104 (as in htree_rebalance.tcl).
+estimate_parasitics -placement
 estimate_parasitics -global_routing
