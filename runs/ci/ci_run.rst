@@ -104,3 +104,10 @@ not run by CI, since the top's placement is not part of CI.
 ``.ci/run`` passed again from a fresh clone of commit a013dda in 745 s,
 after the flavour ECO's extraction step moved to ``flow/common`` and the
 quadrant's setup ECO began to source it.
+
+``.ci/run`` passed from a fresh clone of commit 7619110 (the capture-register
+delay stages and the refitted H-tree balance) with an empty ``HOME`` in
+964 s, beside the release run's detailed route and run top 38's. Both
+changes sit in the top's repair after global routing, which CI does not
+run; CI reads the new ``HTREE_GRT_TRIM_ALLOWANCE`` setting only when it
+loads the top's configuration.

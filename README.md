@@ -187,5 +187,6 @@ scratch folder.
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level |
 
 CI runs `.ci/run`, which installs what it needs and calls `make -j3 test`.
-From a clean clone with an empty `HOME` it passed in 745 s (commit a013dda);
-every run is in `runs/ci/ci_run.rst`.
+From a clean clone with an empty `HOME` it passed in 745 s (commit a013dda)
+and in 964 s (commit 7619110, beside two flow runs); every run is in
+`runs/ci/ci_run.rst`.
