@@ -76,6 +76,8 @@ top 36              74027b5+     sign-off      -26.0     -73.5        -3.2      
 quadrant 10         b3f3fb9      sign-off      +5.7      0            +11.4      0           0       3,041
 rotator 14          b3f3fb9      sign-off      +24.4     0            +12.4      0           0       2,984
 top 37              b3f3fb9      sign-off      -24.2     -87.3        -3.9       626         0       3,978
+top 38a             c5fb82a+     global route  n/r       n/r          n/r        626         n/r     n/r
+top 38b             c5fb82a+     global route  n/r       n/r          n/r        626         n/r     n/r
 top 38              7619110      sign-off      -14.4     -41.5        -3.0       626         n/r     n/r
 ==================  ===========  ============  ========  ===========  =========  ==========  ======  ==========
 
@@ -432,6 +434,17 @@ on ``VDD``). The whole run took 6 h 7 min, and ``make signoff`` exits 2
 because of those checks. A first ``make checks`` started by hand beside
 the top's sign-off ran before the top's final database existed; its top
 results were not used.
+
+Tops 38a and 38b are the two global route stages that came before top 38,
+on the same database. Top 38a's capture step took every input register
+under the 45 ps target as a candidate and put 62 delay stages in, many of
+them on south data port registers whose setup was short only because their
+hold cells were not yet sized, so it was stopped. Top 38b took only the
+registers that miss setup (18, one of them a data port register), and the
+timing repair after it stopped with
+EST-0104 (inconsistent parasitics state), because the step left the
+estimator's list of edited nets full. Both are described in
+``insula_trf/capture_skew.rst``.
 
 Top 38 (commit 7619110 on the views of runs quadrant 9 and rotator 13) starts
 from run top 36's clock tree database and changes only the repair after

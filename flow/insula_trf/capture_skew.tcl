@@ -3,20 +3,15 @@
 # An input delay counts from the reference register's clock arrival, and
 # sign-off gives no reconvergence credit between that reference and the
 # capture register, so a register at the mean arrival still loses the clock
-# derate of the whole tree. The south shape registers of run top 36 missed
-# by 26.0 ps at SS behind a seven-cell cone from s_in_tile, although their
-# clocks arrive within 2 ps of the reference's, with 40 to 120 ps of setup
-# slack on their own outputs and 59 ps of hold slack on their inputs. Each
-# register that misses setup from an input port gets delay stages in
-# front of its clock pin, one at a time, while its own outputs and its input
-# hold keep their margins. A path of buffers and hold cells only (a data
-# port) is left to the repair, which sizes its hold cells for setup.
+# derate of the whole tree (about 70 ps at SS). Each register that misses
+# setup from an input port through a logic cell gets delay stages in front of
+# its clock pin, one at a time, while its own outputs and its input hold keep
+# their margins. A path of buffers and hold cells only (a data port) is left
+# to the repair, which sizes its hold cells for setup.
 # The global route estimate read the worst of these paths 34.8 ps kinder
-# than sign-off in run top 36 (+8.8 ps against -26.0 ps), so the target
-# carries that much. It read their own outputs 19 ps harsher (+63.0 ps
-# against +82.4 ps), so the launch margin is the flow's hold margin only.
-# A BUFx2 stage adds about 25 ps at SS and 15 ps at FF, and two stages keep
-# the flat skew under its limit.
+# than sign-off in run top 36, so the target carries that much. A BUFx2 stage
+# adds about 25 ps at SS and 15 ps at FF, and two stages keep the flat skew
+# under its limit.
 set capture_target 45.0
 set capture_margin 15.0
 set capture_stage_slow 25.0
@@ -115,7 +110,7 @@ if {$added} {
     set_dont_touch [get_nets [lmap name $stages { string cat $name _clock }]]
 }
 
-# Clear the estimator's list of edited nets before the route estimate
+# Clear the estimator's list of edited nets
 # Left full, it stops the next repair with EST-0104 (as in htree_rebalance.tcl).
+# The caller estimates on the global route next.
 estimate_parasitics -placement
-estimate_parasitics -global_routing

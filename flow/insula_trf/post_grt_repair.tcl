@@ -28,7 +28,7 @@ source [file join [file dirname [info script]] htree_rebalance.tcl]
 
 # Delay the clocks of input capture registers that miss setup (capture_skew.tcl)
 # On placement wires the worst of them read +9.9 ps after the tree of run top
-# 36 and -63.5 ps on the routed wires, so the step waits for the global route.
+# 36, against -26.0 ps in its sign-off, so the step waits for the global route.
 source [file join [file dirname [info script]] capture_skew.tcl]
 
 # Setup and hold on the routed wires
