@@ -183,6 +183,51 @@ proc packs::cone_order {targets copies} {
     return $order
 }
 
+# Move each shared gate of a pack to the middle of its loads
+# cone_order puts a gate that several registers share beside the first of
+# them. In run top 38 the decode of s_in_tile stood at the west end of the
+# south pack, 43 um west of its port and 28 um west of the register it fed on
+# the worst path, which crossed that distance twice and missed by 14.4 ps.
+# Each gate with loads on two or more cells now moves to the median x of its
+# loads, in its own row, two passes so that a gate follows shared loads that
+# moved. The gates overlap others until the packs are released and legalised.
+proc packs::centre_shared {cells dbu label} {
+    set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+    set origin [[[ord::get_db_block] getCoreArea] xMin]
+    set moved 0
+    set distance 0
+    foreach pass {1 2} {
+        foreach inst $cells {
+            if {[packs::sequential $inst]} continue
+            set xs {}
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach sink [[$iterm getNet] getITerms] {
+                    if {![$sink isInputSignal]} continue
+                    set box [$sink getBBox]
+                    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                }
+            }
+            if {[llength $xs] < 2} continue
+            set xs [lsort -integer $xs]
+            set middle [lindex $xs [expr {[llength $xs] / 2}]]
+            lassign [$inst getLocation] x y
+            set width [[$inst getMaster] getWidth]
+            set new_x [expr {$origin + round(double($middle - $width / 2 - $origin) / $site) * $site}]
+            if {$new_x == $x} continue
+            if {$pass == 1} {
+                incr moved
+                incr distance [expr {abs($new_x - $x)}]
+            }
+            $inst setPlacementStatus PLACED
+            $inst setLocation $new_x $y
+            $inst setPlacementStatus FIRM
+        }
+    }
+    puts [format "control_packs: %s: %d shared gates moved to the middle of their loads, %.1f um in all" \
+        $label $moved [expr {double($distance) / $dbu}]]
+}
+
 # Pack cells FIRM into rows, in a block centred on centre_x
 # rows: row dicts (row low high y height site orient next taps), nearest
 # first. With a column width the block fills column by column, every row of
@@ -318,7 +363,9 @@ foreach edge {south north} {
     # Fill the south pack by columns, because its seven rows make a block
     # about 100 um wide
     set column [expr {$edge eq "south" ? 4 * $dbu : 0}]
-    set rows [packs::pack [packs::cone_order $targets $copies] $rows [dict get $control_middle $edge] $dbu "$edge registers" 0 $column]
+    set order [packs::cone_order $targets $copies]
+    set rows [packs::pack $order $rows [dict get $control_middle $edge] $dbu "$edge registers" 0 $column]
+    packs::centre_shared $order $dbu "$edge registers"
     dict set edge_rows $edge [concat [lrange [dict get $edge_rows $edge] 0 [expr {$deepest - 1}]] $rows]
 }
 
