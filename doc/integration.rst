@@ -9,11 +9,15 @@ H-tree. It has one clock, one synchronous reset and one supply pair. The
 ports and their behaviour are described in the Insula-TRF interface document.
 
 Every figure names the run that produced it, and the Insula-TRF runs table
-gives the commit of each run. The latest runs are quadrant 9, rotator 13 and
-top 36. Run top 36 is built on the views of runs quadrant 9 and rotator 13,
-which both passed sign-off (SIGNOFF PASS). The top itself is not signed off
-(SIGNOFF FAIL, see `Open items`_). Figures that depend on the top's layout
-(clock arrivals, bump points, IR drop) will change with the next top run.
+gives the commit of each run. The figures are those of the release run, the
+full build of commit b3f3fb9 from which release 1.0 was made. Its levels are
+recorded as runs quadrant 10, rotator 14 and top 37, and run top 37 is built
+on the views of the other two. Runs quadrant 10 and rotator 14 reproduced
+runs quadrant 9 and rotator 13 exactly (the same DEF and netlist), and both
+pass sign-off (SIGNOFF PASS). The top is not signed off. Its sign-off ends
+SIGNOFF OPEN, which means that every check it fails is on the pending list
+(see `Open items`_). Figures that depend on the top's layout (clock
+arrivals, bump points, IR drop) will change with the next top run.
 
 The internals of the top's command arbiter changed after run top 25. The
 ports, their timing and the cycle behaviour did not change, and the read
@@ -55,14 +59,14 @@ byte-identical to the one that sign-off read, if sign-off's layout export or
 a SPEF file is missing, or if the top's partition views and partition runs
 are not the ones that the top's sign-off read. A GDS that was rewritten after
 sign-off also fails, even if only its time stamps changed. You must name the
-run of each level, because the build does not record it:
+run of each level, because the build does not record it. The release run's
+views were written with this command:
 
 .. code-block:: sh
 
-   make handoff HANDOFF_RUN_trf_quadrant="quadrant 9" \
-       HANDOFF_RUN_trf_coarse_rotator="rotator 13" \
-       HANDOFF_RUN_insula_trf="top 36" HANDOFF_TOP_RUN_trf_quadrant="quadrant 9" \
-       HANDOFF_SIGNOFF_insula_trf=build/signoff/insula_trf_top36
+   make -j3 handoff HANDOFF_RUN_trf_quadrant="run quadrant 10" \
+       HANDOFF_RUN_trf_coarse_rotator="run rotator 14" \
+       HANDOFF_RUN_insula_trf="run top 37"
 
 ===========================================  ==================================================
 Variable                                     Default
@@ -76,9 +80,23 @@ Variable                                     Default
 ``HANDOFF_TOP_RUN_PARTITION``                the partition's ``HANDOFF_RUN_``
 ===========================================  ==================================================
 
-Run top 36's sign-off is in a folder of its own, which is why the command
-above names it. The command wrote run top 36's views from commit 5477878 (a
-clean checkout) in about 18 minutes and produced 28 files for the top.
+The release run's databases and sign-off runs are in the default folders,
+so the command names only the runs. It wrote the views of every level from
+a clean checkout of commit b3f3fb9 in about 15 minutes. Each manifest records
+commit b3f3fb9 (clean) and the verdict of the sign-off run that was read:
+
+=======================  ==========  =========================================================
+Manifest                 Files       Runs and verdicts
+=======================  ==========  =========================================================
+``trf_quadrant``         16          run quadrant 10, sign-off PASS
+``trf_coarse_rotator``   16          run rotator 14, sign-off PASS
+``insula_trf``           28          run top 37, sign-off OPEN. The files in ``partitions/``
+                                     are from runs quadrant 10 and rotator 14, and the
+                                     partitions' sign-off runs are recorded as PASS.
+=======================  ==========  =========================================================
+
+The target does not refuse a level that is not signed off, so you must read
+the verdict in the manifest before you use a level's views.
 ``make handoff-test`` runs the input and netlist checks on deliberately
 altered inputs.
 
@@ -91,18 +109,18 @@ The Liberty views are written from the flow's constraints with ``scan_en``
 left free, as are the partition views that the top uses, and they contain
 both the functional and the shift arcs. Port drivers are left out, because a
 driver on ``clk`` would be added to every arc. Clock arcs include the block's
-insertion delay, with the clock source latency at zero. Run top 36's view has
+insertion delay, with the clock source latency at zero. Run top 37's view has
 a setup and a hold arc on ``scan_en``, because the flow's mode times both. In
 ``func`` and ``shift`` the pin is a constant. At the smallest load in the
-table, the view gives 562 ps (rise) and 569 ps (fall) from ``clk`` to
-``n_rd_data[0]`` at SS, 420 and 425 ps at TT, and 340 and 343 ps at FF.
+table, run top 37's view gives 562 ps (rise) and 569 ps (fall) from ``clk``
+to ``n_rd_data[0]`` at SS, 420 and 425 ps at TT, and 339 and 343 ps at FF.
 
 Outline, pins and keep-outs
 ---------------------------
 
 The outline is a 253.566 um square, fixed at RTL freeze. Every signal pin is
 a rectangle at the die edge, 0.024 um wide and 0.384 um deep. The pins below
-are those of the run top 36 database.
+are those of the run top 37 database.
 
 ======  =====  ===========================================  ======  =======  ======================
 Edge    Layer  Ports                                        Inputs  Outputs  Span (um)
@@ -122,7 +140,7 @@ that order.
 
 The ``VDD`` and ``VSS`` pins are M9 straps, nineteen for each rail, 1.6 um
 wide and 12.5 um apart. They run the full height of the block (y = 0.531 to
-252.999 um). The strap positions below are those of the run top 36 database.
+252.999 um). The strap positions below are those of the run top 37 database.
 
 ======  ===================================================================================
 Rail    Strap centres, x (um)
@@ -146,7 +164,7 @@ Pin edges (north, south, west)         keep the M5 tracks (north, south) and M4 
                                        front of the pins free for the port wires. The north edge
                                        carries 2,072 pins over 229.7 um.
 East edge                              no pins. Another block can abut it.
-Standard cells                         the block's rows (run top 36) end 0.576 um inside the north
+Standard cells                         the block's rows (run top 37) end 0.576 um inside the north
                                        edge, 0.54 um inside the south edge and 10.746 um (west) and
                                        10.782 um (east) inside the others, so no placement halo is
                                        needed.
@@ -165,9 +183,9 @@ the neighbouring blocks, by the block's mean insertion delay.
 =========================================  ========  ========  ========
 Mean register arrival from ``clk`` (ps)    SS        TT        FF
 =========================================  ========  ========  ========
-``insula_trf``, top logic (run top 36)     445.8     339.2     278.9
-``trf_quadrant`` (run quadrant 9)          310.7     224.1     176.6
-``trf_coarse_rotator`` (run rotator 13)    261.3     195.4     159.3
+``insula_trf``, top logic (run top 37)     446.5     339.7     279.5
+``trf_quadrant`` (run quadrant 10)         310.7     224.1     176.6
+``trf_coarse_rotator`` (run rotator 14)    261.3     195.4     159.3
 =========================================  ========  ========  ========
 
 Each SDC file gives the arrival as a ``-reference_pin`` on every port delay.
@@ -198,8 +216,8 @@ register and any clock skew against the mean must therefore be covered by
 your own wire. Case analysis holds ``scan_en`` at 0 in ``func`` and at 1 in
 ``shift``.
 
-In run top 36, the top's sign-off met hold at every port except the input
-``s_in_data[29]``, and the outputs kept at least +52.8 ps at FF
+In run top 37, the top's sign-off met hold at every port except the input
+``s_in_data[29]``, and the outputs kept at least +52.4 ps at FF
 (``n_rd_data[879]``). The setup and hold misses at the ports are listed under
 `Open items`_.
 
@@ -255,12 +273,12 @@ test enables of the clock gates.
 
 Note that the top times a partition only through its Liberty view, so the
 top's sign-off does not prove these budgets. Flat timing
-(``make check-flat-timing``) does. In run top 36, flat timing met setup at SS
-on the neighbour links (+109.9 ps), quadrant to rotator (+71.1 ps), rotator
-to quadrant (+183.6 ps), partition to top (+596.9 ps) and commands (+9.7 ps,
-into ``u_quadrant2``). At FF it met hold on the neighbour links (+134.1 ps),
-quadrant to rotator (+68.0 ps), rotator to quadrant (+39.4 ps) and commands
-(+83.8 ps). It missed hold from partition to top by 1.0 ps on one endpoint
+(``make check-flat-timing``) does. In run top 37, flat timing met setup at SS
+on the neighbour links (+110.8 ps), quadrant to rotator (+73.3 ps), rotator
+to quadrant (+184.8 ps), partition to top (+596.8 ps) and commands (+10.4 ps,
+into ``u_quadrant2``). At FF it met hold on the neighbour links (+133.7 ps),
+quadrant to rotator (+67.4 ps), rotator to quadrant (+40.2 ps) and commands
+(+84.0 ps). It missed hold from partition to top by 1.7 ps on one endpoint
 (the rotator's ``mo_data[133]`` into the move-out queue).
 
 Clock
@@ -271,7 +289,7 @@ Clock
 runs along the north channel to ``htree_centre`` on the centre line, which
 drives one bar in the north channel, one in the south channel and two
 branches. Each bar drives the taps of the two quadrants in its row. In run
-top 36 the rotator branch has two delay stages and the logic branch has four.
+top 37 the rotator branch has two delay stages and the logic branch has four.
 One trim stage (``htree_trim_quadrant0_1`` and ``htree_trim_quadrant3_1``,
 each a ``BUFx16f``) is placed between the tap of each south quadrant and its
 clock pin. Each partition builds its own tree below its clock pin, and
@@ -285,8 +303,8 @@ routed alone on M6 and M7 before the signal nets
 (``flow/insula_trf/htree_route.tcl``), and these routes replace those of the
 full route.
 
-The tap positions below are those of the run top 36 database. The arrivals
-are late rise arrivals from the ``clk`` port in flat timing of run top 36,
+The tap positions below are those of the run top 37 database. The arrivals
+are late rise arrivals from the ``clk`` port in flat timing of run top 37,
 with the port's driver and the 5% derate. A partition's tap is measured at
 the first loads of its clock pin inside the partition, and the logic tap at
 its input.
@@ -294,37 +312,37 @@ its input.
 =======================  ===============  ====================  =======  =======  =======
 Tap                      Lower left (um)  Drives                SS (ps)  TT (ps)  FF (ps)
 =======================  ===============  ====================  =======  =======  =======
-``htree_tap_quadrant0``  65.3, 101.5      ``u_quadrant0``,      218.8    171.8    145.2
+``htree_tap_quadrant0``  65.3, 101.5      ``u_quadrant0``,      218.5    171.5    144.9
                                           through a trim stage
-``htree_tap_quadrant1``  65.3, 147.4      ``u_quadrant1``       201.7    156.3    130.6
-``htree_tap_quadrant2``  187.2, 147.4     ``u_quadrant2``       200.9    155.5    129.9
-``htree_tap_quadrant3``  187.2, 101.5     ``u_quadrant3``,      219.1    172.1    145.5
+``htree_tap_quadrant1``  65.3, 147.4      ``u_quadrant1``       202.0    156.5    130.8
+``htree_tap_quadrant2``  187.2, 147.4     ``u_quadrant2``       201.8    156.3    130.7
+``htree_tap_quadrant3``  187.2, 101.5     ``u_quadrant3``,      219.2    172.2    145.6
                                           through a trim stage
-``htree_tap_rotator``    126.6, 137.7     ``u_coarse_rotator``  209.7    157.6    127.4
-``htree_tap_logic``      132.2, 142.6     top logic tree        205.6    153.9    123.8
+``htree_tap_rotator``    126.6, 137.7     ``u_coarse_rotator``  210.5    158.4    128.2
+``htree_tap_logic``      132.2, 142.6     top logic tree        205.9    154.0    123.9
 =======================  ===============  ====================  =======  =======  =======
 
 =====================================  ========  ========  ========  ========
-Figure, run top 36, flat               SS        TT        FF        Limit
+Figure, run top 37, flat               SS        TT        FF        Limit
 =====================================  ========  ========  ========  ========
-Tap spread (ps)                        18.2      18.2      21.7      20
-Insertion, latest register (ps)        502.7     384.7     319.3     595
-Skew, all registers (ps)               72.5      59.3      55.9      100
+Tap spread (ps)                        17.4      18.2      21.6      20
+Insertion, latest register (ps)        504.2     387.3     322.5     595
+Skew, all registers (ps)               73.1      61.2      58.2      100
 =====================================  ========  ========  ========  ========
 
-In run top 36 the clock tree stage matched the taps with the routed allowance
+In run top 37 the clock tree stage matched the taps with the routed allowance
 that run top 13 measured (``HTREE_ROUTED_DELAY`` in the top's flow
 configuration). Because the tree is routed first, both bars run straight
-along their channels on M6. The south bar is 122.0 um long and the north bar
+along their channels on M6. The south bar is 122.1 um long and the north bar
 121.9 um, whereas run top 25 routed the south bar over 296 um, with a detour
 over quadrant 3.
 
 After global routing, the flow's balance step
 (``flow/insula_trf/htree_rebalance.tcl``) times the taps on the global route
-and adds trim stages behind the early ones. In run top 36 the taps were
+and adds trim stages behind the early ones. In run top 37 the taps were
 16.2 ps apart at SS and 5.1 ps at FF on the global route before the balance,
 which added the two south quadrant trims for the slow corner. The spread
-therefore meets its limit at SS and TT but misses it by 1.7 ps at FF. The
+therefore meets its limit at SS and TT but misses it by 1.6 ps at FF. The
 insertion delay and the skew meet their limits at every corner.
 
 You can change how the chip's tree reaches ``clk``, provided that your
@@ -337,22 +355,22 @@ If a partition is rebuilt with a different clock insertion, the top's clock
 tree stage must be run again, with ``HTREE_LOGIC_INSERTION`` and
 ``HTREE_ROUTED_DELAY`` taken from the tree report
 (``make insula_trf-htree-report``) and the flat timing of the rebuilt top.
-The balance after global routing then runs again in the same flow. Its
-calibration (``HTREE_GRT_WIRE_FACTOR`` and ``HTREE_GRT_ALLOWANCE``) is fitted
-to the flat timing of run top 25.
+The balance after global routing then runs again in the same flow. In the
+release (commit b3f3fb9) its calibration (``HTREE_GRT_WIRE_FACTOR`` and
+``HTREE_GRT_ALLOWANCE``) is fitted to the flat timing of run top 25.
 
 Power
 -----
 
 The block has one supply, ``VDD`` at 0.7 V at the typical corner, with
-ground ``VSS``. In run top 36 the grid is a mesh of strap pairs on M8 and M9
+ground ``VSS``. In run top 37 the grid is a mesh of strap pairs on M8 and M9
 at a 12.5 um pitch, and it reaches the M6 straps of the partitions through
 via stacks. Narrow M8 straps fill both station strips, and a second set of
 M5 straps is placed halfway between the M5 straps of the strips.
 
 The IR analysis feeds the grid at bump points on a 50 um pitch for each rail,
 each point on an M9 strap. Your bumps must be placed at these points, or the
-drop must be analysed again. The points below are those of run top 36, as
+drop must be analysed again. The points below are those of run top 37, as
 read by sign-off and by the project's IR check.
 ``flow/insula_trf/post_pdn.tcl`` writes them for each floorplan.
 
@@ -369,15 +387,16 @@ Load                                                       Power (mW)   Current 
 =========================================================  ===========  ===============
 Sign-off's workload at TT, four quadrants and the rotator  276.6        395 mA
 at their own runs' power (58.7 and 17.0 mW), top logic
-24.9 mW (run top 36; an estimate, with every macro at its
+24.9 mW (run top 37; an estimate, with every macro at its
 Liberty power)
 The IR check's load at the workload's activity, 2 mW per   160.0        229 mA
 macro, quadrants 30.0 mW, rotator 17.2 mW, top logic
-22.7 mW (``make check-ir-insula_trf``, run top 36)
+22.7 mW (``make check-ir-insula_trf``, run top 37)
 =========================================================  ===========  ===============
 
-Run top 36's sign-off power check passed, with each partition at the power
-of its own run. The current per rail is the power divided by 0.7 V.
+Run top 37's sign-off power check passed, with each partition at the power
+of its own run (runs quadrant 10 and rotator 14). The current per rail is the
+power divided by 0.7 V.
 
 The 3% static drop of the specification is split into 2% for the top and 1%
 for each partition, because the drops of the levels add up.
@@ -385,22 +404,22 @@ for each partition, because the drops of the levels add up.
 ==============================  ==========  ======================  ================================
 Level                           Share       Sign-off (workload)     Own check, 2 mW per macro
 ==============================  ==========  ======================  ================================
-``trf_quadrant``                1%          0.662% (quadrant 9)     0.774% VDD, 0.756% VSS
-``trf_coarse_rotator``          1%          0.771% (rotator 13)     0.881% VDD, 0.860% VSS
-``insula_trf``                  2%          12.404% VDD, 12.272%    2.014% VDD, 1.829% VSS
-                                            VSS (run top 36, see
+``trf_quadrant``                1%          0.662% (quadrant 10)    0.774% VDD, 0.756% VSS
+``trf_coarse_rotator``          1%          0.771% (rotator 14)     0.881% VDD, 0.860% VSS
+``insula_trf``                  2%          12.404% VDD, 12.271%    2.014% VDD, 1.829% VSS
+                                            VSS (run top 37, see
                                             below)
 Summed                          3%                                  2.896% VDD, 2.689% VSS
 ==============================  ==========  ======================  ================================
 
-The figures of the project's own check come from the checks of run top 36,
-on the databases of runs quadrant 9, rotator 13 and top 36. Each partition is
-fed at the via stacks that the top's grid drops onto its M6 pins. At 2 mW per
-macro both partitions meet their shares and the sum meets 3% on both rails,
-but the top misses its 2% share on ``VDD`` by 0.014 points. The top's worst
-drop is at the clock buffers of the north station in the top row of its strip
-(those of the write data gate and the read data clock). It is at
-(74.0, 249.2) um on ``VDD`` and (181.6, 248.9) um on ``VSS``.
+The figures of the project's own check come from the release run's checks,
+on the databases of runs quadrant 10, rotator 14 and top 37. Each partition
+is fed at the via stacks that the top's grid drops onto its M6 pins. At 2 mW
+per macro both partitions meet their shares and the sum meets 3% on both
+rails, but the top misses its 2% share on ``VDD`` by 0.014 points. The top's
+worst drop is at the clock buffers of the north station's write data gate in
+the top row of its strip. It is at (74.0, 249.2) um on ``VDD`` and
+(181.6, 248.9) um on ``VSS``.
 
 The top's sign-off figures in the table reflect a limitation of the tool, not
 of the grid. Sign-off takes each SRAM macro at its Liberty power (5.512 mW)
@@ -415,7 +434,7 @@ The block has 24 scan chains, from ``scan_in[c]`` to ``scan_out[c]``. With
 ``scan_en`` high they shift at up to 100 MHz (the 10 ns period of the
 ``shift`` mode). The scan flip-flops (``SDFH``) have only an inverting
 output, so a chain of odd length returns its input inverted. The lengths are
-those of run top 36's assembly (runs quadrant 9 and rotator 13).
+those of run top 37's assembly (runs quadrant 10 and rotator 14).
 
 =========  ============================  ===========================
 Chains     Level instance                Length (flip-flops)
@@ -428,7 +447,7 @@ Chains     Level instance                Length (flip-flops)
 20 to 23   ``u_quadrant3``               821, 821, 821, 822
 =========  ============================  ===========================
 
-A full load takes 1,233 shift cycles in run top 36. Each chain stays within
+A full load takes 1,233 shift cycles in run top 37. Each chain stays within
 one level instance, and every flip-flop is clocked on the rising edge of
 ``clk``. Clock gates pass the clock while ``scan_en`` is high. The tile
 storage is not in the chains.
@@ -436,7 +455,7 @@ storage is not in the chains.
 The top logic's registers are behind several clock gates or on the ungated
 clock. Where a top chain passes from the registers of one clock to those of
 another, it goes through a lockup latch (``DLLx1`` or ``DLLx3``, named
-``scan_lockup_*``), and run top 36 has seven of them. The latch is
+``scan_lockup_*``), and run top 37 has seven of them. The latch is
 transparent while the clock is low, so the next flip-flop takes the bit half
 a cycle later and the latch adds no shift cycle. The chains of the
 partitions have no lockup latches.
@@ -445,15 +464,16 @@ With ``scan_en`` low every scan flip-flop takes its ``D`` input, and the
 scan inputs reach no register and no output. The constraints of the
 functional mode therefore declare setup from ``scan_in`` false but keep its
 hold check. ``make check-scan-inputs`` proves the first of these on the
-assembled netlists of run top 36. You do not need to time ``scan_in``
+assembled netlists of run top 37. You do not need to time ``scan_in``
 against the 1 GHz clock, but it must meet the budget of the shift mode when
 ``scan_en`` is high.
 
 Hold in shift is fixed by the hold repair of each level. In flat timing of
-run top 36 it met at SS (+16.2 ps) and missed by 4.0 ps at FF on 2
-endpoints, the worst from the south input ``s_in_data[29]`` into the south
-station. ``scan_en`` met hold with +46.5 ps at SS and +25.7 ps at FF, and the
-scan inputs with +80.5 ps and +48.5 ps. The scan shift simulation
+run top 37 it met at SS (+15.4 ps) and missed by 5.1 ps at FF on 2
+endpoints. The worst is from the south input ``s_in_data[29]`` into the
+south station, and the other from the rotator's ``mo_data[133]`` into the
+move-out queue. ``scan_en`` met hold with +47.0 ps at SS and +26.3 ps at FF,
+and the scan inputs with +80.2 ps and +48.6 ps. The scan shift simulation
 (``make check-scan``) on the assembled netlists of the same run returned its
 pattern on all 24 chains, 20,632 flip-flops in total.
 
@@ -478,7 +498,7 @@ cycle ``n``                        cycle ``n+4``, when a command can first be ac
 
 Reset does not clear the tile storage. The four-state reset simulation
 (``make check-reset-x``) found no unknown control output after reset, either
-on the RTL or on the assembled netlists of run top 36.
+on the RTL or on the assembled netlists of run top 37.
 
 What rests on an estimate
 -------------------------
@@ -497,7 +517,7 @@ Macro power                                       the project's IR check uses 2 
                                                   the specification says. Sign-off's power and IR
                                                   take the macro Liberty's figure (5.512 mW a
                                                   macro, 44.1 mW for the eight macros of a
-                                                  quadrant in run quadrant 9).
+                                                  quadrant in run quadrant 10).
 Top timing, power and clock at sign-off           the top is timed with the partitions as
                                                   Liberty views and powered at their own runs'
                                                   figures, and its clock figures count only the
@@ -510,49 +530,57 @@ The top's Liberty view                            its partition arcs come from t
 Open items
 ----------
 
-Run top 36 ends with SIGNOFF FAIL. The items that it leaves open are recorded
-in ``signoff/pending``, each with its figure. The following matter for
-integration:
+Run top 37 ends with SIGNOFF OPEN. Its open checks are routing, LVS, slack,
+IR and the sign-off record, and each failure is recorded in
+``signoff/pending`` with its figure. The following matter for integration:
 
-* In the top's sign-off, setup at SS misses by 26.0 ps on 11 endpoints
-  (-73.5 ps in total). All of them are paths from the south input
-  ``s_in_tile`` to the move-in shape registers of the command arbiter, and
-  the worst ends at ``u_command_arbiter.move_in_rows[4]``. The clock of these
-  registers arrives earlier than that of the register that the port delays
-  are measured from. Flat timing misses by 20.6 ps on 3 endpoints
-  (``scan_out[19]``, ``scan_out[23]`` and the same south input path), and 77
-  of its 85 checks pass.
-* In sign-off, output setup misses by 0.3 ps from ``u_quadrant2/scan_out[3]``
-  to ``scan_out[19]``.
-* In sign-off, hold at FF misses on 2 endpoints. The path from
-  ``u_coarse_rotator/mo_data[133]`` to ``u_move_out_queue.entry2[133]``
-  misses by 3.2 ps, which is an estimate because the rotator is timed as a
-  Liberty view. The path from the input ``s_in_data[29]`` to
-  ``u_south_station.move_in_data[29]`` misses by 1.6 ps. At FF, flat timing
-  misses hold by 10.9 ps on the input path and by 1.0 ps on the rotator
-  path, and it misses by 4.0 ps in shift.
-* Flat timing finds 2 pins over the 0.32 ns slew limit at SS and 1 at FF.
-  They are the input buffers of the partitions behind pins of
-  ``u_coarse_rotator`` and ``u_quadrant3`` (347 ps and 335 ps at SS).
-  Sign-off finds none, because the views leave these buffers out.
-* In flat timing, the H-tree tap spread at FF is 21.7 ps against a limit of
-  20 ps (18.2 ps at SS and TT).
+* In the top's sign-off, setup at SS misses by 24.2 ps on 14 endpoints
+  (-87.2 ps in total). All of them are shape registers of the command
+  arbiter behind the south tile inputs, 10 move-in registers behind
+  ``s_in_tile`` and 4 move-out registers behind ``s_out_cmd_tile``. The
+  worst path runs from ``s_in_tile[1]`` to
+  ``u_command_arbiter.move_in_rows[4]``. Its input delay counts from the
+  reference register's late clock arrival (480.5 ps), while the capture
+  register is timed at its early arrival (410.7 ps), because sign-off gives
+  the reference pin no reconvergence credit. The cone behind the tile port
+  therefore gets about 70 ps less than its 550 ps budget. Flat timing misses
+  setup by 30.5 ps on 4 endpoints. The worst three are ``scan_out[21]``
+  (-30.5 ps), ``scan_out[19]`` (-28.8 ps) and ``scan_out[23]`` (-16.1 ps).
+  The flat timing report lists only three setup paths, so the fourth
+  endpoint is not named. Flat timing passes 78 of its 85 checks.
+* In sign-off, output setup at SS misses on 2 endpoints, by 10.6 ps from
+  ``u_quadrant3/scan_out[1]`` to ``scan_out[21]`` and by 7.8 ps from
+  ``u_quadrant2/scan_out[3]`` to ``scan_out[19]``.
+* In sign-off, hold at FF misses on 3 endpoints. The paths from
+  ``u_coarse_rotator/mo_data[133]`` to ``u_move_out_queue.entry2[133]`` and
+  from ``mo_data[509]`` to ``u_move_out_queue.entry0[509]`` miss by 3.9 ps
+  and 0.4 ps. These are estimates, because the rotator is timed as a Liberty
+  view. The path from the input ``s_in_data[29]`` to
+  ``u_south_station.move_in_data[29]`` misses by 2.5 ps. At FF, flat timing
+  misses hold by 10.9 ps on the input path and by 1.7 ps on the
+  ``mo_data[133]`` path and meets it on the ``mo_data[509]`` path. In shift
+  it misses by 5.1 ps.
+* Flat timing finds 1 pin over the 0.32 ns slew limit at SS and none at FF.
+  It is an input buffer of the rotator behind one of its pins
+  (``u_coarse_rotator/input1398``, 348 ps at SS). Sign-off finds none,
+  because the views leave these buffers out.
+* In flat timing, the H-tree tap spread at FF is 21.6 ps against a limit of
+  20 ps (17.4 ps at SS and 18.2 ps at TT).
 * Detailed routing left 19 router markers. 18 of them are on the east edges
   of the west quadrants beside the centre channel, where the horizontal links
-  reach their pins, and 1 is at the west edge of quadrant 2. LVS found 4
-  shorts: ``VDD`` to ``net6080`` and ``VSS`` to ``net6082`` on M6 at the east
-  edge of quadrant 0, ``hlink_1_to_2[214]`` to ``net14415``, and
-  ``group_wire_u_quadrant2_rd_group_121_13318`` to ``net7007``. The PDK's
-  DRC deck, run on 136 of the die's 676 windows, found no marker beyond the
-  rules that stock blocks also break. The first global route had 626
+  reach their pins, and 1 is at the west edge of quadrant 2. LVS found 3
+  shorts: ``VDD`` to ``net6080`` and ``VSS`` to ``net6082`` on M6 at the
+  east edge of quadrant 0, and ``hlink_1_to_2[214]`` to ``net14415``. The
+  PDK's DRC deck, run on 136 of the die's 676 windows, found no marker beyond
+  the rules that stock blocks also break. The first global route had 626
   overflows, at the quadrant edges beside the centre channel.
-* Sign-off's IR check reads 12.404% on ``VDD`` and 12.272% on ``VSS``,
+* Sign-off's IR check reads 12.404% on ``VDD`` and 12.271% on ``VSS``,
   because of the macro power limitation described under `Power`_. The
   project's check at 2 mW per macro reads 2.014% for the top on ``VDD``
   against its 2% share (1.829% on ``VSS``). The partitions and the sums meet
   their shares.
 
-Several limits that run top 25 missed are met in run top 36. In sign-off
-these are data slew, clock slew (42.0 ps at TT against 60 ps) and port skew
-(24.0 ps at SS against 50 ps). In flat timing, the skew over all registers
-meets its limit at every corner (72.5 ps at SS against 100 ps).
+Several limits that run top 25 missed are met in run top 37. In sign-off
+these are data slew, clock slew (41.1 ps at TT against 60 ps) and port skew
+(24.9 ps at SS against 50 ps). In flat timing, the skew over all registers
+meets its limit at every corner (73.1 ps at SS against 100 ps).

@@ -42,10 +42,11 @@ by 3.9 ps in sign-off, leaves 19 router markers and 3 LVS shorts, and flat
 timing passes 78 of 85 checks. Every open item is in `signoff/pending`
 with its figure, its cause and what was tried, and the status below gives
 them. `signoff run --release` was not run, because it needs every level
-to pass. The integration notes (`doc/integration.rst`) give the figures of
-run top 36, the same flow on the same views, and `make handoff` last wrote
-the views from run top 36 (commit 5477878); it has not been run on the
-release run's databases.
+to pass. The integration notes (`doc/integration.rst`) give the release
+run's figures, and `make -j3 handoff` wrote the hand-off views from the
+release run's databases and sign-off runs (about 15 minutes, 27 December
+2026). Its manifests record commit b3f3fb9 (clean), the partitions' verdicts
+PASS and the top's OPEN.
 
 ## Status
 
@@ -105,8 +106,8 @@ second pass over the repaired database broke nets that the repair had not
 touched, so it is not in the flow (`runs/insula_trf/hold_buffers.rst`).
 
 `make handoff` builds every level's views from the final databases and
-sign-off runs into `build/handoff/` (28 files for the top, about 18 minutes
-for run top 36 from a clean tree).
+sign-off runs into `build/handoff/` (28 files for the top, about 15 minutes
+for the release run with `make -j3 handoff`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
