@@ -9,6 +9,9 @@
 set leaf_span 50.0
 source [file join [file dirname [info script]] .. common split_clock_leaves.tcl]
 
+# Spread the large clock buffers (spread_clock_buffers.tcl)
+source [file join [file dirname [info script]] spread_clock_buffers.tcl]
+
 # Move registers off the clock trunks (trunk_registers.tcl)
 source [file join [file dirname [info script]] trunk_registers.tcl]
 
