@@ -75,10 +75,14 @@ top 36a             0b050c3      placement     n/r       n/r          n/r       
 top 36              74027b5+     sign-off      -26.0     -73.5        -3.2       626         0       3,978
 quadrant 10         b3f3fb9      sign-off      +5.7      0            +11.4      0           0       3,041
 rotator 14          b3f3fb9      sign-off      +24.4     0            +12.4      0           0       2,984
-top 37              b3f3fb9      sign-off      -24.2     -87.3        -3.9       626         0       3,978
+top 37              b3f3fb9      sign-off      -24.2     -87.2        -3.9       626         0       3,978
 top 38a             c5fb82a+     global route  n/r       n/r          n/r        626         n/r     n/r
 top 38b             c5fb82a+     global route  n/r       n/r          n/r        626         n/r     n/r
 top 38              7619110      sign-off      -14.4     -41.5        -3.0       626         n/r     n/r
+top 39a             7f01019      placement     -152.8    -3,313.2     n/r        n/r         n/r     n/r
+quadrant 11         7f01019      sign-off      +11.4     0            +8.0       0           0       3,052
+top 39              f9999a3      global route  n/r       n/r          n/r        518         n/r     n/r
+top 40              f9999a3      global route  -2.7      n/r          +5.0       515         n/r     n/r
 ==================  ===========  ============  ========  ===========  =========  ==========  ======  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator
@@ -468,5 +472,62 @@ FF on 2 endpoints (the rotator's ``mo_data[133]`` again), 15 router
 markers and 2 LVS shorts at quadrant 0's east edge, and passes the clock
 and electrical checks. It was stopped in the DRC deck, before its size and
 record checks, and its project checks were stopped too, to let the release
-run's checks finish, so its DRC, flat timing, tap spread and IR are not
-measured.
+run's checks finish, so its DRC deck, size and record checks were not run.
+``make checks`` ran on it afterwards (27 December, out
+``build/checks*_top38``). Flat timing passes 79 of 85 checks: the tap spread
+is 11.4 ps at SS, 4.2 ps at TT and 9.1 ps at FF (release run: 17.4, 18.2
+and 21.6 ps), so the refitted balance meets the spread at every corner. The
+delay stages cost skew, which rose from 73.1 to 94.6 ps at SS against the
+100 ps limit, and insertion from 504.2 to 522.7 ps. Flat setup misses by
+24.7 ps at SS on 4 endpoints (``scan_out[19]``, ``[21]`` and ``[23]`` from
+the east quadrants' chains, and a fourth of about -0.1 ps by the total that
+the path report leaves out), one partition input
+buffer is over the slew limit, hold misses by 12.7 ps at FF on 16 endpoints
+(``s_in_data[29]`` the worst), partition-to-top hold by 0.7 ps and shift
+hold by 7.7 ps. The top's IR at 2 mW per macro reads 2.014% on VDD again,
+at ``clkbuf_2_1__f_u_north_station.u_write_data_gate.gated_clk`` (74.0,
+249.2) um, where four BUFx16f of the north station's read and write data
+clocks stand within 1.2 um. Every other project check passes (hold cells
+top 5.751%, assembled 6.591%).
+
+Top 39a (commit 7f01019, on the views of runs quadrant 10 and rotator 14)
+placed the top with the shared gates of the control packs moved to the
+middle of their loads and BUFx2 input buffers on the control ports, and was
+timed at placement with ideal clocks before any repair, in one OpenSTA
+session on its placement and one on run top 38's (a probe script, not
+committed). The
+south tile paths gained about 70 ps: ``s_in_tile`` from -67.4 to +4.8 ps,
+``s_out_cmd_tile`` from -31.3 to +0.9 ps and ``s_in_valid`` from -174.7 to
+-140.6 ps, while the worst north path, ``n_wr_valid``, went from -74.8 to
+-83.5 ps. WNS went from -197.7 to -152.8 ps and TNS from -3,554.2 to
+-3,313.2 ps (``insula_trf/control_packs.rst``).
+
+Quadrant 11 (commit 7f01019) holds the port buffers of the link and group
+inputs at their pins (``insula_trf/link_buffers.rst``). No ``hlink_in``,
+``vlink_in`` or ``wr_group`` pin of its view exceeds 1.2 fF, where run
+quadrant 10's reached 23 fF. Its detailed route took 19 rounds to reach no
+violation (at 11 threads, beside a CI run for part of the time), and it
+passes sign-off (SIGNOFF PASS) with setup +11.4 ps at SS and hold +8.0 ps at
+FF; ``runs/signoff.csv`` now holds its figures. Run top 39 (commit f9999a3)
+ran on views of run quadrant 11's global route database while that route
+went on, and was stopped after its first global route, which overflowed 518
+times against run top 38's 626, because the estimated view put the
+quadrant's clock insertion 36 ps under the routed one.
+
+
+Top 40 (commit f9999a3, on the views of runs quadrant 11 and rotator 14)
+is the full top flow with every change above, run from synthesis at 12
+threads. The tree stage read the quadrant view's insertion as 201.9 ps at SS
+(run quadrant 10's: 201.3 ps), the spread step moved 37 of the 85 BUFx16f
+buffers above the leaves, and the global route stage's H-tree balance added
+no trim (14.4 ps predicted). The capture step found 5 input capture
+registers short and put 4 stages on 3 of them (run top 38: 17 and 21 on
+14). The placement repair inserted no buffer on a link net, the first global
+route overflowed 515 times (run top 38: 626), and the stage ended at -2.7 ps
+setup and +5.0 ps hold on the route estimate (run top 38: -42.8 and +4.6
+ps) with 240 hold buffers inserted (662). Its detailed route at 12 threads
+left 1,409 markers after its fifth round (run top 38: 306), 1,149 of them
+in the south strip, where the moved control pack gates crowd the middle of
+the south pack (``insula_trf/control_packs.rst``), and it had not ended
+when the session closed. Its final stage, sign-off and project checks were
+not run.

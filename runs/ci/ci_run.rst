@@ -111,3 +111,9 @@ delay stages and the refitted H-tree balance) with an empty ``HOME`` in
 changes sit in the top's repair after global routing, which CI does not
 run; CI reads the new ``HTREE_GRT_TRIM_ALLOWANCE`` setting only when it
 loads the top's configuration.
+
+``.ci/run`` passed from a fresh clone of commit f9999a3 with an empty
+``HOME`` in 1,173 s, beside run quadrant 11's detailed route. The
+quadrant's placement in CI now runs the step that moves the link and group
+input buffers to their pins (704 buffers). The top's control pack and clock
+buffer steps run after the stage that CI reaches.

@@ -236,17 +236,73 @@ north or south side, as the pins are). Left to the global placer (run top
 33), the selects went to the north strip with their north inputs and nothing
 was gained. Readings at the tree stage on placement wires at SS:
 
-=========  ============================================  ==================  ==================
-Run        Slot gates                                    ``move_in_column``  ``move_in_index[0]``
-                                                         to ``wr_extent[5]``  to ``wr_extent[0]``
-=========  ============================================  ==================  ==================
-top 31     all in the north block                        +53.2 ps            +48.3 ps
-top 33     south-fed in the south strip, selects free    +51.6 ps            +48.7 ps
-top 34     south-fed in the south strip, selects held    +185.5 ps           +149.9 ps
-=========  ============================================  ==================  ==================
+=========  ============================================  ====================  ======================
+Run        Slot gates                                    ``move_in_column``    ``move_in_index[0]``
+                                                         to ``wr_extent[5]``   to ``wr_extent[0]``
+=========  ============================================  ====================  ======================
+top 31     all in the north block                        +53.2 ps              +48.3 ps
+top 33     south-fed in the south strip, selects free    +51.6 ps              +48.7 ps
+top 34     south-fed in the south strip, selects held    +185.5 ps             +149.9 ps
+=========  ============================================  ====================  ======================
 
 The same readings put run top 31's path at +53.2 ps where sign-off found
 -137.8 ps, so only the difference between the rows counts. Run top 34's
 worst reading at the tree stage is -30.4 ps on ``scan_out[19]``, where
 ``u_quadrant2/scan_out[3]`` drives 26.8 fF to its output buffer against
 11.7 fF in run top 31 (+25.6 ps there).
+
+Shared gates at the middle of their loads
+-----------------------------------------
+
+After runs top 36 to 38 the worst sign-off paths were still the south tile
+paths, ``s_in_tile`` to the move-in shape registers. In run top 38's final
+layout the path to ``move_in_rows[2]`` at (111.0, 12.2) um leaves the port
+at x = 126.3 um, passes its input buffer (an ``HB1xp67``, 36.8 ps) and two
+wire buffers to the tile decode at x = 83.5 um, and comes back east through
+four gates:
+
+==============================  ==================  ============  ==============
+Cell                            Type                x (um)        Delay at SS
+==============================  ==================  ============  ==============
+``input1579``                   HB1xp67             121.3         36.8 ps
+``load_slew10141``              BUFx2               114.1         44.1 ps
+``wire10140``                   BUFx2               100.5         46.8 ps
+``south_cone_916``, ``_915``    INVx2, BUFx3        83.5          30.1, 43.7 ps
+``south_cone_962`` to ``_956``  OR3, OA31, OA211,   116.2 to      51.1, 28.6,
+                                BUFx3               112.8         31.8, 20.7 ps
+==============================  ==================  ============  ==============
+
+The pack order puts a register's cone right after it, so a gate that
+several registers share goes beside the first of them: the tile decode
+stood beside ``move_in_columns[0]`` at the west end of the 45 um row of
+move-in shape registers. Commit 7f01019 moves every pack gate that has two
+or more loads to the median x of its loads, in its own row, in two passes
+(372 gates of the south pack by 6,700 um in all, 120 of the north pack by
+452 um), and gives the top's control inputs BUFx2 port buffers in place of
+the ``HB1xp67`` that ``buffer_ports`` chooses (44 ports, the data ports keep
+theirs for hold). On the same views, timed at placement with ideal clocks
+before any repair (runs top 38 and 39a):
+
+=========================  ====================  ====================
+Worst path from            Run top 38            Run top 39a
+=========================  ====================  ====================
+``s_in_tile``              -67.4 ps              +4.8 ps
+``s_out_cmd_tile``         -31.3 ps              +0.9 ps
+``s_in_valid``             -174.7 ps             -140.6 ps
+``s_out_cmd_valid``        +50.2 ps              +84.0 ps
+``n_wr_valid``             -74.8 ps              -83.5 ps
+WNS, TNS                   -197.7, -3,554.2 ps   -152.8, -3,313.2 ps
+=========================  ====================  ====================
+
+In run top 40 the capture step after global routing found 5 registers that
+miss setup from an input port, and put 4 delay stages on 3 of them, where
+run top 38's found 17 and put 21 stages on 14.
+
+The move has a routing cost. The moved gates overlap the pack's other cells
+until legalisation, which packs the middle of the south pack more densely.
+Run top 40's first global route overflowed 22 times in the south strip
+(none in run top 38), and after the detailed router's fifth round 1,149 of
+its 1,409 markers stood there, most of them on M2 to M4 between x = 118 and
+135 um, against 21 in run top 38's fifth round. The gates should take free
+sites at the middle of their loads, or trade places with cells of the same
+width, rather than overlap; that has not been tried.

@@ -219,3 +219,23 @@ kit's deck found 44 markers of M7.W.2 on the windows it read: pads of
 gave these stacks five columns of V6 cuts, 0.288 um across each at a
 0.114 um pitch, where three (0.516 um pads) had passed. Four columns would
 give 0.630 um pads; neither that nor its cost in drop has been measured.
+
+Clock buffers at the worst point
+--------------------------------
+
+From run top 35 on, the top misses its 2% share on VDD by a little. Run
+top 38's check (``make check-ir-insula_trf``)::
+
+    ir_drop: insula_trf: worst VDD drop 14.10 mV, fed as insula_trf
+    ir_drop: insula_trf: worst VDD cell pin clkbuf_2_1__f_u_north_station.u_write_data_gate.gated_clk/VDD at (74.0, 249.2) um
+    CHECK ir_drop_insula_trf_VDD FAIL (2.014% vs 2.0%)
+
+The five worst pins are four BUFx16f of the north station's read and write
+data clocks and a filler between them, all on the rail at y = 249.2 um
+between x = 74.0 and 75.2 um. Along the north strip's top rows the drop is
+10.5 to 12.8 mV in every other 10 um of x, so the miss is local: the tree
+builder put the second level of the two trees, whose sinks are the same
+port registers, on one spot. ``flow/insula_trf/spread_clock_buffers.tcl``
+runs first in the repair after the clock tree and moves each BUFx16f above
+the leaves that stands within 3 um of another along its row until it is
+clear (37 of 85 in run top 40). The grid is not changed.

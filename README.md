@@ -50,10 +50,12 @@ PASS and the top's OPEN.
 
 ## Status
 
-Both partitions are signed off, and neither has changed since runs quadrant 9
-and rotator 13. `runs/signoff.csv` holds their figures, which the release
-run repeats. The top is not signed off. In the release run (run top 37,
-`runs/insula_trf/routed.rst`):
+Both partitions are signed off. The rotator has not changed since run
+rotator 13, which the release run repeats. The quadrant changed after the
+release (commit 7f01019, its link and group input buffers stand at their
+pins), and run quadrant 11 passes sign-off with it; `runs/signoff.csv` holds
+run quadrant 11's and run rotator 13's figures. The top is not signed off.
+In the release run (run top 37, `runs/insula_trf/routed.rst`):
 
 - Setup at SS misses by 24.2 ps on 14 endpoints in sign-off, all of them
   shape registers behind the south tile ports (`s_in_tile`,
@@ -91,7 +93,9 @@ setup and hold, which leaves every wire in place
 Two changes after the release address the top's setup and tap spread
 (commit 7619110). Run top 38 tried them from run top 36's clock tree
 database, and its sign-off reads setup -14.4 ps on 6 endpoints, no output
-setup miss and hold -3.0 ps; its flat timing was not run (`runs/runs.rst`). The H-tree
+setup miss and hold -3.0 ps. Its project checks pass but flat timing (79 of
+85, with the tap spread now met at every corner: 11.4, 4.2 and 9.1 ps at SS,
+TT and FF, and skew 94.6 ps) and the top's IR (2.014%) (`runs/runs.rst`). The H-tree
 balance's calibration is fitted again to run top 36's flat timing, so the
 balance no longer trims the south taps for the slow corner and lifts the
 fast-corner spread. The input capture registers behind a logic cone get one
@@ -99,6 +103,26 @@ or two delay stages on their clock pins after global routing
 (`runs/insula_trf/capture_skew.rst`). The south shape registers' misses
 come from sign-off's input delay reference, which gets no reconvergence
 credit, not from a late port register as the earlier records said.
+
+Three changes after run top 38 (commits 7f01019 and f9999a3) go to the
+causes of the top's remaining routing and setup misses and of its IR point.
+The quadrant's link and group input buffers now stand at their pins, so the
+top no longer buffers 1,024 of the 1,792 link nets and no longer sends
+those buffers to the station strips, for want of rows in the centre
+channel (`runs/insula_trf/link_buffers.rst`). The control packs put each
+shared gate at the middle of its loads, which brought the tile decode back
+from the west end of the south pack, and the control ports get BUFx2 port
+buffers (`runs/insula_trf/control_packs.rst`). The tree's BUFx16f buffers
+above the leaves are spread apart after the clock tree
+(`runs/insula_trf/ir_drop.rst`). Run quadrant 11 passes sign-off with the
+change (setup +11.4 ps, hold +8.0 ps), and `runs/signoff.csv` holds its
+figures. Run top 40 (commit f9999a3, on run quadrant 11) ends its global
+route stage at -2.7 ps setup and +5.0 ps hold on the route estimate (run
+top 38: -42.8 ps and +4.6 ps), and its first global route overflows 515
+times (626). Its detailed route cleared the link pins but crowded the
+middle of the south strip (1,149 of 1,409 markers after the fifth round),
+and it had not ended when the session closed, so run top 40 has no
+sign-off and no project checks yet.
 
 A hold repair on extracted wires after detailed routing was tried on run top
 31's routed database. It met hold at FF before routing, but the router's
