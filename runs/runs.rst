@@ -528,6 +528,6 @@ setup and +5.0 ps hold on the route estimate (run top 38: -42.8 and +4.6
 ps) with 240 hold buffers inserted (662). Its detailed route at 12 threads
 left 1,409 markers after its fifth round (run top 38: 306), 1,149 of them
 in the south strip, where the moved control pack gates crowd the middle of
-the south pack (``insula_trf/control_packs.rst``), and it had not ended
-when the session closed. Its final stage, sign-off and project checks were
-not run.
+the south pack (``insula_trf/control_packs.rst``). It was stopped after
+its tenth round with 629 violations (run top 38: 118 after its tenth), so
+its final stage, sign-off and project checks were not run.

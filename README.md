@@ -119,10 +119,11 @@ change (setup +11.4 ps, hold +8.0 ps), and `runs/signoff.csv` holds its
 figures. Run top 40 (commit f9999a3, on run quadrant 11) ends its global
 route stage at -2.7 ps setup and +5.0 ps hold on the route estimate (run
 top 38: -42.8 ps and +4.6 ps), and its first global route overflows 515
-times (626). Its detailed route cleared the link pins but crowded the
-middle of the south strip (1,149 of 1,409 markers after the fifth round),
-and it had not ended when the session closed, so run top 40 has no
-sign-off and no project checks yet.
+times (626). In the fifth round of its detailed route 3 markers stood at
+the west quadrants' link pins (16 in run top 38's fifth round), but 1,149
+of the round's 1,409 stood in the middle of the south strip, where the
+moved pack gates crowd. The route was stopped after its tenth round (629
+violations), so run top 40 has no final layout, sign-off or project checks.
 
 A hold repair on extracted wires after detailed routing was tried on run top
 31's routed database. It met hold at FF before routing, but the router's
