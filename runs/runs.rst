@@ -495,8 +495,7 @@ placed the top with the shared gates of the control packs moved to the
 middle of their loads and BUFx2 input buffers on the control ports, and was
 timed at placement with ideal clocks before any repair, in one OpenSTA
 session on its placement and one on run top 38's (a probe script, not
-committed). The
-south tile paths gained about 70 ps: ``s_in_tile`` from -67.4 to +4.8 ps,
+committed). The south tile paths gained about 70 ps: ``s_in_tile`` from -67.4 to +4.8 ps,
 ``s_out_cmd_tile`` from -31.3 to +0.9 ps and ``s_in_valid`` from -174.7 to
 -140.6 ps, while the worst north path, ``n_wr_valid``, went from -74.8 to
 -83.5 ps. WNS went from -197.7 to -152.8 ps and TNS from -3,554.2 to
@@ -505,15 +504,14 @@ south tile paths gained about 70 ps: ``s_in_tile`` from -67.4 to +4.8 ps,
 Quadrant 11 (commit 7f01019) holds the port buffers of the link and group
 inputs at their pins (``insula_trf/link_buffers.rst``). No ``hlink_in``,
 ``vlink_in`` or ``wr_group`` pin of its view exceeds 1.2 fF, where run
-quadrant 10's reached 23 fF. Its detailed route took 19 rounds to reach no
-violation (at 11 threads, beside a CI run for part of the time), and it
+quadrant 10's reached 23 fF. Its detailed route reached no violation in its
+twentieth round (at 11 threads, beside a CI run for part of the time), and it
 passes sign-off (SIGNOFF PASS) with setup +11.4 ps at SS and hold +8.0 ps at
 FF; ``runs/signoff.csv`` now holds its figures. Run top 39 (commit f9999a3)
 ran on views of run quadrant 11's global route database while that route
-went on, and was stopped after its first global route, which overflowed 518
-times against run top 38's 626, because the estimated view put the
-quadrant's clock insertion 36 ps under the routed one.
-
+went on. It was stopped after its first global route (518 overflows against
+run top 38's 626), because the estimated view put the quadrant's clock
+insertion 36 ps under the routed one.
 
 Top 40 (commit f9999a3, on the views of runs quadrant 11 and rotator 14)
 is the full top flow with every change above, run from synthesis at 12

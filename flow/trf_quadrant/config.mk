@@ -41,7 +41,7 @@ export MAX_ROUTING_LAYER = M6
 # while the placer's congestion estimate never met its target and took 17 rounds.
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
-# The link input buffers are moved to their pins before the scan chains are stitched.
+# The link and group input buffers are moved to their pins before the scan chains are stitched.
 export POST_GLOBAL_PLACE_TCL = $(QUADRANT_DIR)/post_global_place.tcl
 
 # Clock tree

@@ -59,13 +59,13 @@ Run top 39
 ----------
 
 Run quadrant 11 (commit 7f01019) moved the 704 buffers. Its detailed route
-was still running, so run top 39 took views of run quadrant 11's global
-route database (``build/views39e``, the abstract and M6 blockage of run
-quadrant 10, whose pins are the same), with the quadrant's clock and wires
-estimated from placement. In that view no ``hlink_in``, ``vlink_in`` or
+was still running, so run top 39 took Liberty views written from run
+quadrant 11's global route database, with the quadrant's clock and wires
+estimated from placement, and run quadrant 10's abstract and M6 blockage,
+whose pins are the same. In that view no ``hlink_in``, ``vlink_in`` or
 ``wr_group`` pin exceeds 1.08 fF. The top then ran to its first global
-route (commit f9999a3, which also holds the other changes of that commit
-range):
+route (commit f9999a3, with the control pack and clock buffer changes as
+well):
 
 =======================================  ============  ============
 Figure                                   Run top 38    Run top 39
