@@ -122,29 +122,29 @@ Registers
 The ports show the following state. A reset clears every register in the
 table except tile storage and the two output data registers.
 
-====================  ==============================  ==========  ===============================
-Register              Contents                        Reset       Seen at the ports as
-====================  ==============================  ==========  ===============================
-Tile storage          8 tiles of 32 x 32 elements of  kept        read and move-out data
+====================  ==============================  ============  ===============================
+Register              Contents                        Reset         Seen at the ports as
+====================  ==============================  ============  ===============================
+Tile storage          8 tiles of 32 x 32 elements of  kept          read and move-out data
                       32 bits
-Tile shapes           rows and columns (0 to 32) of   32 by 32    0 in inactive read lanes,
-                      each tile                                   inactive elements not written
-Zeroing sequence      busy for 19 cycles after a      idle        all four ready outputs low
+Tile shapes           rows and columns (0 to 32) of   32 by 32      0 in inactive read lanes,
+                      each tile                                     inactive elements not written
+Zeroing sequence      busy for 19 cycles after a      idle          all four ready outputs low
                       zeroing packet
-Move-in station       one move-in command and its     empty       ``s_in_ready`` low while full
+Move-in station       one move-in command and its     empty         ``s_in_ready`` low while full
                       half slice
-Move-out station      one move-out command            empty       ``s_out_cmd_ready`` low while
-                                                                  full
-Station ages          eligible cycles without a       0           one low cycle of ``n_wr_ready``
-                      grant (0 to 7), one per                     or ``n_rd_ready``
+Move-out station      one move-out command            empty         ``s_out_cmd_ready`` low while
+                                                                    full
+Station ages          eligible cycles without a       0             one low cycle of ``n_wr_ready``
+                      grant (0 to 7), one per                       or ``n_rd_ready``
                       station
-Move-out queue        4 entries of 512 bits, the      empty,      ``s_out_valid``,
-                      head one being ``s_out_data``,  head data   ``s_out_data``, move-out
-                      each reserved at its grant      kept        eligibility
-``n_rd_data``         last slice read                 kept        ``n_rd_data``
-Reset pipeline        three stages of ``rst_n``       n/a         ready and valid windows of a
-                                                                  reset
-====================  ==============================  ==========  ===============================
+Move-out queue        4 entries of 512 bits, the      empty,        ``s_out_valid``,
+                      head one being ``s_out_data``,  head data     ``s_out_data``, move-out
+                      each reserved at its grant      not cleared   eligibility
+``n_rd_data``         last slice read                 kept          ``n_rd_data``
+Reset pipeline        three stages of ``rst_n``       n/a           ready and valid windows of a
+                                                                    reset
+====================  ==============================  ============  ===============================
 
 In the RTL the shapes, the zeroing sequence and the ages are in
 ``u_command_arbiter`` (``shape_rows``, ``shape_columns``, ``zero_busy``,
@@ -229,7 +229,9 @@ north write or second packet accepted in ``C``,    cannot occur, because the pac
 or move-in granted in ``C+1``                      the write port for slot ``C``
 north command accepted in ``C+1`` or later, or     new shape, also for a south command
 south command granted in ``C+2`` or later          accepted before the packet
-second packet on ``t`` accepted in ``C+1``         its shape holds from slot ``C+1`` on
+second packet on ``t`` accepted in ``C+1``         the read of slot ``C+1`` uses the first
+                                                   packet's shape, every later slot the
+                                                   second's
 =================================================  =========================================
 
 Zeroing
@@ -299,10 +301,11 @@ move-out reads its half slice and returns 0 in inactive lanes. Move-out data
 leaves in grant order, which is the acceptance order, on ``s_out_valid`` and
 ``s_out_data`` with the usual valid/ready rule: once ``s_out_valid`` is high,
 ``s_out_valid`` and ``s_out_data`` hold until ``s_out_ready`` is high. For a move-out
-granted in cycle ``g``, ``s_out_valid`` rises in cycle ``g+6`` at the
-earliest. The move-out queue has four entries. While ``s_out_valid`` is low,
-``s_out_data`` keeps its last value, except in the two cycles after a reset
-has taken ``s_out_valid`` low (cycles ``n+2`` and ``n+3`` in `Reset`_), in
+granted in cycle ``g``, ``s_out_valid`` rises in cycle ``g+6``, or in the
+cycle after the previous move-out's data is taken if that is later. The
+move-out queue has four entries. While ``s_out_valid`` is low, ``s_out_data``
+keeps its last value, except in the two cycles after a reset has taken
+``s_out_valid`` low (cycles ``n+2`` and ``n+3`` in `Reset`_), in
 which it can take a queued half slice that the reset then discards.
 
 Ordering
@@ -357,8 +360,11 @@ of Insula-TRF is always a reset of its single clock domain.
 * If ``rst_n`` is low at the edge that ends cycle ``n``, every ready output and
   both data valid outputs are low from cycle ``n+2`` on. A read whose data is
   due in cycle ``n+1`` or earlier is returned, and a later one is lost. A write
-  accepted (or a move-in granted as if accepted) in cycle ``n-2`` or earlier
-  reaches the tile. One accepted in cycles ``n-1`` to ``n+1`` may or may not.
+  accepted in cycle ``n-2`` or earlier, or a move-in granted in cycle ``n-1``
+  or earlier, reaches the tile. A write accepted in cycles ``n-1`` to ``n+1``,
+  or a move-in granted in cycles ``n`` to ``n+2``, may or may not. In cycles
+  ``n`` and ``n+1`` the ready outputs still follow the rules of normal
+  operation.
   A zeroing whose packet was accepted in cycle ``n-18`` or earlier completes.
   ``n_rd_data`` keeps its value through the reset.
 * If ``rst_n`` is high at the edge that ends cycle ``n`` after a reset, the
@@ -391,6 +397,8 @@ the coarse rotator and 8 to 23 in the quadrants, four each, from quadrant 0 to
 quadrant 3. The scan registers have only an inverting output, so chain ``c``
 returns ``scan_in[c]`` after as many shift cycles as it has registers, inverted
 when that number is odd. Clock gates pass the clock while ``scan_en`` is high. The tile
-storage is not in the chains. In functional operation ``scan_en`` must be 0.
+storage is not in the chains, but shift can write it, so its contents are
+unknown after ``scan_en`` has been high. In functional operation ``scan_en``
+must be 0.
 ``scan_out`` then carries the last register of each chain and has no defined
 value (it is tied to 0 in the RTL, before the chains are stitched).

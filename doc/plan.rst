@@ -247,7 +247,8 @@ Zeroing
 
 A zeroing packet accepted in cycle ``C`` reaches the arbiter in cycle ``C+1``.
 The address generator then issues the 16 zero writes in consecutive write
-slots, words 0 to 15 of the tile in slots ``C+2`` to ``C+17``, with
+slots, words 0 to 15 of the tile in slots ``C+1`` to ``C+16`` (driven to
+the quadrants in cycles ``C+2`` to ``C+17``, each run there as a write), with
 ``wr_zero`` set. The last one enters the pending-write buffers at the edge that
 ends cycle ``C+19``, so the ports open in cycle ``C+20``, and a read accepted
 then compares in cycle ``C+23``. The Murphi model shows that the last zero
@@ -265,6 +266,11 @@ no port accepts a transfer while any level is in reset. Reset clears valid
 bits, stations, the move-out queue, the arbiter's ages, the zeroing sequence
 and the tile shapes (to 32 by 32). Data registers and tile storage are not
 reset.
+
+In a quadrant the reset acts one edge after its ``rst_n`` pin. A write given
+in cycle ``x`` reaches the macro if ``rst_n`` is first low in cycle ``x+3`` or
+later. A later command may or may not act, and the output registers otherwise
+hold their values.
 
 The minimum reset is four edges: three to reach the partitions through the
 pipeline, and one at which every level is in reset together. No state needs
