@@ -31,15 +31,17 @@ check-hold-buffers:
 		--level trf_coarse_rotator $(PHYSICAL_FINAL_trf_coarse_rotator) $(call physical_logs,trf_coarse_rotator) 1 \
 		--level insula_trf $(PHYSICAL_FINAL_insula_trf) $(call physical_logs,insula_trf) 1
 
-# Static drop at 2 mW per macro
+# Static drop at SS, 0.63 V, with 2 mW per macro
 # Standard cells draw the power of the workload that sign-off simulates,
 # annotated from a simulation of each level's final netlist.
 PHYSICAL_IR = $(PHYSICAL_BUILD)/ir
+PHYSICAL_IR_CORNER = SS
+PHYSICAL_IR_SUPPLY = 0.63
 physical_ir_log = $(PHYSICAL_BUILD)/ir_$(1)/logs/asap7/$(1)/base/ir_drop.log
 physical_ir_saif = $(PHYSICAL_IR)/activity/$(1).saif
 PHYSICAL_IR_RUN = $(ORFS_FLOW) run RUN_SCRIPT=$(CURDIR)/checks/physical/ir_drop.tcl RUN_LOG_NAME_STEM=ir_drop \
 	IR_SOURCES=$(abspath $(PHYSICAL_IR)/sources) IR_OUT=$(abspath $(PHYSICAL_IR)) \
-	IR_SUPPLY=0.7 IR_MACRO_MW=2.0 IR_SAIF_SCOPE=ir_activity_harness/tb/dut/gates
+	IR_CORNER=$(PHYSICAL_IR_CORNER) IR_SUPPLY=$(PHYSICAL_IR_SUPPLY) IR_MACRO_MW=2.0 IR_SAIF_SCOPE=ir_activity_harness/tb/dut/gates
 
 # Simulate each level's workload on its final netlist
 # The top simulates its partitions as their RTL.
@@ -56,9 +58,10 @@ $(eval $(call PHYSICAL_IR_ACTIVITY,trf_quadrant))
 $(eval $(call PHYSICAL_IR_ACTIVITY,trf_coarse_rotator))
 $(eval $(call PHYSICAL_IR_ACTIVITY,insula_trf,--partition-rtl))
 
-$(PHYSICAL_IR)/sources/done: $(PHYSICAL_FINAL_insula_trf) $(PHYSICAL_BUMPS) checks/physical/ir_sources.py
+$(PHYSICAL_IR)/sources/done: $(PHYSICAL_FINAL_insula_trf) $(PHYSICAL_BUMPS) checks/physical/ir_sources.py \
+		checks/physical.mk
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) checks/physical/ir_sources.py $(PHYSICAL_FINAL_insula_trf) $(PHYSICAL_BUMPS) $(@D) --supply 0.7
+	$(PYTHON_EXE) checks/physical/ir_sources.py $(PHYSICAL_FINAL_insula_trf) $(PHYSICAL_BUMPS) $(@D) --supply $(PHYSICAL_IR_SUPPLY)
 	touch $@
 
 # Each level's run, kept only when it finishes
@@ -87,18 +90,21 @@ endef
 check-ir-trf_quadrant:
 	$(call PHYSICAL_IR_CHECK,trf_quadrant)
 	$(PYTHON) checks/physical/ir_drop.py $(call physical_ir_log,trf_quadrant) \
-		$(abspath $(PHYSICAL_FINAL_trf_quadrant)) --limit 1.0
+		$(abspath $(PHYSICAL_FINAL_trf_quadrant)) --limit 1.0 \
+		--corner $(PHYSICAL_IR_CORNER) --supply $(PHYSICAL_IR_SUPPLY)
 
 check-ir-trf_coarse_rotator:
 	$(call PHYSICAL_IR_CHECK,trf_coarse_rotator)
 	$(PYTHON) checks/physical/ir_drop.py $(call physical_ir_log,trf_coarse_rotator) \
-		$(abspath $(PHYSICAL_FINAL_trf_coarse_rotator)) --limit 1.0
+		$(abspath $(PHYSICAL_FINAL_trf_coarse_rotator)) --limit 1.0 \
+		--corner $(PHYSICAL_IR_CORNER) --supply $(PHYSICAL_IR_SUPPLY)
 
 # The top share and the sum through both levels
 check-ir-insula_trf:
 	$(call PHYSICAL_IR_CHECK,insula_trf)
 	$(PYTHON) checks/physical/ir_drop.py $(call physical_ir_log,insula_trf) \
 		$(abspath $(PHYSICAL_FINAL_insula_trf)) --limit 2.0 --sum-limit 3.0 \
+		--corner $(PHYSICAL_IR_CORNER) --supply $(PHYSICAL_IR_SUPPLY) \
 		--partition $(call physical_ir_log,trf_quadrant) $(abspath $(PHYSICAL_FINAL_trf_quadrant)) \
 		--partition $(call physical_ir_log,trf_coarse_rotator) $(abspath $(PHYSICAL_FINAL_trf_coarse_rotator))
 

@@ -48,7 +48,9 @@ lef = "build/insula_trf/views/trf_coarse_rotator.lef"
 gds = "build/trf_coarse_rotator/results/asap7/trf_coarse_rotator/base/6_final.gds"
 lib = { slow = "build/insula_trf/views/trf_coarse_rotator_slow.lib", fast = "build/insula_trf/views/trf_coarse_rotator_fast.lib", typical = "build/insula_trf/views/trf_coarse_rotator_typical.lib" }
 
-# Bump points on the M9 straps, as flow/insula_trf/post_pdn.tcl writes them for this floorplan
+# Static drop at the slow corner, from bump points on the M9 straps
+# The points are those that flow/insula_trf/post_pdn.tcl writes for this floorplan.
 [power]
+corner = "SS"
 sources.VDD = [["M9", 28.383, 26.783], ["M9", 28.383, 76.783], ["M9", 28.383, 126.783], ["M9", 28.383, 176.783], ["M9", 28.383, 226.783], ["M9", 78.383, 26.783], ["M9", 78.383, 76.783], ["M9", 78.383, 126.783], ["M9", 78.383, 176.783], ["M9", 78.383, 226.783], ["M9", 128.383, 26.783], ["M9", 128.383, 76.783], ["M9", 128.383, 126.783], ["M9", 128.383, 176.783], ["M9", 128.383, 226.783], ["M9", 178.383, 26.783], ["M9", 178.383, 76.783], ["M9", 178.383, 126.783], ["M9", 178.383, 176.783], ["M9", 178.383, 226.783], ["M9", 228.383, 26.783], ["M9", 228.383, 76.783], ["M9", 228.383, 126.783], ["M9", 228.383, 176.783], ["M9", 228.383, 226.783]]
 sources.VSS = [["M9", 25.183, 26.783], ["M9", 25.183, 76.783], ["M9", 25.183, 126.783], ["M9", 25.183, 176.783], ["M9", 25.183, 226.783], ["M9", 75.183, 26.783], ["M9", 75.183, 76.783], ["M9", 75.183, 126.783], ["M9", 75.183, 176.783], ["M9", 75.183, 226.783], ["M9", 125.183, 26.783], ["M9", 125.183, 76.783], ["M9", 125.183, 126.783], ["M9", 125.183, 176.783], ["M9", 125.183, 226.783], ["M9", 175.183, 26.783], ["M9", 175.183, 76.783], ["M9", 175.183, 126.783], ["M9", 175.183, 176.783], ["M9", 175.183, 226.783], ["M9", 225.183, 26.783], ["M9", 225.183, 76.783], ["M9", 225.183, 126.783], ["M9", 225.183, 176.783], ["M9", 225.183, 226.783]]

@@ -7,6 +7,10 @@ synth = "build/trf_coarse_rotator/results/asap7/trf_coarse_rotator/base/1_2_yosy
 odb = "build/trf_coarse_rotator/results/asap7/trf_coarse_rotator/base/6_final.odb"
 gds = "build/trf_coarse_rotator/results/asap7/trf_coarse_rotator/base/6_final.gds"
 
+# Static drop at the slow corner, as the specification judges it
+[power]
+corner = "SS"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]

@@ -7,6 +7,10 @@ synth = "build/trf_quadrant/results/asap7/trf_quadrant/base/1_2_yosys.v"
 odb = "build/trf_quadrant/results/asap7/trf_quadrant/base/6_final.odb"
 gds = "build/trf_quadrant/results/asap7/trf_quadrant/base/6_final.gds"
 
+# Static drop at the slow corner, as the specification judges it
+[power]
+corner = "SS"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]

@@ -20,9 +20,9 @@ ROTATOR = "build/trf_coarse_rotator/results/asap7/trf_coarse_rotator/base/6_fina
 TOP = "build/insula_trf/results/asap7/insula_trf/base/6_final"
 
 VOLTAGES = """Instance,Terminal,Layer,X location,Y location,Voltage
-hold12,VDD,M1,30.0000,80.5000,0.694800
-u_logic3,VDD,M1,12.0000,20.2500,0.697100
-g_bank\\[2\\].u_bank.u_write_register,VDD,M1,44.2000,61.0200,0.695900
+hold12,VDD,M1,30.0000,80.5000,0.625320
+u_logic3,VDD,M1,12.0000,20.2500,0.627390
+g_bank\\[2\\].u_bank.u_write_register,VDD,M1,44.2000,61.0200,0.626310
 """
 
 
@@ -35,8 +35,10 @@ def write_hold_logs(folder):
     return str(folder)
 
 
-def header(level, stem, cells_mw, macros, total_mw, partitions=(), annotated=(75272, 75272), landings=980):
+def header(level, stem, cells_mw, macros, total_mw, partitions=(), annotated=(75272, 75272), landings=980,
+           corner=("SS", "0.63")):
     lines = [f"ir: level {level}, database {stem}.odb",
+             f"ir: corner {corner[0]} at {corner[1]} V",
              f"ir: parasitics from {stem}.spef",
              f"ir: activity from build/checks_physical/ir/activity/{level}.saif, "
              f"{annotated[0]} of {annotated[1]} pins annotated",
@@ -48,9 +50,9 @@ def header(level, stem, cells_mw, macros, total_mw, partitions=(), annotated=(75
     return lines
 
 
-def solve(net, feed, power, worst_voltage, average_drop, worst_drop, percent, voltages=None):
+def solve(net, feed, power, worst_voltage, average_drop, worst_drop, percent, voltages=None, supply="6.30e-01"):
     """One rail and feed as the solver reports it."""
-    supply = "7.00e-01" if net == "VDD" else "0.00e+00"
+    supply = supply if net == "VDD" else "0.00e+00"
     first = f"ir: solve {net} fed as {feed}" + (f", voltages in {voltages}" if voltages else "")
     return [first,
             f"[INFO PSM-0040] All shapes on net {net} are connected.",
@@ -67,13 +69,14 @@ def solve(net, feed, power, worst_voltage, average_drop, worst_drop, percent, vo
             "######################################"]
 
 
-def quadrant_log(second_vdd, power="2.80e-02", voltages=None, finished=True, annotated=(75272, 75272)):
-    lines = header("trf_quadrant", QUADRANT, 12.0, 8, 28.0, annotated=annotated)
-    lines += solve("VDD", "u_quadrant0", power, "6.95e-01", "1.22e-03", "4.90e-03", "0.70")
-    lines += solve("VDD", "u_quadrant2", power, *second_vdd, voltages=voltages)
+def quadrant_log(second_vdd, power="2.80e-02", voltages=None, finished=True, annotated=(75272, 75272),
+                 corner=("SS", "0.63"), supply="6.30e-01"):
+    lines = header("trf_quadrant", QUADRANT, 12.0, 8, 28.0, annotated=annotated, corner=corner)
+    lines += solve("VDD", "u_quadrant0", power, "6.26e-01", "1.10e-03", "4.41e-03", "0.70", supply=supply)
+    lines += solve("VDD", "u_quadrant2", power, *second_vdd, voltages=voltages, supply=supply)
     if finished:
-        lines += solve("VSS", "u_quadrant0", power, "4.20e-03", "1.05e-03", "4.20e-03", "0.60")
-        lines += solve("VSS", "u_quadrant2", power, "4.50e-03", "1.12e-03", "4.50e-03", "0.64")
+        lines += solve("VSS", "u_quadrant0", power, "3.78e-03", "9.45e-04", "3.78e-03", "0.60")
+        lines += solve("VSS", "u_quadrant2", power, "4.05e-03", "1.01e-03", "4.05e-03", "0.64")
     lines.append("ir: macro Liberty power 5.512 mW at 1 GHz")
     if finished:
         lines.append("ir: done")
@@ -82,12 +85,12 @@ def quadrant_log(second_vdd, power="2.80e-02", voltages=None, finished=True, ann
 
 TOP_PARTITIONS = [("u_coarse_rotator", "trf_coarse_rotator", 10.0)] + \
     [(f"u_quadrant{number}", "trf_quadrant", 28.0) for number in range(4)]
-TOP_VSS = ("VSS", "insula_trf", "1.38e-01", "9.10e-03", "2.28e-03", "9.10e-03", "1.30")
+TOP_VSS = ("VSS", "insula_trf", "1.38e-01", "8.19e-03", "2.05e-03", "8.19e-03", "1.30")
 
 
 def ir_lines(name, voltages):
-    within = ("6.95e-01", "1.30e-03", "5.20e-03", "0.74")
-    over = ("6.92e-01", "2.10e-03", "8.40e-03", "1.20")
+    within = ("6.25e-01", "1.17e-03", "4.68e-03", "0.74")
+    over = ("6.22e-01", "1.89e-03", "7.56e-03", "1.20")
     if name == "quadrant":
         return quadrant_log(within, voltages=voltages)
     if name == "quadrant_over":
@@ -96,18 +99,22 @@ def ir_lines(name, voltages):
         return quadrant_log(within, power="5.62e-02")
     if name == "quadrant_unfinished":
         return quadrant_log(within, finished=False)
+    if name == "quadrant_typical":
+        return quadrant_log(within, corner=("TT", "0.7"), supply="7.00e-01")
+    if name == "quadrant_unlabelled":
+        return [line for line in quadrant_log(within) if not line.startswith("ir: corner")]
     if name == "quadrant_sparse":
         return quadrant_log(within, annotated=(30825, 75272))
     if name == "quadrant_no_activity":
         return [line for line in quadrant_log(within) if not line.startswith("ir: activity")]
     if name == "rotator":
         return header("trf_coarse_rotator", ROTATOR, 10.0, 0, 10.0) \
-            + solve("VDD", "u_coarse_rotator", "1.00e-02", "6.97e-01", "8.75e-04", "3.50e-03", "0.50") \
-            + solve("VSS", "u_coarse_rotator", "1.00e-02", "3.80e-03", "9.50e-04", "3.80e-03", "0.54") \
+            + solve("VDD", "u_coarse_rotator", "1.00e-02", "6.27e-01", "7.88e-04", "3.15e-03", "0.50") \
+            + solve("VSS", "u_coarse_rotator", "1.00e-02", "3.42e-03", "8.55e-04", "3.42e-03", "0.54") \
             + ["ir: done"]
     lines = header("insula_trf", TOP, 16.0, 0, 138.0, TOP_PARTITIONS, landings=0 if name == "top_whole_pins" else 980)
     if name in ("top", "top_whole_pins"):
-        lines += solve("VDD", "insula_trf", "1.38e-01", "6.87e-01", "3.32e-03", "1.33e-02", "1.90")
+        lines += solve("VDD", "insula_trf", "1.38e-01", "6.18e-01", "2.99e-03", "1.197e-02", "1.90")
     elif name == "top_floating":
         lines += ["ir: solve VDD fed as insula_trf",
                   "[WARNING PSM-0038] Unconnected shape on net VDD at (10.476um, 136.881um) - "

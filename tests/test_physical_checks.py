@@ -182,10 +182,10 @@ class IrSourceTests(PhysicalCase):
         print("ir sources: via stacks over a mirrored quadrant", flush=True)
         out = os.path.join(self.folder, "sources")
         code, output = run("ir_sources.py", self.database("physical_feeds"),
-                           case("physical_bumps.toml"), out)
+                           case("physical_bumps.toml"), out, "--supply", "0.63")
         self.assertEqual(code, 0, output)
         with open(os.path.join(out, "trf_quadrant.u_quadrant2.VDD.vsrc")) as handle:
-            self.assertEqual(handle.read(), "35.0000,10.2000,0.0540,0.7\n")
+            self.assertEqual(handle.read(), "35.0000,10.2000,0.0540,0.63\n")
         with open(os.path.join(out, "trf_coarse_rotator.u_coarse_rotator.VSS.vsrc")) as handle:
             self.assertEqual(handle.read(), "25.0000,6.2000,0.0540,0.0\n")
         with open(os.path.join(out, "insula_trf.VSS.vsrc")) as handle:
@@ -194,7 +194,8 @@ class IrSourceTests(PhysicalCase):
     def test_missing_ground_bumps(self):
         print("ir sources: no VSS bumps", flush=True)
         code, output = run("ir_sources.py", self.database("physical_feeds"),
-                           case("physical_bumps_no_vss.toml"), os.path.join(self.folder, "sources"))
+                           case("physical_bumps_no_vss.toml"), os.path.join(self.folder, "sources"),
+                           "--supply", "0.63")
         self.assertNotEqual(code, 0, output)
         self.assertIn("FAIL no VSS bumps", output)
 
@@ -260,6 +261,9 @@ endmodule
         self.assertIn("CHECK ir_activity FAIL (could not run:", outcome[1])
 
 
+AT_SS = ("--corner", "SS", "--supply", "0.63")
+
+
 class IrDropTests(unittest.TestCase):
 
     @classmethod
@@ -275,7 +279,7 @@ class IrDropTests(unittest.TestCase):
 
     def test_partition_within_share(self):
         print("ir drop: quadrant at 0.74%", flush=True)
-        outcome = run("ir_drop.py", self.log("quadrant"), database("trf_quadrant"), "--limit", "1.0")
+        outcome = run("ir_drop.py", self.log("quadrant"), database("trf_quadrant"), *AT_SS, "--limit", "1.0")
         self.assertEqual(outcome[0], 0, outcome[1])
         self.assertIn("CHECK ir_drop_trf_quadrant_VDD PASS (0.743% vs 1.0%)", outcome[1])
         self.assertIn("FIGURE macro_power_liberty_mw 5.512", outcome[1])
@@ -283,27 +287,27 @@ class IrDropTests(unittest.TestCase):
 
     def test_partition_over_share(self):
         print("ir drop: quadrant at 1.2%", flush=True)
-        outcome = run("ir_drop.py", self.log("quadrant_over"), database("trf_quadrant"), "--limit", "1.0")
+        outcome = run("ir_drop.py", self.log("quadrant_over"), database("trf_quadrant"), *AT_SS, "--limit", "1.0")
         self.assertEqual(outcome[0], 1, outcome[1])
         self.assertIn("CHECK ir_drop_trf_quadrant_VDD FAIL (1.200% vs 1.0%)", outcome[1])
 
     def test_unfinished_run(self):
         print("ir drop: run cut short", flush=True)
-        outcome = run("ir_drop.py", self.log("quadrant_unfinished"), database("trf_quadrant"),
+        outcome = run("ir_drop.py", self.log("quadrant_unfinished"), database("trf_quadrant"), *AT_SS,
                       "--limit", "1.0")
         self.assertEqual(outcome[0], 1, outcome[1])
         self.assertIn("did not finish", outcome[1])
 
     def test_override_not_applied(self):
         print("ir drop: solver saw the Liberty macro power", flush=True)
-        outcome = run("ir_drop.py", self.log("quadrant_override"), database("trf_quadrant"),
+        outcome = run("ir_drop.py", self.log("quadrant_override"), database("trf_quadrant"), *AT_SS,
                       "--limit", "1.0")
         self.assertEqual(outcome[0], 1, outcome[1])
         self.assertIn("CHECK ir_power_trf_quadrant FAIL (56.200 mW vs 28.000 mW)", outcome[1])
 
     def test_top_and_sum(self):
         print("ir drop: top at 1.9%, sum with the quadrant", flush=True)
-        outcome = run("ir_drop.py", self.log("top"), database("insula_trf"), "--limit", "2.0",
+        outcome = run("ir_drop.py", self.log("top"), database("insula_trf"), *AT_SS, "--limit", "2.0",
                       "--partition", self.log("quadrant"), database("trf_quadrant"),
                       "--partition", self.log("rotator"), database("trf_coarse_rotator"))
         self.assertEqual(outcome[0], 0, outcome[1])
@@ -311,7 +315,7 @@ class IrDropTests(unittest.TestCase):
 
     def test_sum_over_limit(self):
         print("ir drop: top at 1.9% over a quadrant at 1.2%", flush=True)
-        outcome = run("ir_drop.py", self.log("top"), database("insula_trf"), "--limit", "2.0",
+        outcome = run("ir_drop.py", self.log("top"), database("insula_trf"), *AT_SS, "--limit", "2.0",
                       "--partition", self.log("quadrant_over"), database("trf_quadrant"),
                       "--partition", self.log("rotator"), database("trf_coarse_rotator"))
         self.assertEqual(outcome[0], 1, outcome[1])
@@ -320,7 +324,7 @@ class IrDropTests(unittest.TestCase):
 
     def test_unsolved_rail(self):
         print("ir drop: top VDD grid not connected", flush=True)
-        outcome = run("ir_drop.py", self.log("top_floating"), database("insula_trf"), "--limit", "2.0",
+        outcome = run("ir_drop.py", self.log("top_floating"), database("insula_trf"), *AT_SS, "--limit", "2.0",
                       "--partition", self.log("quadrant"), database("trf_quadrant"),
                       "--partition", self.log("rotator"), database("trf_coarse_rotator"))
         self.assertEqual(outcome[0], 1, outcome[1])
@@ -330,7 +334,7 @@ class IrDropTests(unittest.TestCase):
 
     def test_partitions_on_whole_pins(self):
         print("ir drop: top drew the partitions' current from their whole pins", flush=True)
-        outcome = run("ir_drop.py", self.log("top_whole_pins"), database("insula_trf"), "--limit", "2.0",
+        outcome = run("ir_drop.py", self.log("top_whole_pins"), database("insula_trf"), *AT_SS, "--limit", "2.0",
                       "--partition", self.log("quadrant"), database("trf_quadrant"),
                       "--partition", self.log("rotator"), database("trf_coarse_rotator"))
         self.assertEqual(outcome[0], 1, outcome[1])
@@ -339,27 +343,42 @@ class IrDropTests(unittest.TestCase):
 
     def test_sparse_activity(self):
         print("ir drop: workload activity on 41% of the pins", flush=True)
-        outcome = run("ir_drop.py", self.log("quadrant_sparse"), database("trf_quadrant"), "--limit", "1.0")
+        outcome = run("ir_drop.py", self.log("quadrant_sparse"), database("trf_quadrant"), *AT_SS, "--limit", "1.0")
         self.assertEqual(outcome[0], 1, outcome[1])
         self.assertIn("CHECK ir_activity_trf_quadrant FAIL (41.0% of 75272 pins annotated vs 95.0%)", outcome[1])
         self.assertIn("CHECK ir_drop_trf_quadrant_VDD PASS (0.743% vs 1.0%)", outcome[1])
 
     def test_no_activity_file(self):
         print("ir drop: run without the workload's activity", flush=True)
-        outcome = run("ir_drop.py", self.log("quadrant_no_activity"), database("trf_quadrant"), "--limit", "1.0")
+        outcome = run("ir_drop.py", self.log("quadrant_no_activity"), database("trf_quadrant"), *AT_SS,
+                      "--limit", "1.0")
         self.assertEqual(outcome[0], 1, outcome[1])
         self.assertIn("no 'activity' line", outcome[1])
 
     def test_log_of_another_database(self):
         print("ir drop: log left from a run on another database", flush=True)
         outcome = run("ir_drop.py", self.log("quadrant"),
-                      "build/trf_quadrant/results/asap7/trf_quadrant/base/5_route.odb", "--limit", "1.0")
+                      "build/trf_quadrant/results/asap7/trf_quadrant/base/5_route.odb", *AT_SS, "--limit", "1.0")
         self.assertEqual(outcome[0], 1, outcome[1])
         self.assertIn("is a run on build/trf_quadrant/results/asap7/trf_quadrant/base/6_final.odb", outcome[1])
 
+    def test_typical_corner(self):
+        print("ir drop: quadrant solved at TT, 0.7 V", flush=True)
+        outcome = run("ir_drop.py", self.log("quadrant_typical"), database("trf_quadrant"), *AT_SS, "--limit", "1.0")
+        self.assertEqual(outcome[0], 1, outcome[1])
+        self.assertIn("CHECK ir_corner_trf_quadrant FAIL (TT at 0.7 V, solved at 0.7 V vs SS at 0.63 V)", outcome[1])
+
+    def test_corner_not_stated(self):
+        print("ir drop: log without its corner", flush=True)
+        outcome = run("ir_drop.py", self.log("quadrant_unlabelled"), database("trf_quadrant"), *AT_SS,
+                      "--limit", "1.0")
+        self.assertEqual(outcome[0], 1, outcome[1])
+        self.assertIn("no 'corner' line", outcome[1])
+
     def test_missing_log(self):
         print("ir drop: no log", flush=True)
-        outcome = run("ir_drop.py", os.path.join(self.folder, "ir_missing.log"), database("trf_quadrant"), "--limit", "1.0")
+        outcome = run("ir_drop.py", os.path.join(self.folder, "ir_missing.log"), database("trf_quadrant"), *AT_SS,
+                      "--limit", "1.0")
         self.assertEqual(outcome[0], 1, outcome[1])
         self.assertIn("CHECK ir_drop FAIL (unread", outcome[1])
 

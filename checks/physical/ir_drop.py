@@ -7,6 +7,7 @@ import re
 import sys
 
 LEVEL = re.compile(r"^ir: level (\S+), database (\S+)")
+CORNER = re.compile(r"^ir: corner (\S+) at ([0-9.]+) V")
 CELLS = re.compile(r"^ir: standard cells ([0-9.]+) mW at the workload's activity")
 ACTIVITY = re.compile(r"^ir: activity from (\S+), ([0-9]+) of ([0-9]+) pins annotated")
 TOTAL = re.compile(r"^ir: ([0-9]+) macros at ([0-9.]+) mW, level total ([0-9.]+) mW")
@@ -17,6 +18,7 @@ LANDINGS = re.compile(r"^ir: partition pins cut to ([0-9]+) stack landings")
 LIBERTY = re.compile(r"^ir: macro Liberty power ([0-9.]+) mW")
 POWER = re.compile(r"^Total power\s*:\s*([0-9.eE+-]+) W")
 DROP = re.compile(r"^Worstcase IR drop\s*:\s*([0-9.eE+-]+) V")
+SUPPLY = re.compile(r"^Supply voltage\s*:\s*([0-9.eE+-]+) V")
 RAILS = ("VDD", "VSS")
 
 
@@ -28,8 +30,8 @@ def read_log(path, database):
     """Figures of one level's run: level, powers and the worst drop of each rail and feed."""
     if not os.path.isfile(path):
         raise Unread(f"no log at {path}")
-    run = {"drops": {}, "solve_power": {}, "unsolved": {}, "voltages": {}, "liberty_mw": None, "done": False,
-           "partitions": 0, "landings": 0}
+    run = {"drops": {}, "solve_power": {}, "solve_supply": {}, "unsolved": {}, "voltages": {}, "liberty_mw": None,
+           "done": False, "partitions": 0, "landings": 0}
     solve = None
     with open(path, errors="replace") as handle:
         for line in handle:
@@ -37,6 +39,9 @@ def read_log(path, database):
             if match := LEVEL.match(line):
                 run["level"] = match.group(1)
                 run["database"] = match.group(2)
+            elif match := CORNER.match(line):
+                run["corner"] = match.group(1)
+                run["supply"] = float(match.group(2))
             elif match := CELLS.match(line):
                 run["cell_mw"] = float(match.group(1))
             elif match := ACTIVITY.match(line):
@@ -59,6 +64,8 @@ def read_log(path, database):
                 run["landings"] = int(match.group(1))
             elif match := LIBERTY.match(line):
                 run["liberty_mw"] = float(match.group(1))
+            elif solve and (match := SUPPLY.match(line)):
+                run["solve_supply"][solve] = float(match.group(1))
             elif solve and (match := POWER.match(line)):
                 run["solve_power"][solve] = float(match.group(1)) * 1e3
             elif solve and (match := DROP.match(line)):
@@ -66,7 +73,7 @@ def read_log(path, database):
                 solve = None
             elif line == "ir: done":
                 run["done"] = True
-    for key in ("level", "activity", "cell_mw", "total_mw"):
+    for key in ("level", "corner", "activity", "cell_mw", "total_mw"):
         if key not in run:
             raise Unread(f"no '{key}' line in {path}")
     if not run["done"]:
@@ -112,7 +119,8 @@ def main():
     parser.add_argument("--partition", nargs=2, action="append", default=[], metavar=("LOG", "DATABASE"),
                         help="log of a partition below this level and its database")
     parser.add_argument("--sum-limit", type=float, default=3.0, help="limit of the summed drop, in percent")
-    parser.add_argument("--supply", type=float, default=0.7, help="supply in volts")
+    parser.add_argument("--corner", required=True, help="corner that the specification judges the drop at")
+    parser.add_argument("--supply", type=float, required=True, help="supply of that corner in volts")
     parser.add_argument("--min-annotated", type=float, default=95.0,
                         help="share of pins that the workload's activity must reach, in percent")
     arguments = parser.parse_args()
@@ -130,6 +138,18 @@ def main():
     print(f"ir_drop: {level}: standard cells {run['cell_mw']:.3f} mW at the activity of {run['activity']}, "
           f"{run['macros']} macros, {run['total_mw']:.3f} mW in all")
     print(f"FIGURE ir_power_mw_{level} {run['total_mw']:.3f}")
+
+    # Check that every level was solved at the judged corner and supply
+    for checked in [run, *partitions]:
+        supplies = [checked["solve_supply"].get(solve) for solve in checked["drops"] if solve[0] == "VDD"]
+        passed = (checked["corner"] == arguments.corner and abs(checked["supply"] - arguments.supply) < 1e-6
+                  and all(volts is not None and abs(volts - arguments.supply) < 1e-6 for volts in supplies))
+        failed |= not passed
+        solved = ", ".join(sorted({"no supply line" if volts is None else f"{volts:g} V" for volts in supplies}))
+        solved = solved or "no VDD solve"
+        print(f"CHECK ir_corner_{checked['level']} {'PASS' if passed else 'FAIL'} "
+              f"({checked['corner']} at {checked['supply']:g} V, solved at {solved} "
+              f"vs {arguments.corner} at {arguments.supply:g} V)")
 
     # Check that the workload covers the netlist
     # Pins that the simulation missed would take the default toggle rate.

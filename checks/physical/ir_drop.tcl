@@ -3,6 +3,7 @@
 set level $::env(IR_LEVEL)
 set sources_dir $::env(IR_SOURCES)
 set out_dir $::env(IR_OUT)
+set corner $::env(IR_CORNER)
 set supply $::env(IR_SUPPLY)
 set macro_mw $::env(IR_MACRO_MW)
 set saif $::env(IR_SAIF)
@@ -16,9 +17,15 @@ puts "ir: level $level, database $::env(IR_ODB)"
 # instance instead of replacing it, so the macros stay without a Liberty view
 # until the grid is solved.
 source $::env(PLATFORM_TCL)
-foreach library $::env(TC_NLDM_LIB_FILES) {
+set corner_libs [dict create SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES]
+if {![dict exists $corner_libs $corner]} {
+    error "ir: unknown corner $corner"
+}
+foreach library $::env([dict get $corner_libs $corner]) {
     read_liberty $library
 }
+puts "ir: corner $corner at $supply V"
+
 read_db $::env(IR_ODB)
 read_sdc $::env(IR_SDC)
 

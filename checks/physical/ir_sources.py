@@ -90,7 +90,7 @@ def main():
     parser.add_argument("top_odb", help="top database with its power grid")
     parser.add_argument("bumps", help="bump points written by the top floorplan (TOML)")
     parser.add_argument("out", help="folder for the source files")
-    parser.add_argument("--supply", type=float, default=0.7, help="supply in volts")
+    parser.add_argument("--supply", type=float, required=True, help="supply of the judged corner in volts")
     arguments = parser.parse_args()
 
     for path in (arguments.top_odb, arguments.bumps):
