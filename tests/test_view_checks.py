@@ -1,0 +1,282 @@
+#!/usr/bin/env python3
+# View timing check tests
+
+import csv
+import os
+import re
+import subprocess
+import sys
+import tempfile
+import unittest
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+CHECK = ROOT / "checks" / "views" / "view_timing.py"
+sys.path.insert(0, str(CHECK.parent))
+
+import view_timing  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+NETLIST = CASES / "view_design.v"
+SPEF = CASES / "view_design.spef"
+SDC = CASES / "view_design.sdc"
+LIBRARY_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lib" / "NLDM"
+LIBERTY = [LIBRARY_DIR / "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz",
+           LIBRARY_DIR / "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"]
+CLASSES = ["--class", "input:data:din", "--class", "output:result:dout"]
+
+# The plain view, as write_timing_model gives it from the netlist session
+MODEL_SCRIPT = """foreach liberty $::env(MODEL_LIBERTY) { read_liberty $liberty }
+read_verilog $::env(MODEL_NETLIST)
+link_design view_design
+read_spef $::env(MODEL_SPEF)
+set ::env(TIMING_MODEL_SDC) 1
+read_sdc $::env(MODEL_SDC)
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+write_timing_model -library_name view_design_SS -cell_name view_design $::env(MODEL_OUT)
+"""
+
+# A spare input pin that the netlist does not have
+SPARE_PIN = """    pin("spare") {
+      direction : input;
+      capacitance : 1.0;
+    }
+"""
+
+
+def run_check(folder, name, view, extra=(), spef=SPEF):
+    """Run the whole check, both sta sessions, and gather its verdicts and items."""
+    out = folder / name
+    command = [sys.executable, str(CHECK), "--level", "view_design", "--corner", "SS",
+               "--view", str(view), "--netlist", str(NETLIST), "--spef", str(spef), "--sdc", str(SDC),
+               "--out", str(out), "--liberty", *map(str, LIBERTY), "--threads", "1", "--timeout", "120",
+               *CLASSES, *extra]
+    result = subprocess.run(command, capture_output=True, text=True)
+    checks = {}
+    for line in result.stdout.splitlines():
+        match = re.match(r"^CHECK (\S+) (PASS|FAIL) \((.*)\)$", line)
+        if match:
+            checks[match[1]] = (match[2], match[3])
+    items = {}
+    tsv = out / "view_design_SS_items.tsv"
+    if tsv.is_file():
+        with open(tsv, newline="") as table:
+            for row in csv.DictReader(table, delimiter="\t"):
+                items[(row["port"], row["edge"], row["figure"])] = row
+    return result, checks, items
+
+
+def number(text):
+    return float(text)
+
+
+def netlist_view(plain, items, slews, limit):
+    """The plain view with its checks replaced by the netlist's own figures, and an input slew limit."""
+    index = ", ".join(f"{slew:.1f}" for slew in slews)
+    template = ("  lu_table_template(netlist_slews) {\n    variable_1 : constrained_pin_transition;\n"
+                f"    index_1(\"{index}\");\n  }}\n")
+    text = plain.replace("  lu_table_template(template_1) {", template + "  lu_table_template(template_1) {", 1)
+    lines = []
+    pin = check = None
+    values_next = False
+    for line in text.split("\n"):
+        match = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if match:
+            pin, check = match[1], None
+        match = re.search(r"timing_type : (setup|hold)_rising;", line)
+        if match:
+            check = match[1]
+        if pin and pin.startswith("din") and re.match(r"\s*direction : input;", line):
+            lines += [line, f"      max_transition : {limit:.1f};"]
+            continue
+        match = re.match(r"^(\s*)(rise|fall)_constraint\(scalar\) \{$", line)
+        if match and check:
+            figures = [number(items[(pin, match[2], f"{check}_{slew:g}ps")]["netlist"]) for slew in slews]
+            lines.append(f"{match[1]}{match[2]}_constraint(netlist_slews) {{")
+            lines.append(f"{match[1]}  index_1(\"{index}\");")
+            lines.append(f"{match[1]}  values(\"{', '.join(f'{value:.3f}' for value in figures)}\");")
+            values_next = True
+            continue
+        if values_next and re.match(r"^\s*values\(", line):
+            values_next = False
+            continue
+        lines.append(line)
+    return "\n".join(lines)
+
+
+def kinder_output(text, pin, shift):
+    """A view whose clock-to-output delays at one pin are shift ps shorter."""
+    start = text.index(f'pin("{pin}")')
+    end = text.index("pin(", start + 1) if "pin(" in text[start + 1:] else len(text)
+    block = text[start:end]
+    edited = re.sub(r'(cell_(?:rise|fall)\(template_1\) \{\n\s*index_1\("[^"]*"\);\n\s*values\(")([^"]*)',
+                    lambda match: match[1] + ",".join(f"{float(value) - shift:.5f}" for value in match[2].split(",")),
+                    block)
+    assert edited != block, f"no clock-to-output arc at {pin}"
+    return text[:start] + edited + text[end:]
+
+
+class SmallDesign:
+    """The plain view of the small design and one run of the check on each variant."""
+
+    folder = None
+
+    @classmethod
+    def build(cls):
+        if cls.folder is not None:
+            return
+        cls.temporary = tempfile.TemporaryDirectory()
+        cls.folder = folder = Path(cls.temporary.name)
+
+        print("view test: writing the plain view with write_timing_model", flush=True)
+        script = folder / "model.tcl"
+        script.write_text(MODEL_SCRIPT)
+        cls.plain = folder / "view_design_SS.lib"
+        variables = dict(os.environ, MODEL_LIBERTY=" ".join(map(str, LIBERTY)), MODEL_NETLIST=str(NETLIST),
+                         MODEL_SPEF=str(SPEF), MODEL_SDC=str(SDC), MODEL_OUT=str(cls.plain))
+        subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(script)], env=variables,
+                       capture_output=True, text=True, timeout=120)
+        assert cls.plain.is_file(), "write_timing_model wrote no view"
+
+        print("view test: plain view", flush=True)
+        cls.plain_run = run_check(folder, "plain", cls.plain)
+
+        print("view test: view with the netlist's own figures", flush=True)
+        slews = list(view_timing.DEFAULT_SLEWS)
+        cls.matched = folder / "matched_SS.lib"
+        cls.matched.write_text(netlist_view(cls.plain.read_text(), cls.plain_run[2], slews, 320.0))
+        cls.matched_run = run_check(folder, "matched", cls.matched, ("--class", "input:spare:spare*:optional"))
+
+        print("view test: view with one output 20 ps early", flush=True)
+        kinder = folder / "kinder_SS.lib"
+        kinder.write_text(kinder_output(cls.matched.read_text(), "dout[1]", 20.0))
+        cls.kinder_run = run_check(folder, "kinder", kinder)
+
+        print("view test: view with a pin that the netlist lacks", flush=True)
+        spare = folder / "spare_SS.lib"
+        text = cls.matched.read_text()
+        spare.write_text(text.replace('    pin("clk") {', SPARE_PIN + '    pin("clk") {', 1))
+        cls.spare_run = run_check(folder, "spare", spare)
+
+        print("view test: missing view", flush=True)
+        cls.missing_run = run_check(folder, "missing", folder / "absent_SS.lib")
+
+        print("view test: SPEF without the net of one input buffer", flush=True)
+        lost_net = folder / "lost_net.spef"
+        text, count = re.subn(r"^\*D_NET data1 .*?^\*END\n", "", SPEF.read_text(), flags=re.MULTILINE | re.DOTALL)
+        assert count == 1, "no net data1 in the SPEF"
+        lost_net.write_text(text)
+        cls.lost_net_run = run_check(folder, "lost_net", cls.matched, spef=lost_net)
+
+        print("view test: sta that stops at once, and one that runs out of time", flush=True)
+        cls.stopped_run = run_check(folder, "stopped", cls.matched, ("--sta", "false"))
+        cls.late_run = run_check(folder, "late", cls.matched, ("--timeout", "0"))
+
+
+class ViewCheckTest(unittest.TestCase):
+    """The check on plain, matched and edited views of the small design."""
+
+    @classmethod
+    def setUpClass(cls):
+        SmallDesign.build()
+
+    def test_plain_view_fails_at_large_input_slew(self):
+        result, checks, items = SmallDesign.plain_run
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertEqual(checks["view_view_design_SS_data"][0], "FAIL")
+        for edge in ("rise", "fall"):
+            row = items[("din[0]", edge, "setup_541ps")]
+            self.assertGreater(number(row["difference"]), 50.0, row)
+        self.assertEqual(items[("din[0]", "-", "slew_limit")]["view"], "none")
+
+    def test_matched_view_passes(self):
+        result, checks, items = SmallDesign.matched_run
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertTrue(all(verdict == "PASS" for verdict, _ in checks.values()), checks)
+        self.assertIn("view_view_design_SS_spare", checks)
+        self.assertIn("view_kinder_ps_view_design_SS_data", result.stdout)
+        figures = [row["figure"] for row in items.values()]
+        for figure in ("setup_0ps", "hold_250ps", "setup_541ps", "slew_limit", "latest"):
+            self.assertIn(figure, figures)
+
+    def test_kinder_output_fails(self):
+        result, checks, items = SmallDesign.kinder_run
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertEqual(checks["view_view_design_SS_data"][0], "PASS")
+        verdict, detail = checks["view_view_design_SS_result"]
+        self.assertEqual(verdict, "FAIL")
+        self.assertTrue(detail.startswith("dout[1] latest"), detail)
+        self.assertGreater(number(items[("dout[1]", "rise", "latest")]["difference"]), 18.0)
+        self.assertLess(number(items[("dout[0]", "rise", "latest")]["difference"]), 2.0)
+
+    def test_pin_missing_from_netlist_fails(self):
+        result, checks, _ = SmallDesign.spare_run
+        self.assertEqual(result.returncode, 1, result.stdout)
+        verdict, detail = checks["view_view_design_SS_ports"]
+        self.assertEqual(verdict, "FAIL")
+        self.assertIn("spare", detail)
+
+    def test_missing_view_fails(self):
+        result, checks, _ = SmallDesign.missing_run
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertEqual(checks["view_view_design_SS_run"][0], "FAIL")
+        self.assertIn("missing", checks["view_view_design_SS_run"][1])
+        self.assertEqual(checks["view_view_design_SS_data"][0], "FAIL")
+        self.assertEqual(checks["view_view_design_SS_result"][0], "FAIL")
+
+    def test_unannotated_net_fails(self):
+        result, checks, _ = SmallDesign.lost_net_run
+        self.assertEqual(result.returncode, 1, result.stdout)
+        verdict, detail = checks["view_view_design_SS_run"]
+        self.assertEqual(verdict, "FAIL")
+        self.assertIn("drivers without parasitics: 1 with loads", detail)
+
+    def test_failed_sessions_fail(self):
+        for result, checks, _ in (SmallDesign.stopped_run, SmallDesign.late_run):
+            self.assertEqual(result.returncode, 1, result.stdout)
+            self.assertEqual(checks["view_view_design_SS_run"][0], "FAIL")
+            self.assertEqual(checks["view_view_design_SS_data"][0], "FAIL")
+        self.assertIn("unfinished", SmallDesign.stopped_run[1]["view_view_design_SS_run"][1])
+        self.assertIn("time-out", SmallDesign.late_run[1]["view_view_design_SS_run"][1])
+
+
+class ClassTest(unittest.TestCase):
+    """Port classes and sampling without sta."""
+
+    def test_first_matching_class_wins(self):
+        ports = {"wr_group[0]": "input", "wr_valid": "input", "wr_tile[1]": "input", "rd_group[3]": "output"}
+        members, unclassified = view_timing.classify(ports, view_timing.CLASSES["trf_quadrant"])
+        self.assertEqual(members["wr_group"], ["wr_group[0]"])
+        self.assertEqual(sorted(members["wr_command"]), ["wr_tile[1]", "wr_valid"])
+        self.assertEqual(members["rd_group"], ["rd_group[3]"])
+        self.assertEqual(unclassified, [])
+
+    def test_top_ready_outputs_leave_the_data_valid(self):
+        ports = {"n_rd_data[7]": "output", "n_rd_data_valid": "output", "n_rd_ready": "output",
+                 "s_out_ready": "input", "s_out_cmd_half": "input"}
+        members, _ = view_timing.classify(ports, view_timing.CLASSES["insula_trf"])
+        self.assertEqual(members["n_rd_data"], ["n_rd_data[7]"])
+        self.assertEqual(members["n_rd_data_valid"], ["n_rd_data_valid"])
+        self.assertEqual(members["ready"], ["n_rd_ready"])
+        self.assertEqual(members["s_out_ready"], ["s_out_ready"])
+        self.assertEqual(members["s_out_command"], ["s_out_cmd_half"])
+
+    def test_sample_takes_the_ends_the_middle_and_the_worst(self):
+        ports = [f"bus[{index}]" for index in range(10)]
+        session = {"inputs": {}}
+        for index, port in enumerate(ports):
+            for edge in ("rise", "fall"):
+                session["inputs"][(port, 0.0, edge)] = (10.0 + (50.0 if index == 3 else 0.0),
+                                                         5.0 + (20.0 if index == 7 else 0.0))
+        chosen = view_timing.sample(ports, "input", session, [0.0])
+        self.assertEqual(chosen, ["bus[0]", "bus[5]", "bus[9]", "bus[3]", "bus[7]"])
+
+    def test_unbalanced_liberty_fails(self):
+        with self.assertRaises(view_timing.CheckError):
+            view_timing.liberty_tree('library (x) {\n  cell ("y") {\n    area : 1;\n}\n')
+
+
+if __name__ == "__main__":
+    unittest.main()
