@@ -183,22 +183,86 @@ proc packs::cone_order {targets copies} {
     return $order
 }
 
-# Move each shared gate of a pack to the middle of its loads
+# Move each shared gate of a pack to free sites at the middle of its loads
 # cone_order puts a gate that several registers share beside the first of
 # them. In run top 38 the decode of s_in_tile stood at the west end of the
 # south pack, 43 um west of its port and 28 um west of the register it fed on
 # the worst path, which crossed that distance twice and missed by 14.4 ps.
-# Each gate with loads on two or more cells now moves to the median x of its
-# loads, in its own row, two passes so that a gate follows shared loads that
-# moved. The gates overlap others until the packs are released and legalised.
-proc packs::centre_shared {cells dbu label} {
-    set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
-    set origin [[[ord::get_db_block] getCoreArea] xMin]
+# Moved onto the median x of their loads and left overlapping until
+# legalisation (run top 40), the gates crowded the middle of the south pack,
+# and 1,149 of the detailed router's 1,409 markers after its fifth round stood
+# there. The first global route put 47 overflows in the south strip that way,
+# 54 with every shared gate on free sites, and none when only the gates
+# behind the south tile inputs move (runs top 41o, 41t and 41b). So only the
+# gates behind the ports of a list move, each gate with loads on two or more
+# cells to the free place nearest that median in the pack's rows, with a free
+# site on either side as the pack leaves, and only when that is nearer than
+# where it stands. Two passes let a gate follow shared loads that moved.
+# Returns the rows with their fill.
+proc packs::free_place {intervals low high width site target} {
+    # Gaps between the occupied intervals, one site kept clear at each end
+    set best ""
+    set start $low
+    foreach interval [concat $intervals [list [list $high $high]]] {
+        lassign $interval busy_low busy_high
+        set gap_low [expr {$start}]
+        set gap_high [expr {$busy_low - $site - $width}]
+        if {$gap_high >= $gap_low} {
+            set x [expr {min(max($target, $gap_low), $gap_high)}]
+            set x [expr {$low + (($x - $low + $site - 1) / $site) * $site}]
+            if {$x > $gap_high} { set x [expr {$x - $site}] }
+            if {$x >= $gap_low && ($best eq "" || abs($x - $target) < abs($best - $target))} { set best $x }
+        }
+        set start [expr {max($start, $busy_high + $site)}]
+    }
+    return $best
+}
+
+proc packs::centre_shared {cells rows dbu label ports} {
+    set block [ord::get_db_block]
+
+    # Bound the moves to the block that the pack filled
+    set low_x ""
+    set high_x ""
+    foreach inst $cells {
+        set box [$inst getBBox]
+        if {$low_x eq "" || [$box xMin] < $low_x} { set low_x [$box xMin] }
+        if {$high_x eq "" || [$box xMax] > $high_x} { set high_x [$box xMax] }
+    }
+
+    # Collect the occupied intervals of each pack row
+    set row_of_y [dict create]
+    set index 0
+    foreach row $rows {
+        dict set row_of_y [dict get $row y] $index
+        incr index
+    }
+    set occupied [lrepeat [llength $rows] {}]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE"} continue
+        set box [$inst getBBox]
+        if {![dict exists $row_of_y [$box yMin]]} continue
+        set index [dict get $row_of_y [$box yMin]]
+        lset occupied $index [concat [lindex $occupied $index] [list [list [$box xMin] [$box xMax] $inst]]]
+    }
+
+    # Keep the gates behind the listed ports
+    set candidates {}
+    foreach inst $cells {
+        if {[packs::sequential $inst]} continue
+        set behind 0
+        foreach port [lindex [packs::cone [packs::data_pins $inst]] 1] {
+            foreach pattern $ports {
+                if {[string match $pattern $port]} { set behind 1 }
+            }
+        }
+        if {$behind} { lappend candidates $inst }
+    }
+
     set moved 0
     set distance 0
     foreach pass {1 2} {
-        foreach inst $cells {
-            if {[packs::sequential $inst]} continue
+        foreach inst $candidates {
             set xs {}
             foreach iterm [$inst getITerms] {
                 if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -211,21 +275,60 @@ proc packs::centre_shared {cells dbu label} {
             if {[llength $xs] < 2} continue
             set xs [lsort -integer $xs]
             set middle [lindex $xs [expr {[llength $xs] / 2}]]
-            lassign [$inst getLocation] x y
             set width [[$inst getMaster] getWidth]
-            set new_x [expr {$origin + round(double($middle - $width / 2 - $origin) / $site) * $site}]
-            if {$new_x == $x} continue
-            if {$pass == 1} {
-                incr moved
-                incr distance [expr {abs($new_x - $x)}]
+            set target [expr {$middle - $width / 2}]
+            lassign [$inst getLocation] x y
+            if {![dict exists $row_of_y $y]} continue
+            set home [dict get $row_of_y $y]
+            set best_cost [expr {abs($x - $target)}]
+            if {$best_cost == 0} continue
+
+            # Take the gate out of its row and search every pack row
+            set others {}
+            foreach interval [lindex $occupied $home] {
+                if {[lindex $interval 2] ne $inst} { lappend others $interval }
             }
-            $inst setPlacementStatus PLACED
-            $inst setLocation $new_x $y
-            $inst setPlacementStatus FIRM
+            lset occupied $home $others
+            set best_row $home
+            set best_x $x
+            set index 0
+            foreach row $rows {
+                set rise [expr {abs([dict get $row y] - $y)}]
+                if {$rise < $best_cost} {
+                    set site [dict get $row site]
+                    set low [expr {max($low_x, [dict get $row low])}]
+                    set high [expr {min($high_x, [dict get $row high])}]
+                    set intervals [lsort -integer -index 0 [lindex $occupied $index]]
+                    set free [packs::free_place $intervals $low $high $width $site $target]
+                    if {$free ne "" && abs($free - $target) + $rise < $best_cost} {
+                        set best_cost [expr {abs($free - $target) + $rise}]
+                        set best_row $index
+                        set best_x $free
+                    }
+                }
+                incr index
+            }
+
+            # Place it and mark its sites
+            set row [lindex $rows $best_row]
+            if {$best_row != $home || $best_x != $x} {
+                if {$pass == 1} {
+                    incr moved
+                    incr distance [expr {abs($best_x - $x) + abs([dict get $row y] - $y)}]
+                }
+                $inst setPlacementStatus PLACED
+                $inst setOrient [dict get $row orient]
+                $inst setLocation $best_x [dict get $row y]
+                $inst setPlacementStatus FIRM
+                dict set row next [expr {max([dict get $row next], $best_x + $width + [dict get $row site])}]
+                lset rows $best_row $row
+            }
+            lset occupied $best_row [concat [lindex $occupied $best_row] [list [list $best_x [expr {$best_x + $width}] $inst]]]
         }
     }
-    puts [format "control_packs: %s: %d shared gates moved to the middle of their loads, %.1f um in all" \
-        $label $moved [expr {double($distance) / $dbu}]]
+    puts [format "control_packs: %s: %d of %d gates behind %s moved to free sites nearer the middle of their loads, %.1f um in all" \
+        $label $moved [llength $candidates] [join $ports ", "] [expr {double($distance) / $dbu}]]
+    return $rows
 }
 
 # Pack cells FIRM into rows, in a block centred on centre_x
@@ -365,7 +468,9 @@ foreach edge {south north} {
     set column [expr {$edge eq "south" ? 4 * $dbu : 0}]
     set order [packs::cone_order $targets $copies]
     set rows [packs::pack $order $rows [dict get $control_middle $edge] $dbu "$edge registers" 0 $column]
-    packs::centre_shared $order $dbu "$edge registers"
+    if {$edge eq "south"} {
+        set rows [packs::centre_shared $order $rows $dbu "$edge registers" {s_in_tile* s_out_cmd_tile*}]
+    }
     dict set edge_rows $edge [concat [lrange [dict get $edge_rows $edge] 0 [expr {$deepest - 1}]] $rows]
 }
 
