@@ -105,9 +105,18 @@ are written. ASAP7 has one set of extraction rules, so the three SPEF files
 of a level are identical. The SDC files of the corners differ only in the
 reference pin of the port delays (see `Port timing`_).
 
-The Liberty views are written from the flow's constraints with ``scan_en``
-left free, as are the partition views that the top uses, and they contain
-both the functional and the shift arcs. Port drivers are left out, because a
+Every Liberty view, of the partitions and of the top, is written by the
+method that also writes the partition views that the top is built on.
+``write_timing_model`` gives the clock-to-output arcs and the pin loads, at
+zero input slew and with the derates set aside. The input checks are then
+measured again in the same session with the 5% derates in place, at eight
+input slews from 0 to 1280 ps, and written as tables over the constrained
+pin's slew. Every signal input pin carries the slew limit of the cells behind
+it (320 ps) as its own ``max_transition``, because OpenSTA applies
+``default_max_transition`` to output pins only. The FF view serves hold, so
+its clock-to-output arcs are moved to the earliest path. The views are
+written from the flow's constraints with ``scan_en`` left free, and they
+contain both the functional and the shift arcs. Port drivers are left out, because a
 driver on ``clk`` would be added to every arc. Clock arcs include the block's
 insertion delay, with the clock source latency at zero. Run top 37's view has
 a setup and a hold arc on ``scan_en``, because the flow's mode times both. In

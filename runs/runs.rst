@@ -83,6 +83,9 @@ top 39a             7f01019      placement     -152.8    -3,313.2     n/r       
 quadrant 11         7f01019      sign-off      +11.4     0            +8.0       0           0       3,052
 top 39              f9999a3      global route  n/r       n/r          n/r        518         n/r     n/r
 top 40              f9999a3      global route  -2.7      n/r          +5.0       515         n/r     n/r
+top 41o             fcee3c6      global route  -155.0    -3,170.6     n/r        835         n/r     n/r
+top 41t             64a09ce+     global route  -197.7    -3,261.9     n/r        843         n/r     n/r
+top 41b             64a09ce      global route  -196.5    -2,614.0     n/r        831         n/r     n/r
 ==================  ===========  ============  ========  ===========  =========  ==========  ======  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator
@@ -529,3 +532,22 @@ in the south strip, where the moved control pack gates crowd the middle of
 the south pack (``insula_trf/control_packs.rst``). It was stopped after
 its tenth round with 629 violations (run top 38: 118 after its tenth), so
 its final stage, sign-off and project checks were not run.
+
+Runs quadrant 11 and rotator 14 were built again on a new machine, whose
+build folder started empty, with commit 64a09ce's partition flows at the
+same thread counts (11 and 4). Their flow files match those of the runs
+(the quadrant's differ by a comment), and their sign-off runs (27 December,
+about 25 minutes each) repeat every recorded figure but power, which sign-off
+now takes at SS (quadrant 56.8 mW, rotator 14.9 mW, recorded again with
+``--record``). Both end SIGNOFF FAIL on that record item alone. Sign-off's IR
+at SS reads 0.715% on the quadrant and 0.799% on the rotator.
+
+Tops 41o, 41t and 41b placed the top on estimated views of those two
+partitions (their global route databases) to separate the control packs'
+move from the south strip's crowding, and were taken to the first global
+route after the clock tree. Their WNS and TNS are at placement with ideal
+clocks, the worst path a ``scan_out`` output through the estimated quadrant
+view. Top 41o is commit fcee3c6 (the overlapping move of every shared gate),
+top 41t every shared gate on free sites, and top 41b (commit 64a09ce) only
+the gates behind the south tile inputs on free sites. The south strip's
+overflow was 47, 54 and 0 (``insula_trf/control_packs.rst``).

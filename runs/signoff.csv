@@ -6,7 +6,7 @@ trf_coarse_rotator,excepted_endpoints,0
 trf_coarse_rotator,exceptions,1
 trf_coarse_rotator,hold_slack_ns,0.012375
 trf_coarse_rotator,period_ns,1
-trf_coarse_rotator,power_mw,16.9612
+trf_coarse_rotator,power_mw,14.9325
 trf_coarse_rotator,setup_slack_ns,0.024442
 trf_coarse_rotator,synth_cells,18929
 trf_coarse_rotator,timed_endpoints,15378
@@ -18,7 +18,7 @@ trf_quadrant,excepted_endpoints,0
 trf_quadrant,exceptions,2
 trf_quadrant,hold_slack_ns,0.007957
 trf_quadrant,period_ns,1
-trf_quadrant,power_mw,59.1767
+trf_quadrant,power_mw,56.8248
 trf_quadrant,setup_slack_ns,0.011369
 trf_quadrant,synth_cells,17906
 trf_quadrant,timed_endpoints,16980

@@ -303,6 +303,40 @@ until legalisation, which packs the middle of the south pack more densely.
 Run top 40's first global route overflowed 22 times in the south strip
 (none in run top 38), and after the detailed router's fifth round 1,149 of
 its 1,409 markers stood there, most of them on M2 to M4 between x = 118 and
-135 um, against 21 in run top 38's fifth round. The gates should take free
-sites at the middle of their loads, or trade places with cells of the same
-width, rather than overlap; that has not been tried.
+135 um, against 21 in run top 38's fifth round.
+
+Three placements on the same estimated views (the global route databases of
+runs quadrant 11 and rotator 14, run again on this machine) separate the
+move from its crowding. Run top 41o is commit fcee3c6, the overlapping move
+of every shared gate. Run top 41t lets every shared gate take the free place
+nearest the median of its loads in the pack's rows, with a free site on
+either side, and only when that is nearer than where it stands (273 gates of
+the south pack by 7,263 um in all). Run top 41b (commit 64a09ce) does the
+same only for the gates behind ``s_in_tile`` and ``s_out_cmd_tile``, 50 of
+378 by 694 um, and leaves the north pack alone. Each was placed with 3 or 4
+threads, timed at placement with ideal clocks, and taken to its first global
+route after the clock tree:
+
+=========================  ===========  ===========  ===========
+Figure                     Top 41o      Top 41t      Top 41b
+=========================  ===========  ===========  ===========
+``s_in_tile``              +8.2 ps      +9.1 ps      +11.0 ps
+``s_out_cmd_tile``         +5.5 ps      +9.7 ps      -1.3 ps
+``s_in_valid``             -138.0 ps    -142.0 ps    -154.4 ps
+``s_out_cmd_valid``        +83.3 ps     +74.9 ps     +110.0 ps
+``n_wr_valid``             -80.6 ps     -90.5 ps     -61.5 ps
+First global route         835          843          831
+South strip overflow       47           54           0
+=========================  ===========  ===========  ===========
+
+The south strip's overflow sat between x = 110 and 135 um, on horizontal
+tracks crossed by the ``south_cone`` nets of the moved gates, whether they
+overlapped or stood on free sites, so the crowding comes from how many
+gates gather at the middle, not from the overlap alone. Only the tile
+decode carried the gain of commit 7f01019, and with it alone the strip has
+no overflow while the tile paths keep their placement slack. The WNS of
+all three (-155.0 to -197.7 ps) is a ``scan_out`` path through the
+estimated quadrant view (``scan_out[15]`` in run top 41o, ``[19]`` in the
+others), and the totals of about 830 overflows are higher than the
+routed views give (515 in run top 40), so only the differences between the
+three are taken from them. Commit 64a09ce keeps run top 41b's form.
