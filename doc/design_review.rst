@@ -179,9 +179,11 @@ the changed power grid plan by a reviewer with no part in it.
        power, while the targets are stated at SS and 0.63 V. At 0.63 V and
        the same power every drop rises by a factor of 1.235, and the rotator
        (0.881%) would fail its 1%.
-     - Open. The drop is judged at sign-off's power corner (TT, 0.7 V); the
-       SS figure is to be added to the own check's report.
-     - project IR check
+     - Fixed. The own check solves every level at SS, 0.63 V, with the SS
+       libraries and judges in percent of 0.63 V, and sign-off's power
+       corner is SS. Run top 41 reads quadrant 0.841%, rotator 0.917% and
+       top 1.952% on VDD, summed 2.870%.
+     - project IR check (``make check-ir-*``), run top 41
    * - P4
      - minor
      - Three columns of stack cuts give a 0.28 um M7 pad and five give

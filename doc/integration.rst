@@ -124,6 +124,24 @@ a setup and a hold arc on ``scan_en``, because the flow's mode times both. In
 table, run top 37's view gives 562 ps (rise) and 569 ps (fall) from ``clk``
 to ``n_rd_data[0]`` at SS, 420 and 425 ps at TT, and 339 and 343 ps at FF.
 
+Views against the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` times each level's hand-off view in a harness and the
+level's netlist with its SPEF at SS and FF, by port class, at input slews of
+0, 250 and 541 ps, and fails where a view is kinder by more than 2 ps or
+lets an input take more slew than the cells behind it. Run it after ``make
+handoff``. The partition views of runs quadrant 11 and rotator 14, written by
+the method above, pass every check. The largest differences are 0.4 ps on an
+input check and 1.6 ps on the latest output arrival at SS, where the view is
+the kinder one (rotator ``wr_group1[223]``), and at FF no view output is
+earlier than its netlist's. Views written with a plain ``write_timing_model``
+call, as the release run's were, fail: a quadrant input check was up to
+195.9 ps kinder at 541 ps of input slew (``scan_in[0]``, and 148.2 ps on
+``vlink_in[210]``) and 27.6 ps kinder for hold (``vlink_in[210]``), an FF output arrived up to 11.3 ps late
+(``rd_group[128]``), and no input had a slew limit
+(``runs/handoff_views.rst``). The top's views have not been compared yet.
+
 Outline, pins and keep-outs
 ---------------------------
 

@@ -652,50 +652,46 @@ route.
 Drop shares
 ~~~~~~~~~~~
 
-The static drop must stay within 3% of 0.7 V on each rail at 2 mW per macro.
-The drops of the levels add, so the share is 1% (7 mV) for each partition and
-2% (14 mV) for the top. Standard cells draw the power of the workload that
-sign-off simulates.
+The static drop must stay within 3% of the SS supply, 0.63 V, on each rail
+at 2 mW per macro, as the specification states it. The drops of the levels
+add, so the share is 1% (6.3 mV) for each partition and 2% (12.6 mV) for the
+top. The drop is solved at SS with the SS cell libraries, and standard cells
+draw the power of the workload that sign-off simulates.
 
 ========================  ==========  ==========  ==========  ==========
 Level                     Power (mW)  Current     Share       Share
                                       (mA)        (%)         (mV)
 ========================  ==========  ==========  ==========  ==========
-``trf_quadrant``          30.03       42.9        1           7
-``trf_coarse_rotator``    17.20       24.6        1           7
-``insula_trf``            156.09      223.0       2           14
+``trf_quadrant``          28.28       44.9        1           6.3
+``trf_coarse_rotator``    15.13       24.0        1           6.3
+``insula_trf``            145.69      231.3       2           12.6
 ========================  ==========  ==========  ==========  ==========
 
-The top's figure includes the partitions. Each bump carries 8.9 mA on
-average, each quadrant stack 0.43 mA (0.75 mV across 1.72 ohm), and the die
-draws 2.43 W/mm2. Sign-off's power is higher (271.5 mW, 15.5 mA a bump,
-4.22 W/mm2), because it powers each macro from its Liberty view at 5.512 mW.
+These are run top 41's figures at SS, and the top's includes the partitions.
+At 0.63 V each macro's 2 mW draws 3.17 mA. Sign-off powers each macro from
+its Liberty view at 5.512 mW, so its figures are higher.
 
 Drop figures
 ~~~~~~~~~~~~
 
-The own check (``make check-ir-<level>``) gives these figures, each with the
-top's grid rebuilt on a copy of a routed top (run top 13's for the mesh, run
-top 14's for the strips). Each cell gives VDD, then VSS.
+The own check (``make check-ir-<level>``) on run top 41 gives these figures.
+Each cell gives VDD, then VSS.
 
-========================  ==============  ==============  ==============  ======
-Level                     Run top 13's    Mesh            Mesh and        Share
-                          grid            (run top 13)    strips
-                                                          (run top 14)
-========================  ==============  ==============  ==============  ======
-``trf_quadrant``          1.543%, 1.571%  0.774%, 0.756%  0.774%, 0.756%  1%
-``trf_coarse_rotator``    2.100%, 2.157%  0.881%, 0.860%  0.881%, 0.860%  1%
-``insula_trf``            4.400%, 4.786%  2.943%, 3.414%  1.743%, 1.771%  2%
-Summed                    6.500%, 6.943%  3.824%, 4.274%  2.624%, 2.631%  3%
-========================  ==============  ==============  ==============  ======
+========================  ==============  ======
+Level                     Run top 41      Share
+========================  ==============  ======
+``trf_quadrant``          0.841%, 0.787%  1%
+``trf_coarse_rotator``    0.917%, 0.898%  1%
+``insula_trf``            1.952%, 1.873%  2%
+Summed                    2.870%, 2.771%  3%
+========================  ==============  ======
 
-With the mesh alone the top missed its share in the upper rows of the north
-station strip, which drew most of the strip's 11.7 mW through M5 straps
-5.4 um apart (on run top 14's copy, 2.729% and 3.171%). The strip straps
-bring the top under its share. Its worst pins are then two clock buffers of
-the north strip, at (103.6, 249.2) um for VDD and (181.3, 248.9) um for VSS.
-None of these grids has been routed in a top run yet.
-Sign-off reads the mesh at 12.45% on VDD and 12.07% on VSS (run top 13's
-grid: 15.07% and 14.39%), because it draws each partition's current from the
-middle of its M6 pins and powers each macro at 5.512 mW.
+The grid took its form from the top's worst rows. With the mesh alone the
+top missed its share in the upper rows of the north station strip, which
+draws most of the strip's power through M5 straps 5.4 um apart, so narrow
+M8 straps fill the strips. The top's worst pins are still in the north
+strip's top row, at (68.7, 249.2) um for VDD and (181.9, 248.9) um for VSS,
+with 0.3 mV left of the share. Sign-off reads the top at 14.723% on VDD,
+because it draws each partition's current from the middle of its M6 pins
+and powers each macro at 5.512 mW (``runs/insula_trf/ir_drop.rst``).
 

@@ -22,7 +22,7 @@ a separate hand-off folder) fail at both corners: 9 of 21 checks pass at SS
 and 2 of 21 at FF.
 
 =====================================  =====================  =====================
-Largest kindness, view against netlist  SS                     FF
+Largest kindness of the view           SS                     FF
 =====================================  =====================  =====================
 Setup requirement at 0 ps input slew   36.5 ps                23.1 ps
 Setup requirement at 541 ps            150.3 ps               110.2 ps
@@ -30,7 +30,8 @@ Setup requirement at 541 ps            150.3 ps               110.2 ps
 Hold requirement at 0 ps               22.7 ps                15.0 ps
                                        (``rd_coarse[1]``)
 Latest output arrival                  1.6 ps (passes)        not judged
-Earliest output arrival                not judged             14.6 ps (``mo_data[2]``)
+Earliest output arrival                not judged             14.6 ps
+                                                              (``mo_data[2]``)
 Input slew limit                       none, against 320 ps   none, against 320 ps
 =====================================  =====================  =====================
 
@@ -73,7 +74,7 @@ both corners (rotator 21 of 21 at each, quadrant 15 of 15 at each). For the
 rotator:
 
 =====================================  =====================  =====================
-Largest kindness, view against netlist  SS                     FF
+Largest kindness of the view           SS                     FF
 =====================================  =====================  =====================
 Setup requirement, any slew            0.4 ps (``rst_n``)     0.1 ps
 Hold requirement, any slew             0.1 ps                 0.1 ps

@@ -86,6 +86,7 @@ top 40              f9999a3      global route  -2.7      n/r          +5.0      
 top 41o             fcee3c6      global route  -155.0    -3,170.6     n/r        835         n/r     n/r
 top 41t             64a09ce+     global route  -197.7    -3,261.9     n/r        843         n/r     n/r
 top 41b             64a09ce      global route  -196.5    -2,614.0     n/r        831         n/r     n/r
+top 41              64a09ce      sign-off      -0.9      -0.9         -10.9      457         6       n/r
 ==================  ===========  ============  ========  ===========  =========  ==========  ======  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator
@@ -551,3 +552,47 @@ view. Top 41o is commit fcee3c6 (the overlapping move of every shared gate),
 top 41t every shared gate on free sites, and top 41b (commit 64a09ce) only
 the gates behind the south tile inputs on free sites. The south strip's
 overflow was 47, 54 and 0 (``insula_trf/control_packs.rst``).
+
+Top 41 (commit 64a09ce, on the views of runs quadrant 11 and rotator 14 as
+built on this machine, 12 threads from synthesis to the final stage) is the
+first top with the tile-only pack move, the view pin slew limits and the
+spread BUFx16f buffers together. The placement repair inserted 5,307
+buffers, the first global route overflowed 457 times (run top 40: 515, run
+top 38: 626), none of them in the south strip, and the global route stage
+ended at -44.4 ps on ``scan_out[23]`` alone and +4.7 ps hold on the route
+estimate, with 9 capture stages and 645 hold buffers. The detailed route
+left 15,696 violations after its first round (run top 37: 17,809), 87 after
+its seventh and 6 after its twentieth, all six on one net,
+``north_write_data[905]``, at quadrant 2's west edge (x = 133.1 to 135.7 um,
+y = 166.3 to 171.2 um), shorted to VDD and VSS on M6 and into the
+quadrant's obstruction. The flavour ECO swapped 263 cells faster and 2
+slower. The run took 2 h 20 min.
+
+Its sign-off (27 December, 38 minutes at 10 threads, SIGNOFF FAIL on drc,
+clocks and electrical) reads setup
+-0.9 ps at SS on 1 endpoint (``s_in_tile[1]`` to
+``move_in_columns[2]``; run top 37: -24.2 ps on 14), output setup
+``scan_out[23]`` -8.8 ps, hold -10.9 ps at FF on 48 endpoints (the
+rotator's ``mo_data`` into the move-out queue entries; run top 37: -3.9 ps
+on 3), the 6 router markers, 2 DRC markers (M6.AUX.3) and 1 LVS short on that
+net, and sign-off's IR
+at SS at the Liberty macro power (14.723% on VDD, the ``tool:`` row). Two
+checks that passed in runs top 37 and 38 now fail. ``electrical`` finds two
+rotator inputs over the 320 ps slew limit (``wr_north_data[760]`` at
+324.8 ps), which the views now carry on every input pin. ``clocks`` finds
+port skew up to 94.9 ps against 50 ps on 65 port registers and 281.3 ps of
+clock slew at TT on 77 pins: the tree stage's balance moved 77 late
+``s_out_data`` registers of the move-out queue head from two leaves of
+``head_clock`` to one leaf, ``clknet_leaf_9_u_move_out_queue.head_clock_split1``,
+up to 58.4 um away, because its move has no limit on distance or load.
+Flat timing reads skew 160.5 ps at SS against 100 ps and insertion
+586.3 ps (run top 38: 94.6 and 522.7 ps) from the same leaf.
+
+The project's checks on run top 41 (``make -k checks``, 38 minutes beside
+the sign-off) pass every physical check: the IR drop at SS, 0.63 V, reads
+top 1.952%, quadrant 0.841% and rotator 0.917% on VDD, summed 2.870%
+(``insula_trf/ir_drop.rst``), hold cells top 6.611% and assembled 6.719%,
+utilisation 52.08% and 51.10%. Scan shift passes on all 24 chains and the
+four-state reset on the RTL and the netlists. Flat timing passes 76 of 85
+checks (``signoff/pending``, row ``flat-timing``). The top's hand-off views
+were not written or compared with ``make check-views``.

@@ -239,3 +239,46 @@ port registers, on one spot. ``flow/insula_trf/spread_clock_buffers.tcl``
 runs first in the repair after the clock tree and moves each BUFx16f above
 the leaves that stands within 3 um of another along its row until it is
 clear (37 of 85 in run top 40). The grid is not changed.
+
+At the specification's corner
+-----------------------------
+
+The specification states the drop target at SS, 0.63 V, 100 C, while the
+check above solved at TT and divided by 0.7 V, so it could not fail at the
+corner that the target names. On the release run's figures the top and the
+worst partition summed 20.3 mV, which is 3.22% of 0.63 V. Commit 37eb743
+makes the check read the SS cell libraries, solve at 0.63 V and judge in
+percent of 0.63 V, and the judging step fails a log of another corner or
+supply (``tests/test_physical_checks.py`` holds a log solved at TT, 0.7 V,
+which fails). Sign-off's power corner is SS at every level.
+
+Before the grid was touched, the check ran at SS on the clock tree database
+of run top 41t with partition powers taken from the earlier TT figures
+(quadrant 30.03 mW, rotator 17.20 mW). The top read 2.000% on VDD (12.6 mV,
+at the BUFx16f buffers of the north station's write data clock in the
+strip's top row) and 1.87% on VSS. With the rotator's own SS figure
+(15.13 mW) and an estimated 27.5 mW a quadrant it read 1.905%, so the grid
+was left as it is and run top 41 was built on it. The strip's top rows sit
+at 10.5 to 11.5 mV in that solve, and the clock buffers add about 1.4 mV.
+
+On run top 41's final databases (``make checks``, 27 December):
+
+=======================  ===========  ===================  ===================  ======
+Level                    Power at SS  VDD                  VSS                  Share
+=======================  ===========  ===================  ===================  ======
+``trf_quadrant``         28.28 mW     0.841% (5.30 mV)     0.787% (4.96 mV)     1%
+``trf_coarse_rotator``   15.13 mW     0.917% (5.78 mV)     0.898% (5.66 mV)     1%
+``insula_trf``           145.69 mW    1.952% (12.30 mV)    1.873% (11.80 mV)    2%
+Summed                                2.870%               2.771%               3%
+=======================  ===========  ===================  ===================  ======
+
+Every share passes. The top's worst VDD pin is ``hold10357`` at (68.7,
+249.2) um and its worst VSS pin a leaf buffer of the north station's write
+data clock at (181.9, 248.9) um, both in the north strip's top row, so the
+spread of the BUFx16f buffers (commit f9999a3, 43 of 85 moved in run top 41)
+removed the point of run top 38 at (74.0, 249.2) um but not the strip's own
+drop. The top keeps 0.3 mV of margin. Sign-off at its SS power corner reads
+the quadrant at 0.715% and the rotator at 0.799%, and the top at 14.723%,
+because it powers the macros from their Liberty view (``signoff/pending``,
+row ``insula_trf:ir``).
+
