@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Star parasitics for the small flat-timing test design
+# Star parasitics for the small test designs
 
 import re
 import sys
@@ -30,11 +30,13 @@ def read_module(text):
     """Module name, its ports with directions, and its instances."""
     name = re.search(r"^\s*module\s+(\w+)", text, re.MULTILINE).group(1)
     ports = {}
-    for direction, width, port in re.findall(r"^\s*(input|output)\s+(\[0:0\]\s+)?(\w+);", text, re.MULTILINE):
-        ports[port + ("[0]" if width else "")] = "I" if direction == "input" else "O"
+    for direction, high, port in re.findall(r"^\s*(input|output)\s+(?:\[(\d+):0\]\s+)?(\w+);", text, re.MULTILINE):
+        bits = [f"{port}[{bit}]" for bit in range(int(high) + 1)] if high else [port]
+        for bit in bits:
+            ports[bit] = "I" if direction == "input" else "O"
     instances = []
     for cell, inst, pins in re.findall(r"^\s*(\w+)\s+(\w+)\s*\((\s*\..*?)\);", text, re.MULTILINE):
-        instances.append((cell, inst, re.findall(r"\.(\w+)\((\w+)\)", pins)))
+        instances.append((cell, inst, re.findall(r"\.(\w+)\((\w+(?:\[\d+\])?)\)", pins)))
     return name, ports, instances
 
 

@@ -13,12 +13,13 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 CHECK = ROOT / "checks" / "views" / "view_timing.py"
 sys.path.insert(0, str(CHECK.parent))
+sys.path.insert(0, str(ROOT / "tests"))
 
 import view_timing  # noqa: E402
+from flat_parasitics import write_spef  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 NETLIST = CASES / "view_design.v"
-SPEF = CASES / "view_design.spef"
 SDC = CASES / "view_design.sdc"
 LIBRARY_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lib" / "NLDM"
 LIBERTY = [LIBRARY_DIR / "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz",
@@ -46,8 +47,9 @@ SPARE_PIN = """    pin("spare") {
 """
 
 
-def run_check(folder, name, view, extra=(), spef=SPEF):
+def run_check(folder, name, view, extra=(), spef=None):
     """Run the whole check, both sta sessions, and gather its verdicts and items."""
+    spef = spef or folder / "view_design.spef"
     out = folder / name
     command = [sys.executable, str(CHECK), "--level", "view_design", "--corner", "SS",
                "--view", str(view), "--netlist", str(NETLIST), "--spef", str(spef), "--sdc", str(SDC),
@@ -130,12 +132,16 @@ class SmallDesign:
         cls.temporary = tempfile.TemporaryDirectory()
         cls.folder = folder = Path(cls.temporary.name)
 
+        print("view test: writing star parasitics of the small design", flush=True)
+        spef = folder / "view_design.spef"
+        write_spef(NETLIST, [], spef)
+
         print("view test: writing the plain view with write_timing_model", flush=True)
         script = folder / "model.tcl"
         script.write_text(MODEL_SCRIPT)
         cls.plain = folder / "view_design_SS.lib"
         variables = dict(os.environ, MODEL_LIBERTY=" ".join(map(str, LIBERTY)), MODEL_NETLIST=str(NETLIST),
-                         MODEL_SPEF=str(SPEF), MODEL_SDC=str(SDC), MODEL_OUT=str(cls.plain))
+                         MODEL_SPEF=str(spef), MODEL_SDC=str(SDC), MODEL_OUT=str(cls.plain))
         subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(script)], env=variables,
                        capture_output=True, text=True, timeout=120)
         assert cls.plain.is_file(), "write_timing_model wrote no view"
@@ -165,7 +171,7 @@ class SmallDesign:
 
         print("view test: SPEF without the net of one input buffer", flush=True)
         lost_net = folder / "lost_net.spef"
-        text, count = re.subn(r"^\*D_NET data1 .*?^\*END\n", "", SPEF.read_text(), flags=re.MULTILINE | re.DOTALL)
+        text, count = re.subn(r"^\*D_NET data1 .*?^\*END\n", "", spef.read_text(), flags=re.MULTILINE | re.DOTALL)
         assert count == 1, "no net data1 in the SPEF"
         lost_net.write_text(text)
         cls.lost_net_run = run_check(folder, "lost_net", cls.matched, spef=lost_net)

@@ -527,8 +527,8 @@ def session_report(session, corner, mode, inputs, figures, checks):
     return "\n".join(lines) + "\n"
 
 
-def run_sta(command, environment, log_path, timeout):
-    """Run one session, echo its progress and keep its whole output."""
+def run_sta(command, environment, log_path, timeout, progress="flat:"):
+    """Run one session, echo its progress lines and keep its whole output."""
     with open(log_path, "w") as log:
         process = subprocess.Popen(command, env=environment, stdout=subprocess.PIPE,
                                    stderr=subprocess.STDOUT, text=True)
@@ -544,7 +544,7 @@ def run_sta(command, environment, log_path, timeout):
         for line in process.stdout:
             log.write(line)
             output.append(line)
-            if line.startswith("flat:"):
+            if line.startswith(progress):
                 print(line.rstrip(), flush=True)
         process.wait()
         timer.cancel()

@@ -8,12 +8,14 @@ import os
 import re
 import subprocess
 import sys
-import threading
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
 SESSION_SCRIPT = HERE / "view_timing.tcl"
+sys.path.insert(0, str(ROOT / "checks" / "flat"))
+
+from flat_timing import run_sta  # noqa: E402
 
 DEFAULT_SLEWS = (0.0, 250.0, 541.0)
 CORNER_LIBRARIES = {"SS": "WC_NLDM_LIB_FILES", "FF": "BC_NLDM_LIB_FILES"}
@@ -449,30 +451,6 @@ def worst_item(rows):
     return max(rows, key=rank)
 
 
-def run_sta(command, environment_variables, log_path, timeout):
-    """Run one session, echo its progress and keep its whole output."""
-    with open(log_path, "w") as log:
-        process = subprocess.Popen(command, env=environment_variables, stdout=subprocess.PIPE,
-                                   stderr=subprocess.STDOUT, text=True)
-        expired = threading.Event()
-
-        def stop():
-            expired.set()
-            process.kill()
-
-        timer = threading.Timer(timeout, stop)
-        timer.start()
-        output = []
-        for line in process.stdout:
-            log.write(line)
-            output.append(line)
-            if line.startswith("views:"):
-                print(line.rstrip(), flush=True)
-        process.wait()
-        timer.cancel()
-    return "".join(output), process.returncode, expired.is_set()
-
-
 def sta_session(args, log_path, variables):
     """Run one session of the session script and read it, with whatever kept it from finishing."""
     command = [args.sta, "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", str(SESSION_SCRIPT)]
@@ -480,7 +458,7 @@ def sta_session(args, log_path, variables):
                              if key not in ("SIGNOFF_MODE", "TIMING_MODEL_SDC")}
     environment_variables.update(variables)
     try:
-        text, returncode, timed_out = run_sta(command, environment_variables, log_path, args.timeout)
+        text, returncode, timed_out = run_sta(command, environment_variables, log_path, args.timeout, "views:")
     except OSError as error:
         text, returncode, timed_out = "", 127, False
         print(f"views: {error}", flush=True)
