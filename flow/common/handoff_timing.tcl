@@ -100,11 +100,12 @@ if {$action eq "liberty"} {
     }
 
     sta::set_analysis_type_cmd on_chip_variation
-    write_timing_model -library_name ${level}_$corner -cell_name $level $::env(HANDOFF_OUT)
 
-    # Correct the checks and arcs as in the partition views that the top uses
+    # Measure, write and correct as in the partition views that the top uses
     source [file join [file dirname [file normalize [info script]]] timing_view.tcl]
-    timing_view::correct $::env(HANDOFF_OUT) [expr {$corner eq "FF"}]
+    timing_view::measure [expr {$corner eq "FF"}]
+    write_timing_model -library_name ${level}_$corner -cell_name $level $::env(HANDOFF_OUT)
+    timing_view::correct $::env(HANDOFF_OUT)
 } else {
     # Read the sign-off constraints of one mode after the tree
     # Port delays then take the register nearest the mean arrival at this

@@ -32,12 +32,13 @@ if {[info exists ::env(VIEW_SPEF)] && [file exists $::env(VIEW_SPEF)]} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-# Write the clock-to-output arcs and the pin loads
+# Measure the checks and arcs
+source [file join [file dirname [file normalize [info script]]] .. common timing_view.tcl]
+timing_view::measure [expr {$corner eq "fast"}]
+
+# Write the pins and their loads, then the measured tables
 set view $::env(VIEW_LIB)
 write_timing_model -library_name [[ord::get_db_block] getName]_$corner \
     -cell_name [[ord::get_db_block] getName] $view
 puts "timing_model: wrote $view"
-
-# Correct the checks and arcs
-source [file join [file dirname [file normalize [info script]]] .. common timing_view.tcl]
-timing_view::correct $view [expr {$corner eq "fast"}]
+timing_view::correct $view
