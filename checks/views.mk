@@ -5,6 +5,7 @@ VIEWS_OUT ?= build/checks/views
 VIEWS_LEVELS ?= trf_quadrant trf_coarse_rotator insula_trf
 VIEWS_CORNERS ?= SS FF
 VIEWS_SLEWS ?= 0 250 541
+VIEWS_CLOCK_SLEWS ?= 0 40
 VIEWS_TOLERANCE ?= 2.0
 VIEWS_SLEW_TOLERANCE ?= 1.0
 VIEWS_THREADS ?= 4
@@ -47,7 +48,8 @@ views_arguments = --level $(1) --corner $(2) \
 	--netlist $(VIEWS_NETLIST_$(1)) \
 	--spef $(call views_corner,$(VIEWS_SPEF_$(1)),$(2)) \
 	--sdc $(VIEWS_SDC_$(1)) $(call views_partitions,$(1),$(2)) \
-	--slews $(VIEWS_SLEWS) --tolerance $(VIEWS_TOLERANCE) --slew-tolerance $(VIEWS_SLEW_TOLERANCE) \
+	--slews $(VIEWS_SLEWS) --clock-slews $(VIEWS_CLOCK_SLEWS) \
+	--tolerance $(VIEWS_TOLERANCE) --slew-tolerance $(VIEWS_SLEW_TOLERANCE) \
 	--threads $(VIEWS_THREADS) --timeout $(VIEWS_TIMEOUT) --out $(VIEWS_OUT)/$(1)_$(2)
 
 .PHONY: check-views check-views-test

@@ -25,6 +25,11 @@ LIBRARY_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" 
 LIBERTY = [LIBRARY_DIR / "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz",
            LIBRARY_DIR / "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"]
 CLASSES = ["--class", "input:data:din", "--class", "output:result:dout"]
+EDGES = view_timing.EDGES
+
+# The harness applies the late cell derate of view_design.sdc to the view's
+# clock-to-output arcs, so an arc is moved by the arrival difference over it.
+LATE_DERATE = 1.05
 
 # The plain view, as write_timing_model gives it from the netlist session
 MODEL_SCRIPT = """foreach liberty $::env(MODEL_LIBERTY) { read_liberty $liberty }
@@ -74,12 +79,57 @@ def number(text):
     return float(text)
 
 
-def netlist_view(plain, items, slews, limit):
-    """The plain view with its checks replaced by the netlist's own figures, and an input slew limit."""
-    index = ", ".join(f"{slew:.1f}" for slew in slews)
-    template = ("  lu_table_template(netlist_slews) {\n    variable_1 : constrained_pin_transition;\n"
-                f"    index_1(\"{index}\");\n  }}\n")
-    text = plain.replace("  lu_table_template(template_1) {", template + "  lu_table_template(template_1) {", 1)
+def figure(items, pin, edge, name, clock, column="netlist"):
+    """One number of the check's items, by figure name at a clock slew."""
+    return number(items[(pin, edge, f"{name}{view_timing.clock_suffix(clock)}")][column])
+
+
+def edit_tables(text, pin, kinds, edit):
+    """The view with the named tables of one pin rewritten by edit(kind, template, indices, rows)."""
+    start = text.index(f'pin("{pin}")')
+    end = text.find("pin(", start + 1)
+    end = len(text) if end < 0 else end
+    block = text[start:end]
+
+    def replace(match):
+        if match["kind"] not in kinds:
+            return match[0]
+        indices = re.findall(r'index_\d\("([^"]*)"\)', match["indices"])
+        rows = [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', match["values"])]
+        template, indices, rows = edit(match["kind"], match["template"], indices, rows)
+        indent = match["indent"]
+        lines = [f"{match['kind']}({template}) {{"]
+        lines += [f'{indent}index_{place}("{index}");' for place, index in enumerate(indices, 1)]
+        values = ", ".join('"' + ", ".join(f"{value:.5f}" for value in row) + '"' for row in rows)
+        lines.append(f"{indent}values({values});")
+        return "\n".join(lines)
+
+    edited = re.sub(r'(?P<kind>\w+)\((?P<template>\w+)\) \{\n(?P<indices>(?:\s*index_\d\("[^"]*"\);\n)*)'
+                    r'(?P<indent>\s*)values\((?P<values>[^;]*)\);', replace, block)
+    assert edited != block, f"no {' or '.join(kinds)} table at {pin}"
+    return text[:start] + edited + text[end:]
+
+
+def shifted(text, pin, kinds, shift):
+    """The view with every entry of the named tables at one pin moved by shift ps."""
+    return edit_tables(text, pin, kinds, lambda kind, template, indices, rows: (
+        template, indices, [[value + shift for value in row] for row in rows]))
+
+
+def netlist_view(plain, items, slews, clock_slews, limit):
+    """The plain view moved onto the netlist's own figures at every clock slew, with an input slew limit."""
+    clock_index = ", ".join(f"{slew:.1f}" for slew in clock_slews)
+    data_index = ", ".join(f"{slew:.1f}" for slew in slews)
+    load_index = re.search(r'lu_table_template\(template_1\) \{\n.*?index_1\("([^"]*)"\)', plain, re.DOTALL)[1]
+    templates = ("  lu_table_template(clock_data_slews) {\n    variable_1 : related_pin_transition;\n"
+                 "    variable_2 : constrained_pin_transition;\n"
+                 f'    index_1("{clock_index}");\n    index_2("{data_index}");\n  }}\n'
+                 "  lu_table_template(clock_slew_load) {\n    variable_1 : input_net_transition;\n"
+                 "    variable_2 : total_output_net_capacitance;\n"
+                 f'    index_1("{clock_index}");\n    index_2("{load_index}");\n  }}\n')
+    text = plain.replace("  lu_table_template(template_1) {", templates + "  lu_table_template(template_1) {", 1)
+
+    # Replace the scalar checks by the netlist's requirements
     lines = []
     pin = check = None
     values_next = False
@@ -95,29 +145,42 @@ def netlist_view(plain, items, slews, limit):
             continue
         match = re.match(r"^(\s*)(rise|fall)_constraint\(scalar\) \{$", line)
         if match and check:
-            figures = [number(items[(pin, match[2], f"{check}_{slew:g}ps")]["netlist"]) for slew in slews]
-            lines.append(f"{match[1]}{match[2]}_constraint(netlist_slews) {{")
-            lines.append(f"{match[1]}  index_1(\"{index}\");")
-            lines.append(f"{match[1]}  values(\"{', '.join(f'{value:.3f}' for value in figures)}\");")
+            names = [f"{check}_{view_timing.slew_name(slew)}" for slew in slews]
+            rows = [", ".join(f"{figure(items, pin, match[2], name, clock):.3f}" for name in names)
+                    for clock in clock_slews]
+            lines.append(f"{match[1]}{match[2]}_constraint(clock_data_slews) {{")
+            lines.append(f"{match[1]}  index_1(\"{clock_index}\");")
+            lines.append(f"{match[1]}  index_2(\"{data_index}\");")
+            lines.append(f"{match[1]}  values(" + ", ".join(f'"{row}"' for row in rows) + ");")
             values_next = True
             continue
         if values_next and re.match(r"^\s*values\(", line):
             values_next = False
             continue
         lines.append(line)
-    return "\n".join(lines)
+    text = "\n".join(lines)
 
+    # Move each clock-to-output row onto the netlist's arrival and slew at its clock slew
+    def move_rows(pin):
+        def edit(kind, template, indices, rows):
+            assert len(rows) == 1, f"{kind} at {pin} is not one row of loads"
+            edge = "rise" if "rise" in kind else "fall"
+            moved = []
+            for clock in clock_slews:
+                if kind.startswith("cell_"):
+                    shift = (figure(items, pin, edge, "latest", clock)
+                             - figure(items, pin, edge, "latest", clock, "view")) / LATE_DERATE
+                else:
+                    shift = (figure(items, pin, edge, "latest_slew", clock)
+                             - figure(items, pin, edge, "latest_slew", clock, "view"))
+                moved.append([value + shift for value in rows[0]])
+            return "clock_slew_load", [clock_index, indices[0]], moved
+        return edit
 
-def kinder_output(text, pin, shift):
-    """A view whose clock-to-output delays at one pin are shift ps shorter."""
-    start = text.index(f'pin("{pin}")')
-    end = text.index("pin(", start + 1) if "pin(" in text[start + 1:] else len(text)
-    block = text[start:end]
-    edited = re.sub(r'(cell_(?:rise|fall)\(template_1\) \{\n\s*index_1\("[^"]*"\);\n\s*values\(")([^"]*)',
-                    lambda match: match[1] + ",".join(f"{float(value) - shift:.5f}" for value in match[2].split(",")),
-                    block)
-    assert edited != block, f"no clock-to-output arc at {pin}"
-    return text[:start] + edited + text[end:]
+    for pin in sorted({port for port, _, name in items if name == "latest"}):
+        text = edit_tables(text, pin, ("cell_rise", "cell_fall", "rise_transition", "fall_transition"),
+                           move_rows(pin))
+    return text
 
 
 class SmallDesign:
@@ -151,14 +214,20 @@ class SmallDesign:
 
         print("view test: view with the netlist's own figures", flush=True)
         slews = list(view_timing.DEFAULT_SLEWS)
+        clock_slews = list(view_timing.DEFAULT_CLOCK_SLEWS)
         cls.matched = folder / "matched_SS.lib"
-        cls.matched.write_text(netlist_view(cls.plain.read_text(), cls.plain_run[2], slews, 320.0))
+        cls.matched.write_text(netlist_view(cls.plain.read_text(), cls.plain_run[2], slews, clock_slews, 320.0))
         cls.matched_run = run_check(folder, "matched", cls.matched, ("--class", "input:spare:spare*:optional"))
 
         print("view test: view with one output 20 ps early", flush=True)
         kinder = folder / "kinder_SS.lib"
-        kinder.write_text(kinder_output(cls.matched.read_text(), "dout[1]", 20.0))
+        kinder.write_text(shifted(cls.matched.read_text(), "dout[1]", ("cell_rise", "cell_fall"), -20.0))
         cls.kinder_run = run_check(folder, "kinder", kinder)
+
+        print("view test: view with one output slew 20 ps short", flush=True)
+        sharp = folder / "sharp_SS.lib"
+        sharp.write_text(shifted(cls.matched.read_text(), "dout[1]", ("rise_transition", "fall_transition"), -20.0))
+        cls.sharp_run = run_check(folder, "sharp", sharp)
 
         print("view test: view with a pin that the netlist lacks", flush=True)
         spare = folder / "spare_SS.lib"
@@ -197,6 +266,18 @@ class ViewCheckTest(unittest.TestCase):
             self.assertGreater(number(row["difference"]), 50.0, row)
         self.assertEqual(items[("din[0]", "-", "slew_limit")]["view"], "none")
 
+    def test_plain_view_fails_at_clock_slew(self):
+        result, checks, items = SmallDesign.plain_run
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("latest_clock40ps", checks["view_view_design_SS_result"][1])
+        for edge in EDGES:
+            self.assertLess(number(items[("dout[0]", edge, "latest")]["difference"]), 2.0)
+            self.assertGreater(number(items[("dout[0]", edge, "latest_clock40ps")]["difference"]), 10.0)
+            self.assertLess(abs(number(items[("din[0]", edge, "hold_0ps")]["difference"])), 5.0)
+            self.assertGreater(number(items[("din[0]", edge, "hold_0ps_clock40ps")]["difference"]), 10.0)
+        report = (SmallDesign.folder / "plain" / "view_design_SS.rpt").read_text()
+        self.assertIn("clock slews  0ps, 40ps", report)
+
     def test_matched_view_passes(self):
         result, checks, items = SmallDesign.matched_run
         self.assertEqual(result.returncode, 0, result.stdout)
@@ -204,8 +285,9 @@ class ViewCheckTest(unittest.TestCase):
         self.assertIn("view_view_design_SS_spare", checks)
         self.assertIn("view_kinder_ps_view_design_SS_data", result.stdout)
         figures = [row["figure"] for row in items.values()]
-        for figure in ("setup_0ps", "hold_250ps", "setup_541ps", "slew_limit", "latest"):
-            self.assertIn(figure, figures)
+        for name in ("setup_0ps", "hold_250ps", "setup_541ps", "slew_limit", "latest", "latest_slew",
+                     "setup_250ps_clock40ps", "hold_541ps_clock40ps", "latest_clock40ps", "latest_slew_clock40ps"):
+            self.assertIn(name, figures)
 
     def test_kinder_output_fails(self):
         result, checks, items = SmallDesign.kinder_run
@@ -216,6 +298,19 @@ class ViewCheckTest(unittest.TestCase):
         self.assertTrue(detail.startswith("dout[1] latest"), detail)
         self.assertGreater(number(items[("dout[1]", "rise", "latest")]["difference"]), 18.0)
         self.assertLess(number(items[("dout[0]", "rise", "latest")]["difference"]), 2.0)
+
+    def test_short_output_slew_fails(self):
+        result, checks, items = SmallDesign.sharp_run
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertEqual(checks["view_view_design_SS_data"][0], "PASS")
+        verdict, detail = checks["view_view_design_SS_result"]
+        self.assertEqual(verdict, "FAIL")
+        self.assertTrue(detail.startswith("dout[1] latest_slew"), detail)
+        for edge in EDGES:
+            self.assertGreater(number(items[("dout[1]", edge, "latest_slew")]["difference"]), 18.0)
+            self.assertGreater(number(items[("dout[1]", edge, "latest_slew_clock40ps")]["difference"]), 18.0)
+            self.assertLess(number(items[("dout[1]", edge, "latest")]["difference"]), 2.0)
+            self.assertLess(number(items[("dout[0]", edge, "latest_slew")]["difference"]), 2.0)
 
     def test_pin_missing_from_netlist_fails(self):
         result, checks, _ = SmallDesign.spare_run
@@ -273,11 +368,41 @@ class ClassTest(unittest.TestCase):
         ports = [f"bus[{index}]" for index in range(10)]
         session = {"inputs": {}}
         for index, port in enumerate(ports):
-            for edge in ("rise", "fall"):
-                session["inputs"][(port, 0.0, edge)] = (10.0 + (50.0 if index == 3 else 0.0),
-                                                         5.0 + (20.0 if index == 7 else 0.0))
-        chosen = view_timing.sample(ports, "input", session, [0.0])
+            for edge in EDGES:
+                session["inputs"][(port, 0.0, 0.0, edge)] = (10.0 + (50.0 if index == 3 else 0.0),
+                                                              5.0 + (20.0 if index == 7 else 0.0))
+        chosen = view_timing.sample(ports, "input", session, [0.0], [0.0])
         self.assertEqual(chosen, ["bus[0]", "bus[5]", "bus[9]", "bus[3]", "bus[7]"])
+
+    def test_sample_counts_every_clock_slew(self):
+        ports = [f"bus[{index}]" for index in range(10)]
+        session = {"inputs": {}, "outputs": {}}
+        for index, port in enumerate(ports):
+            for clock in (0.0, 40.0):
+                hold = 5.0 + (20.0 if index == 6 and clock else 0.0) + (10.0 if index == 2 and not clock else 0.0)
+                slew = 80.0 + (300.0 if index == 4 and clock else 0.0)
+                for edge in EDGES:
+                    session["inputs"][(port, clock, 0.0, edge)] = (10.0, hold)
+                    session["outputs"][(port, clock, 0.0, edge)] = (100.0, 90.0, slew, 80.0)
+        self.assertIn("bus[6]", view_timing.sample(ports, "input", session, [0.0], [0.0, 40.0]))
+        self.assertNotIn("bus[6]", view_timing.sample(ports, "input", session, [0.0], [0.0]))
+        self.assertIn("bus[4]", view_timing.sample(ports, "output", session, [0.0], [0.0, 40.0]))
+
+    def test_ff_judges_the_earliest_arrival_and_slew(self):
+        classes = (("result", "output", ("q",), False),)
+        netlist = {"outputs": {}}
+        view = {"outputs": {}}
+        for clock in (0.0, 40.0):
+            for edge in EDGES:
+                netlist["outputs"][("q", clock, 0.0, edge)] = (200.0, 150.0, 80.0, 60.0)
+                view["outputs"][("q", clock, 0.0, edge)] = (200.0, 150.0, 80.0, 70.0 if clock else 60.0)
+        for corner, failing in (("FF", {"earliest_slew_clock40ps"}), ("SS", set())):
+            rows = view_timing.compare(corner, classes, {"result": ["q"]}, netlist, view, [0.0], [0.0, 40.0],
+                                       2.0, 1.0)["result"]
+            prefix = "earliest" if corner == "FF" else "latest"
+            self.assertEqual({row["figure"] for row in rows},
+                             {prefix, f"{prefix}_slew", f"{prefix}_clock40ps", f"{prefix}_slew_clock40ps"})
+            self.assertEqual({row["figure"] for row in rows if not row["passed"]}, failing, corner)
 
     def test_unbalanced_liberty_fails(self):
         with self.assertRaises(view_timing.CheckError):

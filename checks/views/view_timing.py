@@ -18,6 +18,8 @@ sys.path.insert(0, str(ROOT / "checks" / "flat"))
 from flat_timing import run_sta  # noqa: E402
 
 DEFAULT_SLEWS = (0.0, 250.0, 541.0)
+DEFAULT_CLOCK_SLEWS = (0.0, 40.0)
+EDGES = ("rise", "fall")
 CORNER_LIBRARIES = {"SS": "WC_NLDM_LIB_FILES", "FF": "BC_NLDM_LIB_FILES"}
 MACRO_CELL = "fakeregfile_128x64"
 HARNESS_INSTANCE = "view"
@@ -260,9 +262,10 @@ def parse_session(text):
 def read_measure(session, fields):
     kind, rest = fields[0], fields[1:]
     if kind == "input":
-        session["inputs"][(rest[0], float(rest[1]), rest[2])] = (number(rest[3]), number(rest[4]))
+        session["inputs"][(rest[0], float(rest[1]), float(rest[2]), rest[3])] = (number(rest[4]), number(rest[5]))
     elif kind == "output":
-        session["outputs"][(rest[0], float(rest[1]), rest[2])] = (number(rest[3]), number(rest[4]))
+        session["outputs"][(rest[0], float(rest[1]), float(rest[2]), rest[3])] = (
+            number(rest[4]), number(rest[5]), number(rest[6]), number(rest[7]))
     elif kind == "slew_limit":
         session["limits"][rest[0]] = (number(rest[1]), int(rest[2]), int(rest[3]))
     elif kind == "port":
@@ -331,35 +334,28 @@ def classify(ports, classes):
     return members, unclassified
 
 
-def figure_values(session, port, direction, slews):
-    """The netlist's numbers of a port over every slew and edge, in two lists."""
-    table = session["inputs" if direction == "input" else "outputs"]
-    first, second = [], []
-    for slew in slews:
-        for edge in ("rise", "fall"):
-            late, early = table.get((port, slew, edge), (None, None))
-            if late is not None:
-                first.append(late)
-            if early is not None:
-                second.append(early)
-    return first, second
+# Figures that pick the worst bits, as an index into a port's numbers and
+# whether the largest or the smallest counts
+WORST_FIGURES = {"input": ((0, max), (1, max)), "output": ((0, max), (1, min), (2, max), (3, min))}
 
 
-def sample(ports, direction, session, slews):
-    """First, middle and last bit, and the worst bits of the netlist for setup and hold."""
+def sample(ports, direction, session, slews, clock_slews):
+    """First, middle and last bit, and the netlist's worst bits over every clock and input slew."""
     ordered = sorted(ports, key=split_port)
     chosen = [ordered[0], ordered[len(ordered) // 2], ordered[-1]]
-    values = {port: figure_values(session, port, direction, slews) for port in ordered}
+    table = session["inputs" if direction == "input" else "outputs"]
 
-    # Take the largest setup and hold requirements, or the latest and earliest arrivals
-    late = [port for port in ordered if values[port][0]]
-    early = [port for port in ordered if values[port][1]]
-    if late:
-        chosen.append(max(late, key=lambda port: max(values[port][0])))
-    if early and direction == "input":
-        chosen.append(max(early, key=lambda port: max(values[port][1])))
-    elif early:
-        chosen.append(min(early, key=lambda port: min(values[port][1])))
+    # Take the largest setup and hold requirements, or the latest and earliest arrivals and slews
+    for index, pick in WORST_FIGURES[direction]:
+        worst = {}
+        for port in ordered:
+            values = [table[key][index] for key in ((port, clock, slew, edge) for clock in clock_slews
+                                                    for slew in slews for edge in EDGES)
+                      if key in table and table[key][index] is not None]
+            if values:
+                worst[port] = pick(values)
+        if worst:
+            chosen.append(pick(worst, key=worst.get))
     return list(dict.fromkeys(chosen))
 
 
@@ -367,39 +363,53 @@ def slew_name(slew):
     return f"{slew:g}ps"
 
 
-def compare(corner, classes, members, netlist, view, slews, tolerance, slew_tolerance):
+def clock_suffix(clock_slew):
+    """Figure names at 0 ps of clock slew carry no suffix, to keep older records comparable."""
+    return "" if clock_slew == 0 else f"_clock{clock_slew:g}ps"
+
+
+def compare(corner, classes, members, netlist, view, slews, clock_slews, tolerance, slew_tolerance):
     """Every compared item of the sampled ports, class by class."""
+    late = corner == "SS"
     items = {}
     for name, direction, _, _ in classes:
         rows = []
         ports = members.get(name, [])
-        for port in sample(ports, direction, netlist, slews) if ports else []:
+        for port in sample(ports, direction, netlist, slews, clock_slews) if ports else []:
             if direction == "input":
-                for slew in slews:
-                    for edge in ("rise", "fall"):
-                        from_netlist = netlist["inputs"].get((port, slew, edge), (None, None))
-                        from_view = view["inputs"].get((port, slew, edge), (None, None))
-                        for index, figure in enumerate(("setup", "hold")):
-                            rows.append(item(name, port, edge, f"{figure}_{slew_name(slew)}", from_view[index],
-                                             from_netlist[index], tolerance, larger_is_kinder=False))
+                for clock in clock_slews:
+                    for slew in slews:
+                        for edge in EDGES:
+                            from_netlist = netlist["inputs"].get((port, clock, slew, edge), (None, None))
+                            from_view = view["inputs"].get((port, clock, slew, edge), (None, None))
+                            for index, check in enumerate(("setup", "hold")):
+                                figure = f"{check}_{slew_name(slew)}{clock_suffix(clock)}"
+                                rows.append(item(name, port, edge, figure, from_view[index], from_netlist[index],
+                                                 tolerance, larger_is_kinder=False))
                 rows.append(limit_item(name, port, view["limits"].get(port, (None,))[0],
                                        netlist["limits"].get(port, (None,))[0], slew_tolerance))
-            else:
-                index = 0 if corner == "SS" else 1
-                figure = "latest" if corner == "SS" else "earliest"
-                for edge in ("rise", "fall"):
-                    rows.append(item(name, port, edge, figure, worst_arrival(view, port, edge, slews, index),
-                                     worst_arrival(netlist, port, edge, slews, index), tolerance,
-                                     larger_is_kinder=(corner != "SS")))
+                continue
+
+            # Judge the latest arrival and slew at SS, the earliest at FF
+            figure = "latest" if late else "earliest"
+            index = 0 if late else 1
+            for clock in clock_slews:
+                for offset, suffix in ((0, ""), (2, "_slew")):
+                    for edge in EDGES:
+                        rows.append(item(name, port, edge, f"{figure}{suffix}{clock_suffix(clock)}",
+                                         worst_output(view, port, clock, edge, slews, index + offset, late),
+                                         worst_output(netlist, port, clock, edge, slews, index + offset, late),
+                                         tolerance, larger_is_kinder=not late))
         items[name] = rows
     return items
 
 
-def worst_arrival(session, port, edge, slews, index):
-    values = [session["outputs"].get((port, slew, edge), (None, None))[index] for slew in slews]
+def worst_output(session, port, clock, edge, slews, index, late):
+    """The latest or earliest of an output's numbers over every input slew."""
+    values = [session["outputs"].get((port, clock, slew, edge), (None,) * 4)[index] for slew in slews]
     if any(value is None for value in values):
         return None
-    return max(values) if index == 0 else min(values)
+    return max(values) if late else min(values)
 
 
 def item(name, port, edge, figure, view, netlist, tolerance, larger_is_kinder):
@@ -536,6 +546,8 @@ def main():
     parser.add_argument("--macro-liberty", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM", f"{MACRO_CELL}.lib"))
     parser.add_argument("--slews", nargs="+", type=float, default=list(DEFAULT_SLEWS), help="input slews in ps")
+    parser.add_argument("--clock-slews", nargs="+", type=float, default=list(DEFAULT_CLOCK_SLEWS),
+                        help="clock port slews in ps")
     parser.add_argument("--tolerance", type=float, default=2.0, help="ps")
     parser.add_argument("--slew-tolerance", type=float, default=1.0, help="percent of the netlist's limit")
     parser.add_argument("--class", dest="classes", action="append", type=parse_class, default=[],
@@ -552,6 +564,9 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     classes = tuple(args.classes) or CLASSES.get(level)
     slews = list(dict.fromkeys(args.slews))
+    clock_slews = list(dict.fromkeys(args.clock_slews))
+    if min(slews + clock_slews) < 0:
+        parser.error("slews cannot be negative")
     checks = []
     figures = []
     items = {}
@@ -605,6 +620,7 @@ def main():
                f"{'parasitics':<12} {' '.join([args.spef] + [spef for _, _, spef in partitions])}",
                f"{'constraints':<12} {args.sdc}", f"{'libraries':<12} {' '.join(liberty)}",
                f"{'slews':<12} {', '.join(slew_name(slew) for slew in slews)}",
+               f"{'clock slews':<12} {', '.join(slew_name(slew) for slew in clock_slews)}",
                f"{'tolerance':<12} {args.tolerance:g} ps, {args.slew_tolerance:g}% of a slew limit", ""]
 
     # Write the harness from the view's pin groups
@@ -628,6 +644,7 @@ def main():
         "VIEW_PARTITIONS": " ".join(f"{master} {spef}" for master, _, spef in partitions),
         "VIEW_SDC": args.sdc, "VIEW_SDC_COPY": str(sdc_copy),
         "VIEW_SLEWS": " ".join(f"{slew:g}" for slew in slews),
+        "VIEW_CLOCK_SLEWS": " ".join(f"{slew:g}" for slew in clock_slews),
     })
     if not problems and netlist["annotation"] is None:
         problems.append("no parasitic annotation count")
@@ -660,6 +677,7 @@ def main():
         "VIEW_SESSION": "view", "VIEW_LEVEL": level, "VIEW_LIBERTY": args.view,
         "VIEW_NETLISTS": str(harness), "VIEW_CLOCK": f"{clock_name} {period:g} {clock_port}",
         "VIEW_ENVIRONMENT": str(environment_file), "VIEW_SLEWS": " ".join(f"{slew:g}" for slew in slews),
+        "VIEW_CLOCK_SLEWS": " ".join(f"{slew:g}" for slew in clock_slews),
     })
     if problems:
         fail_all("view session: " + "; ".join(problems))
@@ -690,7 +708,8 @@ def main():
                    f"{len(netlist['ports'])} ports in both, clock {clock_port}, {clock_name} at {period:g} ps"))
 
     # Compare the sampled ports class by class
-    items = compare(corner, classes, members, netlist, view, slews, args.tolerance, args.slew_tolerance)
+    items = compare(corner, classes, members, netlist, view, slews, clock_slews, args.tolerance,
+                    args.slew_tolerance)
     report.append(f"{'Class':<18}{'Ports':>7}{'Sampled':>9}{'Items':>7}{'Failing':>9}  Worst item")
     for name, _, _, optional in classes:
         rows = items[name]

@@ -76,40 +76,45 @@ namespace eval views {
     return none
   }
 
-  # Measure the checks at every data input and the arrival at every output, once per slew
+  # Measure every port at each clock slew and input slew
   # The timer can give a slack of 0 at an input without loads, so such an
   # input is taken as untimed.
-  proc port_figures {clock inputs outputs slews} {
+  proc port_figures {clock clock_ports inputs outputs clock_slews slews} {
     set period [get_property $clock period]
     set loaded {}
     foreach port $inputs {
       dict set loaded [get_full_name $port] [expr {[llength [port_loads $port]] > 0}]
     }
-    foreach slew $slews {
-      set_input_transition $slew $inputs
-      foreach port $inputs {
-        set name [get_full_name $port]
-        foreach edge {rise fall} {
-          set late none
-          set early none
-          if {[dict get $loaded $name]} {
-            set late [ps [get_property $port slack_max_$edge]]
-            set early [ps [get_property $port slack_min_$edge]]
+    foreach clock_slew $clock_slews {
+      set_input_transition $clock_slew [get_ports $clock_ports]
+      foreach slew $slews {
+        set_input_transition $slew $inputs
+        foreach port $inputs {
+          set name [get_full_name $port]
+          foreach edge {rise fall} {
+            set late none
+            set early none
+            if {[dict get $loaded $name]} {
+              set late [ps [get_property $port slack_max_$edge]]
+              set early [ps [get_property $port slack_min_$edge]]
+            }
+            set setup [expr {$late eq "none" ? "none" : [format %.3f [expr {$period - $late}]]}]
+            set hold [expr {$early eq "none" ? "none" : [format %.3f [expr {-$early}]]}]
+            measure input $name $clock_slew $slew $edge $setup $hold
           }
-          set setup [expr {$late eq "none" ? "none" : [format %.3f [expr {$period - $late}]]}]
-          set hold [expr {$early eq "none" ? "none" : [format %.3f [expr {-$early}]]}]
-          measure input $name $slew $edge $setup $hold
         }
-      }
-      foreach port $outputs {
-        set name [get_full_name $port]
-        set pin [sta::get_port_pin_error port $port]
-        foreach edge {rise fall} {
-          measure output $name $slew $edge [ps [get_property $pin arrival_max_$edge]] \
-            [ps [get_property $pin arrival_min_$edge]]
+        foreach port $outputs {
+          set name [get_full_name $port]
+          set pin [sta::get_port_pin_error port $port]
+          foreach edge {rise fall} {
+            measure output $name $clock_slew $slew $edge \
+              [ps [get_property $pin arrival_max_$edge]] [ps [get_property $pin arrival_min_$edge]] \
+              [ps [get_property $pin slew_max_$edge]] [ps [get_property $pin slew_min_$edge]]
+          }
         }
+        progress "[llength $inputs] inputs and [llength $outputs] outputs measured at\
+          $clock_slew ps of clock slew and $slew ps of input slew"
       }
-      progress "[llength $inputs] inputs and [llength $outputs] outputs measured at $slew ps of input slew"
     }
   }
 
@@ -288,8 +293,14 @@ if {$views::session eq "netlist"} {
 set_input_delay 0 -clock $clock $inputs
 set_output_delay 0 -clock $clock $outputs
 
-# Measure the ports at every input slew
-views::port_figures $clock $inputs $outputs $::env(VIEW_SLEWS)
+# Build the timing graph before the first arrival query
+# In this sta the pin arrival property looks up the pin's vertex without
+# building the graph, which the slack and slew properties do, so an arrival
+# asked for first ends the session with a segmentation fault.
+sta::find_requireds
+
+# Measure the ports at every clock slew and input slew
+views::port_figures $clock $clock_ports $inputs $outputs $::env(VIEW_CLOCK_SLEWS) $::env(VIEW_SLEWS)
 views::slew_limits $inputs
 
 views::measure seconds [expr {[clock seconds] - $views::start}]
