@@ -2,6 +2,7 @@
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORES ?= 2
+HANDOFF_STA ?= sta
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_PARTITIONS = trf_quadrant trf_coarse_rotator
@@ -45,6 +46,34 @@ handoff_timing = $(call handoff_flow,$(1)) RUN_SCRIPT=$(CURDIR)/flow/common/hand
 	HANDOFF_LEVEL=$(1) HANDOFF_ODB=$(abspath $(HANDOFF_SIGNOFF_$(1)))/layout/final.odb \
 	HANDOFF_SDC=$(CURDIR)/$(HANDOFF_SDC_$(1))
 
+# Liberty view of one corner
+# A partition's view is measured on its database in OpenROAD. The top's is
+# measured in sta on the assembled netlist, each partition instance with its
+# own sign-off run's SPEF, with the corner's cell libraries from the platform.
+handoff_liberty_partition = $(call handoff_timing,$(1)) RUN_LOG_NAME_STEM=liberty_$$corner HANDOFF_ACTION=liberty \
+	HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(abspath $(HANDOFF_SIGNOFF_$(1)))/parasitics/$$corner.spef \
+	HANDOFF_OUT=$(abspath $(HANDOFF_DIR))/$(1)/$(1)_$$corner.lib
+
+handoff_liberty_top = case $$corner in SS) variable=WC_NLDM_LIB_FILES;; TT) variable=TC_NLDM_LIB_FILES;; \
+		FF) variable=BC_NLDM_LIB_FILES;; *) echo "handoff: unknown corner $$corner"; exit 1;; esac; \
+	libraries="$$($(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+		WORK_HOME=$(abspath $(HANDOFF_DIR))/work/$(1) VIEW_DIR=$(abspath $(HANDOFF_TOP_VIEWS)) print-$$variable \
+		| sed -n "s/^$$variable: //p")"; \
+	test -n "$$libraries" || { echo "handoff: the platform gave no $$variable"; exit 1; }; \
+	mkdir -p $(HANDOFF_DIR)/work/$(1) && \
+	HANDOFF_LEVEL=$(1) HANDOFF_ACTION=liberty HANDOFF_CORNER=$$corner \
+	HANDOFF_LIBERTY="$$libraries $(HANDOFF_MACRO_LIBS)" \
+	HANDOFF_NETLISTS="$(foreach part,$(HANDOFF_PARTITIONS),$(abspath $(HANDOFF_TOP_SIGNOFF_$(part)))/layout/final.v) \
+		$(abspath $(HANDOFF_SIGNOFF_$(1)))/layout/final.v" \
+	HANDOFF_PARTITION_SPEFS="$(foreach part,$(HANDOFF_PARTITIONS),$(part) \
+		$(abspath $(HANDOFF_TOP_SIGNOFF_$(part)))/parasitics/$$corner.spef)" \
+	HANDOFF_SPEF=$(abspath $(HANDOFF_SIGNOFF_$(1)))/parasitics/$$corner.spef \
+	HANDOFF_SDC=$(CURDIR)/$(HANDOFF_SDC_$(1)) HANDOFF_OUT=$(abspath $(HANDOFF_DIR))/$(1)/$(1)_$$corner.lib \
+	$(HANDOFF_STA) -no_splash -exit $(CURDIR)/flow/common/handoff_timing.tcl \
+		> $(HANDOFF_DIR)/work/$(1)/liberty_$$corner.log 2>&1 \
+	|| { tail -20 $(HANDOFF_DIR)/work/$(1)/liberty_$$corner.log; exit 1; }; \
+	grep "^handoff_timing\|^timing_view" $(HANDOFF_DIR)/work/$(1)/liberty_$$corner.log
+
 # Inputs, copies and timing views of one level
 define handoff_level
 	rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/work/$(1)
@@ -62,9 +91,7 @@ define handoff_level
 
 	@echo "handoff: $(1): Liberty, one corner a session"
 	for corner in $(HANDOFF_CORNERS); do \
-		$(call handoff_timing,$(1)) RUN_LOG_NAME_STEM=liberty_$$corner HANDOFF_ACTION=liberty \
-			HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(abspath $(HANDOFF_SIGNOFF_$(1)))/parasitics/$$corner.spef \
-			HANDOFF_OUT=$(abspath $(HANDOFF_DIR))/$(1)/$(1)_$$corner.lib || exit 1; \
+		$(call $(if $(filter insula_trf,$(1)),handoff_liberty_top,handoff_liberty_partition),$(1)) || exit 1; \
 	done
 
 	@echo "handoff: $(1): constraints, one mode and corner a session"
