@@ -105,42 +105,73 @@ are written. ASAP7 has one set of extraction rules, so the three SPEF files
 of a level are identical. The SDC files of the corners differ only in the
 reference pin of the port delays (see `Port timing`_).
 
-Every Liberty view, of the partitions and of the top, is written by the
-method that also writes the partition views that the top is built on.
-``write_timing_model`` gives the clock-to-output arcs and the pin loads, at
-zero input slew and with the derates set aside. The input checks are then
-measured again in the same session with the 5% derates in place, at eight
-input slews from 0 to 1280 ps, and written as tables over the constrained
-pin's slew. Every signal input pin carries the slew limit of the cells behind
-it (320 ps) as its own ``max_transition``, because OpenSTA applies
-``default_max_transition`` to output pins only. The FF view serves hold, so
-its clock-to-output arcs are moved to the earliest path. The views are
-written from the flow's constraints with ``scan_en`` left free, and they
-contain both the functional and the shift arcs. Port drivers are left out, because a
-driver on ``clk`` would be added to every arc. Clock arcs include the block's
-insertion delay, with the clock source latency at zero. Run top 37's view has
-a setup and a hold arc on ``scan_en``, because the flow's mode times both. In
-``func`` and ``shift`` the pin is a constant. At the smallest load in the
-table, run top 37's view gives 562 ps (rise) and 569 ps (fall) from ``clk``
-to ``n_rd_data[0]`` at SS, 420 and 425 ps at TT, and 339 and 343 ps at FF.
+Every Liberty view, of the partitions and of the top, is written by one
+method (``flow/common/timing_view.tcl``). A partition's view is measured on
+its database, the top's on the assembled netlist in sta, with each partition
+instance read with its own sign-off run's SPEF. The top is not measured
+through its partition views, because those model neither the clock edge nor
+the wires inside a partition pin. ``write_timing_model`` gives the
+pins, their loads and the shape of the clock-to-output tables over load.
+Everything else is measured in the same session beforehand, with the 5%
+derates in place for the checks and without them for the arcs, because the
+top applies its own. The checks are the slack at each input for an input
+delay of 0, at five clock slews (0 to 160 ps at the clock pin) and eight
+input slews (0 to 1280 ps), written as tables over both. The clock-to-output
+arcs become tables over clock slew and load, moved to the arrival and slew
+measured at the port with the constraints' output load, the latest at
+SS and TT and the earliest at FF, which serves hold. The clock slew matters
+because a block's own tree slows down with the edge at its clock pin. A
+quadrant's insertion delay grows by about 7 ps at the 24 ps that its H-tree
+tap gives at SS. Every signal input pin carries the slew limit of the cells
+behind it (320 ps) as its own ``max_transition``, because OpenSTA applies
+``default_max_transition`` to output pins only.
+
+The views are written from the flow's constraints with ``scan_en`` left
+free, so they contain both the functional and the shift arcs, and without
+port drivers, because a driver on ``clk`` would be added to every arc. Clock
+arcs include the block's insertion delay, with the clock source latency at
+zero. In ``func`` and ``shift`` the ``scan_en`` pin is a constant.
+
+Note that ``write_timing_model`` in the installed OpenROAD must come after
+the measurements. A session after it times some ports without their wires,
+and its output tables move by tens of ps depending on whether the timer had
+run before it. The view writer therefore takes only the slope of those
+tables.
 
 Views against the netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make check-views`` times each level's hand-off view in a harness and the
-level's netlist with its SPEF at SS and FF, by port class, at input slews of
-0, 250 and 541 ps, and fails where a view is kinder by more than 2 ps or
-lets an input take more slew than the cells behind it. Run it after ``make
-handoff``. The partition views of runs quadrant 11 and rotator 14, written by
-the method above, pass every check. The largest differences are 0.4 ps on an
-input check and 1.6 ps on the latest output arrival at SS, where the view is
-the kinder one (rotator ``wr_group1[223]``), and at FF no view output is
-earlier than its netlist's. Views written with a plain ``write_timing_model``
-call, as the release run's were, fail: a quadrant input check was up to
-195.9 ps kinder at 541 ps of input slew (``scan_in[0]``, and 148.2 ps on
-``vlink_in[210]``) and 27.6 ps kinder for hold (``vlink_in[210]``), an FF output arrived up to 11.3 ps late
-(``rd_group[128]``), and no input had a slew limit
-(``runs/handoff_views.rst``). The top's views have not been compared yet.
+level's netlist with its SPEF at SS and FF, by port class, at clock slews of
+0 and 40 ps and input slews of 0, 250 and 541 ps. It fails where a view is
+kinder by more than 2 ps in a check, an output arrival or an output slew, or
+lets an input take more slew than the cells behind it. At the top the
+netlist is the assembled one, with each partition instance read with its own
+run's SPEF. Run it after ``make handoff``.
+
+The largest differences of the views of runs quadrant 11, rotator 14 and
+top 41 are given below, where a positive figure means that the view is the
+kinder one (``runs/handoff_views.rst``).
+
+======================  ===============  ================================  ============
+Level                   Checks that      Largest kindness of an input      Output
+                        pass, SS and FF  check                             arrival and
+                                                                           slew
+======================  ===============  ================================  ============
+``trf_quadrant``        15 and 15        0.20 ps (``rst_n`` setup)         none
+``trf_coarse_rotator``  21 and 21        0.39 ps (``rst_n`` setup)         none
+``insula_trf``          18 and 18        0.18 ps (``n_wr_valid`` setup)    none
+======================  ===============  ================================  ============
+
+Every output arrival and slew of these views equals the netlist's to
+0.01 ps at both clock slews.
+
+Views written with a plain ``write_timing_model`` call, as the release
+run's were, fail at every level. At SS a top input check was up to 209.5 ps
+kinder at 541 ps of input slew (``s_in_data[257]``) and 33.4 ps kinder for
+hold (``s_out_cmd_tile[0]``), ``scan_out[23]`` left the top with 46 ps of
+slew in the view against 593 ps in the netlist, and no input had a slew
+limit.
 
 Outline, pins and keep-outs
 ---------------------------
@@ -299,8 +330,11 @@ flow's own mode ``scan_en`` has 250 ps, to avoid setup repair chasing the
 test enables of the clock gates.
 
 Note that the top times a partition only through its Liberty view, so the
-top's sign-off does not prove these budgets. Flat timing
-(``make check-flat-timing``) does. In run top 37, flat timing met setup at SS
+top's sign-off does not prove these budgets. A view holds each pin as a
+lumped load, and the top's clock taps drive the partitions' clock pins as
+such, so on run top 41 the top on its partition views timed ``scan_in``
+setup into quadrant 3 3.7 ps kinder than the assembled netlist. Flat timing
+(``make check-flat-timing``) proves the budgets. In run top 37, flat timing met setup at SS
 on the neighbour links (+110.8 ps), quadrant to rotator (+73.3 ps), rotator
 to quadrant (+184.8 ps), partition to top (+596.8 ps) and commands (+10.4 ps,
 into ``u_quadrant2``). At FF it met hold on the neighbour links (+133.7 ps),

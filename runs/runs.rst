@@ -87,6 +87,7 @@ top 41o             fcee3c6      global route  -155.0    -3,170.6     n/r       
 top 41t             64a09ce+     global route  -197.7    -3,261.9     n/r        843         n/r     n/r
 top 41b             64a09ce      global route  -196.5    -2,614.0     n/r        831         n/r     n/r
 top 41              64a09ce      sign-off      -0.9      -0.9         -10.9      457         6       n/r
+top 41v             fd2d2ca      sign-off      -0.9      -0.9         -7.1       457         6       n/r
 ==================  ===========  ============  ========  ===========  =========  ==========  ======  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator
@@ -594,5 +595,17 @@ top 1.952%, quadrant 0.841% and rotator 0.917% on VDD, summed 2.870%
 (``insula_trf/ir_drop.rst``), hold cells top 6.611% and assembled 6.719%,
 utilisation 52.08% and 51.10%. Scan shift passes on all 24 chains and the
 four-state reset on the RTL and the netlists. Flat timing passes 76 of 85
-checks (``signoff/pending``, row ``flat-timing``). The top's hand-off views
-were not written or compared with ``make check-views``.
+checks (``signoff/pending``, row ``flat-timing``).
+
+Top 41v is run top 41's database signed off again (28 December, 48 minutes
+at 8 threads) on partition views written by commit fd2d2ca, whose tables
+follow the clock pin's slew and whose output arcs keep the wire after the
+last driver (``handoff_views.rst``). It ends SIGNOFF OPEN, with every
+failed check on the pending list. Output setup on ``scan_out[23]`` reads
+-16.3 ps (-8.8 ps on the older views) and hold at FF -7.1 ps on 17
+endpoints (-10.9 ps on 48), because the rotator's ``mo_data[127]`` now
+leaves its view 3.6 ps later at FF (187.3 against 183.7 ps from the clock
+pin, which sees 9.2 ps of slew). Setup
+elsewhere, the clock, electrical, routing, DRC, LVS and IR items are
+unchanged. The top's hand-off views of this sign-off pass ``make
+check-views``.

@@ -55,14 +55,16 @@ The figures below come from commit 64a09ce, built on 27 December 2026 on a
 machine whose build folder started empty: runs quadrant 11 and rotator 14
 built again from their flows (their recorded figures repeat), and run top 41
 on their views (`runs/runs.rst`). Both partitions are signed off (SIGNOFF
-PASS), with sign-off's power corner at SS. The top is not signed off: its
-sign-off ends SIGNOFF FAIL, and every failed check is in `signoff/pending`.
+PASS), with sign-off's power corner at SS. The top's sign-off figures are
+those of run top 41v, the same database signed off again on 28 December on
+partition views written by commit fd2d2ca. The top is not signed off: its
+sign-off ends SIGNOFF OPEN, and every failed check is in `signoff/pending`.
 
 - Setup at SS misses by 0.9 ps on 1 endpoint (`s_in_tile[1]` to a move-in
   shape register; the release run missed by 24.2 ps on 14), and output setup
-  by 8.8 ps on `scan_out[23]`, whose chain end in quadrant 3 lies about
-  190 um of wire from the west edge.
-- Hold at FF misses by 10.9 ps on 48 endpoints, the rotator's move-out data
+  by 16.3 ps on `scan_out[23]`, whose output buffer lies about 190 um of
+  wire from the west edge (593 ps of slew at the port).
+- Hold at FF misses by 7.1 ps on 17 endpoints, the rotator's move-out data
   straight into the move-out queue entries. This has not been traced.
 - The detailed route left 6 router markers, 2 DRC markers and 1 LVS short,
   all on one net (`north_write_data[905]`) at quadrant 2's west edge. The
@@ -91,14 +93,17 @@ free sites at the middle of their loads (`runs/insula_trf/control_packs.rst`),
 the tree's BUFx16f buffers above the leaves are spread apart, and the IR
 check solves at the specification's corner (`runs/insula_trf/ir_drop.rst`).
 
-Every Liberty view of the hand-off is now written by one method, the one
-that writes the partition views the top is built on: input checks as tables
-over the input slew with the derates, a slew limit on every input pin and,
-at FF, the earliest clock-to-output path. `make check-views` compares each
-view with its netlist and SPEF. The partition views of runs quadrant 11 and
-rotator 14 pass it at SS and FF, and plain `write_timing_model` views, as
-the release run's hand-off has, fail it (`runs/handoff_views.rst`). The
-top's views have not been written or compared on run top 41.
+Every Liberty view of the hand-off is written by one method, the one that
+also writes the partition views the top is built on: input checks as tables
+over the clock pin's slew and the input slew with the derates, a slew limit
+on every input pin, and clock-to-output arcs at the arrival and slew
+measured at the port (the latest at SS and TT, the earliest at FF). The
+top's view is measured on the assembled netlist. `make check-views` compares
+each view with its netlist and SPEF at SS and FF and at 0 and 40 ps of clock
+slew. The views of runs quadrant 11, rotator 14 and top 41v, written by
+`make handoff` at commits fd2d2ca (partitions) and c052aa4 (top), pass it at
+every level, within 0.4 ps. Plain `write_timing_model` views, as the release
+run's hand-off has, fail it at every level (`runs/handoff_views.rst`).
 
 A hold repair on extracted wires after detailed routing was tried on run top
 31's routed database and is not in the flow (`runs/insula_trf/hold_buffers.rst`).
@@ -108,10 +113,10 @@ A hold repair on extracted wires after detailed routing was tried on run top
 | Read and write throughput | 1.0 slice per cycle each | 1.0 and 1.0 | bench workload in every sign-off run |
 | Read latency | 7 cycles at most | 7 cycles | every bench run |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | all runs pass at every level; 100% lines and branches of each partition bench; top 29 of 30 and 18 of 20 mutants caught, the three survivors equivalent (`doc/verification.rst`) | sign-off, release run |
-| Setup, slow corner | 0 or more | quadrant +11.4 ps, rotator +24.4 ps, top -0.9 ps on 1 endpoint and `scan_out[23]` -8.8 ps (partitions as views; release run -24.2 ps on 14) | sign-off, runs quadrant 11, rotator 14 and top 41 |
-| Hold, every corner | 0 or more | quadrant +8.0 ps, rotator +12.4 ps, top -10.9 ps at FF on 48 endpoints (release run -3.9 ps on 3) | sign-off, runs quadrant 11, rotator 14 and top 41 |
+| Setup, slow corner | 0 or more | quadrant +11.4 ps, rotator +24.4 ps, top -0.9 ps on 1 endpoint and `scan_out[23]` -16.3 ps (partitions as views; release run -24.2 ps on 14) | sign-off, runs quadrant 11, rotator 14 and top 41v |
+| Hold, every corner | 0 or more | quadrant +8.0 ps, rotator +12.4 ps, top -7.1 ps at FF on 17 endpoints (release run -3.9 ps on 3) | sign-off, runs quadrant 11, rotator 14 and top 41v |
 | Flat timing, extracted | met | 76 of 85 checks pass: setup -46.6 ps at SS (6 endpoints, scan outputs), 2 pins over the slew limit, skew at every corner, hold -21.5 ps at FF (421 endpoints), partition-to-top hold -8.0 ps and shift hold -16.5 ps at FF (release run: 78 of 85) | `make check-flat-timing`, run top 41 |
-| DRC and routing | no violation | partitions 0 and 0; top 6 router markers, 2 DRC markers and 1 LVS short, all on `north_write_data[905]` (release run: 19 markers, no DRC marker, 3 shorts) | sign-off, runs quadrant 11, rotator 14 and top 41 |
+| DRC and routing | no violation | partitions 0 and 0; top 6 router markers, 2 DRC markers and 1 LVS short, all on `north_write_data[905]` (release run: 19 markers, no DRC marker, 3 shorts) | sign-off, runs quadrant 11, rotator 14 and top 41v |
 | Utilisation | quadrant 52%, rotator 50% (within 2 points) | quadrant 52.08%, rotator 51.10% | `make check-utilisation`, runs quadrant 11 and rotator 14 |
 | SLVT share | 35% of cells at most | quadrant 13.4%, rotator 33.2%, top 6.1% | `make check-vt-share`, run top 41 |
 | Plain top channels | 12 um at most | 11.904 um | `make check-channels`, run top 41 |
@@ -179,7 +184,7 @@ scratch folder.
 | `make -j2 signoff` | every level from a clean checkout to GDS, a full `signoff` run of each, and the project's own checks (6 h 7 min for the release run on 15 cores with `FLOW_CORES=11 ROTATOR_CORES=4 TOP_CORES=7 SIGNOFF_CORES=4 SIGNOFF_CORES_TOP=11`, outside CI) |
 | `make handoff` | the hand-off views of each level (GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and a manifest) from its final database and sign-off run, into `build/handoff/` |
 | `make checks` | the project's own checks: scan shift, four-state reset, flat timing, the proof that no scan input reaches a register or an output in functional mode (`make check-scan-inputs`), channels, hold buffers, IR at SS (0.63 V) with 2 mW per macro, utilisation and SLVT share |
-| `make check-views` | each hand-off Liberty view against its netlist and SPEF at SS and FF, by port class (after `make handoff`) |
+| `make check-views` | each hand-off Liberty view against its netlist and SPEF at SS and FF, at 0 and 40 ps of clock slew, by port class (after `make handoff`) |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level |
 
 CI runs `.ci/run`, which installs what it needs and calls `make -j3 test`.
