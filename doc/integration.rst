@@ -17,7 +17,10 @@ runs quadrant 9 and rotator 13 exactly (the same DEF and netlist), and both
 pass sign-off (SIGNOFF PASS). The top is not signed off. Its sign-off ends
 SIGNOFF OPEN, which means that every check it fails is on the pending list
 (see `Open items`_). Figures that depend on the top's layout (clock
-arrivals, bump points, IR drop) will change with the next top run.
+arrivals, bump points, IR drop) will change with the next top run. The view
+writer and the IR check changed after the release, so the sections on the
+Liberty views and on power give runs quadrant 11, rotator 14 and top 41
+(commit 64a09ce), the latest levels, instead.
 
 The internals of the top's command arbiter changed after run top 25. The
 ports, their timing and the cycle behaviour did not change, and the read
@@ -423,15 +426,16 @@ release (commit b3f3fb9) its calibration (``HTREE_GRT_WIRE_FACTOR`` and
 Power
 -----
 
-The block has one supply, ``VDD`` at 0.7 V at the typical corner, with
-ground ``VSS``. In run top 37 the grid is a mesh of strap pairs on M8 and M9
-at a 12.5 um pitch, and it reaches the M6 straps of the partitions through
-via stacks. Narrow M8 straps fill both station strips, and a second set of
-M5 straps is placed halfway between the M5 straps of the strips.
+The block has one supply, ``VDD``, with ground ``VSS``. The drop is
+judged at the specification's corner, SS at 0.63 V. In run top 41 the grid is
+a mesh of strap pairs on M8 and M9 at a 12.5 um pitch, and it reaches the M6
+straps of the partitions through via stacks. Narrow M8 straps fill both
+station strips, and a second set of M5 straps is placed halfway between the
+M5 straps of the strips.
 
 The IR analysis feeds the grid at bump points on a 50 um pitch for each rail,
 each point on an M9 strap. Your bumps must be placed at these points, or the
-drop must be analysed again. The points below are those of run top 37, as
+drop must be analysed again. The points below are those of run top 41, as
 read by sign-off and by the project's IR check.
 ``flow/insula_trf/post_pdn.tcl`` writes them for each floorplan.
 
@@ -444,20 +448,20 @@ VSS     25.183, 75.183, 125.183, 175.183, 225.183         the same
 ======  ================================================  ========================================
 
 =========================================================  ===========  ===============
-Load                                                       Power (mW)   Current per rail
+Load at SS                                                 Power (mW)   Current per rail
 =========================================================  ===========  ===============
-Sign-off's workload at TT, four quadrants and the rotator  276.6        395 mA
-at their own runs' power (58.7 and 17.0 mW), top logic
-24.9 mW (run top 37; an estimate, with every macro at its
-Liberty power)
-The IR check's load at the workload's activity, 2 mW per   160.0        229 mA
-macro, quadrants 30.0 mW, rotator 17.2 mW, top logic
-22.7 mW (``make check-ir-insula_trf``, run top 37)
+Sign-off's workload, four quadrants and the rotator at     260.3        413 mA
+their own runs' power (56.8 and 14.9 mW), top logic
+18.1 mW (run top 41v; an estimate, with every macro at
+its Liberty power)
+The IR check's load at the workload's activity, 2 mW per   145.7        231 mA
+macro, quadrants 28.3 mW, rotator 15.1 mW, top logic
+17.5 mW (``make check-ir-insula_trf``, run top 41)
 =========================================================  ===========  ===============
 
-Run top 37's sign-off power check passed, with each partition at the power
-of its own run (runs quadrant 10 and rotator 14). The current per rail is the
-power divided by 0.7 V.
+Run top 41v's sign-off power check passed, with each partition at the power
+of its own run (runs quadrant 11 and rotator 14). The current per rail is the
+power divided by 0.63 V.
 
 The 3% static drop of the specification is split into 2% for the top and 1%
 for each partition, because the drops of the levels add up.
@@ -465,22 +469,21 @@ for each partition, because the drops of the levels add up.
 ==============================  ==========  ======================  ================================
 Level                           Share       Sign-off (workload)     Own check, 2 mW per macro
 ==============================  ==========  ======================  ================================
-``trf_quadrant``                1%          0.662% (quadrant 10)    0.774% VDD, 0.756% VSS
-``trf_coarse_rotator``          1%          0.771% (rotator 14)     0.881% VDD, 0.860% VSS
-``insula_trf``                  2%          12.404% VDD, 12.271%    2.014% VDD, 1.829% VSS
-                                            VSS (run top 37, see
+``trf_quadrant``                1%          0.715% (quadrant 11)    0.841% VDD, 0.787% VSS
+``trf_coarse_rotator``          1%          0.799% (rotator 14)     0.917% VDD, 0.898% VSS
+``insula_trf``                  2%          14.723% VDD, 14.570%    1.952% VDD, 1.873% VSS
+                                            VSS (run top 41v, see
                                             below)
-Summed                          3%                                  2.896% VDD, 2.689% VSS
+Summed                          3%                                  2.870% VDD, 2.771% VSS
 ==============================  ==========  ======================  ================================
 
-The figures of the project's own check come from the release run's checks,
-on the databases of runs quadrant 10, rotator 14 and top 37. Each partition
-is fed at the via stacks that the top's grid drops onto its M6 pins. At 2 mW
-per macro both partitions meet their shares and the sum meets 3% on both
-rails, but the top misses its 2% share on ``VDD`` by 0.014 points. The top's
-worst drop is at the clock buffers of the north station's write data gate in
-the top row of its strip. It is at (74.0, 249.2) um on ``VDD`` and
-(181.6, 248.9) um on ``VSS``.
+The figures of the project's own check come from ``make checks`` on the
+databases of runs quadrant 11, rotator 14 and top 41, solved with the SS
+libraries at 0.63 V. Each partition is fed at the via stacks that the top's
+grid drops onto its M6 pins. Every level meets its share and the sum meets
+3% on both rails. The top's worst drop is in the top row of the north
+station's strip, at (68.7, 249.2) um on ``VDD`` (12.30 mV) and
+(181.9, 248.9) um on ``VSS`` (11.80 mV).
 
 The top's sign-off figures in the table reflect a limitation of the tool, not
 of the grid. Sign-off takes each SRAM macro at its Liberty power (5.512 mW)
@@ -635,11 +638,11 @@ IR and the sign-off record, and each failure is recorded in
   PDK's DRC deck, run on 136 of the die's 676 windows, found no marker beyond
   the rules that stock blocks also break. The first global route had 626
   overflows, at the quadrant edges beside the centre channel.
-* Sign-off's IR check reads 12.404% on ``VDD`` and 12.271% on ``VSS``,
-  because of the macro power limitation described under `Power`_. The
-  project's check at 2 mW per macro reads 2.014% for the top on ``VDD``
-  against its 2% share (1.829% on ``VSS``). The partitions and the sums meet
-  their shares.
+* Sign-off's IR check reads 12.404% on ``VDD`` and 12.271% on ``VSS`` at
+  TT, because of the macro power limitation described under `Power`_. The
+  project's check read 2.014% for the top on ``VDD`` then, solved at TT and
+  judged against 0.7 V. Solved at SS and judged against 0.63 V, as the
+  specification sets, run top 41 meets every share (see `Power`_).
 
 Several limits that run top 25 missed are met in run top 37. In sign-off
 these are data slew, clock slew (41.1 ps at TT against 60 ps) and port skew
