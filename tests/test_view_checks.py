@@ -289,23 +289,24 @@ class ViewCheckTest(unittest.TestCase):
                      "setup_250ps_clock40ps", "hold_541ps_clock40ps", "latest_clock40ps", "latest_slew_clock40ps"):
             self.assertIn(name, figures)
 
-    def test_kinder_output_fails(self):
-        result, checks, items = SmallDesign.kinder_run
+    def assert_only_result_fails(self, run, worst):
+        """The run fails on the output class alone, with the given worst item first."""
+        result, checks, _ = run
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertEqual(checks["view_view_design_SS_data"][0], "PASS")
         verdict, detail = checks["view_view_design_SS_result"]
         self.assertEqual(verdict, "FAIL")
-        self.assertTrue(detail.startswith("dout[1] latest"), detail)
+        self.assertTrue(detail.startswith(worst), detail)
+
+    def test_kinder_output_fails(self):
+        self.assert_only_result_fails(SmallDesign.kinder_run, "dout[1] latest")
+        items = SmallDesign.kinder_run[2]
         self.assertGreater(number(items[("dout[1]", "rise", "latest")]["difference"]), 18.0)
         self.assertLess(number(items[("dout[0]", "rise", "latest")]["difference"]), 2.0)
 
     def test_short_output_slew_fails(self):
-        result, checks, items = SmallDesign.sharp_run
-        self.assertEqual(result.returncode, 1, result.stdout)
-        self.assertEqual(checks["view_view_design_SS_data"][0], "PASS")
-        verdict, detail = checks["view_view_design_SS_result"]
-        self.assertEqual(verdict, "FAIL")
-        self.assertTrue(detail.startswith("dout[1] latest_slew"), detail)
+        self.assert_only_result_fails(SmallDesign.sharp_run, "dout[1] latest_slew")
+        items = SmallDesign.sharp_run[2]
         for edge in EDGES:
             self.assertGreater(number(items[("dout[1]", edge, "latest_slew")]["difference"]), 18.0)
             self.assertGreater(number(items[("dout[1]", edge, "latest_slew_clock40ps")]["difference"]), 18.0)

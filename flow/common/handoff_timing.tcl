@@ -11,32 +11,9 @@ if {$action ni {liberty sdc}} {
 # With several corners in one session every view gets the slow clock-to-output.
 set spef $::env(HANDOFF_SPEF)
 if {![file exists $spef]} { error "handoff_timing: no SPEF at $spef" }
-if {[info exists ::env(HANDOFF_NETLISTS)]} {
-    # Read the assembled netlist and every level's extracted wires
-    # The top's Liberty view is measured flat, in sta, because its partition
-    # views model neither the clock edge nor the wires inside a partition pin:
-    # through them the top's view of run top 41 was 3.7 ps kinder than the
-    # assembled netlist on scan_in setup.
+set flat [info exists ::env(HANDOFF_NETLISTS)]
+if {$flat} {
     set libraries $::env(HANDOFF_LIBERTY)
-    foreach library $libraries {
-        if {![file exists $library]} { error "handoff_timing: no Liberty file $library" }
-        read_liberty $library
-    }
-    foreach netlist $::env(HANDOFF_NETLISTS) {
-        if {![file exists $netlist]} { error "handoff_timing: no netlist $netlist" }
-        read_verilog $netlist
-    }
-    link_design $level
-    read_spef $spef
-    foreach {master partition_spef} $::env(HANDOFF_PARTITION_SPEFS) {
-        if {![file exists $partition_spef]} { error "handoff_timing: no SPEF at $partition_spef" }
-        set instances [get_cells -quiet -filter "ref_name == $master" *]
-        if {![llength $instances]} { error "handoff_timing: no instance of $master in $level" }
-        foreach instance $instances {
-            read_spef -path [get_full_name $instance] $partition_spef
-        }
-        puts "handoff_timing: [llength $instances] instances of $master with [file tail $partition_spef]"
-    }
 } else {
     source $::env(PLATFORM_TCL)
     set corner_libs [dict create SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES]
@@ -56,11 +33,34 @@ if {[info exists ::env(HANDOFF_NETLISTS)]} {
     } elseif {[info exists ::env(ADDITIONAL_LIBS)]} {
         lappend libraries {*}$::env(ADDITIONAL_LIBS)
     }
-    foreach library $libraries {
-        if {![file exists $library]} { error "handoff_timing: no Liberty file $library" }
-        read_liberty $library
-    }
+}
+foreach library $libraries {
+    if {![file exists $library]} { error "handoff_timing: no Liberty file $library" }
+    read_liberty $library
+}
 
+if {$flat} {
+    # Read the assembled netlist and every level's extracted wires
+    # The top's Liberty view is measured flat, in sta, because its partition
+    # views model neither the clock edge nor the wires inside a partition pin:
+    # through them the top's view of run top 41 was 3.7 ps kinder than the
+    # assembled netlist on scan_in setup.
+    foreach netlist $::env(HANDOFF_NETLISTS) {
+        if {![file exists $netlist]} { error "handoff_timing: no netlist $netlist" }
+        read_verilog $netlist
+    }
+    link_design $level
+    read_spef $spef
+    foreach {master partition_spef} $::env(HANDOFF_PARTITION_SPEFS) {
+        if {![file exists $partition_spef]} { error "handoff_timing: no SPEF at $partition_spef" }
+        set instances [get_cells -quiet -filter "ref_name == $master" *]
+        if {![llength $instances]} { error "handoff_timing: no instance of $master in $level" }
+        foreach instance $instances {
+            read_spef -path [get_full_name $instance] $partition_spef
+        }
+        puts "handoff_timing: [llength $instances] instances of $master with [file tail $partition_spef]"
+    }
+} else {
     # Read sign-off's copy of the database and its extracted wires
     # Sign-off renames escaped instance names on export, and its SPEF uses
     # those names.

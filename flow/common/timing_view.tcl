@@ -181,7 +181,9 @@ proc timing_view::correct {view} {
     if {[regexp {^\s*lu_table_template\((template_\d+)\) \{$} $line -> template]} {
       set template_index ""
     }
-    if {$template ne "" && [regexp {^\s*index_1\("([^"]*)"\);$} $line -> template_index]} {}
+    if {$template ne ""} {
+      regexp {^\s*index_1\("([^"]*)"\);$} $line -> template_index
+    }
     if {$template ne "" && [regexp {^\s*\}$} $line]} {
       if {$template_index eq ""} { error "timing_view: template $template has no index" }
       lappend lines $line
