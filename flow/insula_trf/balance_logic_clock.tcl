@@ -4,6 +4,13 @@ namespace eval balance {
     # Half a stage: a BUFx2 stage added about 24 ps at the slow corner.
     variable tolerance 12.0
     variable late_limit 25.0
+    # A late register moves at most this far from its new leaf's driver (um),
+    # and a leaf takes at most this much added load from moves (fF): clock
+    # pin and wire, the wire at the platform's clock wire capacitance
+    # (set_wire_rc -clock, fF per um). A leaf buffer drives about 20 to 35 fF.
+    variable move_distance 25.0
+    variable move_load 5.0
+    variable wire_cap_per_um 0.145
     variable max_rounds 12
     variable stage_size BUFx2
     variable added 0
@@ -132,8 +139,12 @@ balance::summary $register_pins "before"
 # long-wire buffer, 85 ps after the rest of their tree (run top 10's
 # placement, north station write data). Each register later than the target
 # by more than the late limit moves to the nearest leaf of its own domain
-# whose registers arrive within the tolerance, and a buffer left without
-# loads is removed.
+# whose registers arrive within the tolerance, if that leaf's driver lies
+# within the move distance and the leaf's added load stays within its limit;
+# the latest registers are placed first. A buffer left without loads is
+# removed. Without the two limits, run top 41's balance moved 77 registers
+# of two leaves, 26 to 29 ps late, onto one leaf up to 58.4 um away, which
+# then reached 281 ps of clock slew.
 array unset ::balance::children
 array unset ::balance::sinks
 array unset ::balance::direct
@@ -145,33 +156,56 @@ foreach name [array names ::balance::direct] {
     if {[balance::mean $::balance::direct($name)] > $target + $::balance::tolerance} continue
     dict lappend leaves $::balance::domains($name) $name
 }
-set moved 0
-foreach name [array names ::balance::direct] {
+set late {}
+foreach name [lsort [array names ::balance::direct]] {
     foreach iterm $::balance::direct($name) {
-        if {[balance::arrival $iterm] <= $target + $::balance::late_limit} continue
-        lassign [[$iterm getInst] getLocation] x y
-        set best ""
-        set best_distance 1e30
-        set candidates {}
-        if {[dict exists $leaves $::balance::domains($name)]} { set candidates [dict get $leaves $::balance::domains($name)] }
-        foreach leaf $candidates {
-            lassign [balance::leaf_driver_position [$block findNet $leaf]] leaf_x leaf_y
-            set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-            if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
-        }
-        if {$best eq ""} continue
-        set old_net [$iterm getNet]
-        $iterm disconnect
-        $iterm connect [$block findNet $best]
-        incr moved
-        puts [format "balance_logic_clock: %s from %s to %s (%.1f um)" [[$iterm getInst] getName] \
-            $name $best [expr {$best_distance / double($dbu)}]]
-        if {[llength [$old_net getITerms]] == 1} {
-            odb::dbInst_destroy [[$old_net getFirstOutput] getInst]
-            odb::dbNet_destroy $old_net
-        }
+        set time [balance::arrival $iterm]
+        if {$time <= $target + $::balance::late_limit} continue
+        lappend late [list $time $name $iterm]
     }
 }
+set moved 0
+set kept 0
+set added_load [dict create]
+foreach entry [lsort -real -decreasing -index 0 $late] {
+    lassign $entry time name iterm
+    lassign [[$iterm getInst] getLocation] x y
+    set pin_cap [get_property [$::balance::sta_pin($iterm) liberty_port] capacitance]
+    set best ""
+    set best_distance 1e30
+    set best_load 0.0
+    set candidates {}
+    if {[dict exists $leaves $::balance::domains($name)]} { set candidates [dict get $leaves $::balance::domains($name)] }
+    foreach leaf $candidates {
+        lassign [balance::leaf_driver_position [$block findNet $leaf]] leaf_x leaf_y
+        set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
+        if {$leaf eq $name} continue
+        if {$distance > $::balance::move_distance || $distance >= $best_distance} continue
+        set load [expr {$pin_cap + $distance * $::balance::wire_cap_per_um}]
+        set taken [expr {[dict exists $added_load $leaf] ? [dict get $added_load $leaf] : 0.0}]
+        if {$taken + $load > $::balance::move_load} continue
+        set best $leaf
+        set best_distance $distance
+        set best_load $load
+    }
+    if {$best eq ""} {
+        incr kept
+        continue
+    }
+    dict incr added_load $best 0
+    dict set added_load $best [expr {[dict get $added_load $best] + $best_load}]
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [$block findNet $best]
+    incr moved
+    puts [format "balance_logic_clock: %s from %s to %s (%.1f um, %.1f ps late, %.2f fF)" [[$iterm getInst] getName] \
+        $name $best $best_distance [expr {$time - $target}] $best_load]
+    if {[llength [$old_net getITerms]] == 1} {
+        odb::dbInst_destroy [[$old_net getFirstOutput] getInst]
+        odb::dbNet_destroy $old_net
+    }
+}
+puts "balance_logic_clock: $kept late registers kept on their leaves (no leaf within the move distance and load limits)"
 if {$moved} { estimate_parasitics -placement }
 puts "balance_logic_clock: $moved late registers moved"
 

@@ -138,6 +138,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final_report.tcl
 export HOLD_SLACK_MARGIN = 15
+# Extra hold margin on the inputs, against flat timing's reference
+# (post_cts.tcl).
+export TOP_INPUT_HOLD_MARGIN = 20
 # Hold cells that feed scan inputs alone are held to a smaller margin
 # (size_hold_cells.tcl).
 export SCAN_HOLD_MARGIN = 5

@@ -55,6 +55,13 @@ set west_out  [get_ports {scan_out[*]}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Output slew
+# The cell library's slew limit (320 ps) binds cell pins only, so without
+# this a long port wire is never buffered: scan_out[23] left quadrant 3's
+# chain end on one buffer about 190 um from the west edge and reached the
+# port with 593 ps of slew (run top 41).
+set_max_transition 320 [all_outputs]
+
 # Port budgets
 # Outside delays count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
