@@ -192,8 +192,8 @@ foreach entry [lsort -real -decreasing -index 0 $late] {
         incr kept
         continue
     }
-    dict incr added_load $best 0
-    dict set added_load $best [expr {[dict get $added_load $best] + $best_load}]
+    set taken [expr {[dict exists $added_load $best] ? [dict get $added_load $best] : 0.0}]
+    dict set added_load $best [expr {$taken + $best_load}]
     set old_net [$iterm getNet]
     $iterm disconnect
     $iterm connect [$block findNet $best]
