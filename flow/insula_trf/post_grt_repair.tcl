@@ -12,6 +12,9 @@
 # The flow has already propagated the clocks and estimated the wires from the
 # global route before this hook.
 
+# Output buffers at their ports (port_buffers.tcl)
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 # Slew, capacitance and fanout on the routed wires
 repair_design_helper
 global_route -start_incremental
