@@ -82,6 +82,61 @@ set faster_swaps [eco_swap_flavours max $setup_margin {R L L SL} min $hold_margi
 set slower_swaps [eco_swap_flavours min $hold_margin {SL L L R} max $setup_margin hold]
 puts "eco_flavours: $faster_swaps swaps to a faster flavour, $slower_swaps to a slower one"
 
+# Speed up the drivers of input pins near the slew limit
+# The design repair aims 30% below the 320 ps limit on the global route's
+# estimate, but extraction read half as much again on a few long nets into
+# the rotator: u_coarse_rotator/wr_north_data[760] was at 217 ps on the
+# estimate and 324.8 ps in sign-off (run top 41). Each round moves the driver
+# of every input pin above the target one step faster, as long as hold
+# through it keeps its margin.
+proc eco_slew_pins {target} {
+    set pins {}
+    foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+        if {[get_property $pin slew_max] > $target} { lappend pins $pin }
+    }
+    return $pins
+}
+set slew_target 300.0
+set slew_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+    set count 0
+    set drivers [dict create]
+    foreach pin [eco_slew_pins $slew_target] {
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set iterm [sta::sta_to_db_pin $driver]
+            if {$iterm eq "NULL"} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+            dict set drivers [$inst getName] $inst
+        }
+    }
+    dict for {name inst} $drivers {
+        set master [$inst getMaster]
+        set name_to ""
+        foreach {from to} {R L L SL} {
+            if {[regsub "_$from\$" [$master getName] "_$to" name_to]} break
+            set name_to ""
+        }
+        if {$name_to eq ""} continue
+        set faster [[ord::get_db] findMaster $name_to]
+        if {$faster eq "NULL"} continue
+        $inst swapMaster $faster
+        if {[eco_output_slack $inst min] < $hold_margin} {
+            $inst swapMaster $master
+            continue
+        }
+        incr count
+    }
+    incr slew_swaps $count
+    puts "eco_flavours: slew round $round, $count drivers swapped"
+    if {!$count} break
+}
+set left [eco_slew_pins $slew_target]
+puts "eco_flavours: $slew_swaps slew swaps, [llength $left] input pins above $slew_target ps left"
+foreach pin [lrange $left 0 9] {
+    puts [format "eco_flavours: %s %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
+}
+
 # Report the worst paths after the swaps
 # report_worst_slack kept a stale -711.1 ps after the swaps on run top 34's
 # database, where the worst path end read -30.8 ps, so the path ends are
