@@ -181,9 +181,9 @@ the changed power grid plan by a reviewer with no part in it.
        (0.881%) would fail its 1%.
      - Fixed. The own check solves every level at SS, 0.63 V, with the SS
        libraries and judges in percent of 0.63 V, and sign-off's power
-       corner is SS. Run top 41 reads quadrant 0.841%, rotator 0.917% and
-       top 1.952% on VDD, summed 2.870%.
-     - project IR check (``make check-ir-*``), run top 41
+       corner is SS. Run top 42 reads quadrant 0.841%, rotator 0.917% and
+       top 1.937% on VDD, summed 2.854%.
+     - project IR check (``make check-ir-*``), run top 42
    * - P4
      - minor
      - Three columns of stack cuts give a 0.28 um M7 pad and five give

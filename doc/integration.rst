@@ -19,8 +19,9 @@ SIGNOFF OPEN, which means that every check it fails is on the pending list
 (see `Open items`_). Figures that depend on the top's layout (clock
 arrivals, bump points, IR drop) will change with the next top run. The view
 writer and the IR check changed after the release, so the sections on the
-Liberty views and on power give runs quadrant 11, rotator 14 and top 41
-(commit 64a09ce), the latest levels, instead.
+Liberty views give runs quadrant 11, rotator 14 and top 41 (commit
+64a09ce), and the section on power gives run top 42 (flow of commit
+086b95d, on the same partitions), the latest top.
 
 The internals of the top's command arbiter changed after run top 25. The
 ports, their timing and the cycle behaviour did not change, and the read
@@ -427,7 +428,7 @@ Power
 -----
 
 The block has one supply, ``VDD``, with ground ``VSS``. The drop is
-judged at the specification's corner, SS at 0.63 V. In run top 41 the grid is
+judged at the specification's corner, SS at 0.63 V. In run top 42 the grid is
 a mesh of strap pairs on M8 and M9 at a 12.5 um pitch, and it reaches the M6
 straps of the partitions through via stacks. Narrow M8 straps fill both
 station strips, and a second set of M5 straps is placed halfway between the
@@ -435,7 +436,7 @@ M5 straps of the strips.
 
 The IR analysis feeds the grid at bump points on a 50 um pitch for each rail,
 each point on an M9 strap. Your bumps must be placed at these points, or the
-drop must be analysed again. The points below are those of run top 41, as
+drop must be analysed again. The points below are those of run top 42, as
 read by sign-off and by the project's IR check.
 ``flow/insula_trf/post_pdn.tcl`` writes them for each floorplan.
 
@@ -450,16 +451,16 @@ VSS     25.183, 75.183, 125.183, 175.183, 225.183         the same
 =========================================================  ===========  ===============
 Load at SS                                                 Power (mW)   Current per rail
 =========================================================  ===========  ===============
-Sign-off's workload, four quadrants and the rotator at     260.3        413 mA
+Sign-off's workload, four quadrants and the rotator at     260.5        413 mA
 their own runs' power (56.8 and 14.9 mW), top logic
-18.1 mW (run top 41v; an estimate, with every macro at
+18.3 mW (run top 42; an estimate, with every macro at
 its Liberty power)
-The IR check's load at the workload's activity, 2 mW per   145.7        231 mA
+The IR check's load at the workload's activity, 2 mW per   145.9        232 mA
 macro, quadrants 28.3 mW, rotator 15.1 mW, top logic
-17.5 mW (``make check-ir-insula_trf``, run top 41)
+17.7 mW (``make check-ir-insula_trf``, run top 42)
 =========================================================  ===========  ===============
 
-Run top 41v's sign-off power check passed, with each partition at the power
+Run top 42's sign-off power check passed, with each partition at the power
 of its own run (runs quadrant 11 and rotator 14). The current per rail is the
 power divided by 0.63 V.
 
@@ -471,19 +472,19 @@ Level                           Share       Sign-off (workload)     Own check, 2
 ==============================  ==========  ======================  ================================
 ``trf_quadrant``                1%          0.715% (quadrant 11)    0.841% VDD, 0.787% VSS
 ``trf_coarse_rotator``          1%          0.799% (rotator 14)     0.917% VDD, 0.898% VSS
-``insula_trf``                  2%          14.723% VDD, 14.570%    1.952% VDD, 1.873% VSS
-                                            VSS (run top 41v, see
+``insula_trf``                  2%          14.726% VDD, 14.571%    1.937% VDD, 1.857% VSS
+                                            VSS (run top 42, see
                                             below)
-Summed                          3%                                  2.870% VDD, 2.771% VSS
+Summed                          3%                                  2.854% VDD, 2.756% VSS
 ==============================  ==========  ======================  ================================
 
 The figures of the project's own check come from ``make checks`` on the
-databases of runs quadrant 11, rotator 14 and top 41, solved with the SS
+databases of runs quadrant 11, rotator 14 and top 42, solved with the SS
 libraries at 0.63 V. Each partition is fed at the via stacks that the top's
 grid drops onto its M6 pins. Every level meets its share and the sum meets
-3% on both rails. The top's worst drop is in the top row of the north
-station's strip, at (68.7, 249.2) um on ``VDD`` (12.30 mV) and
-(181.9, 248.9) um on ``VSS`` (11.80 mV).
+3% on both rails. The top's worst drop is at (138.1, 146.6) um on ``VDD``
+(12.20 mV), in the channel north of the rotator, and in the top row of the
+north station's strip, at (104.4, 249.5) um, on ``VSS`` (11.70 mV).
 
 The top's sign-off figures in the table reflect a limitation of the tool, not
 of the grid. Sign-off takes each SRAM macro at its Liberty power (5.512 mW)
@@ -642,7 +643,7 @@ IR and the sign-off record, and each failure is recorded in
   TT, because of the macro power limitation described under `Power`_. The
   project's check read 2.014% for the top on ``VDD`` then, solved at TT and
   judged against 0.7 V. Solved at SS and judged against 0.63 V, as the
-  specification sets, run top 41 meets every share (see `Power`_).
+  specification sets, run top 42 meets every share (see `Power`_).
 
 Several limits that run top 25 missed are met in run top 37. In sign-off
 these are data slew, clock slew (41.1 ps at TT against 60 ps) and port skew

@@ -664,34 +664,35 @@ Level                     Power (mW)  Current     Share       Share
 ========================  ==========  ==========  ==========  ==========
 ``trf_quadrant``          28.28       44.9        1           6.3
 ``trf_coarse_rotator``    15.13       24.0        1           6.3
-``insula_trf``            145.69      231.3       2           12.6
+``insula_trf``            145.91      231.6       2           12.6
 ========================  ==========  ==========  ==========  ==========
 
-These are run top 41's figures at SS, and the top's includes the partitions.
+These are run top 42's figures at SS, and the top's includes the partitions.
 At 0.63 V each macro's 2 mW draws 3.17 mA. Sign-off powers each macro from
 its Liberty view at 5.512 mW, so its figures are higher.
 
 Drop figures
 ~~~~~~~~~~~~
 
-The own check (``make check-ir-<level>``) on run top 41 gives these figures.
+The own check (``make check-ir-<level>``) on run top 42 gives these figures.
 Each cell gives VDD, then VSS.
 
 ========================  ==============  ======
-Level                     Run top 41      Share
+Level                     Run top 42      Share
 ========================  ==============  ======
 ``trf_quadrant``          0.841%, 0.787%  1%
 ``trf_coarse_rotator``    0.917%, 0.898%  1%
-``insula_trf``            1.952%, 1.873%  2%
-Summed                    2.870%, 2.771%  3%
+``insula_trf``            1.937%, 1.857%  2%
+Summed                    2.854%, 2.756%  3%
 ========================  ==============  ======
 
 The grid took its form from the top's worst rows. With the mesh alone the
 top missed its share in the upper rows of the north station strip, which
 draws most of the strip's power through M5 straps 5.4 um apart, so narrow
-M8 straps fill the strips. The top's worst pins are still in the north
-strip's top row, at (68.7, 249.2) um for VDD and (181.9, 248.9) um for VSS,
-with 0.3 mV left of the share. Sign-off reads the top at 14.723% on VDD,
+M8 straps fill the strips. The top's worst pins are at (138.1, 146.6) um
+for VDD, in the channel north of the rotator, and in the north strip's top
+row at (104.4, 249.5) um for VSS, with 0.4 mV left of the share on VDD.
+Sign-off reads the top at 14.726% on VDD,
 because it draws each partition's current from the middle of its M6 pins
 and powers each macro at 5.512 mW (``runs/insula_trf/ir_drop.rst``).
 

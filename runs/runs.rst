@@ -88,6 +88,8 @@ top 41t             64a09ce+     global route  -197.7    -3,261.9     n/r       
 top 41b             64a09ce      global route  -196.5    -2,614.0     n/r        831         n/r     n/r
 top 41              64a09ce      sign-off      -0.9      -0.9         -10.9      457         6       n/r
 top 41v             fd2d2ca      sign-off      -0.9      -0.9         -7.1       457         6       n/r
+top 42a             e74e659      global route  -24.4     -46.4        +4.6       404         n/r     n/r
+top 42              086b95d      sign-off      -17.4     -55.1        -15.8      404         12      n/r
 ==================  ===========  ============  ========  ===========  =========  ==========  ======  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator
@@ -609,3 +611,78 @@ pin, which sees 9.2 ps of slew). Setup
 elsewhere, the clock, electrical, routing, DRC, LVS and IR items are
 unchanged. The top's hand-off views of this sign-off pass ``make
 check-views``.
+
+Top 42a and top 42 carry the layout repairs after run top 41: the tree
+stage's balance moves a late register only to a leaf whose driver lies
+within 25 um and whose added load stays within 5 fF, the outputs carry the
+320 ps slew limit, the repairs after the tree keep 20 ps of extra hold
+margin on the inputs, output ports get a buffer at the port, and the flavour
+ECO of the final stage also speeds up the drivers of input pins above 300 ps
+of slew. Both are built on the partition views of commit fd2d2ca (runs
+quadrant 11 and rotator 14), which the top had not been built on before.
+
+Top 42a ran from synthesis (commit 425e59c) to the global route stage (the
+tree stage on e74e659, which mends a stop in the new balance code), 12
+threads. The balance found the same spread as run top 41 on placement wires
+(4,938 registers, 300.3 to 496.3 ps before the balance), moved 9 late
+registers of the move-in data, at most 23.3 um and 3.84 fF to a leaf, and
+kept 52 on their leaves; after its 77 delay stages the registers spanned
+450.5 to 489.1 ps, where run top 41's moves of 77 registers up to 58.4 um
+had left 528.7 ps. The tree stage's repairs added 3,670 cells (run top 41:
+2,507); the hold repair worked down the north and south input registers
+first. The first global route
+overflowed 404 times (run top 41: 457), and the stage ended at -24.4 ps on
+``scan_out[19]`` and +4.6 ps hold, with the input hold margin counted. On
+that route four scan outputs read over 320 ps at their ports, up to 751 ps
+on ``scan_out[22]``: the resizer reported 8 nets as repaired and inserted no
+buffer, because their load is a port. The detailed route was stopped.
+
+Top 42 is run top 42a's tree database taken through the global route stage
+again with the port buffers (commit 5c9a87a): 8 scan outputs got a buffer
+on the row site nearest their port, every scan output's slew on the route
+estimate is under 180 ps, and the stage ended at -22.2 ps on
+``scan_out[19]`` alone (TNS -24.2 ps), whose chain leaves quadrant 2's
+south edge and was placed through the north strip (about 300 um of wire to
+the west edge), and +4.6 ps hold. The rotator's input pins read at most 221 ps of slew on the
+estimate (217 ps on ``wr_north_data[760]``, which sign-off read at 324.8 ps
+in run top 41). The flavour ECO's slew step, run on run top 41's routed
+database, swapped 9 drivers and left no input pin above 300 ps. The
+detailed route (20 rounds at 12 threads, 2 h 23 min) left 61 violations
+after its eleventh round (its ninth to twelfth rounds ran on one thread for
+11 to 23 minutes each) and 12 after its twentieth: hlink_1_to_2[140],
+[207] and [214] against quadrant 1's obstruction at its east edge, and
+move_in_data[88] over quadrant 0, shorted to VDD on M6 and to
+move_in_data[346] on M7. The final stage (commit 086b95d) swapped 176 cells
+to a faster flavour and 424 to a slower one, and its slew step swapped 2
+drivers and left no input pin above 300 ps. From the second global route
+to the GDS the run took 2 h 43 min.
+
+Its sign-off (28 December, 8 threads, beside ``make -k checks``) ends
+SIGNOFF OPEN once the rows of the checks that now pass (clocks, electrical,
+DRC) are taken off the pending list; the run itself read SIGNOFF FAIL on
+those three rows alone, with every other failed check on the list.
+``clocks``, ``electrical`` and ``drc`` pass.
+Setup at SS misses by 17.4 ps on 14 endpoints, the command arbiter's
+move-in and move-out registers behind ``s_in_tile`` (run top 41: -0.9 ps on
+1); output setup passes. Hold at FF misses by 15.8 ps on 94 endpoints, the
+rotator's ``mo_data`` straight into the move-out queue entries, where the
+entries' leaves arrive later on the extracted wires than on the route
+estimate (``clkbuf_leaf_7`` of ``entry2_clock``, 32 registers, takes 52.7
+ps at FF), and the final stage's own extraction read -9.6 ps on
+``entry2[240]``. Routing fails on the 12 markers, LVS on 2 shorts,
+and IR at the Liberty macro power (14.726% on VDD, the ``tool:`` row); the
+DRC deck found no marker in the 136 of 676 windows it ran on. Port skew
+reads 32.9 ps at SS, clock slew 43.1 ps at TT and the worst input slew
+299.7 ps (``u_coarse_rotator/wr_north_data[650]``).
+
+The project's checks (``make -k checks``, 30 minutes beside the sign-off)
+pass every physical check: the IR drop at SS, 0.63 V, reads top 1.937%,
+quadrant 0.841% and rotator 0.917% on VDD, summed 2.854%, hold cells top
+8.563% and assembled 7.118% (run top 41: 6.611% and 6.719%), SLVT 5.7% at
+the top. Scan shift passes on all 24 chains and the four-state reset on the
+RTL and the netlists. Flat timing passes 80 of 85 checks: skew 92.2 ps at
+SS, 80.7 ps at TT and 75.0 ps at FF, insertion 525.9 ps, tap spread 9.2 ps,
+the slew limit and hold on ``s_in_data`` pass; setup on ``scan_out[23]``
+misses by 18.9 ps, and hold at FF by 17.0 ps on 103 endpoints at the
+move-out queue entries (partition to top, and the same in shift mode).
+

@@ -8,102 +8,90 @@ copies of the bank quadrant `trf_quadrant`, one coarse rotator
 `trf_coarse_rotator`, and the top `insula_trf` with its own port stations and
 arbiter. The design is to be signed off flat.
 
-![Routed top: four quadrants around the rotator, with the port station strips at the north and south edges](runs/insula_trf/routed_top41.png)
+![Routed top: four quadrants around the rotator, with the port station strips at the north and south edges](runs/insula_trf/routed_top42.png)
 
-The picture is the routed top of run "top 41" (commit 64a09ce), the latest
-top, whose figures the status and the table below give.
+The picture is the routed top of run "top 42" (flow of commit 086b95d), the
+latest top, whose figures the status, the hand-off and the table below give.
 
-## Release 1.0
+## Hand-off
 
-Release 1.0 is the commit that adds this section. Its figures come from one
-`make -j2 signoff` on a clean clone of commit b3f3fb9, with `build/` empty,
-run as
+`make handoff` wrote the present hand-off views on 28 December 2026 from the
+final databases and sign-off runs of runs "quadrant 11", "rotator 14" and
+"top 42" (`runs/runs.rst`). Their manifests record the commit they were
+written at (clean), the run of each file and each level's verdict. The
+partitions' views are the ones that run top 42 was built and signed off on.
+Every Liberty view is written by one method: input checks as tables over
+the clock pin's slew and the input slew with the derates, a slew limit on
+every input pin, and clock-to-output arcs at the arrival and slew measured at
+the port (the latest at SS and TT, the earliest at FF). The top's view is
+measured on the assembled netlist. `make check-views` compares each view with
+its netlist and SPEF at SS and FF and at 0 and 40 ps of clock slew
+(`runs/handoff_views.rst`).
 
-    make -j2 signoff FLOW_CORES=11 ROTATOR_CORES=4 TOP_CORES=7 SIGNOFF_CORES=4 SIGNOFF_CORES_TOP=11
+| Level | Run | Verdict |
+|---|---|---|
+| `trf_quadrant` | quadrant 11 | SIGNOFF PASS |
+| `trf_coarse_rotator` | rotator 14 | SIGNOFF PASS |
+| `insula_trf` | top 42 | not signed off: the run ended SIGNOFF FAIL only on the pending rows of three checks that it passed (clocks, electrical, DRC), since removed; every check it failed is on the pending list |
+| Project checks (`make checks`) | top 42 | 80 of 85 flat timing checks pass; every other check passes; `make checks` exits 2 |
 
-on 15 cores from 23:47 on 26 December 2026 to 05:54 on 27 December UTC (6 h 7 min). The commits between
-b3f3fb9 and the release change documents and records only. The run built
-every level from synthesis to GDS, ran `signoff` on each, and then the
-project's own checks. Its levels are recorded as runs "quadrant 10",
-"rotator 14" and "top 37" in `runs/runs.rst`. The partitions came out
-identical to runs quadrant 9 and rotator 13 (the same DEF, netlist and
-extracted wires). The top's views, global route and route guides matched run
-top 36's, but its detailed route did not repeat at the same thread count, so
-its markers and timing differ from run top 36's by a little.
-
-| Level | Verdict |
-|---|---|
-| `trf_quadrant` | SIGNOFF PASS |
-| `trf_coarse_rotator` | SIGNOFF PASS |
-| `insula_trf` | SIGNOFF OPEN: every failed check is on the pending list, so the top is not signed off |
-| Project checks (`make checks`) | 78 of 85 flat timing checks pass; the top's IR at 2 mW per macro misses (2.014% on VDD); every other check passes; `make checks` exits 2 |
-
-**The release is not signed off.** The top misses setup by 24.2 ps and hold
-by 3.9 ps in sign-off, leaves 19 router markers and 3 LVS shorts, and flat
-timing passes 78 of 85 checks. Every open item is in `signoff/pending`
-with its figure, its cause and what was tried, and the status below gives
-them. `signoff run --release` was not run, because it needs every level
-to pass. The integration notes (`doc/integration.rst`) give the release
-run's figures, and `make -j3 handoff` wrote the hand-off views from the
-release run's databases and sign-off runs (about 15 minutes, 27 December
-2026). Its manifests record commit b3f3fb9 (clean), the partitions' verdicts
-PASS and the top's OPEN.
+**The hand-off is not signed off.** These levels were built step by step
+on this machine, not by one `make signoff` from a clean clone, and
+`signoff run --release` was not run, because it needs every level to pass.
+Release 1.0 (the commit that added the release section, on builds of commit
+b3f3fb9 as runs quadrant 10, rotator 14 and top 37) stays as recorded in
+`runs/runs.rst`; its hand-off had the plain `write_timing_model` views,
+which fail `make check-views` at every level.
 
 ## Status
 
-The figures below come from commit 64a09ce, built on 27 December 2026 on a
-machine whose build folder started empty: runs quadrant 11 and rotator 14
-built again from their flows (their recorded figures repeat), and run top 41
-on their views (`runs/runs.rst`). Both partitions are signed off (SIGNOFF
-PASS), with sign-off's power corner at SS. The top's sign-off figures are
-those of run top 41v, the same database signed off again on 28 December on
-partition views written by commit fd2d2ca. The top is not signed off: its
-sign-off ends SIGNOFF OPEN, and every failed check is in `signoff/pending`.
+The figures below come from runs quadrant 11 and rotator 14 (built on 27
+December 2026) and run top 42, built on 28 December from synthesis to the
+tree stage at commit 425e59c, from the global route on at commit 5c9a87a and
+through the final stage at commit 086b95d, on the partition views of commit
+fd2d2ca. `make signoff` at the head builds the same flow. Both partitions
+are signed off (SIGNOFF PASS), with sign-off's power corner at SS. The top is
+not signed off: every check its sign-off failed is in `signoff/pending`, and
+the run's verdict was SIGNOFF FAIL only because the rows of clocks,
+electrical and DRC, which now pass, were still on that list.
 
-- Setup at SS misses by 0.9 ps on 1 endpoint (`s_in_tile[1]` to a move-in
-  shape register; the release run missed by 24.2 ps on 14), and output setup
-  by 16.3 ps on `scan_out[23]`, whose output buffer lies about 190 um of
-  wire from the west edge (593 ps of slew at the port).
-- Hold at FF misses by 7.1 ps on 17 endpoints, the rotator's move-out data
-  straight into the move-out queue entries. This has not been traced.
-- The detailed route left 6 router markers, 2 DRC markers and 1 LVS short,
-  all on one net (`north_write_data[905]`) at quadrant 2's west edge. The
-  first global route overflowed 457 times (release run 626), none in the
-  station strips.
-- Clock checks fail at the move-out queue head: the tree stage's balance
-  moved 77 late registers onto one leaf up to 58 um away (port skew 94.9 ps
-  against 50 ps, clock slew 281 ps at TT), which also sets flat skew at
-  160.5 ps against 100 ps. Its move of late registers has no limit on
-  distance or load.
-- Two rotator inputs are 0.9 and 4.8 ps over the 320 ps slew limit. The
-  views now carry the limit on every input pin, so sign-off sees it.
-- Flat timing passes 76 of 85 checks: the scan outputs' setup, the two slew
-  pins, skew at every corner, hold on the south data inputs and
-  partition-to-top hold at FF. Insertion (586.3 ps) and the tap spread
-  (11.2 ps at SS) pass.
+- Setup at SS misses by 17.4 ps on 14 endpoints, the command arbiter's
+  move-in and move-out registers behind the south tile inputs (`s_in_tile[0]`
+  to `move_in_columns[5]`). Output setup passes.
+- Hold at FF misses by 15.8 ps on 94 endpoints, the rotator's move-out data
+  straight into the move-out queue entries. The global route stage read no
+  hold miss there; the extracted wires put the entries' leaves later (one
+  leaf takes 52.7 ps at FF). No hold repair after routing is in the flow.
+- The detailed route left 12 router markers on four nets, at quadrant 1's
+  east edge and over quadrant 0, and 2 LVS shorts there; the DRC deck found no
+  marker. The first
+  global route overflowed 404 times.
+- Clock checks pass (port skew 32.9 ps at SS, clock slew 43.1 ps at TT) and
+  so do the slew limits (worst input 299.7 ps): the tree stage's balance
+  moves a late register only to a leaf within 25 um and 5 fF of added load.
+- Flat timing passes 80 of 85 checks: the hold misses above (partition to
+  top, and in shift mode) and output setup on `scan_out[23]` (-18.9 ps),
+  which sign-off's own output setup passes. Skew (92.2 ps at SS), insertion
+  (525.9 ps), tap spread (9.2 ps at SS), the slew limit and the south data
+  inputs' hold pass.
 - The static drop at SS, 0.63 V, with 2 mW per macro passes every share:
-  top 1.952%, quadrant 0.841%, rotator 0.917%, summed 2.870% on VDD.
-  Sign-off's own IR figure (14.723%) takes the macros at their Liberty
+  top 1.937%, quadrant 0.841%, rotator 0.917%, summed 2.854% on VDD.
+  Sign-off's own IR figure (14.726%) takes the macros at their Liberty
   power, so the project's check stands in for it (row `insula_trf:ir`).
 
-The changes since the release that carry these figures: the quadrant's link
-and group input buffers stand at their pins (`runs/insula_trf/link_buffers.rst`),
-the control packs move only the gates behind the south tile inputs, onto
-free sites at the middle of their loads (`runs/insula_trf/control_packs.rst`),
+The flow changes that carry these figures: the tree stage's balance limits
+its moves of late registers (`flow/insula_trf/balance_logic_clock.tcl`), the
+outputs carry the 320 ps slew limit and output ports whose driver stands far
+away get a buffer at the port (`flow/insula_trf/port_buffers.tcl`), the
+repairs after the tree keep 20 ps of extra hold margin on the inputs against
+flat timing's reference (`flow/insula_trf/post_cts.tcl`), and the flavour
+ECO of the final stage also speeds up the drivers of input pins above 300 ps
+of slew on the extracted wires (`flow/insula_trf/eco_flavours.tcl`).
+Earlier ones: the quadrant's link and group input buffers stand at their
+pins (`runs/insula_trf/link_buffers.rst`), the control packs move only the
+gates behind the south tile inputs (`runs/insula_trf/control_packs.rst`),
 the tree's BUFx16f buffers above the leaves are spread apart, and the IR
 check solves at the specification's corner (`runs/insula_trf/ir_drop.rst`).
-
-Every Liberty view of the hand-off is written by one method, the one that
-also writes the partition views the top is built on: input checks as tables
-over the clock pin's slew and the input slew with the derates, a slew limit
-on every input pin, and clock-to-output arcs at the arrival and slew
-measured at the port (the latest at SS and TT, the earliest at FF). The
-top's view is measured on the assembled netlist. `make check-views` compares
-each view with its netlist and SPEF at SS and FF and at 0 and 40 ps of clock
-slew. The views of runs quadrant 11, rotator 14 and top 41v, written by
-`make handoff` at commits fd2d2ca (partitions) and c052aa4 (top), pass it at
-every level, within 0.4 ps. Plain `write_timing_model` views, as the release
-run's hand-off has, fail it at every level (`runs/handoff_views.rst`).
 
 A hold repair on extracted wires after detailed routing was tried on run top
 31's routed database and is not in the flow (`runs/insula_trf/hold_buffers.rst`).
@@ -113,21 +101,21 @@ A hold repair on extracted wires after detailed routing was tried on run top
 | Read and write throughput | 1.0 slice per cycle each | 1.0 and 1.0 | bench workload in every sign-off run |
 | Read latency | 7 cycles at most | 7 cycles | every bench run |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | all runs pass at every level; 100% lines and branches of each partition bench; top 29 of 30 and 18 of 20 mutants caught, the three survivors equivalent (`doc/verification.rst`) | sign-off, release run |
-| Setup, slow corner | 0 or more | quadrant +11.4 ps, rotator +24.4 ps, top -0.9 ps on 1 endpoint and `scan_out[23]` -16.3 ps (partitions as views; release run -24.2 ps on 14) | sign-off, runs quadrant 11, rotator 14 and top 41v |
-| Hold, every corner | 0 or more | quadrant +8.0 ps, rotator +12.4 ps, top -7.1 ps at FF on 17 endpoints (release run -3.9 ps on 3) | sign-off, runs quadrant 11, rotator 14 and top 41v |
-| Flat timing, extracted | met | 76 of 85 checks pass: setup -46.6 ps at SS (6 endpoints, scan outputs), 2 pins over the slew limit, skew at every corner, hold -21.5 ps at FF (421 endpoints), partition-to-top hold -8.0 ps and shift hold -16.5 ps at FF (release run: 78 of 85) | `make check-flat-timing`, run top 41 |
-| DRC and routing | no violation | partitions 0 and 0; top 6 router markers, 2 DRC markers and 1 LVS short, all on `north_write_data[905]` (release run: 19 markers, no DRC marker, 3 shorts) | sign-off, runs quadrant 11, rotator 14 and top 41v |
+| Setup, slow corner | 0 or more | quadrant +11.4 ps, rotator +24.4 ps, top -17.4 ps on 14 endpoints, output setup met (partitions as views; release run -24.2 ps on 14) | sign-off, runs quadrant 11, rotator 14 and top 42 |
+| Hold, every corner | 0 or more | quadrant +8.0 ps, rotator +12.4 ps, top -15.8 ps at FF on 94 endpoints (release run -3.9 ps on 3) | sign-off, runs quadrant 11, rotator 14 and top 42 |
+| Flat timing, extracted | met | 80 of 85 checks pass: setup -18.9 ps at SS (`scan_out[23]`), hold -17.0 ps at FF on 103 endpoints, partition-to-top hold -17.0 ps and shift hold -17.0 ps at FF, all at the move-out queue entries (release run: 78 of 85) | `make check-flat-timing`, run top 42 |
+| DRC and routing | no violation | partitions 0 and 0; top 12 router markers and 2 LVS shorts on four nets, no DRC marker (release run: 19 markers, no DRC marker, 3 shorts) | sign-off, runs quadrant 11, rotator 14 and top 42 |
 | Utilisation | quadrant 52%, rotator 50% (within 2 points) | quadrant 52.08%, rotator 51.10% | `make check-utilisation`, runs quadrant 11 and rotator 14 |
-| SLVT share | 35% of cells at most | quadrant 13.4%, rotator 33.2%, top 6.1% | `make check-vt-share`, run top 41 |
-| Plain top channels | 12 um at most | 11.904 um | `make check-channels`, run top 41 |
-| Tap spread, H-tree | 20 ps at most, every corner | 11.2 ps slow, 3.8 ps typical, 8.5 ps fast | flat timing, run top 41 |
-| Insertion delay | 595 ps at most | 586.3 ps slow, 472.9 ps typical, 412.6 ps fast | flat timing, run top 41 |
-| Skew, all registers flat | 100 ps at most | 160.5 ps slow, 149.5 ps typical, 148.8 ps fast (fails, at the move-out queue head's registers; release run 73.1 ps slow) | flat timing, run top 41 |
-| Hold buffers | under 10% of cell area | quadrant 6.995%, rotator 5.726%, top 6.611%, assembled 6.719% | `make check-hold-buffers`, run top 41 |
-| Static IR drop | 3% per rail at SS, 0.63 V: 1% per partition, 2% top | at 2 mW per macro: quadrant 0.841%, rotator 0.917%, top 1.952%, summed 2.870% (VDD; VSS 0.787%, 0.898%, 1.873%, 2.771%); sign-off at SS: quadrant 0.715%, rotator 0.799%, top 14.723% (Liberty macro power, partition current at pin middles; see `signoff/pending`) | `make check-ir-*` and sign-off, run top 41 |
-| Scan shift, every chain | pattern returns | 24 of 24 chains, 20,632 top flops in chains | `make check-scan`, run top 41 |
-| Four-state reset | no unknown control output | 0 unknown samples on the RTL and on the assembled netlists | `make check-reset-x`, run top 41 |
-| Top global route | no overflow | 457 in run top 41 (release run 626), beside the rotator and over the quadrant rows, none in the station strips | the flow's global route stage |
+| SLVT share | 35% of cells at most | quadrant 13.4%, rotator 33.2%, top 5.7% | `make check-vt-share`, run top 42 |
+| Plain top channels | 12 um at most | 11.904 um | `make check-channels`, run top 42 |
+| Tap spread, H-tree | 20 ps at most, every corner | 9.2 ps slow, 5.0 ps typical, 11.0 ps fast | flat timing, run top 42 |
+| Insertion delay | 595 ps at most | 525.9 ps slow, 409.3 ps typical, 343.0 ps fast | flat timing, run top 42 |
+| Skew, all registers flat | 100 ps at most | 92.2 ps slow, 80.7 ps typical, 75.0 ps fast (release run 73.1 ps slow) | flat timing, run top 42 |
+| Hold buffers | under 10% of cell area | quadrant 6.995%, rotator 5.726%, top 8.563%, assembled 7.118% | `make check-hold-buffers`, run top 42 |
+| Static IR drop | 3% per rail at SS, 0.63 V: 1% per partition, 2% top | at 2 mW per macro: quadrant 0.841%, rotator 0.917%, top 1.937%, summed 2.854% (VDD; VSS 0.787%, 0.898%, 1.857%, 2.756%); sign-off at SS: quadrant 0.715%, rotator 0.799%, top 14.726% (Liberty macro power, partition current at pin middles; see `signoff/pending`) | `make check-ir-*` and sign-off, run top 42 |
+| Scan shift, every chain | pattern returns | 24 of 24 chains, 20,632 top flops in chains | `make check-scan`, run top 42 |
+| Four-state reset | no unknown control output | 0 unknown samples on the RTL and on the assembled netlists | `make check-reset-x`, run top 42 |
+| Top global route | no overflow | 404 in run top 42 (release run 626), most on M6 (255) and M4 (88) | the flow's global route stage |
 
 Every miss is listed with its figure in `signoff/pending`, and the runs are in
 `runs/runs.rst` with a record for each.
