@@ -248,3 +248,16 @@ clock slew at its pin gives, so ``scan_out[23]`` lost 7.5 ps. At FF the
 rotator's ``mo_data[127]`` leaves its view 3.6 ps later than before (187.3
 against 183.7 ps from a clock pin with 9.2 ps of slew), which is the hold
 that the move-out queue entries gained.
+
+Hand-off of run top 42
+----------------------
+
+``make handoff`` wrote every level again at commit 086b95d (clean) on 28
+December: the partitions from runs quadrant 11 and rotator 14 (their
+Liberty views equal the ones that run top 42 was built on, but for the
+library name) and the top from run top 42's final database and first
+sign-off run, whose verdict the manifest records as FAIL (see
+``runs.rst``). ``make check-views`` then passed at every level, at SS and
+FF: quadrant 15 of 15, rotator 21 of 21 and top 18 of 18. The largest
+kindness is 0.39 ps at the rotator (``rst_n`` setup), 0.20 ps at the
+quadrant and 0.15 ps at the top (``scan_in`` and ``s_in_command`` at SS).
