@@ -25,7 +25,8 @@ the clock pin's slew and the input slew with the derates, a slew limit on
 every input pin, and clock-to-output arcs at the arrival and slew measured at
 the port (the latest at SS and TT, the earliest at FF). The top's view is
 measured on the assembled netlist. `make check-views` compares each view with
-its netlist and SPEF at SS and FF and at 0 and 40 ps of clock slew
+its netlist and SPEF at SS and FF and at 0 and 40 ps of clock slew. On this
+hand-off it passes at every level, the views within 0.4 ps of the netlists
 (`runs/handoff_views.rst`).
 
 | Level | Run | Verdict |
