@@ -65,8 +65,7 @@ electrical and DRC, which now pass, were still on that list.
   leaf takes 52.7 ps at FF). No hold repair after routing is in the flow.
 - The detailed route left 12 router markers on four nets, at quadrant 1's
   east edge and over quadrant 0, and 2 LVS shorts there; the DRC deck found no
-  marker. The first
-  global route overflowed 404 times.
+  marker. The first global route overflowed 404 times.
 - Clock checks pass (port skew 32.9 ps at SS, clock slew 43.1 ps at TT) and
   so do the slew limits (worst input 299.7 ps): the tree stage's balance
   moves a late register only to a leaf within 25 um and 5 fF of added load.
