@@ -669,7 +669,11 @@ rotator's ``mo_data`` straight into the move-out queue entries, where the
 entries' leaves arrive later on the extracted wires than on the route
 estimate (``clkbuf_leaf_7`` of ``entry2_clock``, 32 registers, takes 52.7
 ps at FF), and the final stage's own extraction read -9.6 ps on
-``entry2[240]``. Routing fails on the 12 markers, LVS on 2 shorts,
+``entry2[240]``. Timed again in OpenROAD, that path reads +16.7 ps on the
+global route database with its route estimate and -15.8 ps on the final
+database with sign-off's FF SPEF: the data arrives at 327.7 and 325.0 ps,
+but the entry's clock at 306.8 ps on the estimate and 336.9 ps extracted,
+30.1 ps later. Routing fails on the 12 markers, LVS on 2 shorts,
 and IR at the Liberty macro power (14.726% on VDD, the ``tool:`` row); the
 DRC deck found no marker in the 136 of 676 windows it ran on. Port skew
 reads 32.9 ps at SS, clock slew 43.1 ps at TT and the worst input slew

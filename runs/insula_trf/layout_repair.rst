@@ -76,7 +76,9 @@ Still open
   cell between. The global route stage read no hold miss; the final stage's
   own extraction read -9.6 ps on ``entry2[240]`` and sign-off -15.8 ps, with
   the entries' leaves later on the extracted wires (``clkbuf_leaf_7`` of
-  ``entry2_clock``, 32 registers, 52.7 ps at FF). The flavour ECO has no
+  ``entry2_clock``, 32 registers, 52.7 ps at FF): ``entry2[240]``'s clock
+  arrives at 306.8 ps at FF on the route estimate and 336.9 ps on sign-off's
+  extracted wires, while its data arrives at 327.7 and 325.0 ps. The flavour ECO has no
   cell to slow on these paths, and the flow has no hold repair after
   routing.
 * Setup at SS, -17.4 ps on 14 endpoints behind ``s_in_tile`` (run top 41:
