@@ -658,9 +658,10 @@ drivers and left no input pin above 300 ps. From the second global route
 to the GDS the run took 2 h 43 min.
 
 Its sign-off (28 December, 8 threads, beside ``make -k checks``) ends
-SIGNOFF OPEN once the rows of the checks that now pass (clocks, electrical,
-DRC) are taken off the pending list; the run itself read SIGNOFF FAIL on
-those three rows alone, with every other failed check on the list.
+SIGNOFF FAIL on the pending rows of three checks that it passed (clocks,
+electrical, DRC) alone, with every other failed check on the list. With those
+rows removed (commit 3b77838) the same database, signed off again at 10
+threads (42 minutes), ends SIGNOFF OPEN with the same figures.
 ``clocks``, ``electrical`` and ``drc`` pass.
 Setup at SS misses by 17.4 ps on 14 endpoints, the command arbiter's
 move-in and move-out registers behind ``s_in_tile`` (run top 41: -0.9 ps on

@@ -88,8 +88,13 @@ Still open
 * Flat setup on ``scan_out[23]`` (-18.9 ps), which sign-off's output setup
   passes.
 
-Sign-off summary of run top 42 (before the rows of the passing checks were
-taken off the pending list)::
+Sign-off of the same database again after the rows of the passing checks
+were taken off the pending list (commit 3b77838) ends::
+
+    SIGNOFF OPEN insula_trf (not signed off): 25 passed; open: routing, ir, lvs, slack, record; not applicable: frozen, antenna, rebuilt, faults
+
+Sign-off summary of run top 42's first sign-off, before the rows of the
+passing checks were taken off the pending list::
 
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s

@@ -33,7 +33,7 @@ hand-off it passes at every level, the views within 0.4 ps of the netlists
 |---|---|---|
 | `trf_quadrant` | quadrant 11 | SIGNOFF PASS |
 | `trf_coarse_rotator` | rotator 14 | SIGNOFF PASS |
-| `insula_trf` | top 42 | not signed off: the run ended SIGNOFF FAIL only on the pending rows of three checks that it passed (clocks, electrical, DRC), since removed; every check it failed is on the pending list |
+| `insula_trf` | top 42 | SIGNOFF OPEN: every failed check is on the pending list, so the top is not signed off |
 | Project checks (`make checks`) | top 42 | 80 of 85 flat timing checks pass; every other check passes; `make checks` exits 2 |
 
 **The hand-off is not signed off.** These levels were built step by step
@@ -52,9 +52,11 @@ tree stage at commit 425e59c, from the global route on at commit 5c9a87a and
 through the final stage at commit 086b95d, on the partition views of commit
 fd2d2ca. `make signoff` at the head builds the same flow. Both partitions
 are signed off (SIGNOFF PASS), with sign-off's power corner at SS. The top is
-not signed off: every check its sign-off failed is in `signoff/pending`, and
-the run's verdict was SIGNOFF FAIL only because the rows of clocks,
-electrical and DRC, which now pass, were still on that list.
+not signed off: its sign-off ends SIGNOFF OPEN, and every failed check is in
+`signoff/pending`. The hand-off's manifest names the first sign-off of run
+top 42, which read SIGNOFF FAIL only because the rows of clocks, electrical
+and DRC, which pass, were still on that list; the same database signed off
+again after their removal ends SIGNOFF OPEN (`runs/runs.rst`).
 
 - Setup at SS misses by 17.4 ps on 14 endpoints, the command arbiter's
   move-in and move-out registers behind the south tile inputs (`s_in_tile[0]`
