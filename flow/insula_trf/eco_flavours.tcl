@@ -40,31 +40,37 @@ proc eco_output_slack {inst check} {
     return $worst
 }
 
-# Swap flavours along the paths under a margin
+# Move one cell a step along a flavour map
 # A cell's flavours share its layout, so a swap leaves every wire in place.
+# The swap is undone if the guard check through the cell falls under its
+# margin. Returns 1 if the cell was swapped.
+proc eco_swap_cell {inst steps guard guard_margin} {
+    set master [$inst getMaster]
+    set name_to ""
+    foreach {from to} $steps {
+        if {[regsub "_$from\$" [$master getName] "_$to" name_to]} break
+        set name_to ""
+    }
+    if {$name_to eq ""} { return 0 }
+    set target [[ord::get_db] findMaster $name_to]
+    if {$target eq "NULL"} { return 0 }
+    $inst swapMaster $target
+    if {[eco_output_slack $inst $guard] < $guard_margin} {
+        $inst swapMaster $master
+        return 0
+    }
+    return 1
+}
+
+# Swap flavours along the paths under a margin
 # Each round moves the logic cells of every path under the margin one step
-# along the flavour map, as long as the other check through the cell keeps
-# its own margin. Returns the number of cells swapped.
+# along the flavour map (eco_swap_cell). Returns the number of cells swapped.
 proc eco_swap_flavours {check margin steps guard guard_margin label} {
     set swapped 0
     for {set round 1} {$round <= 3} {incr round} {
         set count 0
         dict for {name inst} [eco_path_cells $check $margin] {
-            set master [$inst getMaster]
-            set name_to ""
-            foreach {from to} $steps {
-                if {[regsub "_$from\$" [$master getName] "_$to" name_to]} break
-                set name_to ""
-            }
-            if {$name_to eq ""} continue
-            set target [[ord::get_db] findMaster $name_to]
-            if {$target eq "NULL"} continue
-            $inst swapMaster $target
-            if {[eco_output_slack $inst $guard] < $guard_margin} {
-                $inst swapMaster $master
-                continue
-            }
-            incr count
+            incr count [eco_swap_cell $inst $steps $guard $guard_margin]
         }
         incr swapped $count
         puts "eco_flavours: $label round $round, $count cells swapped"
@@ -111,21 +117,7 @@ for {set round 1} {$round <= 3} {incr round} {
         }
     }
     dict for {name inst} $drivers {
-        set master [$inst getMaster]
-        set name_to ""
-        foreach {from to} {R L L SL} {
-            if {[regsub "_$from\$" [$master getName] "_$to" name_to]} break
-            set name_to ""
-        }
-        if {$name_to eq ""} continue
-        set faster [[ord::get_db] findMaster $name_to]
-        if {$faster eq "NULL"} continue
-        $inst swapMaster $faster
-        if {[eco_output_slack $inst min] < $hold_margin} {
-            $inst swapMaster $master
-            continue
-        }
-        incr count
+        incr count [eco_swap_cell $inst {R L L SL} min $hold_margin]
     }
     incr slew_swaps $count
     puts "eco_flavours: slew round $round, $count drivers swapped"
