@@ -90,6 +90,7 @@ top 41              64a09ce      sign-off      -0.9      -0.9         -10.9     
 top 41v             fd2d2ca      sign-off      -0.9      -0.9         -7.1       457         6       n/r
 top 42a             e74e659      global route  -24.4     -46.4        +4.6       404         n/r     n/r
 top 42              086b95d      sign-off      -17.4     -55.1        -15.8      404         12      n/r
+top 42b             3b77838      sign-off      -17.4     -55.1        -15.8      404         12      n/r
 ==================  ===========  ============  ========  ===========  =========  ==========  ======  ==========
 
 The quadrant runs are described in ``trf_quadrant/placement.rst``, the rotator
@@ -661,7 +662,7 @@ Its sign-off (28 December, 8 threads, beside ``make -k checks``) ends
 SIGNOFF FAIL on the pending rows of three checks that it passed (clocks,
 electrical, DRC) alone, with every other failed check on the list. With those
 rows removed (commit 3b77838) the same database, signed off again at 10
-threads (42 minutes), ends SIGNOFF OPEN with the same figures.
+threads (42 minutes, run top 42b), ends SIGNOFF OPEN with the same figures.
 ``clocks``, ``electrical`` and ``drc`` pass.
 Setup at SS misses by 17.4 ps on 14 endpoints, the command arbiter's
 move-in and move-out registers behind ``s_in_tile`` (run top 41: -0.9 ps on
