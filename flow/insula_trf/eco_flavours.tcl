@@ -3,16 +3,32 @@
 # Extract the routed wires in a session of its own (eco_extract.tcl)
 source [file join [file dirname [info script]] .. common eco_extract.tcl]
 
-# Time the routed wires
+# Time the routed wires on the budgets of the routed tree (port_budgets.tcl)
+# The flow's SDC carries the budgets of the clock tree stage: in run top 42
+# the flow read u_command_arbiter.move_in_columns[5] behind s_in_tile[0] at
+# -3.0 ps of setup after the swaps, and sign-off at -17.4 ps.
+source [file join [file dirname [info script]] port_budgets.tcl]
 set_propagated_clock [all_clocks]
-read_spef $spef
+# The SPEF is read for each corner: read once, it left the fast corner's hold
+# 6.2 ps kinder than sign-off's on u_move_out_queue.entry2[240] (-9.6 against
+# -15.8 ps, run top 42).
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
 puts "eco_flavours: before the swaps"
 report_checks -path_delay max -format end -group_path_count 5 -digits 1
 report_checks -path_delay min -format end -group_path_count 5 -digits 1
 
 # Collect the logic cells of the paths under a slack
-# Registers, partitions and the clock network keep their flavour, so that
-# no clock arrival moves.
+# Registers, partitions and the clock tree's own cells (by name) keep their
+# flavour. The path's pins include its launch clock's, and for an input the
+# clock of its budget's reference register, so the balance's delay stages
+# (balance_delay_*) there are swapped too: such a swap moves the clock of
+# every register below the stage, while the guard checks only the swapped
+# cell's own output. On run top 42's database before the swaps, taking only
+# the data path from the startpoint on left setup at -57.2 ps on the flow's
+# constraints (8 swaps), and this collection -12.9 ps (178 swaps), with the
+# worst hold unchanged at -15.8 ps in both.
 proc eco_path_cells {check slack} {
     set cells {}
     foreach path_end [find_timing_paths -path_delay $check -slack_max $slack \

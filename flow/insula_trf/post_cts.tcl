@@ -19,23 +19,9 @@ source [file join [file dirname [info script]] trunk_registers.tcl]
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] balance_logic_clock.tcl]
 
-# Budget the ports against the built tree
-# The flow's SDC copy has the ideal-clock delays, so the constraints are read
-# again once the tree exists and at_mean_arrival can find its reference pin.
-source $::env(TOP_SDC)
-
-# Input hold margin
-# Flat timing counts the input budgets from the mean clock arrival of every
-# register, the partitions' included, while the top times on the partition
-# views from the mean of its own registers only: 248.9 ps against 265.4 ps at
-# FF in run top 41, where flat hold on s_in_data into the south station
-# missed by 21.5 ps on 421 endpoints after a repair to HOLD_SLACK_MARGIN. The
-# repairs from here on take the inputs' earliest arrival TOP_INPUT_HOLD_MARGIN
-# ps before the top's reference. The flow's SDC carries this into the later
-# stages; the sign-off and hand-off constraints are unchanged.
-foreach ports [list $north_in $south_in $west_in] {
-    set_input_delay {*}$outside -min [expr {-$::env(TOP_INPUT_HOLD_MARGIN)}] $ports
-}
+# Budget the ports against the built tree, with the input hold margin
+# (port_budgets.tcl)
+source [file join [file dirname [info script]] port_budgets.tcl]
 
 # Load the hold repair procedures
 source [file join [file dirname [info script]] size_hold_cells.tcl]
