@@ -8,8 +8,9 @@
 # Sign-off failed hold on 94 such endpoints, the rotator's mo_data straight
 # into the entries. This hook runs in the fill cell stage, on the routed
 # database before the fill cells: it extracts the routed wires, repairs hold
-# on them to ECO_HOLD_MARGIN ps at every corner, places the new cells with
-# every other cell held, and routes the changed nets again. Timing is read on
+# on them to ECO_HOLD_MARGIN ps at every corner with delay cells at the
+# failing pins, places the new cells with every other cell held, and routes
+# the changed nets again. Timing is read on
 # the top's constraints with the port budgets of the routed tree and scan_en
 # free, so both modes' hold counts, and without the input hold margin that
 # the flow's own SDC carries (port_budgets.tcl).
@@ -38,41 +39,90 @@ puts "eco_hold: before the repair"
 report_checks -path_delay min -format end -group_path_count 10 -digits 1
 report_checks -path_delay max -format end -group_path_count 5 -digits 1
 
-# Record the placed cells and their masters
-set eco_masters [dict create]
-foreach inst [$eco_block getInsts] {
-    dict set eco_masters [$inst getName] [[$inst getMaster] getName]
+# Delay cells at the failing loads
+# Each endpoint under the margin gets its own delay cell beside its pin, on
+# a new net from the cell to that pin alone, so the net it leaves keeps its
+# route and loses only its last few um. A repair at the driver (the first
+# form of this step, commit 4c66a60) put the new cells next to the rotator's
+# pins, so the 146 long nets behind them lost their wires: on run top 42's
+# route the router then stood at 183 violations after fourteen rounds, shorts
+# on M6 and M7 over the south quadrants where those nets run. The cell is
+# the smallest delay cell that brings hold to the margin, a smaller one where
+# setup at the pin would fall under zero (or under its slack before), and
+# none where even the smallest breaks setup.
+set eco_margin $::env(ECO_HOLD_MARGIN)
+set eco_sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+foreach size $eco_sizes {
+    if {![llength [get_lib_cells -quiet */$size]]} { error "eco_hold: no lib cell $size" }
 }
-
-# Repair hold
-# The repair inserts no delay where setup would fall under zero.
+proc eco_pin_slack {pin check} {
+    return [get_property $pin slack_$check]
+}
 global_route -start_incremental
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-    -max_buffer_percent 2 -verbose
-
-# Find the new cells and the cells resized to another layout
-# A swap to another flavour of the same cell (the master's name differs only
-# in its _ASAP7_75t_ suffix) keeps the layout, so that cell stays in place
-# with its wires.
-set eco_free {}
-set eco_swapped 0
-foreach inst [$eco_block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $eco_masters $name]} {
-        lappend eco_free $inst
-    } elseif {[dict get $eco_masters $name] ne $master} {
-        set pattern {_ASAP7_75t_[A-Z]+$}
-        if {[regsub $pattern [dict get $eco_masters $name] ""] eq [regsub $pattern $master ""]} {
-            incr eco_swapped
-        } else {
-            lappend eco_free $inst
-        }
-    }
+set eco_ends {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $eco_margin \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [[$path_end path] pin]
+    if {[sta::sta_to_db_pin $pin] eq "NULL"} continue
+    lappend eco_ends [get_full_name $pin]
 }
-puts "eco_hold: $eco_swapped cells swapped to another flavour, [llength $eco_free] new or resized cells"
+puts "eco_hold: [llength $eco_ends] endpoints under $eco_margin ps of hold"
+set eco_free {}
+set eco_count 0
+set eco_left {}
+foreach name $eco_ends {
+    set pin [get_pins $name]
+    set hold0 [eco_pin_slack $pin min]
+    if {$hold0 >= $eco_margin} continue
+    set setup0 [eco_pin_slack $pin max]
+    set iterm [sta::sta_to_db_pin $pin]
+    set old_net [$iterm getNet]
+    # At the pin's own shapes: a pin on a partition lies at its edge
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr eco_count
+    # The names given are prefixes: insert_buffer adds a number to each and
+    # returns the timing instance.
+    set cell [insert_buffer -buffer_cell [lindex $eco_sizes 0] -load_pins [list $pin] \
+                  -location [list [$eco_block dbuToMicrons $x] [$eco_block dbuToMicrons $y]] \
+                  -buffer_name eco_hold_${eco_count}_ -net_name eco_hold_net_${eco_count}_]
+    if {$cell eq "" || $cell eq "NULL"} { error "eco_hold: no delay cell inserted at $name" }
+    set inst [sta::sta_to_db_inst $cell]
+    # Grow the cell until hold meets the margin
+    set chosen 0
+    for {set i 0} {$i < [llength $eco_sizes]} {incr i} {
+        replace_cell $cell [lindex [get_lib_cells */[lindex $eco_sizes $i]] 0]
+        set chosen $i
+        if {[eco_pin_slack $pin min] >= $eco_margin} break
+    }
+    # Shrink it while setup falls under its floor
+    set floor [expr {min(0.0, $setup0)}]
+    while {$chosen > 0 && [eco_pin_slack $pin max] < $floor} {
+        incr chosen -1
+        replace_cell $cell [lindex [get_lib_cells */[lindex $eco_sizes $chosen]] 0]
+    }
+    if {[eco_pin_slack $pin max] < $floor} {
+        # Even the smallest breaks setup: take the cell out again
+        set new_net [$iterm getNet]
+        $iterm disconnect
+        odb::dbInst_destroy $inst
+        $iterm connect $old_net
+        odb::dbNet_destroy $new_net
+        lappend eco_left $name
+        continue
+    }
+    lappend eco_free $inst
+    if {[eco_pin_slack $pin min] < $eco_margin} { lappend eco_left $name }
+}
+puts "eco_hold: [llength $eco_free] delay cells inserted, [llength $eco_left] endpoints left under the margin"
+foreach name [lrange $eco_left 0 19] {
+    set pin [get_pins $name]
+    puts [format "eco_hold: left %s hold %.1f setup %.1f ps" $name \
+              [eco_pin_slack $pin min] [eco_pin_slack $pin max]]
+}
 
-# Place them with every other cell held
+# Place the new cells with every other cell held
 set eco_held {}
 foreach inst [$eco_block getInsts] {
     if {[lsearch -exact $eco_free $inst] >= 0} continue
@@ -84,11 +134,6 @@ foreach inst [$eco_block getInsts] {
 set eco_origins [dict create]
 foreach inst $eco_free {
     dict set eco_origins [$inst getName] [$inst getLocation]
-}
-if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
-    set_placement_padding -global \
-        -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-        -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 }
 detailed_placement
 foreach inst $eco_held { $inst setPlacementStatus PLACED }
@@ -103,7 +148,10 @@ foreach inst $eco_free {
 }
 puts [format "eco_hold: largest legalisation move %.2f um" $eco_moved]
 
-# Take the wires off every net with a new, changed or moved pin
+# Take the wires off the nets of the cells that the router must reach again
+# Only the cells named here lose their nets' wires: the router's pin access
+# trap below names them. The nets that a delay cell left keep their wires,
+# and the router mends their ends.
 proc eco_hold_clear_nets {insts} {
     set nets [dict create]
     foreach inst $insts {
@@ -119,7 +167,6 @@ proc eco_hold_clear_nets {insts} {
     }
     return [dict size $nets]
 }
-puts "eco_hold: wires taken off [eco_hold_clear_nets $eco_free] nets"
 global_route -end_incremental -allow_congestion -congestion_iterations 10 \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
 
