@@ -138,9 +138,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final_report.tcl
 # eco_hold.tcl repairs hold on the routed and extracted wires before the fill
-# cells, to ECO_HOLD_MARGIN ps, and routes the changed nets again.
+# cells, to ECO_HOLD_MARGIN ps, and routes the changed nets again, in up to
+# ECO_HOLD_PASSES passes.
 export PRE_FILLCELL_TCL = $(TOP_DIR)/eco_hold.tcl
 export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_PASSES = 3
 export HOLD_SLACK_MARGIN = 15
 # Extra hold margin on the inputs, against flat timing's reference
 # (post_cts.tcl).
