@@ -356,3 +356,44 @@ one RVT ``BUFx2`` hold buffer into the move-out queue, so the final stage's
 flavour ECO (``eco_flavours.tcl``) finds no slower flavour there. A hold
 cell added after routing would need the router's second pass, which broke
 the database in the trial above.
+
+Hold repair after routing, run top 44
+-------------------------------------
+
+The fill cell stage of the top now repairs hold on the routed, extracted
+wires (``flow/insula_trf/eco_hold.tcl``). A first form, ``repair_timing
+-hold`` at the drivers (commit 4c66a60), was run on run top 42's routed
+database: it put 146 hold buffers beside the rotator's ``mo_data`` pins and
+resized 48 cells, so 359 nets lost their wires, and the router stood at 108
+violations after fifteen rounds (2,008 after its first), shorts on M6 and
+M7 over the south quadrants, when the session that ran it ended; no
+database came out. The form in the flow puts one delay cell at each failing
+load pin instead (commit a59c9f4). Run top 44 (``runs.rst``) is its first
+run:
+
+.. image:: routed_top44.png
+
+=====================================  ====================  ====================
+Check (limit)                          Run top 42            Run top 44
+=====================================  ====================  ====================
+Sign-off hold at FF (0)                -15.8 ps on 94        -8.1 ps on 13
+Sign-off setup at SS (0)               -17.4 ps on 14        -17.7 ps on 11
+Flat hold at FF (0)                    -17.0 ps on 103       -9.3 ps on 15
+Flat partition-to-top hold at FF (0)   -17.0 ps on 102       -9.3 ps on 15
+Flat shift hold at FF (0)              -17.0 ps              -9.3 ps
+Flat setup at SS (0)                   -18.9 ps on 1         -22.8 ps on 3
+Router markers, LVS shorts             12, 2                 4, 1
+Hold cells, top and assembled (10%)    8.563%, 7.118%        8.526%, 7.112%
+Clock checks, electrical, DRC          pass                  pass
+=====================================  ====================  ====================
+
+The repair's own extraction read -15.8 ps at FF on ``entry2[240]``, as
+sign-off had, and 229 endpoints under 5 ps. It inserted 229 cells (66
+``HB1xp67``, 79 ``HB2xp67``, 81 ``HB3xp67``, 3 ``HB4xp67``). What is left
+comes from its route: a net that lost a pin to a delay cell is routed again
+by the incremental global route and the router in full, so the loads of that
+net that got no cell see new wires. ``u_move_out_queue.entry2[203]`` had
+more than 5 ps before the repair and -8.1 ps in sign-off, on
+``move_out_data[203]``, which the router routed again. The final stage's
+flavour ECO read the same miss. Commit 8a4be81 therefore repeats the
+repair, up to three passes, on each routed result (run top 45).
