@@ -58,10 +58,13 @@ finished top with the hold repair after routing. The head (commit 8a4be81
 and later) runs that repair in up to three passes; that flow has not yet
 finished a layout (run top 45, `runs/runs.rst`). The partitions were signed
 off before (SIGNOFF PASS, runs quadrant 11 and rotator 14 on 27 December);
-their sign-off runs on this machine had not ended when the top's ran. The
+they pass again on this machine, but their runs had not ended when the
+top's ran. The
 top is not signed off: its sign-off ends SIGNOFF FAIL on `levels` alone,
 because no partition run existed on the machine yet, and every other failed
-check is in `signoff/pending`.
+check is in `signoff/pending`. Once the partitions' runs had ended (SIGNOFF
+PASS), `levels` passed on the same database and sign-off's IR read 14.726%
+again, the `tool:` row's figure.
 
 - Hold at FF misses by 8.1 ps on 13 endpoints (run top 42: 15.8 ps on 94;
   the release run listed 3.9 ps on 3), the rotator's move-out data straight
@@ -88,9 +91,9 @@ check is in `signoff/pending`.
 - The static drop at SS, 0.63 V, with 2 mW per macro passes every share:
   top 1.937%, quadrant 0.841%, rotator 0.917%, summed 2.854% on VDD.
   Sign-off's own IR figure takes the macros at their Liberty power (14.726%
-  in run top 42); in run top 44 it read 1.50% only because it found no
-  partition power, so the project's check stands in for it (row
-  `insula_trf:ir`).
+  in runs top 42 and top 44; 1.50% in run top 44's first sign-off, which
+  found no partition run to draw power from), so the project's check stands
+  in for it (row `insula_trf:ir`).
 
 The flow changes that carry these figures: the hold repair after routing
 (`flow/insula_trf/eco_hold.tcl`), the final flavour ECO timed on the SPEF of
@@ -124,7 +127,7 @@ corner (`runs/insula_trf/ir_drop.rst`). The hold repair's runs are in
 | Insertion delay | 595 ps at most | 525.9 ps slow, 409.3 ps typical, 343.0 ps fast | flat timing, run top 44 |
 | Skew, all registers flat | 100 ps at most | 92.3 ps slow, 80.7 ps typical, 74.9 ps fast (release run 73.1 ps slow) | flat timing, run top 44 |
 | Hold buffers | under 10% of cell area | quadrant 6.995%, rotator 5.726%, top 8.526%, assembled 7.112% | `make check-hold-buffers`, run top 44 |
-| Static IR drop | 3% per rail at SS, 0.63 V: 1% per partition, 2% top | at 2 mW per macro: quadrant 0.841%, rotator 0.917%, top 1.937%, summed 2.854% (VDD; VSS 0.787%, 0.898%, 1.857%, 2.756%); sign-off at SS: quadrant 0.715%, rotator 0.799% (runs of 27 December), top 14.726% in run top 42 (Liberty macro power, partition current at pin middles) and 1.50% in run top 44, which drew no partition power (see `signoff/pending`) | `make check-ir-*`, run top 44, and sign-off |
+| Static IR drop | 3% per rail at SS, 0.63 V: 1% per partition, 2% top | at 2 mW per macro: quadrant 0.841%, rotator 0.917%, top 1.937%, summed 2.854% (VDD; VSS 0.787%, 0.898%, 1.857%, 2.756%); sign-off at SS: quadrant 0.715%, rotator 0.799% (runs of 27 December), top 14.726% in run top 44 (Liberty macro power, partition current at pin middles; 1.50% in its first sign-off, which drew no partition power; see `signoff/pending`) | `make check-ir-*`, run top 44, and sign-off |
 | Scan shift, every chain | pattern returns | 24 of 24 chains, 20,632 top flops in chains | `make check-scan`, run top 44 |
 | Four-state reset | no unknown control output | 0 unknown samples on the RTL and on the assembled netlists | `make check-reset-x`, run top 44 |
 | Top global route | no overflow | 404 in runs top 42 and top 44 (release run 626), most on M6 (255) and M4 (88) | the flow's global route stage |
