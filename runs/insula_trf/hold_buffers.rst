@@ -368,24 +368,24 @@ resized 48 cells, so 359 nets lost their wires, and the router stood at 108
 violations after fifteen rounds (2,008 after its first), shorts on M6 and
 M7 over the south quadrants, when the session that ran it ended; no
 database came out. The form in the flow puts one delay cell at each failing
-load pin instead (commit a59c9f4). Run top 44 (``runs.rst``) is its first
-run:
+load pin instead (commit a59c9f4); run top 44 (``runs.rst``) is its first
+run, and run top 45 the same repair in passes (commit 8a4be81):
 
-.. image:: routed_top44.png
+.. image:: routed_top45.png
 
-=====================================  ====================  ====================
-Check (limit)                          Run top 42            Run top 44
-=====================================  ====================  ====================
-Sign-off hold at FF (0)                -15.8 ps on 94        -8.1 ps on 13
-Sign-off setup at SS (0)               -17.4 ps on 14        -17.7 ps on 11
-Flat hold at FF (0)                    -17.0 ps on 103       -9.3 ps on 15
-Flat partition-to-top hold at FF (0)   -17.0 ps on 102       -9.3 ps on 15
-Flat shift hold at FF (0)              -17.0 ps              -9.3 ps
-Flat setup at SS (0)                   -18.9 ps on 1         -22.8 ps on 3
-Router markers, LVS shorts             12, 2                 4, 1
-Hold cells, top and assembled (10%)    8.563%, 7.118%        8.526%, 7.112%
-Clock checks, electrical, DRC          pass                  pass
-=====================================  ====================  ====================
+=====================================  ==================  ==================  ==================
+Check (limit)                          Run top 42          Run top 44          Run top 45
+=====================================  ==================  ==================  ==================
+Sign-off hold at FF (0)                -15.8 ps on 94      -8.1 ps on 13       +5.0 ps, pass
+Sign-off setup at SS (0)               -17.4 ps on 14      -17.7 ps on 11      -17.7 ps on 11
+Flat hold at FF (0)                    -17.0 ps on 103     -9.3 ps on 15       +2.8 ps, pass
+Flat partition-to-top hold at FF (0)   -17.0 ps on 102     -9.3 ps on 15       +4.1 ps, pass
+Flat shift hold at FF (0)              -17.0 ps            -9.3 ps             +4.1 ps, pass
+Flat setup at SS (0)                   -18.9 ps on 1       -22.8 ps on 3       -18.9 ps on 2
+Router markers (sign-off), LVS shorts  12, 2               4, 1                2, 1
+Hold cells, top and assembled (10%)    8.563%, 7.118%      8.526%, 7.112%      8.522%, 7.111%
+Clock checks, electrical, DRC          pass                pass                pass
+=====================================  ==================  ==================  ==================
 
 The repair's own extraction read -15.8 ps at FF on ``entry2[240]``, as
 sign-off had, and 229 endpoints under 5 ps. It inserted 229 cells (66
@@ -397,3 +397,9 @@ more than 5 ps before the repair and -8.1 ps in sign-off, on
 ``move_out_data[203]``, which the router routed again. The final stage's
 flavour ECO read the same miss. Commit 8a4be81 therefore repeats the
 repair, up to three passes, on each routed result (run top 45).
+
+Run top 45 is that flow (commit 8a4be81) on run top 44's routed database.
+Its second pass found 20 endpoints under 5 ps and inserted 20 cells; its
+third found none. Sign-off then meets hold at every corner and mode (+5.0
+ps at FF), and flat timing meets hold, partition-to-top hold and shift hold
+at FF. The picture above is run top 45's routed top.

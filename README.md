@@ -8,9 +8,9 @@ copies of the bank quadrant `trf_quadrant`, one coarse rotator
 `trf_coarse_rotator`, and the top `insula_trf` with its own port stations and
 arbiter. The design is to be signed off flat.
 
-![Routed top: four quadrants around the rotator, with the port station strips at the north and south edges](runs/insula_trf/routed_top44.png)
+![Routed top: four quadrants around the rotator, with the port station strips at the north and south edges](runs/insula_trf/routed_top45.png)
 
-The picture is the routed top of run "top 44" (flow of commit a59c9f4), the
+The picture is the routed top of run "top 45" (flow of commit 8a4be81), the
 latest finished top, whose figures the status and the table below give. The
 hand-off views are still those of run top 42 (below).
 
@@ -37,7 +37,7 @@ hand-off it passes at every level, the views within 0.4 ps of the netlists
 | `insula_trf` | top 42 | SIGNOFF OPEN: every failed check is on the pending list, so the top is not signed off |
 | Project checks (`make checks`) | top 42 | 80 of 85 flat timing checks pass; every other check passes; `make checks` exits 2 |
 
-`make handoff` has not been run on run top 44, so the views above are run
+`make handoff` has not been run on run top 45, so the views above are run
 top 42's, whose top misses hold at FF by 15.8 ps on 94 endpoints.
 
 **The hand-off is not signed off.** These levels were built step by step
@@ -52,48 +52,41 @@ which fail `make check-views` at every level.
 
 The figures below come from runs quadrant 11 and rotator 14, built again on
 29 December 2026 on a new machine at commit a59c9f4 (their flows unchanged,
-each route at 0 violations), and run top 44, the top flow of commit a59c9f4
-at 12 threads on the partition views of commit fd2d2ca. It is the first
-finished top with the hold repair after routing. The head (commit 8a4be81
-and later) runs that repair in up to three passes; that flow has not yet
-finished a layout (run top 45, `runs/runs.rst`). The partitions were signed
-off before (SIGNOFF PASS, runs quadrant 11 and rotator 14 on 27 December);
-they pass again on this machine, but their runs had not ended when the
-top's ran. The
-top is not signed off: its sign-off ends SIGNOFF FAIL on `levels` alone,
-because no partition run existed on the machine yet, and every other failed
-check is in `signoff/pending`. Once the partitions' runs had ended (SIGNOFF
-PASS), `levels` passed on the same database and sign-off's IR read 14.726%
-again, the `tool:` row's figure.
+each route at 0 violations, both SIGNOFF PASS again with their recorded
+figures), and run top 45: the top flow of commit a59c9f4 at 12 threads
+through the detailed route, on the partition views of commit fd2d2ca, then
+the fill cell and final stages of commit 8a4be81 at 6 threads (run top 44
+is the same route with the first, one-pass form of the hold repair).
+`make signoff` at the head builds the flow of run top 45. The partitions are signed off. The top is not:
+its sign-off ends SIGNOFF OPEN, and every failed check is in
+`signoff/pending`.
 
-- Hold at FF misses by 8.1 ps on 13 endpoints (run top 42: 15.8 ps on 94;
-  the release run listed 3.9 ps on 3), the rotator's move-out data straight
-  into the move-out queue entries. The repairs before routing time hold on
-  the global route's estimate, which reads the entries' capture clock up to
-  30 ps early. The fill cell stage now repairs hold on the extracted wires
-  with a delay cell at each failing load pin (229 cells in run top 44); the
-  router then routes those nets again in full, and loads that got no cell,
-  such as `entry2[203]`, fall under zero. This miss is worse than the one
-  the release run listed.
+- Hold is met at every corner and mode: sign-off +5.0 ps at FF, flat
+  timing +2.8 ps at FF, +4.1 ps partition to top and in shift mode. The
+  repairs before routing time hold on the global route's estimate, which
+  reads the move-out queue entries' capture clock up to 30 ps early; the
+  fill cell stage repairs hold on the extracted wires with a delay cell at
+  each load pin under 5 ps, in passes until an extraction finds none (229
+  and 20 cells in run top 45).
 - Setup at SS misses by 17.7 ps on 11 endpoints, the command arbiter's
   move-in and move-out registers behind the south tile inputs (`s_in_tile[0]`
-  to `move_in_columns[5]`). Output setup passes.
-- The detailed route left 4 router markers on two move-out data nets over
-  the south quadrants, shorted to VSS on M6, and 1 LVS short there; the DRC
-  deck found no marker. The first global route overflowed 404 times.
+  to `move_in_columns[5]`; run top 42: -17.4 ps on 14). Output setup passes.
+- Sign-off's routing check finds 2 markers on `move_out_data[305]` over
+  quadrant 0, shorted to VSS on M6, and LVS 1 short there; the router's own
+  report lists 6 on that net and `move_out_data[393]`, nets that the hold
+  repair's route routed again. The DRC deck found no marker. The first
+  global route overflowed 404 times.
 - Clock checks pass (port skew 32.8 ps at SS, clock slew 43.1 ps at TT) and
   so do the slew limits (worst input 299.7 ps).
-- Flat timing passes 80 of 85 checks: the hold misses above (partition to
-  top, and in shift mode, -9.3 ps on 15) and output setup on three scan
-  outputs (-22.8 ps on `scan_out[23]`), which sign-off's own output setup
-  passes. Skew (92.3 ps at SS), insertion (525.9 ps), tap spread (9.2 ps at
-  SS), the slew limit and the south data inputs' hold pass.
-- The static drop at SS, 0.63 V, with 2 mW per macro passes every share:
-  top 1.937%, quadrant 0.841%, rotator 0.917%, summed 2.854% on VDD.
-  Sign-off's own IR figure takes the macros at their Liberty power (14.726%
-  in runs top 42 and top 44; 1.50% in run top 44's first sign-off, which
-  found no partition run to draw power from), so the project's check stands
-  in for it (row `insula_trf:ir`).
+- Flat timing passes 84 of 85 checks: output setup on `scan_out[23]` and
+  `scan_out[0]` misses by 18.9 ps, which sign-off's own output setup passes.
+  Skew (92.3 ps at SS), insertion (525.9 ps), tap spread (9.2 ps at SS) and
+  the slew limit pass.
+- The static drop at SS, 0.63 V, with 2 mW per macro passes every share on
+  run top 44 (not run again on run top 45, which adds 20 cells): top
+  1.937%, quadrant 0.841%, rotator 0.917%, summed 2.854% on VDD. Sign-off's
+  own IR figure (14.726%) takes the macros at their Liberty power, so the
+  project's check stands in for it (row `insula_trf:ir`).
 
 The flow changes that carry these figures: the hold repair after routing
 (`flow/insula_trf/eco_hold.tcl`), the final flavour ECO timed on the SPEF of
@@ -116,21 +109,21 @@ corner (`runs/insula_trf/ir_drop.rst`). The hold repair's runs are in
 | Read and write throughput | 1.0 slice per cycle each | 1.0 and 1.0 | bench workload in every sign-off run |
 | Read latency | 7 cycles at most | 7 cycles | every bench run |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | all runs pass at every level; 100% lines and branches of each partition bench; top 29 of 30 and 18 of 20 mutants caught, the three survivors equivalent (`doc/verification.rst`) | sign-off, release run |
-| Setup, slow corner | 0 or more | quadrant +11.4 ps, rotator +24.4 ps, top -17.7 ps on 11 endpoints, output setup met (partitions as views; release run -24.2 ps on 14) | sign-off, runs quadrant 11, rotator 14 and top 44 |
-| Hold, every corner | 0 or more | quadrant +8.0 ps, rotator +12.4 ps, top -8.1 ps at FF on 13 endpoints (release run -3.9 ps on 3; run top 42 -15.8 ps on 94) | sign-off, runs quadrant 11, rotator 14 and top 44 |
-| Flat timing, extracted | met | 80 of 85 checks pass: setup -22.8 ps at SS on 3 scan outputs (`scan_out[23]`), hold -9.3 ps at FF on 15 endpoints, partition-to-top hold -9.3 ps and shift hold -9.3 ps at FF, all at the move-out queue entries (release run: 78 of 85) | `make check-flat-timing`, run top 44 |
-| DRC and routing | no violation | partitions 0 and 0; top 4 router markers and 1 LVS short on two nets, no DRC marker (release run: 19 markers, no DRC marker, 3 shorts) | sign-off, runs quadrant 11, rotator 14 and top 44 |
+| Setup, slow corner | 0 or more | quadrant +11.4 ps, rotator +24.4 ps, top -17.7 ps on 11 endpoints, output setup met (partitions as views; release run -24.2 ps on 14) | sign-off, runs quadrant 11, rotator 14 and top 45 |
+| Hold, every corner | 0 or more | quadrant +8.0 ps, rotator +12.4 ps, top +5.0 ps at FF, +18.7 ps at SS, +10.6 ps at TT (release run -3.9 ps on 3) | sign-off, runs quadrant 11, rotator 14 and top 45 |
+| Flat timing, extracted | met | 84 of 85 checks pass: setup -18.9 ps at SS on `scan_out[23]` and `scan_out[0]`; hold +2.8 ps at FF, partition-to-top and shift hold +4.1 ps (release run: 78 of 85) | `make check-flat-timing`, run top 45 |
+| DRC and routing | no violation | partitions 0 and 0; top 2 router markers and 1 LVS short on `move_out_data[305]`, no DRC marker (release run: 19 markers, no DRC marker, 3 shorts) | sign-off, runs quadrant 11, rotator 14 and top 45 |
 | Utilisation | quadrant 52%, rotator 50% (within 2 points) | quadrant 52.08%, rotator 51.10% | `make check-utilisation`, runs quadrant 11 and rotator 14 |
 | SLVT share | 35% of cells at most | quadrant 13.4%, rotator 33.2%, top 5.7% | `make check-vt-share`, run top 42 |
 | Plain top channels | 12 um at most | 11.904 um | `make check-channels`, run top 44 |
-| Tap spread, H-tree | 20 ps at most, every corner | 9.2 ps slow, 4.9 ps typical, 10.9 ps fast | flat timing, run top 44 |
-| Insertion delay | 595 ps at most | 525.9 ps slow, 409.3 ps typical, 343.0 ps fast | flat timing, run top 44 |
-| Skew, all registers flat | 100 ps at most | 92.3 ps slow, 80.7 ps typical, 74.9 ps fast (release run 73.1 ps slow) | flat timing, run top 44 |
-| Hold buffers | under 10% of cell area | quadrant 6.995%, rotator 5.726%, top 8.526%, assembled 7.112% | `make check-hold-buffers`, run top 44 |
-| Static IR drop | 3% per rail at SS, 0.63 V: 1% per partition, 2% top | at 2 mW per macro: quadrant 0.841%, rotator 0.917%, top 1.937%, summed 2.854% (VDD; VSS 0.787%, 0.898%, 1.857%, 2.756%); sign-off at SS: quadrant 0.715%, rotator 0.799% (runs of 27 December), top 14.726% in run top 44 (Liberty macro power, partition current at pin middles; 1.50% in its first sign-off, which drew no partition power; see `signoff/pending`) | `make check-ir-*`, run top 44, and sign-off |
+| Tap spread, H-tree | 20 ps at most, every corner | 9.2 ps slow, 4.9 ps typical, 10.9 ps fast | flat timing, run top 45 |
+| Insertion delay | 595 ps at most | 525.9 ps slow, 409.3 ps typical, 343.0 ps fast | flat timing, run top 45 |
+| Skew, all registers flat | 100 ps at most | 92.3 ps slow, 80.7 ps typical, 75.0 ps fast (release run 73.1 ps slow) | flat timing, run top 45 |
+| Hold buffers | under 10% of cell area | quadrant 6.995%, rotator 5.726%, top 8.522%, assembled 7.111% | `make check-hold-buffers`, run top 45 |
+| Static IR drop | 3% per rail at SS, 0.63 V: 1% per partition, 2% top | at 2 mW per macro: quadrant 0.841%, rotator 0.917%, top 1.937%, summed 2.854% (VDD; VSS 0.787%, 0.898%, 1.857%, 2.756%); sign-off at SS: quadrant 0.715%, rotator 0.799% (runs of 27 December), top 14.726% in runs top 44 and top 45 (Liberty macro power, partition current at pin middles; see `signoff/pending`) | `make check-ir-*`, run top 44, and sign-off, run top 45 |
 | Scan shift, every chain | pattern returns | 24 of 24 chains, 20,632 top flops in chains | `make check-scan`, run top 44 |
 | Four-state reset | no unknown control output | 0 unknown samples on the RTL and on the assembled netlists | `make check-reset-x`, run top 44 |
-| Top global route | no overflow | 404 in runs top 42 and top 44 (release run 626), most on M6 (255) and M4 (88) | the flow's global route stage |
+| Top global route | no overflow | 404 in runs top 42, 44 and 45 (release run 626), most on M6 (255) and M4 (88) | the flow's global route stage |
 
 Every miss is listed with its figure in `signoff/pending`, and the runs are in
 `runs/runs.rst` with a record for each.
