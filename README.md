@@ -57,9 +57,9 @@ figures), and run top 45: the top flow of commit a59c9f4 at 12 threads
 through the detailed route, on the partition views of commit fd2d2ca, then
 the fill cell and final stages of commit 8a4be81 at 6 threads (run top 44
 is the same route with the first, one-pass form of the hold repair).
-`make signoff` at the head builds the flow of run top 45. The partitions are signed off. The top is not:
-its sign-off ends SIGNOFF OPEN, and every failed check is in
-`signoff/pending`.
+`make signoff` at the head builds the flow of run top 45. The partitions
+are signed off. The top is not: its sign-off ends SIGNOFF OPEN, and every
+failed check is in `signoff/pending`.
 
 - Hold is met at every corner and mode: sign-off +5.0 ps at FF, flat
   timing +2.8 ps at FF, +4.1 ps partition to top and in shift mode. The
