@@ -81,7 +81,10 @@ for {set eco_pass 1} {1} {incr eco_pass} {
             puts "eco_hold: no pass left, [llength $eco_ends] endpoints stay under the margin"
             foreach name [lrange $eco_ends 0 19] { puts "eco_hold: left $name" }
         }
-        global_route -end_incremental
+        # Without a report file the router writes its congestion report to a
+        # file of no readable name in the working folder.
+        global_route -end_incremental \
+            -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold_end.rpt
         break
     }
     set eco_free {}
