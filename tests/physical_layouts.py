@@ -50,14 +50,21 @@ def nets(connections):
     return "\n".join(lines + ["END NETS"]) + "\n"
 
 
-def cells_layout(hold_buffers):
-    """Quadrant rows with hold buffers between ports, 40 inverters, a tap and a filler."""
-    entries = [f"hold{index} HB1xp67_ASAP7_75t_R" for index in range(1, hold_buffers + 1)]
+def cells_layout(hold_buffers, eco_hold_buffers=0):
+    """Quadrant rows with hold buffers between ports, 40 inverters, a tap and a filler.
+
+    The first hold buffers carry repair_timing's names, the last
+    eco_hold_buffers the post-route repair's (eco_hold_<n>_1).
+    """
+    numbers = range(1, hold_buffers + 1)
+    names = [f"hold{index}" for index in numbers]
+    eco_first = hold_buffers - eco_hold_buffers
+    names[eco_first:] = [f"eco_hold_{index}_1" for index in range(1, eco_hold_buffers + 1)]
+    entries = [f"{name} HB1xp67_ASAP7_75t_R" for name in names]
     entries += [f"u_logic{index} INVx1_ASAP7_75t_R" for index in range(40)]
     entries += ["TAP_0 TAPCELL_ASAP7_75t_R", "FILLER_0 FILLER_ASAP7_75t_R"]
-    numbers = range(1, hold_buffers + 1)
-    connections = [(f"in{index}", [f"PIN in{index}", f"hold{index} A"]) for index in numbers]
-    connections += [(f"out{index}", [f"hold{index} Y", f"PIN out{index}"]) for index in numbers]
+    connections = [(f"in{index}", [f"PIN in{index}", f"{name} A"]) for index, name in zip(numbers, names)]
+    connections += [(f"out{index}", [f"{name} Y", f"PIN out{index}"]) for index, name in zip(numbers, names)]
     return HEADER.format(design="trf_quadrant", width=6000, height=2000) + QUADRANT_ROWS \
         + components(entries) + pins([f"in{index}" for index in numbers], [f"out{index}" for index in numbers]) \
         + nets(connections) + "END DESIGN\n"
@@ -100,6 +107,7 @@ def top_layout(east_x, quadrants=(0, 1, 2, 3), feeds=False):
 LAYOUTS = {
     "physical_cells": lambda: cells_layout(2),
     "physical_cells_heavy": lambda: cells_layout(8),
+    "physical_cells_mixed": lambda: cells_layout(2, eco_hold_buffers=1),
     "physical_hold_paths": hold_paths_layout,
     "physical_channels_good": lambda: top_layout(55000),
     "physical_channels_wide": lambda: top_layout(58000),

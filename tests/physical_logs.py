@@ -26,12 +26,24 @@ g_bank\\[2\\].u_bank.u_write_register,VDD,M1,44.2000,61.0200,0.626310
 """
 
 
-def write_hold_logs(folder):
-    """Write the clock tree and global route stage logs; return their folder."""
+def eco_hold_log(passes):
+    """The fill cell stage log of the post-route repair, one count a pass."""
+    lines = []
+    for number, cells in enumerate(passes, 1):
+        lines.append(f"eco_hold: pass {number}, {cells + 1} endpoints under 5 ps of hold")
+        lines.append(f"eco_hold: pass {number}, {cells} delay cells inserted, 0 endpoints left under the margin")
+    lines.append(f"eco_hold: pass {len(passes) + 1}, 0 endpoints under 5 ps of hold")
+    return "\n".join(lines) + "\n"
+
+
+def write_hold_logs(folder, repair_cells=2, eco_passes=()):
+    """Write the clock tree, global route and fill cell stage logs; return their folder."""
     folder = Path(folder) / "hold_logs"
     folder.mkdir(parents=True, exist_ok=True)
     for name, text in HOLD_LOGS.items():
-        (folder / name).write_text(text)
+        (folder / name).write_text(text.replace("Inserted 2 ", f"Inserted {repair_cells} "))
+    if eco_passes:
+        (folder / "5_3_fillcell.log").write_text(eco_hold_log(eco_passes))
     return str(folder)
 
 

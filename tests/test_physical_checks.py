@@ -133,6 +133,28 @@ class HoldBufferTests(PhysicalCase):
         outcome = run("hold_buffers.py", "--level", "trf_quadrant", database, write_hold_logs(self.folder), "4")
         self.assertCheck(outcome, False, "FAIL (naming not recognised")
 
+    def test_post_route_repair_counted(self):
+        print("hold buffers: one cell of repair_timing and one of the post-route repair", flush=True)
+        logs = write_hold_logs(self.folder, repair_cells=1, eco_passes=(1, 0))
+        outcome = run("hold_buffers.py", "--level", "insula_trf", self.database("physical_cells_mixed"), logs, "1")
+        self.assertCheck(outcome, True, "CHECK hold_buffers_insula_trf PASS (6.250% vs 10.0%)")
+        self.assertIn("FIGURE hold_cells_from_repair_timing_insula_trf 1", outcome[1])
+        self.assertIn("FIGURE hold_cells_from_eco_hold_insula_trf 1", outcome[1])
+        self.assertIn("FIGURE hold_cells_other_insula_trf 2", outcome[1])
+
+    def test_post_route_count_not_as_logged(self):
+        print("hold buffers: post-route repair logs two cells, one found", flush=True)
+        logs = write_hold_logs(self.folder, repair_cells=1, eco_passes=(1, 1))
+        outcome = run("hold_buffers.py", "--level", "insula_trf", self.database("physical_cells_mixed"), logs, "1")
+        self.assertCheck(outcome, False, "CHECK hold_buffers_insula_trf FAIL (count not as logged vs 10.0%)")
+        self.assertIn("the logs report 2 cells of eco_hold, but 1 cells carry its names", outcome[1])
+
+    def test_post_route_cells_unnamed(self):
+        print("hold buffers: post-route repair logged, no cell of its names", flush=True)
+        logs = write_hold_logs(self.folder, eco_passes=(1,))
+        outcome = run("hold_buffers.py", "--level", "insula_trf", self.database("physical_cells"), logs, "1")
+        self.assertCheck(outcome, False, "CHECK hold_buffers_insula_trf FAIL (naming not recognised vs 10.0%)")
+
     def test_path_classes(self):
         print("hold buffers: one hold buffer on a path of each class", flush=True)
         database = self.database("physical_hold_paths", partitions="physical_hold_partitions.lef")

@@ -14,9 +14,18 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit",
                            os.path.abspath(__file__)] + sys.argv[1:])
 
-# repair_timing names every buffer that it inserts for hold "hold" plus a number.
-HOLD_NAME = re.compile(r"(^|/)hold[0-9]+$")
-INSERTED = re.compile(r"Inserted ([0-9]+) hold buffers")
+# Hold repairs
+# Each repair is known by the names of the cells it inserts and by the line
+# of its log that counts them. repair_timing names its cells "hold" plus a
+# number. The top's repair on the routed wires (eco_hold.tcl) gives
+# insert_buffer the prefix "eco_hold_<n>_", to which insert_buffer adds a
+# number, and logs the cells of each pass.
+REPAIRS = {
+    "repair_timing": (re.compile(r"(^|/)hold[0-9]+$"),
+                      re.compile(r"Inserted ([0-9]+) hold buffers")),
+    "eco_hold": (re.compile(r"(^|/)eco_hold_[0-9]+_[0-9]+$"),
+                 re.compile(r"^eco_hold: pass [0-9]+, ([0-9]+) delay cells inserted")),
+}
 NONE_FOUND = "No hold violations found"
 
 # Taps, fill and decap are physical only, so the share is of logic cells.
@@ -155,7 +164,7 @@ def measure(path):
     scale = block.getDbUnitsPerMicron() ** 2
     hold_area = 0.0
     logic_area = 0.0
-    hold_cells = 0
+    hold_cells = {repair: 0 for repair in REPAIRS}
     paths = PathEnds()
     classes = {name: [0, 0.0] for name in CLASSES}
     unclassified = []
@@ -167,9 +176,10 @@ def measure(path):
             continue
         area = master.getWidth() * master.getHeight() / scale
         logic_area += area
-        if HOLD_NAME.search(inst.getName()):
+        repair = next((repair for repair, (name, _) in REPAIRS.items() if name.search(inst.getName())), None)
+        if repair:
             hold_area += area
-            hold_cells += 1
+            hold_cells[repair] += 1
             try:
                 name = paths.classify(inst)
             except Unclassified as reason:
@@ -181,19 +191,34 @@ def measure(path):
 
 
 def repair_record(folder):
-    """Hold buffers that the flow logs say it inserted, or None without any hold repair."""
-    inserted = 0
+    """Cells that each repair's log lines say it inserted, and whether any hold repair ran."""
+    inserted = {repair: 0 for repair in REPAIRS}
     repaired = False
     for path in sorted(glob.glob(os.path.join(folder, "*.log"))):
         with open(path, errors="replace") as handle:
             for line in handle:
-                match = INSERTED.search(line)
-                if match:
-                    inserted += int(match.group(1))
+                if NONE_FOUND in line:
                     repaired = True
-                elif NONE_FOUND in line:
-                    repaired = True
+                for repair, (_, logged) in REPAIRS.items():
+                    match = logged.search(line)
+                    if match:
+                        inserted[repair] += int(match.group(1))
+                        repaired = True
     return inserted if repaired else None
+
+
+def record_fault(found, inserted):
+    """The first repair whose logged cells are not in the database, with the reason."""
+    for repair, (name, _) in REPAIRS.items():
+        if inserted[repair] > 0 and found[repair] == 0:
+            return (f"the logs report {inserted[repair]} cells of {repair}, "
+                    f"but no cell carries its name pattern {name.pattern}"), "naming not recognised"
+
+    # No later stage removes a cell of the post-route repair, so its count is exact.
+    if found["eco_hold"] != inserted["eco_hold"]:
+        return (f"the logs report {inserted['eco_hold']} cells of eco_hold, "
+                f"but {found['eco_hold']} cells carry its names"), "count not as logged"
+    return None
 
 
 def main():
@@ -216,7 +241,8 @@ def main():
             failed = unread = True
             continue
         print(f"hold_buffers: {name}: reading {path}", flush=True)
-        hold_cells, hold_area, logic_area, classes, unclassified = measure(path)
+        found, hold_area, logic_area, classes, unclassified = measure(path)
+        hold_cells = sum(found.values())
         inserted = repair_record(folder)
 
         # Recognise the repair
@@ -225,10 +251,10 @@ def main():
             print(f"CHECK hold_buffers_{name} FAIL (no hold repair record vs {arguments.max_pct}%)")
             failed = unread = True
             continue
-        if inserted > 0 and hold_cells == 0:
-            print(f"hold_buffers: {name}: the logs report {inserted} hold buffers, "
-                  f"but no cell carries the name pattern {HOLD_NAME.pattern}")
-            print(f"CHECK hold_buffers_{name} FAIL (naming not recognised vs {arguments.max_pct}%)")
+        fault = record_fault(found, inserted)
+        if fault:
+            print(f"hold_buffers: {name}: {fault[0]}")
+            print(f"CHECK hold_buffers_{name} FAIL ({fault[1]} vs {arguments.max_pct}%)")
             failed = unread = True
             continue
         if logic_area <= 0:
@@ -239,8 +265,11 @@ def main():
 
         # Judge the level
         share = 100.0 * hold_area / logic_area
-        print(f"hold_buffers: {name}: {hold_cells} hold cells ({inserted} inserted by the flow), "
-              f"{hold_area:.2f} of {logic_area:.2f} um2")
+        for repair in REPAIRS:
+            print(f"hold_buffers: {name}: {found[repair]} cells of {repair} "
+                  f"({inserted[repair]} logged as inserted)")
+            print(f"FIGURE hold_cells_from_{repair}_{name} {found[repair]}")
+        print(f"hold_buffers: {name}: {hold_cells} hold cells, {hold_area:.2f} of {logic_area:.2f} um2")
         print(f"FIGURE hold_buffer_area_pct_{name} {share:.3f}")
         passed = share < arguments.max_pct
         failed |= not passed
