@@ -81,8 +81,9 @@ for {set eco_pass 1} {1} {incr eco_pass} {
             puts "eco_hold: no pass left, [llength $eco_ends] endpoints stay under the margin"
             foreach name [lrange $eco_ends 0 19] { puts "eco_hold: left $name" }
         }
-        # Without a report file the router writes its congestion report to a
-        # file of no readable name in the working folder.
+        # Note that the incremental global route still writes a congestion
+        # report to a file of no readable name in the working folder, with a
+        # report file named here or not. The file is not an output of the stage.
         global_route -end_incremental \
             -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold_end.rpt
         break
