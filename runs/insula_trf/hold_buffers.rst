@@ -383,7 +383,7 @@ Flat partition-to-top hold at FF (0)   -17.0 ps on 102     -9.3 ps on 15       +
 Flat shift hold at FF (0)              -17.0 ps            -9.3 ps             +4.1 ps, pass
 Flat setup at SS (0)                   -18.9 ps on 1       -22.8 ps on 3       -18.9 ps on 2
 Router markers (sign-off), LVS shorts  12, 2               4, 1                2, 1
-Hold cells, top and assembled (10%)    8.563%, 7.118%      8.526%, 7.112%      8.522%, 7.111%
+Hold cells, top and assembled (10%)    8.563%, 7.118%      not measured        8.994%, 7.208%
 Clock checks, electrical, DRC          pass                pass                pass
 =====================================  ==================  ==================  ==================
 
@@ -403,3 +403,61 @@ Its second pass found 20 endpoints under 5 ps and inserted 20 cells; its
 third found none. Sign-off then meets hold at every corner and mode (+5.0
 ps at FF), and flat timing meets hold, partition-to-top hold and shift hold
 at FF. The picture above is run top 45's routed top.
+
+Hold cell share with the repair's delay cells
+---------------------------------------------
+
+The hold-buffer check counted only cells named ``hold`` plus a number, the
+names that ``repair_timing`` gives. The repair after routing names its delay
+cells ``eco_hold_<n>_<m>`` (``insert_buffer`` adds the second number to the
+prefix it is given), so the check took them for logic: they entered the
+share's denominator and not its numerator. Its guard against unrecognised
+names fired only when no cell at all matched, and stayed silent beside
+``repair_timing``'s cells. The share it gave fell as the repair added cells,
+8.563% in run top 42, 8.526% in run top 44 (229 delay cells) and 8.522% in
+run top 45 (249).
+
+Commit 3497929 counts the cells of both repairs, each by its own names and
+its own log lines (``Inserted N hold buffers``, and ``eco_hold: pass P, N
+delay cells inserted``). It fails where a repair's log reports cells that
+no name matches, and where the post-route repair's cells differ in number
+from the sum of its passes, since no later stage removes one. The tests of
+the checks gained three cases, which fail on the check before the commit (it
+read 3.125% where one cell of each repair makes 6.250%).
+
+Run top 45, built again on 1 January 2027 (``runs.rst``), was measured with
+the mended check. Run top 44's database was not kept, so its share was not
+measured again.
+
+========================  ==============  =========================
+Hold cell share           Check before    Check of 3497929
+========================  ==============  =========================
+Top cells                 4,157           4,406 (249 delay cells)
+Top area                  334.86 um2      353.38 um2
+Top share (10%)           8.522%          8.994%
+Assembled share (10%)     7.111%          7.208%
+========================  ==============  =========================
+
+The top's logic cell area is 3,929.12 um2 under both. The quadrant (6.995%)
+and the rotator (5.726%) have no delay cells of the repair and are
+unchanged. The top's hold cells by class of path:
+
+========================  =====  ========
+Class (run top 45)        Cells  Area um2
+========================  =====  ========
+data ports                3,144  270.33
+scan                        678   39.54
+partition to top            582   43.35
+top to partition              2    0.16
+partition to partition        0    0.00
+other                         0    0.00
+========================  =====  ========
+
+``repair_timing`` logs fewer cells than carry its names: 650 inserted in the
+top's logs against 4,157 cells. Where it stops short of its margin
+(RSZ-0064), its closing line counts far fewer buffers than its iteration
+table shows (the tree stage's first hold repair: 537 buffers at iteration
+270, "Inserted 1 hold buffers" at the end). Its count is therefore checked
+only for being non-zero, and a cell of its names that no repair logged is
+not detected.
+

@@ -57,6 +57,8 @@ figures), and run top 45: the top flow of commit a59c9f4 at 12 threads
 through the detailed route, on the partition views of commit fd2d2ca, then
 the fill cell and final stages of commit 8a4be81 at 6 threads (run top 44
 is the same route with the first, one-pass form of the hold repair).
+Run top 45 was built again on 1 January 2027 at the same thread counts and
+repeated its recorded figures; its hold-cell share comes from that build.
 `make signoff` at the head builds the flow of run top 45. The partitions
 are signed off. The top is not: its sign-off ends SIGNOFF OPEN, and every
 failed check is in `signoff/pending`.
@@ -119,7 +121,7 @@ corner (`runs/insula_trf/ir_drop.rst`). The hold repair's runs are in
 | Tap spread, H-tree | 20 ps at most, every corner | 9.2 ps slow, 4.9 ps typical, 10.9 ps fast | flat timing, run top 45 |
 | Insertion delay | 595 ps at most | 525.9 ps slow, 409.3 ps typical, 343.0 ps fast | flat timing, run top 45 |
 | Skew, all registers flat | 100 ps at most | 92.3 ps slow, 80.7 ps typical, 75.0 ps fast (release run 73.1 ps slow) | flat timing, run top 45 |
-| Hold buffers | under 10% of cell area | quadrant 6.995%, rotator 5.726%, top 8.522%, assembled 7.111% | `make check-hold-buffers`, run top 45 |
+| Hold buffers | under 10% of cell area | quadrant 6.995%, rotator 5.726%, top 8.994% (4,157 cells of `repair_timing`, 249 of the repair after routing), assembled 7.208% | `make check-hold-buffers` (commit 3497929), run top 45 built again |
 | Static IR drop | 3% per rail at SS, 0.63 V: 1% per partition, 2% top | at 2 mW per macro: quadrant 0.841%, rotator 0.917%, top 1.937%, summed 2.854% (VDD; VSS 0.787%, 0.898%, 1.857%, 2.756%); sign-off at SS: quadrant 0.715%, rotator 0.799% (runs of 27 December), top 14.726% in runs top 44 and top 45 (Liberty macro power, partition current at pin middles; see `signoff/pending`) | `make check-ir-*`, run top 44, and sign-off, run top 45 |
 | Scan shift, every chain | pattern returns | 24 of 24 chains, 20,632 top flops in chains | `make check-scan`, run top 44 |
 | Four-state reset | no unknown control output | 0 unknown samples on the RTL and on the assembled netlists | `make check-reset-x`, run top 44 |
