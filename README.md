@@ -57,8 +57,9 @@ figures), and run top 45: the top flow of commit a59c9f4 at 12 threads
 through the detailed route, on the partition views of commit fd2d2ca, then
 the fill cell and final stages of commit 8a4be81 at 6 threads (run top 44
 is the same route with the first, one-pass form of the hold repair).
-Run top 45 was built again on 1 January 2027 at the same thread counts and
-repeated its recorded figures; its hold-cell share comes from that build.
+Run top 45 was built again on 1 January 2027 at commit 3497929 with the
+same thread counts. It repeated every recorded flow, sign-off and flat
+timing figure, and the project's other checks were run on that build.
 `make signoff` at the head builds the flow of run top 45. The partitions
 are signed off. The top is not: its sign-off ends SIGNOFF OPEN, and every
 failed check is in `signoff/pending`.
@@ -84,9 +85,8 @@ failed check is in `signoff/pending`.
   `scan_out[0]` misses by 18.9 ps, which sign-off's own output setup passes.
   Skew (92.3 ps at SS), insertion (525.9 ps), tap spread (9.2 ps at SS) and
   the slew limit pass.
-- The static drop at SS, 0.63 V, with 2 mW per macro passes every share on
-  run top 44 (not run again on run top 45, which adds 20 cells): top
-  1.937%, quadrant 0.841%, rotator 0.917%, summed 2.854% on VDD. Sign-off's
+- The static drop at SS, 0.63 V, with 2 mW per macro passes every share:
+  top 1.937%, quadrant 0.841%, rotator 0.917%, summed 2.854% on VDD. Sign-off's
   own IR figure (14.726%) takes the macros at their Liberty power, so the
   project's check stands in for it (row `insula_trf:ir`).
 
@@ -116,15 +116,15 @@ corner (`runs/insula_trf/ir_drop.rst`). The hold repair's runs are in
 | Flat timing, extracted | met | 84 of 85 checks pass: setup -18.9 ps at SS on `scan_out[23]` and `scan_out[0]`; hold +2.8 ps at FF, partition-to-top and shift hold +4.1 ps (release run: 78 of 85) | `make check-flat-timing`, run top 45 |
 | DRC and routing | no violation | partitions 0 and 0; top 2 router markers and 1 LVS short on `move_out_data[305]`, no DRC marker (release run: 19 markers, no DRC marker, 3 shorts) | sign-off, runs quadrant 11, rotator 14 and top 45 |
 | Utilisation | quadrant 52%, rotator 50% (within 2 points) | quadrant 52.08%, rotator 51.10% | `make check-utilisation`, runs quadrant 11 and rotator 14 |
-| SLVT share | 35% of cells at most | quadrant 13.4%, rotator 33.2%, top 5.7% | `make check-vt-share`, run top 42 |
-| Plain top channels | 12 um at most | 11.904 um | `make check-channels`, run top 44 |
+| SLVT share | 35% of cells at most | quadrant 13.4%, rotator 33.2%, top 5.7% | `make check-vt-share`, run top 45 built again |
+| Plain top channels | 12 um at most | 11.904 um | `make check-channels`, run top 45 built again |
 | Tap spread, H-tree | 20 ps at most, every corner | 9.2 ps slow, 4.9 ps typical, 10.9 ps fast | flat timing, run top 45 |
 | Insertion delay | 595 ps at most | 525.9 ps slow, 409.3 ps typical, 343.0 ps fast | flat timing, run top 45 |
 | Skew, all registers flat | 100 ps at most | 92.3 ps slow, 80.7 ps typical, 75.0 ps fast (release run 73.1 ps slow) | flat timing, run top 45 |
 | Hold buffers | under 10% of cell area | quadrant 6.995%, rotator 5.726%, top 8.994% (4,157 cells of `repair_timing`, 249 of the repair after routing), assembled 7.208% | `make check-hold-buffers` (commit 3497929), run top 45 built again |
-| Static IR drop | 3% per rail at SS, 0.63 V: 1% per partition, 2% top | at 2 mW per macro: quadrant 0.841%, rotator 0.917%, top 1.937%, summed 2.854% (VDD; VSS 0.787%, 0.898%, 1.857%, 2.756%); sign-off at SS: quadrant 0.715%, rotator 0.799% (runs of 27 December), top 14.726% in runs top 44 and top 45 (Liberty macro power, partition current at pin middles; see `signoff/pending`) | `make check-ir-*`, run top 44, and sign-off, run top 45 |
-| Scan shift, every chain | pattern returns | 24 of 24 chains, 20,632 top flops in chains | `make check-scan`, run top 44 |
-| Four-state reset | no unknown control output | 0 unknown samples on the RTL and on the assembled netlists | `make check-reset-x`, run top 44 |
+| Static IR drop | 3% per rail at SS, 0.63 V: 1% per partition, 2% top | at 2 mW per macro: quadrant 0.841%, rotator 0.917%, top 1.937%, summed 2.854% (VDD; VSS 0.787%, 0.898%, 1.857%, 2.756%); sign-off at SS: quadrant 0.715%, rotator 0.799% (runs of 27 December), top 14.726% in runs top 44 and top 45 (Liberty macro power, partition current at pin middles; see `signoff/pending`) | `make check-ir-*`, run top 45 built again, and sign-off, run top 45 |
+| Scan shift, every chain | pattern returns | 24 of 24 chains, 20,632 top flops in chains | `make check-scan`, run top 45 built again |
+| Four-state reset | no unknown control output | 0 unknown samples on the RTL and on the assembled netlists | `make check-reset-x`, run top 45 built again |
 | Top global route | no overflow | 404 in runs top 42, 44 and 45 (release run 626), most on M6 (255) and M4 (88) | the flow's global route stage |
 
 Every miss is listed with its figure in `signoff/pending`, and the runs are in
