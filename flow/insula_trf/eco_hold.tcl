@@ -81,11 +81,11 @@ for {set eco_pass 1} {1} {incr eco_pass} {
             puts "eco_hold: no pass left, [llength $eco_ends] endpoints stay under the margin"
             foreach name [lrange $eco_ends 0 19] { puts "eco_hold: left $name" }
         }
-        # Note that the incremental global route still writes a congestion
-        # report to a file of no readable name in the working folder, with a
-        # report file named here or not. The file is not an output of the stage.
-        global_route -end_incremental \
-            -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold_end.rpt
+        # Note that the incremental global route writes a congestion report to
+        # a file of no readable name in the working folder. Given a report file
+        # name here it wrote that file too, and no file of the name given. The
+        # file is not an output of the stage.
+        global_route -end_incremental
         break
     }
     set eco_free {}
